@@ -1,0 +1,276 @@
+gingham-trk specification
+=========================
+
+gingham-trk measures retinal motion in the SLO image and adds it to the scan planner's next galvo offsets. Each 16-line strip of the 128 x 128 frame is windowed, placed in a 32 x 128 window and transformed by a two-dimensional FFT. The strip spectrum is multiplied by the conjugate spectrum of the matching 32-line band of a stored reference frame and transformed back. The correlation peak, refined to a fraction of a pixel, gives the strip's shift, and a least-squares fit over the last eight shifts gives translation and torsion.
+
+The block is one flat level, `gingham_trk`, with three clocks: `clk_core` (106 MHz) for the datapath, `axil_clk` (53 MHz, divided from the core clock outside the block) for the register slave, and `pix_clk` (50 MHz, asynchronous) for the pixel input. The ports and registers are specified in the interface document (gingham-trk interface). This document fixes the arithmetic, the memory mapping, the schedule, the control rules, the test structures and the floorplan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   pixels --> trk_pix_if --> trk_window --+--> S0/S1 (strip)    --+
+                 (FIFO)        (mean)     +--> u_ref (reference) -+--> trk_xbar <--> trk_fft (N_BFLY x trk_bfly)
+                                                                  |         |
+                                            B0/B1 (band) <--------+         +--> trk_peak --> trk_fit --> plan_out
+                                                                                                  ^
+                                                                               plan_in -----------+
+
+- `trk_pix_if` takes the AXI4-Stream beats on `pix_clk`, passes them through a Gray-pointer FIFO into `clk_core`, and counts beats, lines and strips.
+- `trk_window` accumulates the strip mean while the strip arrives and writes the pixels into S0. It computes the band mean from the reference SRAMs, and during the first row pass of a transform it subtracts the mean and applies the window.
+- `trk_fft` runs the pass sequence with `N_BFLY` butterfly units, a twiddle ROM and the block-floating-point exponent logic. `trk_xbar` connects the units to the eight spectrum SRAMs and the four reference SRAMs, with registers at both ends.
+- `trk_peak` squares the outputs of the last inverse pass, keeps the running maximum and refines it over the 3 x 3 neighbourhood.
+- `trk_fit` keeps the shift history, fits translation and torsion and adds the correction to each `plan_in` offset.
+- `trk_ctrl` sequences frames, strips, bands, reference capture and memory BIST entry.
+- `trk_regs` is the AXI4-Lite slave on `axil_clk`. `trk_mbist` runs the March test behind the SRAMs' BIST ports.
+
+Frame and strips
+----------------
+
+A frame is 128 lines of 128 8-bit pixels. A line is 32 beats of four pixels. Pixel `4b + j` of a line sits in `pix_tdata[8j+7:8j]` of beat `b`. `pix_tlast` marks beat 31 of every line and `pix_tuser` marks beat 0 of line 0. Strip `k` (0 to 7) is lines `16k` to `16k+15`.
+
+The shift of a strip is the displacement of the current image against the reference, in the current frame's coordinates. A feature that lies on reference line 40 and on current line 43 has `dy = +3`. `dx` is positive to the right (higher column numbers).
+
+Numbers
+-------
+
+All arithmetic is two's complement. `>>>` is an arithmetic shift right (floor). `sat16` clamps to -32,768 and 32,767. `trunc(a / b)` rounds toward zero. The reference model (`model/`) implements every rule below bit for bit and generates the testbench's expected results.
+
+Window and mean
+~~~~~~~~~~~~~~~
+
+- Strip mean: the sum of the strip's 2,048 pixels, shifted right by 11.
+- Band mean: taken over the band lines that lie inside the frame. For strips 1 to 6 that is 4,096 pixels and the mean is the sum shifted right by 12. For strips 0 and 7 it is 3,072 pixels and the mean is `(sum * 87382) >> 28`, which equals the true floor of `sum / 3072` for every sum of pixels that are all equal.
+- Horizontal window: `wc[c] = round(255 * (0.5 - 0.5 * cos(2 pi (c + 0.5) / 128)))` for column `c` = 0 to 127.
+- Strip vertical window: `wr[r] = round(255 * (0.5 - 0.5 * cos(2 pi (r + 0.5) / 16)))` for strip row `r` = 0 to 15.
+- Band vertical weight: 255 for a line inside the frame and 0 for a line outside it. The band has no vertical taper, because the model shows that a tapered band pulls shifts of 6 to 8 lines toward zero (see Shift recovery).
+- Sample: `d = pixel - mean`, then `x = (d * wc[c] * w_vertical) >>> 10`, with an imaginary part of zero. The largest magnitude is 16,194, so the first butterfly stage, whose twiddle is 1, cannot overflow.
+
+Lines outside the frame are zero after the mean is subtracted, so they carry no false edge into strips 0 and 7.
+
+Sample and word layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+A complex sample has a 16-bit real and a 16-bit imaginary part. A spectrum of 32 rows by 128 columns has 4,096 samples at addresses `a = {row[4:0], col[6:0]}`.
+
+- A 64-bit word holds the two samples `a` and `a | 1`: real and imaginary of the even sample in bits 15:0 and 31:16, of the odd sample in bits 47:32 and 63:48.
+- The word address is `w = a[11:1]`. The bank is the parity of `w` (the XOR of `a[11:1]`), and the SRAM address is `a[11:2]`.
+- Buffer `X` (S0, S1, B0, B1 for X = 0 to 3) uses `u_spec[2X]` for bank 0 and `u_spec[2X+1]` for bank 1.
+
+Every radix-2 stage pairs two addresses that differ in one bit `s`. For `s >= 1` the two words `w` and `w ^ (1 << (s-1))` differ in one bit of `w`, so they lie in different banks, and the cycle's two butterflies are (`a`, `a ^ 2^s`) and (`a|1`, `(a|1) ^ 2^s`). For `s = 0` the cycle reads the words `w` and `w ^ 1`, which again differ in one bit, and each word holds one complete butterfly. Every cycle therefore reads one word from each SRAM of a buffer and writes one word to each SRAM of its partner, for row passes (bits 0 to 6) and column passes (bits 7 to 11) in both directions.
+
+Strip pixels are written into S0 as they arrive, eight pixels a word, at bank `col[6]` and SRAM address `{row[3:0], col[5:3]}` (strip row 0 to 15), pixel `col[2:0]` in bits `8*col[2:0] + 7 : 8*col[2:0]`. The reference frame is stored in the four reference SRAMs at bank `line[1:0]`, address `{line[6:2], col[6:3]}`, eight pixels a word in the same byte order.
+
+Transforms
+~~~~~~~~~~
+
+The forward transform is decimation in time with natural-order input and bit-reversed output. The inverse transform is decimation in time with bit-reversed input and natural-order output. Both use the same butterfly, and the cross-power product works on the bit-reversed spectra directly, so no reordering pass exists. Rows are transformed first and columns second in the forward direction, columns first and rows second in the inverse direction.
+
+For a dimension of `N = 2^L` points (128 for rows, 32 for columns) and an index `i` along it:
+
+- Forward stage `t` (0 to L-1) pairs the indices that differ in bit `L-1-t`. Its twiddle exponent, in units of `2 pi / 128`, is `bitrev_{L-1}(i >> (L-t)) * (128 / N)`, where `bitrev_n` reverses the low `n` bits.
+- Inverse stage `t` pairs the indices that differ in bit `t`. Its exponent is `((i mod 2^t) << (L-1-t)) * (128 / N)`, and the twiddle is conjugated.
+
+The twiddle ROM holds `W[e] = (round(16384 * cos(2 pi e / 128)), round(-16384 * sin(2 pi e / 128)))` for `e` = 0 to 63, so 1.0 is exactly 16,384.
+
+The butterfly takes the lower sample `a` (bit `s` clear) and the upper sample `b`, both after the pass's block-floating-point shift, and computes
+
+- `tr = (br * Wr - bi * Wi + 8192) >>> 14`, `ti = (br * Wi + bi * Wr + 8192) >>> 14`
+- lower output `sat16(a + t)` and upper output `sat16(a - t)`, per component.
+
+A multiplication by 16,384 returns its operand unchanged.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Every pass records `M`, the largest magnitude of any real or imaginary part that it writes (32,768 for -32,768). The next pass shifts every input component right by `sh` bits (arithmetic) before its butterflies:
+
+- `sh = 2` if `M > 27146`, `sh = 1` if `M > 13573`, `sh = 0` otherwise.
+
+The first row pass of a forward transform, which reads pixels, uses `sh = 0`. The first inverse pass takes `sh` from the product pass's `M`. A butterfly with the twiddle `exp(-j pi / 4)` can grow one component by `1 + sqrt(2)`: inputs of 14,000 and 14,000 + j14,000 give 33,799 without the shift, which is the case that sets the thresholds (13,573 x 2.414 = 32,767). The saturation in the butterfly is only a backstop.
+
+Cross-power product
+~~~~~~~~~~~~~~~~~~~
+
+The product pass reads the strip spectrum `S` and the band spectrum `B` at the same address and writes `P = S * conj(B)`:
+
+- `pr = Sr * Br + Si * Bi`, `pi = Si * Br - Sr * Bi`
+- `k = max(0, bl(MS) + bl(MB) + 1 - 15)`, where `MS` and `MB` are the `M` of each spectrum's last pass and `bl(m)` is the number of bits of `m` (`bl(0) = 0`, `bl(32768) = 16`)
+- output `sat16(p >>> k)` per component.
+
+Because `|p| <= 2 * MS * MB`, the shifted result always fits. The product uses the butterfly units' complex multipliers, two products a cycle with two units.
+
+Inverse transform and peak search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverse column passes cover all 32 rows. The inverse row passes cover only the 19 rows that hold vertical shifts of -9 to +9 lines (rows 0 to 9 and 23 to 31), because the other rows alias. Row `r` holds `dy = r` for `r <= 9` and `dy = r - 32` otherwise, and column `c` holds `dx = c` for `c <= 63` and `dx = c - 128` otherwise.
+
+The last inverse row pass (stage 6, bit 6) feeds its outputs to `trk_peak`:
+
+- Magnitude `m = re^2 + im^2`, 32 bits unsigned.
+- Search area: `|dy| <= 9` and `|dx| <= 33`.
+- Order: rows 0 to 9 then 23 to 31, and within a row `c` = 0, 2, ..., 62. The cycle's four candidates are columns `c`, `c+1`, `c+64`, `c+65` in that order. The compare tree takes the first largest candidate inside the search area, and the running maximum is replaced only by a strictly larger magnitude. The first candidate inside the area always loads the running maximum.
+- The running maximum is a one-cycle 32-bit compare and select.
+
+Refinement
+~~~~~~~~~~
+
+A peak with `|dy| = 9` or `|dx| = 33` lies on the edge of the search and is rejected, and so is a peak whose magnitude is below `PEAK_MIN`. Otherwise `trk_peak` reads the 3 x 3 neighbourhood of the peak back from the SRAMs and squares it again. With `m(i, j)` for row offset `i` and column offset `j` (each -1, 0, +1):
+
+- column sums `Cl`, `C0`, `Cr` (over `i`, for `j` = -1, 0, +1) and row sums `Ru`, `R0`, `Rd` (over `j`, for `i` = -1, 0, +1)
+- `fx = clamp(trunc(128 * (Cr - Cl) / (2*C0 - Cl - Cr)), -128, 128)`, and 0 when the denominator is not positive
+- `fy` in the same way from `Ru`, `R0`, `Rd`
+- `sx = 256 * dx + fx`, `sy = 256 * dy + fy` (pixels and lines in Q8).
+
+This is the least-squares fit of a separable parabola to the nine magnitudes. The divider is sequential and shared by both axes.
+
+Motion fit
+~~~~~~~~~~
+
+The history holds the last eight strip results, newest first. Every strip that completes pushes an entry `{valid, k, sx, sy}`, where `valid` is clear for a rejected strip. A dropped strip pushes nothing. With `n` valid entries:
+
+- `n = 0`: the correction is held.
+- Translation: `tx = trunc(sum(sx) / n)`, `ty = trunc(sum(sy) / n)`.
+- Torsion, only when the valid entries cover at least two different strip positions `k`: `tt = sat16(trunc(num / den))` with `num = n * sum(k * sx) - sum(k) * sum(sx)` and `den = n * sum(k^2) - sum(k)^2`. `tt` is the slope of the horizontal shift against the line in Q12 radians, because `sx` is in 1/256 pixel and one strip is 16 lines. With fewer positions the torsion part of the correction is held.
+
+The correction in force is
+
+- `Cx = sat16(base_x + ((tx * GAIN_X) >>> 8))`, `Cy = sat16(base_y + ((ty * GAIN_Y) >>> 8))`, `Ct = sat16(base_t + ((tt * GAIN_T) >>> 8))`
+
+with gains in signed Q8.8. Each `plan_in` transfer leaves as `plan_out` with every field `sat16(plan_in + C)` while tracking is enabled, and unchanged while it is not.
+
+Memory use and schedule
+-----------------------
+
+Each pass reads one buffer and writes its partner. A strip's pixels are written into S0. Its seven row passes and five column passes leave the spectrum in S0, the product goes to S1, and the twelve inverse passes end in S1. The band's passes go from the reference SRAMs through B0 and end in B1.
+
+The band transform for a strip runs before that strip is accepted, so `pix_tready` stays low until the band is ready and S0 and S1 are free. Cycle counts are for two units at one butterfly a cycle each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - butterflies
+     - cycles
+   * - band mean, one read of the band's 32 lines from four banks
+     -
+     - 128
+   * - band rows, 32 rows of 128 points, first pass through the window
+     - 14,336
+     - 7,168
+   * - band columns, 128 columns of 32 points
+     - 10,240
+     - 5,120
+   * - strip rows, only the 16 rows that hold data
+     - 7,168
+     - 3,584
+   * - strip columns, rows 0 to 7 and 24 to 31 read as zero in the first pass
+     - 10,240
+     - 5,120
+   * - cross-power product, two complex products a cycle
+     -
+     - 2,048
+   * - inverse columns
+     - 10,240
+     - 5,120
+   * - inverse rows, 19 rows, with magnitude and peak search
+     - 8,512
+     - 4,256
+   * - refinement, fit and offset update
+     -
+     - about 300
+   * - pass turnaround, 20 cycles a pass, 25 passes after the last pixel and 37 in a strip
+     -
+     - 500 to 740
+
+The latency from a strip's last pixel to its correction is about 20,900 cycles against the specification's 24,000, and a strip takes about 34,700 cycles with about 1,100 cycles of input against 45,000. With one butterfly unit every figure doubles, as do both limits. Skipping the zero rows and the rows outside the vertical search is required to meet the latency.
+
+In the first band row pass, the reference SRAM of a line is read twice every four cycles (the words of columns `c` and `c + 64`), which gives the eight butterflies of those four cycles. The strip's first row pass reads one word from each S0 SRAM every four cycles in the same way.
+
+Control rules
+-------------
+
+Frames and strips
+~~~~~~~~~~~~~~~~~
+
+- Tracking runs while `CTRL.ENABLE` is set and the reference is valid. The core copies `CTRL`, the gains and `PEAK_MIN` at each strip start.
+- Before it accepts strip `k`, the core transforms band `k`. When band `k` is ready and the head of the FIFO is the first beat of strip `k`, the strip is accepted.
+- A start of frame at the head of the FIFO while the prepared band is not band 0 means a new frame. The core discards the band, keeps the start-of-frame beat in the FIFO, transforms band 0 and then accepts strip 0.
+- A pixel reset or a start of frame in the middle of a strip drops that strip: nothing enters the history, and the core waits for the next start of frame.
+- While tracking is off and no capture is pending, the core reads and discards beats, so the front end is never held.
+- While waiting for a start of frame, beats without `pix_tuser` are discarded.
+
+Reference capture
+~~~~~~~~~~~~~~~~~
+
+- A capture request from `CMD.CAPTURE` is held by `trk_regs` as a level until the core acknowledges it (return-to-zero handshake). A request written while the core is in reset stays pending.
+- The capture starts at the next start of frame. The reference is invalid from that beat on.
+- During the capture frame no strip is processed and `plan_in` passes with the correction in force.
+- After all 128 lines the reference becomes valid, the history is cleared, and the correction in force becomes the base (`base = C`), so the galvo offsets do not jump.
+- A pixel reset or an early start of frame during the capture restarts the capture at the next start of frame, and the correction is held meanwhile.
+- A capture request while a capture is pending or running is merged into it.
+
+Enable
+~~~~~~
+
+- Clearing `CTRL.ENABLE` clears the history and passes `plan_in` unchanged. Setting it starts with an empty history, a zero base and a zero correction, so the first strips after enable give translation from their own shifts only, and torsion stays zero until two strip positions are valid.
+
+Clocks, resets and modes
+------------------------
+
+- `axil_clk` is the core clock divided by two outside the block. Its rising edges arrive within 0.3 ns of every other `clk_core` rising edge at our pins. The SDC models that window as source latency, so paths between the two clocks are timed as related, and the `axil_clk` tree is balanced to the `clk_core` tree.
+- A one-cycle core event (strip done, strip rejected, capture done) is held as a level until `trk_regs` acknowledges it, with a return-to-zero handshake. A register command (capture) is held as a level in `trk_regs` until the core acknowledges it. Every event and command is therefore acted on exactly once.
+- `rst_core_n` and `axil_rst_n` assert and release through a two-flop synchronizer on their own free-running clocks, and every register of those domains that has a reset takes it through its D input. Reset assertion therefore changes logic only on a clock edge, and ordinary setup and hold checks cover it.
+- `pix_rst_n` asserts asynchronously and releases through a synchronizer, because `pix_clk` may stop.
+- `test_mode` bypasses the reset synchronizers for scan.
+- A reset of one domain clears only that domain. A register-domain reset in mid-strip takes effect at the next strip start, with tracking then off by the reset value. The pixel FIFO is cleared on both sides when either side resets.
+- No port accepts a transfer while the logic behind it is in reset: `pix_tready` is low while the pixel or core domain is in reset, the AXI4-Lite ready signals while the register domain is, `plan_in_ready` and `plan_out_valid` while the core is.
+
+Modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - mbist_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - clk_core 9.433 ns, axil_clk 18.866 ns, pix_clk 20 ns
+   * - shift
+     - 1
+     - 1
+     - 0
+     - all 40 ns from the tester
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - as func
+
+Test
+----
+
+Scan
+~~~~
+
+Mux-D scan uses `sg13g2_sdfrbpq_1`. The flops are swapped after the floorplan and stitched by location after global placement into eight chains: six on `clk_core`, one on `axil_clk` and one on `pix_clk`, so no chain crosses a clock. No chain ends on a synchronizer's first stage. Clock gates use `sg13g2_slgcp_1` with `SCE` on `scan_en`. The scan ports stand in the RTL with the outputs tied low.
+
+Memory BIST
+~~~~~~~~~~~
+
+`trk_mbist` drives the macros' `A_BIST_*` pins with `A_BIST_EN` high and runs March C- (Digital System Testing course notes, chapter 11, section 11.1.4):
+
+    up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)
+
+The data background `0` is a 64-bit word from a maximal-length LFSR (section 11.3.3 of the same notes), and `1` is its complement. Two backgrounds are run. The SRAMs are tested four at a time, one buffer pair (S0 with S1, B0 with B1, then the reference group), so that test-mode SRAM power stays within the functional power virus. Each wrapper compares its registered read data with the broadcast expected word and keeps a sticky fail flag.
+
+- `mbist_en` is synchronized into `clk_core`. The core stops at the end of the pass in progress, and BIST starts only with the pass sequencer idle.
+- Functional `A_MEN` is low in the cycle before and the cycle after `A_BIST_EN` changes, as the SRAM datasheet requires. Each wrapper asserts this rule.
+- The data ports accept nothing during BIST (`pix_tready` low, `plan_in_ready` low).
+- On exit the reference, the band and the history are invalid, and tracking restarts with a new capture.
