@@ -264,13 +264,98 @@ Mux-D scan uses `sg13g2_sdfrbpq_1`. The flops are swapped after the floorplan an
 Memory BIST
 ~~~~~~~~~~~
 
-`trk_mbist` drives the macros' `A_BIST_*` pins with `A_BIST_EN` high and runs March C- (Digital System Testing course notes, chapter 11, section 11.1.4):
+`trk_mbist` drives the macros' `A_BIST_*` pins with `A_BIST_EN` high and runs a March C- test, which is built in behind the SRAMs' BIST ports in the way the Digital System Testing course notes describe built-in self-test (chapter 11, section 11.3.3):
 
     up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)
 
-The data background `0` is a 64-bit word from a maximal-length LFSR (section 11.3.3 of the same notes), and `1` is its complement. Two backgrounds are run. The SRAMs are tested four at a time, one buffer pair (S0 with S1, B0 with B1, then the reference group), so that test-mode SRAM power stays within the functional power virus. Each wrapper compares its registered read data with the broadcast expected word and keeps a sticky fail flag.
+The data background `0` is a 64-bit word from a linear feedback shift register with a primitive characteristic polynomial, which gives a maximal-length sequence (the same notes, section 11.1.4), and `1` is its complement. Two backgrounds are run. The SRAMs are tested four at a time, one buffer pair (S0 with S1, B0 with B1, then the reference group), so that test-mode SRAM power stays within the functional power virus. Each wrapper compares its registered read data with the broadcast expected word and keeps a sticky fail flag.
 
 - `mbist_en` is synchronized into `clk_core`. The core stops at the end of the pass in progress, and BIST starts only with the pass sequencer idle.
 - Functional `A_MEN` is low in the cycle before and the cycle after `A_BIST_EN` changes, as the SRAM datasheet requires. Each wrapper asserts this rule.
 - The data ports accept nothing during BIST (`pix_tready` low, `plan_in_ready` low).
 - On exit the reference, the band and the history are invalid, and tracking restarts with a new capture.
+
+Floorplan
+---------
+
+The outline is an L around the scan planner's notch in the northeast. The notch takes a third of the width and 40% of the height, so the L holds 86.7% of its bounding box.
+
+Outline derivation
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - eight `RM_IHPSG13_1P_1024x64_c2_bm_bist`, 784.48 x 336.46 um
+     - 2.112 mm2
+   * - four `RM_IHPSG13_1P_512x64_c2_bm_bist`, 784.48 x 191.34 um
+     - 0.600 mm2
+   * - standard cells after scan, tree, hold and repair (planning figure)
+     - about 0.8 mm2
+   * - total placed area
+     - about 3.51 mm2
+
+At 53% utilization over the L, 3.51 mm2 needs about 6.6 mm2 of L, or a bounding box of about 7.6 mm2. The row of four spectrum SRAMs sets the width: 4 x 784.48 um, three gaps of at least 80 um and two edge clearances of 40 um make 3,458 um, and the macros' 40 um halos would leave no room in a box of 3,450 um. We start from a bounding box of 3,550 x 2,150 um. The outline is fixed at RTL freeze from the measured cell area.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+- The lower band, the full width and 60% of the height, holds the eight spectrum SRAMs in two rows of four. The south row (S0 and B0) is mirrored (MX) so its pins face north. The north row (S1 and B1) is in R0 with its pins facing south. Every pass reads one buffer and writes its partner, so partners face each other across the central channel, which holds the FFT engine and the spectrum side of the crossbar.
+- The four reference SRAMs form a 2 x 2 group in the upper left, next to the pixel input on the west edge, with their pins facing their own channel. That channel holds the window, the mean logic and the reference side of the crossbar (bank select and one shared write bus), so only the window's sample bus and the band's control cross the north SRAM row.
+- Peak search and the motion fit sit near the L's inner corner, beside the notch edges that carry the planner ports.
+- The register slave and the BIST controller sit along the south edge, by the register and test ports. BIST addresses, data and commands are broadcast and compared in the wrappers.
+- Macros keep a 40 um halo and clear the outline's edges by the same. The macros' obstructions cover Metal1 to Metal4, so vertical routing passes through the gaps between macros on Metal2 and Metal4, at about 160 tracks each in an 80 um gap.
+
+Pins
+~~~~
+
+The pixel stream enters on the west edge. `plan_in` crosses the notch's south-facing inner edge and `plan_out` its west-facing inner edge. The core clock and reset, the register port and the test port sit on the south edge. Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+The grid has Metal1 follow-pin rails, Metal5 horizontal straps that also cross the SRAMs' vertical Metal4 supply pins, and TopMetal1 vertical straps. No signal or clock uses TopMetal1. The chip's TopMetal2 straps feed each rail at five taps, none over the notch. With a bounding box of width W and height H they are taken at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H), on the nearest TopMetal1 strap of each net. For the starting box of 3,550 x 2,150 um that is (592, 538), (1775, 538), (2958, 538), (592, 1720) and (1775, 1720) um. The notch starts at x = 2,367 um and y = 1,290 um, so no tap lies over it.
+
+The power virus is about 110 mW: a pass reads two spectrum SRAMs and writes two (9.7 and 11.8 mW each when busy at 106 MHz), the reference banks are read at most every other cycle, and the logic adds about 60 mW. The limit is 2% of drop at 1.25 times that load, and static drop is linear in current, so the limit at the virus's own load is 1.6%. The inner corner is fed from one side only, because the straps end at the notch, and the east end of the lower band is far from every tap, so both are expected hot spots.
+
+Sizes and margins
+-----------------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner the 1024x64 macro's clock to DOUT is 7.3 ns (6.4 ns for the 512x64). With 5% late derate that is 7.67 ns of the 9.433 ns period, and the setup uncertainty takes 0.3 ns, which leaves about 1.2 ns for the register's setup, the wire from the pin and the clock's own derate. About 0.9 ns remains with the SRAM clock balanced to the registers, so DOUT goes straight into a register in the wrapper, placed at the pin edge, with no logic before it, and no useful skew is planned.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The macros' input hold time is up to 1.05 ns, which no register meets directly at the fast corner. A 1024x64 macro has 283 input pins and a 512x64 macro 281 (functional and BIST), about 3,400 in all, but the byte masks are tied and the BIST inputs are broadcast. Delay cells therefore go once per driving net: about 77 functional nets a macro and about 140 broadcast BIST nets, some 1,100 delay cells, a few percent of the block's cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside, after 0.3 ns uncertainty
+     - design
+   * - pixel stream, 20 ns
+     - 9 ns in and out
+     - 10.7 ns
+     - input skid register and `pix_tready` from a register
+   * - planner, 9.433 ns
+     - 3.8 ns in, 4.7 ns out
+     - 5.3 ns in, 4.4 ns out
+     - skid buffer registers on both sides, `plan_in_ready` registered
+   * - register port, 18.866 ns
+     - 7.5 ns in and out
+     - 11.1 ns
+     - registered AXI4-Lite channels
+   * - test port in shift, 40 ns
+     - 40% of 40 ns
+     - 23.7 ns
+     - scan data from the chain's first and last flops
