@@ -1,0 +1,124 @@
+gingham-trk design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The strip's row passes touch only rows 8 to 23, so the first column pass pairs data rows with rows that still hold the previous strip's result, or random contents after reset.
+     - serious
+     - The first forward column pass reads rows 0 to 7 and 24 to 31 as zero.
+     - `track` (two different strips back to back, first strip after reset); gate simulation from random starts
+   * - R2
+     - A band clamped to lines 0 to 31 moves strip 0's zero shift by 8 lines, so two lines of upward motion fall outside the computed rows. Strip 7 mirrors this.
+     - serious
+     - The band is never shifted. Lines outside the frame read as zero.
+     - `track` (frames shifted by +3 and -3 lines, strips 0 and 7 against the model)
+   * - R3
+     - A butterfly with W = exp(-j pi/4) grows one component by 1 + sqrt(2): a = 14,000 and b = 14,000 + j14,000 give 33,799.
+     - serious
+     - Per-pass shifts of 0, 1 or 2 bits at 13,573 and 27,146, a saturating butterfly as backstop, and the product's own shift.
+     - model tests (the vector), butterfly unit bench (the vector), `bfp` (full-scale images against the model)
+   * - R4
+     - Without mean removal the window's self-correlation wins: a true shift of (-3, -5) was reported as (0, -3).
+     - serious
+     - Strip and band means are subtracted in the first row pass. The band has no vertical taper, as the model study shows.
+     - shift-recovery study in the specification, `track` (shifts at 8 lines and 32 pixels, and beyond)
+   * - R5
+     - `mbist_en` rising in a column pass loses pixels and leaves March patterns in the reference and band buffers. The datasheet forbids access around `A_BIST_EN` changes, and neither Liberty nor the SRAM model checks it.
+     - serious
+     - `mbist_en` is synchronized, BIST starts with the sequencer idle and functional `A_MEN` low around the change, the data ports are blocked, and reference, band and history are invalid on exit.
+     - `mbist` (entry and exit in mid-pass), assertion in each SRAM wrapper
+   * - R6
+     - An asynchronous clear of the register domain in mid-cycle can make core flops that read its configuration go metastable, and a core reset alone changes planner port signals in mid-cycle.
+     - serious
+     - Core and register resets assert and release through synchronizers on their own clocks. The core copies its configuration at each strip start.
+     - `resets` (each reset alone at several phases in mid-traffic, and an access in the first cycle after it)
+   * - R7
+     - A band read before its strip mixes new and old reference lines, and a history that spans two references gives false torsion.
+     - serious
+     - Capture starts at the next start of frame, `plan_in` passes with the last correction during it, and the history is cleared and the correction rebased afterwards.
+     - `capture` (a capture during tracking with motion between the references)
+   * - R8
+     - Four macros with 40 um halos need 3,458 um in a 3,450 um box, and about 1,100 nets would cross the north SRAM row through about 1,130 tracks.
+     - serious
+     - The window and the reference side of the crossbar sit in the reference group's channel, gaps are at least 80 um, and the box is about 3,550 x 2,150 um.
+     - crossing count in the floorplan section, global-route congestion map of the first placement
+   * - R9
+     - Useful skew to the SRAMs spends the skew target and saves no hold cells.
+     - minor
+     - SRAM clocks are balanced with the registers, and hold delay cells go once per net.
+     - clock skew and hold-cell count of the first tree
+   * - R10
+     - A pass reads two spectrum SRAMs and writes two, so the virus cannot keep all twelve busy. The estimate falls from 190 to about 110 mW.
+     - minor
+     - Restated budget. BIST tests one buffer pair at a time.
+     - power of `power_virus` and of the BIST run
+   * - R11
+     - The lower band's east end is 1,345 um from its nearest tap, so the inner corner may not be the worst spot.
+     - minor
+     - ECO sites are taken from the IR map.
+     - IR maps before and after the ECO
+   * - R12
+     - The `axil_clk` phase offset was not budgeted. A divider's clock-to-Q alone is 0.1 to 0.5 ns.
+     - minor
+     - A 0.3 ns window at the pins, modelled as source latency.
+     - hold between the two clocks at both corners
+   * - R13
+     - A one-cycle core event between `axil_clk` edges is missed, and a register strobe is seen on two core edges.
+     - minor
+     - Events and commands are held as levels with return-to-zero handshakes.
+     - `events` (counts against strips processed, a command acted on once)
+   * - R14
+     - After a pixel reset at line 9 the core would fill the strip from the restarted frame.
+     - minor
+     - A restart mark passes the FIFO and the core drops the strip.
+     - `restart` (pixel reset after nine lines, start of frame in mid-strip)
+   * - R15
+     - One shift of 5 pixels with seven empty entries at zero gives 0.625 pixels of translation and false torsion.
+     - minor
+     - The fit uses only valid entries, and torsion needs two or more.
+     - `history` (first strips after enable, a rejected strip)
+   * - R16
+     - A strip has 37 passes, not 25. The strip period is about 34,700 cycles.
+     - minor
+     - Table corrected.
+     - `workload` (measured strip cycles)
+   * - R17
+     - Band lines outside the frame read as zero before the mean is subtracted, so they become a false dark edge. On an identical reference with line groups at 105, 95 and 100, strip 0 correlates higher at -8 lines than at zero.
+     - serious
+     - The band mean is taken over the lines inside the frame, and lines outside the frame are zero after the subtraction.
+     - model tests (the case worked through), `track` (strips 0 and 7 on such a reference)
+   * - R18
+     - A start of frame between strips, after the next band has been prepared, makes the core correlate strip 0 with band 4.
+     - serious
+     - A start of frame at the FIFO head while the prepared band is not band 0 discards the band, keeps the beat in the FIFO and transforms band 0.
+     - `restart` (start of frame and pixel reset between strips)
+   * - R19
+     - After a blink the history is empty and the fit has no defined result. Two valid entries from the same strip position make the torsion denominator zero.
+     - serious
+     - With no valid entry the correction is held. Torsion is held until valid entries cover two strip positions.
+     - `history` (a blink, two entries at one position), model tests
+   * - R20
+     - A capture interrupted after 70 lines leaves a reference made of two frames, which shows as false torsion in every later frame.
+     - serious
+     - The reference is invalid from the start of a capture and valid only after all 128 lines. An interrupted capture restarts at the next start of frame.
+     - `capture` (pixel reset and early start of frame during a capture)
+   * - R21
+     - A capture command written during a core reset is lost if it is a pulse, and a toggle reset in one domain alone creates a false command.
+     - serious
+     - The command is a level in `trk_regs` until the core acknowledges it, with a return-to-zero handshake. A command written during a core reset stays pending.
+     - `resets` (command during a core reset, each reset alone after a capture)
+   * - R22
+     - With asynchronous clears, reset assertion reaches flops that drive `trk_regs` and `plan_out_valid` through paths that timing analysis does not check.
+     - serious
+     - Every register of the core and register domains takes its reset through its D input, so setup and hold checks cover reset assertion.
+     - `resets` (outputs sampled before each edge), sign-off setup and hold in every mode
