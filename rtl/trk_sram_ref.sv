@@ -1,0 +1,81 @@
+// Reference SRAM wrapper: 512x64 macro, read data register and local BIST compare.
+module trk_sram_ref (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // functional port, driven from registers in the crossbar
+    input  logic        men,
+    input  logic        wen,
+    input  logic        ren,
+    input  logic [8:0]  addr,
+    input  logic [63:0] din,
+    output logic [63:0] dout,           // registered read data
+
+    // BIST port from the March controller
+    input  logic        bist_en,
+    input  logic        bist_men,
+    input  logic        bist_wen,
+    input  logic        bist_ren,
+    input  logic [8:0]  bist_addr,
+    input  logic [63:0] bist_din,
+    input  logic        bist_compare,
+    input  logic [63:0] bist_expect,
+    input  logic        bist_clear,
+    output logic        bist_fail
+);
+
+    logic [63:0] macro_dout;
+    logic [1:0]  select_q;              // bist_men delayed to the cycle of its read data
+
+    // MACRO
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (men),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_men),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_din),
+        .A_BIST_BM   ({64{1'b1}})
+    );
+
+    // READ DATA REGISTER
+    // Clock to DOUT takes most of the period, so nothing may sit before this register.
+    always_ff @(posedge clk) begin
+        dout <= macro_dout;
+    end
+
+    // BIST COMPARE
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            select_q <= 2'b00;
+            bist_fail <= 1'b0;
+        end else begin
+            select_q <= {select_q[0], bist_men};
+            if (bist_clear) begin
+                bist_fail <= 1'b0;
+            end else if (bist_compare && select_q[1] && (dout != bist_expect)) begin
+                bist_fail <= 1'b1;
+            end
+        end
+    end
+
+    // DATASHEET RULE
+    // The macro allows no access in the cycle before and the cycle after A_BIST_EN changes.
+    property quiet_around_bist_change;
+        @(posedge clk) disable iff (!rst_n)
+        (bist_en != $past(bist_en)) |-> (!men && !$past(men) && !bist_men && !$past(bist_men));
+    endproperty
+
+    assert property (quiet_around_bist_change);
+
+endmodule

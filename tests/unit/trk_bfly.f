@@ -1,0 +1,2 @@
+rtl/trk_bfly.sv
+tests/unit/trk_bfly_tb.sv
