@@ -1,0 +1,426 @@
+// Shift history, least-squares motion fit and the corrected planner offsets.
+module trk_fit (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // CONTROL FROM TRK_CTRL
+    input  logic        enable,             // copied CTRL.ENABLE
+    input  logic        hold,               // BIST: both planner channels idle
+    input  logic        history_clear,
+    input  logic        base_load,          // base = C
+    input  logic        correction_zero,    // base = C = 0
+    input  logic [15:0] gain_x,             // copied at strip start, Q8.8
+    input  logic [15:0] gain_y,
+    input  logic [15:0] gain_t,
+    input  logic        push,
+    input  logic        push_valid,
+    input  logic [2:0]  push_strip,
+    input  logic [15:0] push_sx,            // Q8
+    input  logic [15:0] push_sy,
+
+    // PLANNER
+    input  logic        plan_in_valid,
+    output logic        plan_in_ready,
+    input  logic [47:0] plan_in_data,
+    output logic        plan_out_valid,
+    input  logic        plan_out_ready,
+    output logic [47:0] plan_out_data,
+
+    // STATUS
+    output logic [7:0]  history_valid,      // bit 0 newest
+    output logic [15:0] last_sx,
+    output logic [15:0] last_sy,
+    output logic [2:0]  last_strip,
+    output logic        last_valid,
+    output logic [15:0] corr_x,
+    output logic [15:0] corr_y,
+    output logic [15:0] corr_t,
+    output logic        busy
+);
+
+    function automatic logic [15:0] sat16(input logic signed [31:0] value);
+        if (value > 32'sd32767) begin
+            return 16'h7FFF;
+        end else if (value < -32'sd32768) begin
+            return 16'h8000;
+        end else begin
+            return value[15:0];
+        end
+    endfunction
+
+    // HISTORY
+    logic [7:0]  hist_valid_q;
+    logic [2:0]  hist_strip_q [8];
+    logic [15:0] hist_sx_q [8];
+    logic [15:0] hist_sy_q [8];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || history_clear) begin
+            hist_valid_q <= '0;
+            for (int i = 0; i < 8; i++) begin
+                hist_strip_q[i] <= '0;
+                hist_sx_q[i]    <= '0;
+                hist_sy_q[i]    <= '0;
+            end
+        end else if (push) begin
+            hist_valid_q <= {hist_valid_q[6:0], push_valid};
+            hist_strip_q[0] <= push_strip;
+            hist_sx_q[0]    <= push_sx;
+            hist_sy_q[0]    <= push_sy;
+            for (int i = 1; i < 8; i++) begin
+                hist_strip_q[i] <= hist_strip_q[i-1];
+                hist_sx_q[i]    <= hist_sx_q[i-1];
+                hist_sy_q[i]    <= hist_sy_q[i-1];
+            end
+        end
+    end
+
+    // FIT SEQUENCE
+    typedef enum logic [3:0] {
+        FIT_IDLE,
+        FIT_SUM,
+        FIT_CHECK,
+        FIT_DIV_X,
+        FIT_DIV_Y,
+        FIT_MUL_N,
+        FIT_MUL_K,
+        FIT_DEN,
+        FIT_DIV_T,
+        FIT_MUL_GX,
+        FIT_MUL_GY,
+        FIT_MUL_GT,
+        FIT_COMMIT
+    } fit_state_t;
+
+    fit_state_t  state_q;
+    logic        launched_q;                // the unit of this step has been started
+    logic [2:0]  index_q;
+
+    logic [3:0]  n_q;                       // valid entries
+    logic [7:0]  strips_seen_q;             // strip positions among them
+    logic signed [18:0] sum_sx_q;
+    logic signed [18:0] sum_sy_q;
+    logic signed [21:0] sum_ksx_q;
+    logic [5:0]  sum_k_q;
+    logic [8:0]  sum_kk_q;
+
+    logic signed [15:0] tx_q;
+    logic signed [15:0] ty_q;
+    logic signed [15:0] tt_q;
+    logic signed [39:0] n_ksx_q;            // n * sum(k * sx)
+    logic signed [27:0] numerator_q;
+    logic [15:0] denominator_q;
+    logic [15:0] new_x_q;
+    logic [15:0] new_y_q;
+    logic [15:0] new_t_q;
+
+    logic [15:0] base_x_q;
+    logic [15:0] base_y_q;
+    logic [15:0] base_t_q;
+    logic [15:0] corr_x_q;
+    logic [15:0] corr_y_q;
+    logic [15:0] corr_t_q;
+
+    logic        abort;
+    logic        torsion;
+    logic        entry_valid;
+    logic [2:0]  entry_strip;
+    logic signed [15:0] entry_sx;
+    logic signed [15:0] entry_sy;
+    logic signed [18:0] entry_ksx;
+
+    assign abort   = history_clear || base_load || correction_zero;
+    assign torsion = (strips_seen_q & (strips_seen_q - 8'd1)) != 8'd0;
+
+    assign entry_valid = hist_valid_q[index_q];
+    assign entry_strip = hist_strip_q[index_q];
+    assign entry_sx    = $signed(hist_sx_q[index_q]);
+    assign entry_sy    = $signed(hist_sy_q[index_q]);
+    assign entry_ksx   = $signed({16'd0, entry_strip}) * 19'(entry_sx);
+
+    // shared units
+    logic               div_start;
+    logic signed [27:0] div_dividend;
+    logic        [15:0] div_divisor;
+    logic               div_done;
+    logic signed [27:0] div_quotient;
+    logic               mul_start;
+    logic signed [23:0] mul_multiplicand;
+    logic signed [15:0] mul_multiplier;
+    logic               mul_done;
+    logic signed [39:0] mul_product;
+
+    trk_fit_div u_div (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (div_start),
+        .dividend (div_dividend),
+        .divisor  (div_divisor),
+        .done     (div_done),
+        .quotient (div_quotient)
+    );
+
+    trk_fit_mul u_mul (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .start        (mul_start),
+        .multiplicand (mul_multiplicand),
+        .multiplier   (mul_multiplier),
+        .done         (mul_done),
+        .product      (mul_product)
+    );
+
+    always_comb begin
+        div_start        = 1'b0;
+        div_dividend     = 28'(sum_sx_q);
+        div_divisor      = {12'd0, n_q};
+        mul_start        = 1'b0;
+        mul_multiplicand = 24'(sum_ksx_q);
+        mul_multiplier   = {12'd0, n_q};
+        case (state_q)
+            FIT_DIV_X: begin
+                div_start = !launched_q;
+            end
+            FIT_DIV_Y: begin
+                div_start    = !launched_q;
+                div_dividend = 28'(sum_sy_q);
+            end
+            FIT_MUL_N: begin
+                mul_start = !launched_q;
+            end
+            FIT_MUL_K: begin
+                mul_start        = !launched_q;
+                mul_multiplicand = 24'(sum_sx_q);
+                mul_multiplier   = {10'd0, sum_k_q};
+            end
+            FIT_DIV_T: begin
+                div_start    = !launched_q;
+                div_dividend = numerator_q;
+                div_divisor  = denominator_q;
+            end
+            FIT_MUL_GX: begin
+                mul_start        = !launched_q;
+                mul_multiplicand = 24'(tx_q);
+                mul_multiplier   = $signed(gain_x);
+            end
+            FIT_MUL_GY: begin
+                mul_start        = !launched_q;
+                mul_multiplicand = 24'(ty_q);
+                mul_multiplier   = $signed(gain_y);
+            end
+            FIT_MUL_GT: begin
+                mul_start        = !launched_q;
+                mul_multiplicand = 24'(tt_q);
+                mul_multiplier   = $signed(gain_t);
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // correction from the product of a step, >>> 8 and added to the base
+    logic signed [31:0] scaled;
+    logic [15:0] base_sel;
+    logic [15:0] corrected;
+
+    always_comb begin
+        case (state_q)
+            FIT_MUL_GY: base_sel = base_y_q;
+            FIT_MUL_GT: base_sel = base_t_q;
+            default:    base_sel = base_x_q;
+        endcase
+    end
+
+    assign scaled    = 32'(mul_product >>> 8);
+    assign corrected = sat16(32'($signed(base_sel)) + scaled);
+
+    logic step_done;
+
+    assign step_done = launched_q && ((state_q == FIT_DIV_X || state_q == FIT_DIV_Y || state_q == FIT_DIV_T)
+                                      ? div_done : mul_done);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || abort) begin
+            state_q    <= FIT_IDLE;
+            launched_q <= 1'b0;
+            index_q    <= '0;
+        end else if (push) begin
+            state_q    <= FIT_SUM;
+            launched_q <= 1'b0;
+            index_q    <= '0;
+        end else begin
+            case (state_q)
+                FIT_IDLE: begin
+                end
+                FIT_SUM: begin
+                    index_q <= index_q + 3'd1;
+                    if (index_q == 3'd7) begin
+                        state_q <= FIT_CHECK;
+                    end
+                end
+                FIT_CHECK: begin
+                    // with no valid entry the correction is held
+                    state_q <= (n_q == 4'd0) ? FIT_IDLE : FIT_DIV_X;
+                end
+                FIT_DEN: begin
+                    state_q <= FIT_DIV_T;
+                end
+                FIT_COMMIT: begin
+                    state_q <= FIT_IDLE;
+                end
+                default: begin
+                    launched_q <= 1'b1;
+                    if (step_done) begin
+                        launched_q <= 1'b0;
+                        case (state_q)
+                            FIT_DIV_X:  state_q <= FIT_DIV_Y;
+                            FIT_DIV_Y:  state_q <= torsion ? FIT_MUL_N : FIT_MUL_GX;
+                            FIT_MUL_N:  state_q <= FIT_MUL_K;
+                            FIT_MUL_K:  state_q <= FIT_DEN;
+                            FIT_DIV_T:  state_q <= FIT_MUL_GX;
+                            FIT_MUL_GX: state_q <= FIT_MUL_GY;
+                            FIT_MUL_GY: state_q <= torsion ? FIT_MUL_GT : FIT_COMMIT;
+                            default:    state_q <= FIT_COMMIT;
+                        endcase
+                    end
+                end
+            endcase
+        end
+    end
+
+    // sums over the valid entries
+    always_ff @(posedge clk) begin
+        if (push) begin
+            n_q           <= '0;
+            strips_seen_q <= '0;
+            sum_sx_q      <= '0;
+            sum_sy_q      <= '0;
+            sum_ksx_q     <= '0;
+            sum_k_q       <= '0;
+            sum_kk_q      <= '0;
+        end else if (state_q == FIT_SUM && entry_valid) begin
+            n_q                        <= n_q + 4'd1;
+            strips_seen_q[entry_strip] <= 1'b1;
+            sum_sx_q                   <= sum_sx_q + 19'(entry_sx);
+            sum_sy_q                   <= sum_sy_q + 19'(entry_sy);
+            sum_ksx_q                  <= sum_ksx_q + 22'(entry_ksx);
+            sum_k_q                    <= sum_k_q + 6'(entry_strip);
+            sum_kk_q                   <= sum_kk_q + 9'(entry_strip * entry_strip);
+        end
+    end
+
+    // step results
+    always_ff @(posedge clk) begin
+        if (step_done && div_done) begin
+            case (state_q)
+                FIT_DIV_X: tx_q <= div_quotient[15:0];
+                FIT_DIV_Y: ty_q <= div_quotient[15:0];
+                default:   tt_q <= sat16(32'(div_quotient));
+            endcase
+        end
+        if (step_done && mul_done) begin
+            case (state_q)
+                FIT_MUL_N:  n_ksx_q     <= mul_product;
+                FIT_MUL_K:  numerator_q <= 28'(n_ksx_q - mul_product);
+                FIT_MUL_GX: new_x_q     <= corrected;
+                FIT_MUL_GY: new_y_q     <= corrected;
+                default:    new_t_q     <= corrected;
+            endcase
+        end
+        if (state_q == FIT_DEN) begin
+            denominator_q <= ({12'd0, n_q} * {7'd0, sum_kk_q}) - ({10'd0, sum_k_q} * {10'd0, sum_k_q});
+        end
+    end
+
+    // CORRECTION AND BASE
+    always_ff @(posedge clk) begin
+        if (!rst_n || correction_zero) begin
+            base_x_q <= '0;
+            base_y_q <= '0;
+            base_t_q <= '0;
+            corr_x_q <= '0;
+            corr_y_q <= '0;
+            corr_t_q <= '0;
+        end else if (base_load) begin
+            base_x_q <= corr_x_q;
+            base_y_q <= corr_y_q;
+            base_t_q <= corr_t_q;
+        end else if (state_q == FIT_COMMIT) begin
+            corr_x_q <= new_x_q;
+            corr_y_q <= new_y_q;
+            if (torsion) begin
+                corr_t_q <= new_t_q;
+            end
+        end
+    end
+
+    // PLANNER PATH
+    // Two-entry skid buffer. plan_in_ready comes from flops only, and the
+    // correction is added as an offset is accepted.
+    logic        out_valid_q;
+    logic [47:0] out_data_q;
+    logic        skid_valid_q;
+    logic [47:0] skid_data_q;
+    logic        hold_q;
+
+    logic        in_fire;
+    logic        out_free;
+    logic [47:0] in_corrected;
+
+    assign in_fire  = plan_in_valid && plan_in_ready;
+    assign out_free = !out_valid_q || (plan_out_valid && plan_out_ready);
+
+    always_comb begin
+        in_corrected = plan_in_data;
+        if (enable) begin
+            in_corrected[15:0]  = sat16(32'($signed(plan_in_data[15:0])) + 32'($signed(corr_x_q)));
+            in_corrected[31:16] = sat16(32'($signed(plan_in_data[31:16])) + 32'($signed(corr_y_q)));
+            in_corrected[47:32] = sat16(32'($signed(plan_in_data[47:32])) + 32'($signed(corr_t_q)));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_q       <= 1'b0;
+            out_valid_q  <= 1'b0;
+            skid_valid_q <= 1'b0;
+        end else begin
+            hold_q <= hold;
+            if (out_free) begin
+                if (skid_valid_q) begin
+                    out_valid_q  <= 1'b1;
+                    skid_valid_q <= 1'b0;
+                end else begin
+                    out_valid_q <= in_fire;
+                end
+            end else if (in_fire) begin
+                skid_valid_q <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (out_free) begin
+            out_data_q <= skid_valid_q ? skid_data_q : in_corrected;
+        end
+        if (!skid_valid_q && !out_free && in_fire) begin
+            skid_data_q <= in_corrected;
+        end
+    end
+
+    assign plan_in_ready  = rst_n && !skid_valid_q && !hold_q;
+    assign plan_out_valid = out_valid_q && !hold_q;
+    assign plan_out_data  = out_data_q;
+
+    // STATUS
+    assign history_valid = hist_valid_q;
+    assign last_sx       = hist_sx_q[0];
+    assign last_sy       = hist_sy_q[0];
+    assign last_strip    = hist_strip_q[0];
+    assign last_valid    = hist_valid_q[0];
+    assign corr_x        = corr_x_q;
+    assign corr_y        = corr_y_q;
+    assign corr_t        = corr_t_q;
+    assign busy          = (state_q != FIT_IDLE);
+
+endmodule

@@ -1,0 +1,229 @@
+// Pixel stream input with a skid buffer on pix_clk and an asynchronous FIFO into clk_core.
+module trk_pix_if (
+    // PIXEL SIDE
+    input  logic        pix_clk,
+    input  logic        pix_rst_n,          // asserts asynchronously
+    input  logic [31:0] pix_tdata,
+    input  logic        pix_tvalid,
+    output logic        pix_tready,
+    input  logic        pix_tlast,
+    input  logic        pix_tuser,
+
+    // CORE SIDE
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        hold,               // flop output in trk_ctrl, high during BIST
+    output logic        head_valid,
+    output logic        head_restart,
+    output logic        head_sof,
+    output logic        head_eol,
+    output logic [31:0] head_data,
+    input  logic        pop
+);
+
+    localparam int DEPTH = 16;
+    localparam int WIDTH = 35;              // {restart, sof, eol, data}
+
+    logic [WIDTH-1:0] mem_q [DEPTH];
+
+    // PIXEL DOMAIN
+    logic        pix_up_q;                  // low while the pixel side is in reset
+    logic        flush_ack_q;
+    logic        restart_q;                 // restart mark still to be written
+    logic        ready_q;
+    logic        main_valid_q;
+    logic [33:0] main_q;
+    logic        skid_valid_q;
+    logic [33:0] skid_q;
+    logic [4:0]  wr_bin_q;
+    logic [4:0]  wr_gray_q;
+
+    logic        flush_req_pix;
+    logic        hold_pix;
+    logic [4:0]  rd_gray_pix;
+
+    // core domain
+    logic        flush_req_q;               // set by core reset until the pixel side acknowledges
+    logic [4:0]  rd_bin_q;
+    logic [4:0]  rd_gray_q;
+    logic        head_valid_q;
+    logic [WIDTH-1:0] word_q;
+    logic [4:0]  wr_gray_core;
+    logic        pix_up_core;
+    logic        flush_ack_core;
+
+    trk_sync #(.WIDTH(1)) u_sync_flush (
+        .clk      (pix_clk),
+        .async_in (flush_req_q),
+        .sync_out (flush_req_pix)
+    );
+
+    trk_sync #(.WIDTH(1)) u_sync_hold (
+        .clk      (pix_clk),
+        .async_in (hold),
+        .sync_out (hold_pix)
+    );
+
+    trk_sync #(.WIDTH(5)) u_rd_sync (
+        .clk      (pix_clk),
+        .async_in (rd_gray_q),
+        .sync_out (rd_gray_pix)
+    );
+
+    logic        pix_clear;
+    logic        full;
+    logic        write_restart;
+    logic        write_beat;
+    logic        write;
+    logic        accept;
+    logic        main_free;
+    logic [4:0]  wr_bin_next;
+    logic        skid_valid_next;
+
+    // The FIFO is held empty while the pixel side is in reset and while the
+    // core asks for a flush, until the core has seen the acknowledge fall.
+    assign pix_clear     = !pix_up_q || flush_req_pix || flush_ack_q;
+    assign full          = (wr_gray_q == {~rd_gray_pix[4:3], rd_gray_pix[2:0]});
+    assign write_restart = restart_q && !pix_clear && !full;
+    assign write_beat    = main_valid_q && !restart_q && !pix_clear && !full;
+    assign write         = write_restart || write_beat;
+    assign accept        = pix_tvalid && pix_tready;
+    assign main_free     = !main_valid_q || write_beat;
+    assign wr_bin_next   = wr_bin_q + 5'd1;
+
+    assign pix_tready = ready_q && !pix_clear && !hold_pix;
+
+    always_comb begin
+        skid_valid_next = skid_valid_q;
+        if (pix_clear) begin
+            skid_valid_next = 1'b0;
+        end else if (skid_valid_q && main_free) begin
+            skid_valid_next = 1'b0;
+        end else if (accept && !main_free) begin
+            skid_valid_next = 1'b1;
+        end
+    end
+
+    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+        if (!pix_rst_n) begin
+            pix_up_q     <= 1'b0;
+            flush_ack_q  <= 1'b0;
+            restart_q    <= 1'b1;
+            ready_q      <= 1'b0;
+            main_valid_q <= 1'b0;
+            main_q       <= '0;
+            skid_valid_q <= 1'b0;
+            skid_q       <= '0;
+            wr_bin_q     <= '0;
+            wr_gray_q    <= '0;
+        end else begin
+            pix_up_q    <= 1'b1;
+            flush_ack_q <= flush_req_pix;
+            ready_q     <= !skid_valid_next;
+
+            // skid buffer
+            if (pix_clear) begin
+                main_valid_q <= 1'b0;
+            end else if (skid_valid_q) begin
+                if (main_free) begin
+                    main_q <= skid_q;
+                end
+            end else if (accept && main_free) begin
+                main_valid_q <= 1'b1;
+                main_q       <= {pix_tuser, pix_tlast, pix_tdata};
+            end else if (write_beat) begin
+                main_valid_q <= 1'b0;
+            end
+            if (!skid_valid_q && accept && !main_free) begin
+                skid_q <= {pix_tuser, pix_tlast, pix_tdata};
+            end
+            skid_valid_q <= skid_valid_next;
+
+            // write pointer and restart mark
+            if (pix_clear) begin
+                restart_q <= 1'b1;
+                wr_bin_q  <= '0;
+                wr_gray_q <= '0;
+            end else if (write) begin
+                if (write_restart) begin
+                    restart_q <= 1'b0;
+                end
+                wr_bin_q  <= wr_bin_next;
+                wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
+            end
+        end
+    end
+
+    always_ff @(posedge pix_clk) begin
+        if (write) begin
+            mem_q[wr_bin_q[3:0]] <= write_restart ? {1'b1, 34'd0} : {1'b0, main_q};
+        end
+    end
+
+    // CORE DOMAIN
+    trk_sync #(.WIDTH(5)) u_wr_sync (
+        .clk      (clk),
+        .async_in (wr_gray_q),
+        .sync_out (wr_gray_core)
+    );
+
+    trk_sync #(.WIDTH(1)) u_sync_up (
+        .clk      (clk),
+        .async_in (pix_up_q),
+        .sync_out (pix_up_core)
+    );
+
+    trk_sync #(.WIDTH(1)) u_sync_ack (
+        .clk      (clk),
+        .async_in (flush_ack_q),
+        .sync_out (flush_ack_core)
+    );
+
+    logic        core_clear;
+    logic        empty;
+    logic        load;
+    logic [4:0]  rd_bin_next;
+
+    assign core_clear  = flush_req_q || flush_ack_core || !pix_up_core;
+    assign empty       = (rd_gray_q == wr_gray_core);
+    assign load        = (!head_valid_q || pop) && !empty;
+    assign rd_bin_next = rd_bin_q + 5'd1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            flush_req_q  <= 1'b1;
+            rd_bin_q     <= '0;
+            rd_gray_q    <= '0;
+            head_valid_q <= 1'b0;
+        end else begin
+            if (flush_ack_core) begin
+                flush_req_q <= 1'b0;
+            end
+            if (core_clear) begin
+                rd_bin_q     <= '0;
+                rd_gray_q    <= '0;
+                head_valid_q <= 1'b0;
+            end else if (load) begin
+                rd_bin_q     <= rd_bin_next;
+                rd_gray_q    <= rd_bin_next ^ (rd_bin_next >> 1);
+                head_valid_q <= 1'b1;
+            end else if (pop) begin
+                head_valid_q <= 1'b0;
+            end
+        end
+    end
+
+    // Entries are read only after their pointer has passed the synchronizer.
+    always_ff @(posedge clk) begin
+        if (!core_clear && load) begin
+            word_q <= mem_q[rd_bin_q[3:0]];
+        end
+    end
+
+    assign head_valid   = head_valid_q;
+    assign head_restart = word_q[34];
+    assign head_sof     = word_q[33];
+    assign head_eol     = word_q[32];
+    assign head_data    = word_q[31:0];
+
+endmodule
