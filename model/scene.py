@@ -46,11 +46,11 @@ def _vessel(canvas, rng, start, heading, length, width, depth, branch=True):
     canvas -= depth * np.exp(-distance / (2 * sigma ** 2))
 
 
-def make_scene(seed, size=CANVAS, vessels=5, texture=8.0, background=8.0):
+def make_scene(seed, size=CANVAS, vessels=5, texture=10.0, background=8.0, grain=0.7):
     """Retina-like float scene: background near 100, fine texture, dark vessels."""
     rng = np.random.default_rng(seed)
     scene = 100 + background * _smooth_noise(rng, size, 32)
-    scene += texture * _smooth_noise(rng, size, 1.0)
+    scene += texture * _smooth_noise(rng, size, grain)
     disc = rng.uniform(0.2, 0.8, 2) * size
     for _ in range(vessels):
         heading = rng.uniform(0, 2 * np.pi)
