@@ -76,18 +76,19 @@ module trk_fit (
     end
 
     // FIT SEQUENCE
+    // Each quotient goes straight into its gain product, so the divider holds it meanwhile.
     typedef enum logic [3:0] {
         FIT_IDLE,
         FIT_SUM,
         FIT_CHECK,
         FIT_DIV_X,
+        FIT_MUL_GX,
         FIT_DIV_Y,
+        FIT_MUL_GY,
         FIT_MUL_N,
         FIT_MUL_K,
         FIT_DEN,
         FIT_DIV_T,
-        FIT_MUL_GX,
-        FIT_MUL_GY,
         FIT_MUL_GT,
         FIT_COMMIT
     } fit_state_t;
@@ -104,15 +105,11 @@ module trk_fit (
     logic [5:0]  sum_k_q;
     logic [8:0]  sum_kk_q;
 
-    logic signed [15:0] tx_q;
-    logic signed [15:0] ty_q;
-    logic signed [15:0] tt_q;
-    logic signed [39:0] n_ksx_q;            // n * sum(k * sx)
-    logic signed [27:0] numerator_q;
-    logic [15:0] denominator_q;
+    logic signed [25:0] n_ksx_q;            // n * sum(k * sx)
+    logic signed [25:0] numerator_q;
+    logic [11:0] denominator_q;
     logic [15:0] new_x_q;
     logic [15:0] new_y_q;
-    logic [15:0] new_t_q;
 
     logic [15:0] base_x_q;
     logic [15:0] base_y_q;
@@ -140,15 +137,15 @@ module trk_fit (
 
     // shared units
     logic               div_start;
-    logic signed [27:0] div_dividend;
-    logic        [15:0] div_divisor;
+    logic signed [25:0] div_dividend;
+    logic        [11:0] div_divisor;
     logic               div_done;
-    logic signed [27:0] div_quotient;
+    logic signed [25:0] div_quotient;
     logic               mul_start;
-    logic signed [23:0] mul_multiplicand;
+    logic signed [21:0] mul_multiplicand;
     logic signed [15:0] mul_multiplier;
     logic               mul_done;
-    logic signed [39:0] mul_product;
+    logic signed [33:0] mul_product;
 
     trk_fit_div u_div (
         .clk      (clk),
@@ -170,27 +167,40 @@ module trk_fit (
         .product      (mul_product)
     );
 
+    logic [15:0] quotient16;
+
+    assign quotient16 = sat16(32'(div_quotient));
+
     always_comb begin
         div_start        = 1'b0;
-        div_dividend     = 28'(sum_sx_q);
-        div_divisor      = {12'd0, n_q};
+        div_dividend     = 26'(sum_sx_q);
+        div_divisor      = {8'd0, n_q};
         mul_start        = 1'b0;
-        mul_multiplicand = 24'(sum_ksx_q);
-        mul_multiplier   = {12'd0, n_q};
+        mul_multiplicand = 22'($signed(quotient16));
+        mul_multiplier   = $signed(gain_x);
         case (state_q)
             FIT_DIV_X: begin
                 div_start = !launched_q;
             end
+            FIT_MUL_GX: begin
+                mul_start = !launched_q;
+            end
             FIT_DIV_Y: begin
                 div_start    = !launched_q;
-                div_dividend = 28'(sum_sy_q);
+                div_dividend = 26'(sum_sy_q);
+            end
+            FIT_MUL_GY: begin
+                mul_start      = !launched_q;
+                mul_multiplier = $signed(gain_y);
             end
             FIT_MUL_N: begin
-                mul_start = !launched_q;
+                mul_start        = !launched_q;
+                mul_multiplicand = sum_ksx_q;
+                mul_multiplier   = {12'd0, n_q};
             end
             FIT_MUL_K: begin
                 mul_start        = !launched_q;
-                mul_multiplicand = 24'(sum_sx_q);
+                mul_multiplicand = 22'(sum_sx_q);
                 mul_multiplier   = {10'd0, sum_k_q};
             end
             FIT_DIV_T: begin
@@ -198,46 +208,38 @@ module trk_fit (
                 div_dividend = numerator_q;
                 div_divisor  = denominator_q;
             end
-            FIT_MUL_GX: begin
-                mul_start        = !launched_q;
-                mul_multiplicand = 24'(tx_q);
-                mul_multiplier   = $signed(gain_x);
-            end
-            FIT_MUL_GY: begin
-                mul_start        = !launched_q;
-                mul_multiplicand = 24'(ty_q);
-                mul_multiplier   = $signed(gain_y);
-            end
             FIT_MUL_GT: begin
-                mul_start        = !launched_q;
-                mul_multiplicand = 24'(tt_q);
-                mul_multiplier   = $signed(gain_t);
+                mul_start      = !launched_q;
+                mul_multiplier = $signed(gain_t);
             end
             default: begin
             end
         endcase
     end
 
-    // correction from the product of a step, >>> 8 and added to the base
-    logic signed [31:0] scaled;
-    logic [15:0] base_sel;
+    // gain product >>> 8, added to the base
+    // The base of a step is registered while its product runs, to keep the
+    // selection out of the adder path.
+    logic [15:0] base_sel_q;
+    logic signed [24:0] with_base;
     logic [15:0] corrected;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         case (state_q)
-            FIT_MUL_GY: base_sel = base_y_q;
-            FIT_MUL_GT: base_sel = base_t_q;
-            default:    base_sel = base_x_q;
+            FIT_MUL_GY: base_sel_q <= base_y_q;
+            FIT_MUL_GT: base_sel_q <= base_t_q;
+            default:    base_sel_q <= base_x_q;
         endcase
     end
 
-    assign scaled    = 32'(mul_product >>> 8);
-    assign corrected = sat16(32'($signed(base_sel)) + scaled);
+    assign with_base = 25'(mul_product >>> 8) + 25'($signed(base_sel_q));
+    assign corrected = sat16(32'(with_base));
 
+    logic is_div_step;
     logic step_done;
 
-    assign step_done = launched_q && ((state_q == FIT_DIV_X || state_q == FIT_DIV_Y || state_q == FIT_DIV_T)
-                                      ? div_done : mul_done);
+    assign is_div_step = (state_q == FIT_DIV_X) || (state_q == FIT_DIV_Y) || (state_q == FIT_DIV_T);
+    assign step_done   = launched_q && (is_div_step ? div_done : mul_done);
 
     always_ff @(posedge clk) begin
         if (!rst_n || abort) begin
@@ -273,14 +275,14 @@ module trk_fit (
                     if (step_done) begin
                         launched_q <= 1'b0;
                         case (state_q)
-                            FIT_DIV_X:  state_q <= FIT_DIV_Y;
-                            FIT_DIV_Y:  state_q <= torsion ? FIT_MUL_N : FIT_MUL_GX;
+                            FIT_DIV_X:  state_q <= FIT_MUL_GX;
+                            FIT_MUL_GX: state_q <= FIT_DIV_Y;
+                            FIT_DIV_Y:  state_q <= FIT_MUL_GY;
+                            FIT_MUL_GY: state_q <= torsion ? FIT_MUL_N : FIT_COMMIT;
                             FIT_MUL_N:  state_q <= FIT_MUL_K;
                             FIT_MUL_K:  state_q <= FIT_DEN;
-                            FIT_DIV_T:  state_q <= FIT_MUL_GX;
-                            FIT_MUL_GX: state_q <= FIT_MUL_GY;
-                            FIT_MUL_GY: state_q <= torsion ? FIT_MUL_GT : FIT_COMMIT;
-                            default:    state_q <= FIT_COMMIT;
+                            FIT_DIV_T:  state_q <= FIT_MUL_GT;
+                            default:    state_q <= FIT_IDLE;
                         endcase
                     end
                 end
@@ -311,28 +313,27 @@ module trk_fit (
 
     // step results
     always_ff @(posedge clk) begin
-        if (step_done && div_done) begin
+        if (step_done) begin
             case (state_q)
-                FIT_DIV_X: tx_q <= div_quotient[15:0];
-                FIT_DIV_Y: ty_q <= div_quotient[15:0];
-                default:   tt_q <= sat16(32'(div_quotient));
-            endcase
-        end
-        if (step_done && mul_done) begin
-            case (state_q)
-                FIT_MUL_N:  n_ksx_q     <= mul_product;
-                FIT_MUL_K:  numerator_q <= 28'(n_ksx_q - mul_product);
                 FIT_MUL_GX: new_x_q     <= corrected;
                 FIT_MUL_GY: new_y_q     <= corrected;
-                default:    new_t_q     <= corrected;
+                FIT_MUL_N:  n_ksx_q     <= 26'(mul_product);
+                FIT_MUL_K:  numerator_q <= n_ksx_q - 26'(mul_product);
+                default: begin
+                end
             endcase
         end
         if (state_q == FIT_DEN) begin
-            denominator_q <= ({12'd0, n_q} * {7'd0, sum_kk_q}) - ({10'd0, sum_k_q} * {10'd0, sum_k_q});
+            denominator_q <= 12'({8'd0, n_q} * {3'd0, sum_kk_q}) - 12'({6'd0, sum_k_q} * {6'd0, sum_k_q});
         end
     end
 
     // CORRECTION AND BASE
+    // The three fields change together, in the cycle the last product is ready.
+    logic commit;
+
+    assign commit = (state_q == FIT_COMMIT) || (step_done && state_q == FIT_MUL_GT);
+
     always_ff @(posedge clk) begin
         if (!rst_n || correction_zero) begin
             base_x_q <= '0;
@@ -345,70 +346,81 @@ module trk_fit (
             base_x_q <= corr_x_q;
             base_y_q <= corr_y_q;
             base_t_q <= corr_t_q;
-        end else if (state_q == FIT_COMMIT) begin
+        end else if (commit) begin
             corr_x_q <= new_x_q;
             corr_y_q <= new_y_q;
-            if (torsion) begin
-                corr_t_q <= new_t_q;
+            if (state_q == FIT_MUL_GT) begin
+                corr_t_q <= corrected;
             end
         end
     end
 
     // PLANNER PATH
-    // Two-entry skid buffer. plan_in_ready comes from flops only, and the
-    // correction is added as an offset is accepted.
+    // Offsets enter a two-entry queue as they arrive, so plan_in_ready comes from
+    // flops only, and the correction in force is added as an offset moves to the
+    // output register.
+    logic [47:0] queue_q [2];
+    logic        write_slot_q;
+    logic        read_slot_q;
+    logic [1:0]  queue_count_q;
     logic        out_valid_q;
     logic [47:0] out_data_q;
-    logic        skid_valid_q;
-    logic [47:0] skid_data_q;
     logic        hold_q;
 
     logic        in_fire;
-    logic        out_free;
-    logic [47:0] in_corrected;
+    logic        out_fire;
+    logic        move;
+    logic [47:0] head;
+    logic [47:0] head_corrected;
 
     assign in_fire  = plan_in_valid && plan_in_ready;
-    assign out_free = !out_valid_q || (plan_out_valid && plan_out_ready);
+    assign out_fire = plan_out_valid && plan_out_ready;
+    assign move     = (queue_count_q != 2'd0) && (!out_valid_q || out_fire);
+    assign head     = queue_q[read_slot_q];
 
     always_comb begin
-        in_corrected = plan_in_data;
+        head_corrected = head;
         if (enable) begin
-            in_corrected[15:0]  = sat16(32'($signed(plan_in_data[15:0])) + 32'($signed(corr_x_q)));
-            in_corrected[31:16] = sat16(32'($signed(plan_in_data[31:16])) + 32'($signed(corr_y_q)));
-            in_corrected[47:32] = sat16(32'($signed(plan_in_data[47:32])) + 32'($signed(corr_t_q)));
+            head_corrected[15:0]  = sat16(32'($signed(head[15:0])) + 32'($signed(corr_x_q)));
+            head_corrected[31:16] = sat16(32'($signed(head[31:16])) + 32'($signed(corr_y_q)));
+            head_corrected[47:32] = sat16(32'($signed(head[47:32])) + 32'($signed(corr_t_q)));
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            hold_q       <= 1'b0;
-            out_valid_q  <= 1'b0;
-            skid_valid_q <= 1'b0;
+            hold_q        <= 1'b0;
+            write_slot_q  <= 1'b0;
+            read_slot_q   <= 1'b0;
+            queue_count_q <= '0;
+            out_valid_q   <= 1'b0;
         end else begin
             hold_q <= hold;
-            if (out_free) begin
-                if (skid_valid_q) begin
-                    out_valid_q  <= 1'b1;
-                    skid_valid_q <= 1'b0;
-                end else begin
-                    out_valid_q <= in_fire;
-                end
-            end else if (in_fire) begin
-                skid_valid_q <= 1'b1;
+            if (in_fire) begin
+                write_slot_q <= !write_slot_q;
+            end
+            if (move) begin
+                read_slot_q <= !read_slot_q;
+            end
+            queue_count_q <= queue_count_q + {1'b0, in_fire} - {1'b0, move};
+            if (move) begin
+                out_valid_q <= 1'b1;
+            end else if (out_fire) begin
+                out_valid_q <= 1'b0;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (out_free) begin
-            out_data_q <= skid_valid_q ? skid_data_q : in_corrected;
+        if (in_fire) begin
+            queue_q[write_slot_q] <= plan_in_data;
         end
-        if (!skid_valid_q && !out_free && in_fire) begin
-            skid_data_q <= in_corrected;
+        if (move) begin
+            out_data_q <= head_corrected;
         end
     end
 
-    assign plan_in_ready  = rst_n && !skid_valid_q && !hold_q;
+    assign plan_in_ready  = rst_n && (queue_count_q != 2'd2) && !hold_q;
     assign plan_out_valid = out_valid_q && !hold_q;
     assign plan_out_data  = out_data_q;
 

@@ -21,7 +21,7 @@ module trk_pix_if (
     input  logic        pop
 );
 
-    localparam int DEPTH = 16;
+    localparam int DEPTH = 8;
     localparam int WIDTH = 35;              // {restart, sof, eol, data}
 
     logic [WIDTH-1:0] mem_q [DEPTH];
@@ -35,20 +35,20 @@ module trk_pix_if (
     logic [33:0] main_q;
     logic        skid_valid_q;
     logic [33:0] skid_q;
-    logic [4:0]  wr_bin_q;
-    logic [4:0]  wr_gray_q;
+    logic [3:0]  wr_bin_q;
+    logic [3:0]  wr_gray_q;
 
     logic        flush_req_pix;
     logic        hold_pix;
-    logic [4:0]  rd_gray_pix;
+    logic [3:0]  rd_gray_pix;
 
     // core domain
     logic        flush_req_q;               // set by core reset until the pixel side acknowledges
-    logic [4:0]  rd_bin_q;
-    logic [4:0]  rd_gray_q;
+    logic [3:0]  rd_bin_q;
+    logic [3:0]  rd_gray_q;
     logic        head_valid_q;
     logic [WIDTH-1:0] word_q;
-    logic [4:0]  wr_gray_core;
+    logic [3:0]  wr_gray_core;
     logic        pix_up_core;
     logic        flush_ack_core;
 
@@ -64,7 +64,7 @@ module trk_pix_if (
         .sync_out (hold_pix)
     );
 
-    trk_sync #(.WIDTH(5)) u_rd_sync (
+    trk_sync #(.WIDTH(4)) u_rd_sync (
         .clk      (pix_clk),
         .async_in (rd_gray_q),
         .sync_out (rd_gray_pix)
@@ -77,19 +77,19 @@ module trk_pix_if (
     logic        write;
     logic        accept;
     logic        main_free;
-    logic [4:0]  wr_bin_next;
+    logic [3:0]  wr_bin_next;
     logic        skid_valid_next;
 
     // The FIFO is held empty while the pixel side is in reset and while the
     // core asks for a flush, until the core has seen the acknowledge fall.
     assign pix_clear     = !pix_up_q || flush_req_pix || flush_ack_q;
-    assign full          = (wr_gray_q == {~rd_gray_pix[4:3], rd_gray_pix[2:0]});
+    assign full          = (wr_gray_q == {~rd_gray_pix[3:2], rd_gray_pix[1:0]});
     assign write_restart = restart_q && !pix_clear && !full;
     assign write_beat    = main_valid_q && !restart_q && !pix_clear && !full;
     assign write         = write_restart || write_beat;
     assign accept        = pix_tvalid && pix_tready;
     assign main_free     = !main_valid_q || write_beat;
-    assign wr_bin_next   = wr_bin_q + 5'd1;
+    assign wr_bin_next   = wr_bin_q + 4'd1;
 
     assign pix_tready = ready_q && !pix_clear && !hold_pix;
 
@@ -156,12 +156,12 @@ module trk_pix_if (
 
     always_ff @(posedge pix_clk) begin
         if (write) begin
-            mem_q[wr_bin_q[3:0]] <= write_restart ? {1'b1, 34'd0} : {1'b0, main_q};
+            mem_q[wr_bin_q[2:0]] <= write_restart ? {1'b1, 34'd0} : {1'b0, main_q};
         end
     end
 
     // CORE DOMAIN
-    trk_sync #(.WIDTH(5)) u_wr_sync (
+    trk_sync #(.WIDTH(4)) u_wr_sync (
         .clk      (clk),
         .async_in (wr_gray_q),
         .sync_out (wr_gray_core)
@@ -182,12 +182,12 @@ module trk_pix_if (
     logic        core_clear;
     logic        empty;
     logic        load;
-    logic [4:0]  rd_bin_next;
+    logic [3:0]  rd_bin_next;
 
     assign core_clear  = flush_req_q || flush_ack_core || !pix_up_core;
     assign empty       = (rd_gray_q == wr_gray_core);
     assign load        = (!head_valid_q || pop) && !empty;
-    assign rd_bin_next = rd_bin_q + 5'd1;
+    assign rd_bin_next = rd_bin_q + 4'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -216,7 +216,7 @@ module trk_pix_if (
     // Entries are read only after their pointer has passed the synchronizer.
     always_ff @(posedge clk) begin
         if (!core_clear && load) begin
-            word_q <= mem_q[rd_bin_q[3:0]];
+            word_q <= mem_q[rd_bin_q[2:0]];
         end
     end
 
