@@ -1,20 +1,3 @@
-"""Bit-accurate reference model of the gingham-trk datapath.
-
-Every function follows the arithmetic of the gingham-trk specification
-(Numbers, Memory use and schedule, Control rules). Arrays are int64 numpy
-arrays of shape (32, 128) indexed [row, col], so the spectrum address is
-a = row * 128 + col.
-
-Main entry points:
-
-    band_spectrum(ref, k)                      -> Spectrum
-    process_strip(frame, ref, k, peak_min=0)   -> StripResult
-    fit(history)                               -> Fit
-    MotionFit, Tracker                         control-level model
-    correct(plan_in, c)                        -> plan_out fields
-    sram_dump(result), strip_pixel_words(frame, k), reference_words(ref)
-"""
-
 from dataclasses import dataclass, field
 import math
 
@@ -440,12 +423,23 @@ def search(corr, peak_min=0):
                 reason=reason, row=row, col=col, neighbourhood=block)
 
 
+def check_frame(frame):
+    pixels = np.asarray(frame)
+    if pixels.shape != (FRAME_LINES, COLS) or pixels.min() < 0 or pixels.max() > 255:
+        raise ValueError('a frame is 128 x 128 pixels of 0 to 255')
+    return pixels
+
+
 def process_strip(frame, ref, k, peak_min=0, band=None, taper=False):
     """Whole strip k of `frame` against reference `ref` (both 128 x 128 pixels).
 
     `band` may be a Spectrum from band_spectrum(ref, k) to avoid recomputing it.
     `taper` selects a Hann band window, for the recovery study only.
     """
+    check_frame(frame)
+    check_frame(ref)
+    if not 0 <= k <= 7:
+        raise ValueError('strip index is 0 to 7')
     if band is None:
         band = band_spectrum(ref, k, taper)
     strip = strip_spectrum(frame, k)

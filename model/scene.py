@@ -1,11 +1,6 @@
-"""Synthetic SLO retina scenes for the model's tests and studies.
-
-A scene is a float image on a canvas larger than the 128 x 128 frame, so a
-moved frame brings new content in at its edges instead of zeros or wrap.
-"""
-
 import numpy as np
 
+# The canvas is larger than the frame, so a moved frame brings new content in at its edges
 CANVAS = 256
 FRAME = 128
 
