@@ -139,6 +139,7 @@ module trk_ctrl (
 
     logic        band_start_q;
     logic        strip_clear_q;
+    logic        strip_last_q;              // the strip's last beat goes out this cycle
     logic        strip_start_q;
     logic        beat_valid_q;
     logic [31:0] beat_data_q;
@@ -447,6 +448,7 @@ module trk_ctrl (
         if (!rst_n) begin
             band_start_q      <= 1'b0;
             strip_clear_q     <= 1'b0;
+            strip_last_q      <= 1'b0;
             strip_start_q     <= 1'b0;
             beat_valid_q      <= 1'b0;
             history_clear_q   <= 1'b0;
@@ -456,7 +458,8 @@ module trk_ctrl (
         end else begin
             band_start_q      <= want_band;
             strip_clear_q     <= take_strip;
-            strip_start_q     <= (state_q == CTRL_STRIP) && take_beat && last_beat;
+            strip_last_q      <= (state_q == CTRL_STRIP) && take_beat && last_beat;
+            strip_start_q     <= strip_last_q;
             beat_valid_q      <= take_beat;
             push_q            <= strip_result;
             base_load_q       <= (state_q == CTRL_CAPTURE) && take_beat && last_beat;

@@ -1,0 +1,2 @@
+rtl/trk_ctrl.sv
+tests/unit/trk_ctrl_tb.sv
