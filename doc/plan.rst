@@ -41,11 +41,11 @@ Window and mean
 ~~~~~~~~~~~~~~~
 
 - Strip mean: the sum of the strip's 2,048 pixels, shifted right by 11.
-- Band mean: taken over the band lines that lie inside the frame. For strips 1 to 6 that is 4,096 pixels and the mean is the sum shifted right by 12. For strips 0 and 7 it is 3,072 pixels and the mean is `(sum * 87382) >> 28`, which equals the true floor of `sum / 3072` for every sum of pixels that are all equal.
+- Band mean: taken over the band lines that lie inside the frame. For strips 1 to 6 that is 4,096 pixels and the mean is the sum shifted right by 12. For strips 0 and 7 it is 3,072 pixels and the mean is `(sum * 87382) >> 28`. That equals the floor of `sum / 3072` whenever the pixels are all equal, and can be one higher for other sums.
 - Horizontal window: `wc[c] = round(255 * (0.5 - 0.5 * cos(2 pi (c + 0.5) / 128)))` for column `c` = 0 to 127.
 - Strip vertical window: `wr[r] = round(255 * (0.5 - 0.5 * cos(2 pi (r + 0.5) / 16)))` for strip row `r` = 0 to 15.
 - Band vertical weight: 255 for a line inside the frame and 0 for a line outside it. The band has no vertical taper, because the model shows that a tapered band pulls shifts of 6 to 8 lines toward zero (see Shift recovery).
-- Sample: `d = pixel - mean`, then `x = (d * wc[c] * w_vertical) >>> 10`, with an imaginary part of zero. The largest magnitude is 16,194, so the first butterfly stage, whose twiddle is 1, cannot overflow.
+- Sample: `d = pixel - mean`, then `x = (d * wc[c] * w_vertical) >>> 10`, with an imaginary part of zero. The largest magnitude is 16,192, so the first butterfly stage, whose twiddle is 1, cannot overflow.
 
 Lines outside the frame are zero after the mean is subtracted, so they carry no false edge into strips 0 and 7.
 
@@ -88,7 +88,7 @@ Every pass records `M`, the largest magnitude of any real or imaginary part that
 
 - `sh = 2` if `M > 27146`, `sh = 1` if `M > 13573`, `sh = 0` otherwise.
 
-The first row pass of a forward transform, which reads pixels, uses `sh = 0`. The first inverse pass takes `sh` from the product pass's `M`. A butterfly with the twiddle `exp(-j pi / 4)` can grow one component by `1 + sqrt(2)`: inputs of 14,000 and 14,000 + j14,000 give 33,799 without the shift, which is the case that sets the thresholds (13,573 x 2.414 = 32,767). The saturation in the butterfly is only a backstop.
+The first row pass of a forward transform, which reads pixels, uses `sh = 0`. The first inverse pass takes `sh` from the product pass's `M`. A butterfly with the twiddle `exp(-j pi / 4)` can grow one component by `1 + sqrt(2)`: inputs of 14,000 and 14,000 + j14,000 give 33,799 without the shift, which is the case that sets the thresholds (13,573 x 2.414 = 32,767). The saturation in the butterfly is only a backstop. Note that twiddle rounding lets inputs of exactly 13,573 and 13,573 + j13,573 with `W[16]` or `W[48]` reach 32,768, which the saturation clips by one LSB.
 
 Cross-power product
 ~~~~~~~~~~~~~~~~~~~
@@ -123,6 +123,8 @@ A peak with `|dy| = 9` or `|dx| = 33` lies on the edge of the search and is reje
 - `fy` in the same way from `Ru`, `R0`, `Rd`
 - `sx = 256 * dx + fx`, `sy = 256 * dy + fy` (pixels and lines in Q8).
 
+A rejected strip reports `sx = 256 * dx` and `sy = 256 * dy` of its peak, without refinement.
+
 This is the least-squares fit of a separable parabola to the nine magnitudes. The divider is sequential and shared by both axes.
 
 Motion fit
@@ -139,6 +141,45 @@ The correction in force is
 - `Cx = sat16(base_x + ((tx * GAIN_X) >>> 8))`, `Cy = sat16(base_y + ((ty * GAIN_Y) >>> 8))`, `Ct = sat16(base_t + ((tt * GAIN_T) >>> 8))`
 
 with gains in signed Q8.8. Each `plan_in` transfer leaves as `plan_out` with every field `sat16(plan_in + C)` while tracking is enabled, and unchanged while it is not.
+
+Shift recovery
+~~~~~~~~~~~~~~
+
+The model's study (`model/study_recovery.py`, six seeded synthetic scenes with a texture deviation of 10, all eight strips) settles the band's vertical window and the horizontal range. Each cell gives the percentage of strips that are correct, rejected and wrong but accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dy
+     - band without taper (chosen)
+     - band with Hann taper
+   * - -8
+     - 97.5 / 0.4 / 2.1
+     - 82.9 / 0 / 17.1
+   * - -7
+     - 99.6 / 0 / 0.4
+     - 92.9 / 0 / 7.1
+   * - -6 to 6
+     - 99.6 to 100 / up to 0.4 / up to 0.4
+     - 98.3 to 100 / 0 / up to 1.7
+   * - 7
+     - 98.3 / 0 / 1.7
+     - 92.9 / 0 / 7.1
+   * - 8
+     - 97.1 / 0 / 2.9
+     - 85.4 / 0 / 14.6
+   * - 9 and -9
+     - 0 / 93 to 96 / 4 to 7
+     - 0 / 70 to 71 / 29 to 30
+
+A tapered band pulls shifts of 6 to 8 lines toward zero, so the band is not tapered. Horizontally, with the untapered band, recovery is complete up to 24 pixels, 98 to 99.7% correct from 26 to 32 pixels with about 1% wrong, and peaks at 33 are rejected. The search therefore covers 33 pixels and accepts 32. The sub-pixel error is 0.076 pixel and 0.095 line rms on strips 1 to 6.
+
+On an identical reference whose band has lines outside the frame and line groups at 105, 95 and 100 (R17), zero shift wins in 20 of 20 seeds with the in-frame band mean, and the runner-up peak is at most 0.07 of it. Reading the outside lines as pixel value zero instead puts the peak at 8 lines in every seed.
+
+Known limits of plain cross-correlation remain, and the float computation shows the same:
+
+- Shifts beyond the range are not always rejected. At 9 to 10 lines 4 to 11% of strips give a wrong accepted result, and about 70% at 12 lines. `PEAK_MIN` cannot separate them by magnitude.
+- Scenes dominated by vessels (texture deviation 5) give about 95% correct at small shifts and 85% at 8 lines.
 
 Memory use and schedule
 -----------------------
@@ -194,7 +235,7 @@ Control rules
 Frames and strips
 ~~~~~~~~~~~~~~~~~
 
-- Tracking runs while `CTRL.ENABLE` is set and the reference is valid. The core copies `CTRL`, the gains and `PEAK_MIN` at each strip start.
+- Tracking runs while `CTRL.ENABLE` is set and the reference is valid. The core copies `CTRL`, the gains and `PEAK_MIN` at each strip boundary of the incoming frame (every 16 lines), whether the strip is processed or discarded, and when it leaves reset.
 - Before it accepts strip `k`, the core transforms band `k`. When band `k` is ready and the head of the FIFO is the first beat of strip `k`, the strip is accepted.
 - A start of frame at the head of the FIFO while the prepared band is not band 0 means a new frame. The core discards the band, keeps the start-of-frame beat in the FIFO, transforms band 0 and then accepts strip 0.
 - A pixel reset or a start of frame in the middle of a strip drops that strip: nothing enters the history, and the core waits for the next start of frame.
@@ -273,7 +314,7 @@ The data background `0` is a 64-bit word from a linear feedback shift register w
 - `mbist_en` is synchronized into `clk_core`. The core stops at the end of the pass in progress, and BIST starts only with the pass sequencer idle.
 - Functional `A_MEN` is low in the cycle before and the cycle after `A_BIST_EN` changes, as the SRAM datasheet requires. Each wrapper asserts this rule.
 - The data ports accept nothing during BIST (`pix_tready` low, `plan_in_ready` low).
-- On exit the reference, the band and the history are invalid, and tracking restarts with a new capture.
+- On exit the reference, the band and the history are invalid, and tracking restarts with a new capture. The correction and its base are kept.
 
 Floorplan
 ---------
