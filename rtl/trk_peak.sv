@@ -35,8 +35,9 @@ module trk_peak (
         S_WAIT,
         S_EVAL,
         S_READ,
-        S_COLLECT,
-        S_SETUP,
+        S_LOAD,
+        S_SUM,
+        S_ABS,
         S_CHECK,
         S_DIVIDE,
         S_RESULT
@@ -61,10 +62,6 @@ module trk_peak (
     // A read-back word arrives four cycles after its request and takes the first two magnitude units.
     logic [3:0]       rb_valid_q;
     logic [3:0]       rb_bank_q;
-    logic [3:0][1:0]  rb_row_q;
-    logic [3:0]       rb_half_q;
-    logic [1:0]       rb_offset;
-    logic             rb_half;
     logic [63:0]      rb_word;
 
     always_ff @(posedge gated_clk) begin
@@ -74,17 +71,14 @@ module trk_peak (
             rb_valid_q <= {rb_valid_q[2:0], rb_en};
         end
         rb_bank_q <= {rb_bank_q[2:0], rb_bank};
-        rb_row_q <= {rb_row_q[2:0], rb_offset};
-        rb_half_q <= {rb_half_q[2:0], rb_half};
     end
 
     assign rb_word = rb_bank_q[3] ? rd_data1 : rd_data0;
 
     // MAGNITUDES
     logic [3:0][31:0] unit_in;
-    logic [3:0][31:0] square_re;
-    logic [3:0][31:0] square_im;
     logic [3:0][31:0] magnitude;
+    logic             unit_load;
 
     always_comb begin
         unit_in = feed_sample;
@@ -94,6 +88,9 @@ module trk_peak (
         end
     end
 
+    // in the refinement the magnitudes of a read-back word stay until the next word
+    assign unit_load = feed_valid || rb_valid_q[3] || (state == S_IDLE);
+
     for (genvar i = 0; i < 4; i++) begin : g_unit
         logic signed [15:0] re;
         logic signed [15:0] im;
@@ -102,12 +99,9 @@ module trk_peak (
         assign im = unit_in[i][31:16];
 
         always_ff @(posedge gated_clk) begin
-            square_re[i] <= 32'(re * re);
-            square_im[i] <= 32'(im * im);
-        end
-
-        always_ff @(posedge gated_clk) begin
-            magnitude[i] <= square_re[i] + square_im[i];
+            if (unit_load) begin
+                magnitude[i] <= 32'(re * re) + 32'(im * im);
+            end
         end
     end
 
@@ -119,9 +113,8 @@ module trk_peak (
         logic [4:0] cg;
     } tag_t;
 
-    logic [2:1]  tag_valid;
-    tag_t        tag1;
-    tag_t        tag2;
+    logic        tag_valid;
+    tag_t        tag;
     logic [3:0]  in_area;
     logic        have;
     logic [31:0] pair_mag [2];
@@ -146,34 +139,33 @@ module trk_peak (
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
-            tag_valid <= 2'b00;
+            tag_valid <= 1'b0;
             pair_valid <= 2'b00;
             best_valid <= 1'b0;
         end else begin
-            tag_valid <= {tag_valid[1], feed_valid};
-            pair_valid[0] <= tag_valid[2] && (tag2.in_area[0] || tag2.in_area[1]);
-            pair_valid[1] <= tag_valid[2] && (tag2.in_area[2] || tag2.in_area[3]);
+            tag_valid <= feed_valid;
+            pair_valid[0] <= tag_valid && (tag.in_area[0] || tag.in_area[1]);
+            pair_valid[1] <= tag_valid && (tag.in_area[2] || tag.in_area[3]);
             best_valid <= |pair_valid;
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        tag1 <= {in_area, feed_row, feed_cg};
-        tag2 <= tag1;
+        tag <= {in_area, feed_row, feed_cg};
     end
 
     // pairs
     logic [1:0] take;
 
-    assign take[0] = tag2.in_area[1] && (!tag2.in_area[0] || magnitude[1] > magnitude[0]);
-    assign take[1] = tag2.in_area[3] && (!tag2.in_area[2] || magnitude[3] > magnitude[2]);
+    assign take[0] = tag.in_area[1] && (!tag.in_area[0] || magnitude[1] > magnitude[0]);
+    assign take[1] = tag.in_area[3] && (!tag.in_area[2] || magnitude[3] > magnitude[2]);
 
     always_ff @(posedge gated_clk) begin
         pair_mag[0] <= take[0] ? magnitude[1] : magnitude[0];
         pair_mag[1] <= take[1] ? magnitude[3] : magnitude[2];
         pair_take <= take;
-        pair_row <= tag2.row;
-        pair_cg <= tag2.cg;
+        pair_row <= tag.row;
+        pair_cg <= tag.cg;
     end
 
     // best of the cycle
@@ -207,7 +199,7 @@ module trk_peak (
         end
     end
 
-    assign pipe_busy = tag_valid[1] || tag_valid[2] || (|pair_valid) || best_valid || (|rb_valid_q);
+    assign pipe_busy = tag_valid || (|pair_valid) || best_valid || (|rb_valid_q);
 
     // PEAK POSITION
     logic signed [5:0] dy;
@@ -222,125 +214,124 @@ module trk_peak (
 
     // READ-BACK REQUESTS
     // Rows r-1, r, r+1, each as the word holding column c-1 and the word holding c+1.
-    logic [2:0]  read_count;
+    // A word is read only after the previous one has been summed.
+    logic [2:0]  word_count;
+    logic [1:0]  read_offset;
+    logic        read_half;
     logic [4:0]  read_row;
     logic [5:0]  read_pair;
     logic [10:0] read_word;
 
-    assign rb_offset = (read_count >= 3'd4) ? 2'd2 : ((read_count >= 3'd2) ? 2'd1 : 2'd0);
-    assign rb_half = read_count[0];
-    assign read_row = peak_row + 5'(rb_offset) - 5'd1;
-    assign read_pair = 6'((rb_half ? peak_col + 7'd1 : peak_col - 7'd1) >> 1);
+    assign read_offset = (word_count >= 3'd4) ? 2'd2 : ((word_count >= 3'd2) ? 2'd1 : 2'd0);
+    assign read_half = word_count[0];
+    assign read_row = peak_row + 5'(read_offset) - 5'd1;
+    assign read_pair = 6'((read_half ? peak_col + 7'd1 : peak_col - 7'd1) >> 1);
     assign read_word = {read_row, read_pair};
     assign rb_en = (state == S_READ);
     assign rb_bank = ^read_word;
     assign rb_addr = read_word[10:1];
 
-    // NEIGHBOURHOOD SUMS
-    // Column sums C[j] and row sums R[i], index 0 for offset -1, 1 for 0 and 2 for +1.
-    logic [1:0]       sum_valid;
-    logic [1:0][1:0]  sum_row_q;
-    logic [1:0]       sum_half_q;
-    logic [2:0][34:0] column_sum;
-    logic [2:0][34:0] row_sum;
-    logic             use_even;
-    logic             use_odd;
-    logic [1:0]       even_col;
-    logic [1:0]       odd_col;
-    logic [34:0]      even_mag;
-    logic [34:0]      odd_mag;
+    // NEIGHBOURHOOD SUMS AND DIVIDER
+    // One adder serves both. The accumulators hold, for column offset j and row offset i,
+    // X1 = sum m(i, +1) - m(i, -1), X2 = sum 2 m(i, 0) - m(i, -1) - m(i, +1), and Y1 and Y2
+    // likewise over rows. The division then works in place: the numerator accumulator
+    // becomes the remainder, and |X1| >= X2 means a quotient of 128 or more.
+    localparam logic [1:0] ACC_X1 = 2'd0;
+    localparam logic [1:0] ACC_X2 = 2'd1;
+    localparam logic [1:0] ACC_Y1 = 2'd2;
+    localparam logic [1:0] ACC_Y2 = 2'd3;
 
-    always_ff @(posedge gated_clk) begin
-        if (!rst_n) begin
-            sum_valid <= 2'b00;
-        end else begin
-            sum_valid <= {sum_valid[0], rb_valid_q[3]};
-        end
-        sum_row_q <= {sum_row_q[0], rb_row_q[3]};
-        sum_half_q <= {sum_half_q[0], rb_half_q[3]};
-    end
-
-    // word A holds c-1 and, for an odd c, c itself; word B holds c+1 and, for an even c, c
-    always_comb begin
-        if (!sum_half_q[1]) begin
-            use_even = peak_col[0];
-            even_col = 2'd0;
-            use_odd = 1'b1;
-            odd_col = peak_col[0] ? 2'd1 : 2'd0;
-        end else begin
-            use_even = 1'b1;
-            even_col = peak_col[0] ? 2'd2 : 2'd1;
-            use_odd = !peak_col[0];
-            odd_col = 2'd2;
-        end
-        even_mag = use_even ? 35'(magnitude[0]) : 35'd0;
-        odd_mag = use_odd ? 35'(magnitude[1]) : 35'd0;
-    end
-
-    always_ff @(posedge gated_clk) begin
-        if (state == S_EVAL) begin
-            column_sum <= '0;
-            row_sum <= '0;
-        end else if (sum_valid[1]) begin
-            row_sum[sum_row_q[1]] <= row_sum[sum_row_q[1]] + even_mag + odd_mag;
-            for (int j = 0; j < 3; j++) begin
-                if (use_even && even_col == 2'(j)) begin
-                    column_sum[j] <= column_sum[j] + even_mag;
-                end else if (use_odd && odd_col == 2'(j)) begin
-                    column_sum[j] <= column_sum[j] + odd_mag;
-                end
-            end
-        end
-    end
-
-    // DIVIDER
-    // f = clamp(trunc(128 (right - left) / (2 centre - left - right)), -128, 128), shared by both
-    // axes. A quotient of 128 or more shows as |difference| >= divisor, so seven bits remain.
-    logic               axis;               // 0: x from the column sums, 1: y from the row sums
+    logic [3:0][36:0]   accumulator;
+    logic [1:0]         sample;             // even, odd sample of the word
+    logic [1:0]         target;             // accumulator of this step
+    logic               used;
+    logic [1:0]         column_offset;      // 0, 1, 2 for -1, 0, +1
+    logic [1:0]         offset;
+    logic [36:0]        operand_m;
+    logic signed [36:0] operand_a;
+    logic signed [36:0] operand_b;
+    logic               subtract;
+    logic signed [36:0] sum;
+    logic               axis;               // 0: x, 1: y
+    logic [1:0]         numerator;
+    logic [1:0]         denominator;
     logic [2:0]         step;
-    logic [2:0][34:0]   sums;
-    logic signed [36:0] difference;
-    logic signed [36:0] divisor;
-    logic [36:0]        remainder;
-    logic [36:0]        doubled;
-    logic               fits;
     logic [5:0]         quotient;
-    logic [6:0]         quotient_next;
     logic               negative;
-    logic signed [8:0]  offset;
     logic signed [8:0]  fx;
     logic signed [8:0]  fy;
 
-    assign sums = axis ? row_sum : column_sum;
-    assign difference = 37'(sums[2]) - 37'(sums[0]);
-    assign doubled = {remainder[35:0], 1'b0};
-    assign fits = (doubled >= 37'(divisor));
-    assign quotient_next = {quotient, fits};
-
+    // word A holds c-1 and, for an odd c, c itself; word B holds c+1 and, for an even c, c
     always_comb begin
-        if (divisor <= 37'sd0) begin
-            offset = 9'sd0;
-        end else if (remainder >= 37'(divisor)) begin
-            offset = 9'sd128;
+        if (!read_half) begin
+            used = sample[0] || peak_col[0];
+            column_offset = (sample[0] && peak_col[0]) ? 2'd1 : 2'd0;
         end else begin
-            offset = $signed({2'b00, quotient_next});
-        end
-        if (negative) begin
-            offset = -offset;
+            used = !sample[0] || !peak_col[0];
+            column_offset = (!sample[0] && peak_col[0]) ? 2'd2 : (sample[0] ? 2'd2 : 2'd1);
         end
     end
 
+    assign offset = target[1] ? read_offset : column_offset;
+    assign operand_m = used ? 37'(sample[0] ? magnitude[1] : magnitude[0]) : 37'd0;
+    assign numerator = axis ? ACC_Y1 : ACC_X1;
+    assign denominator = axis ? ACC_Y2 : ACC_X2;
+
+    always_comb begin
+        operand_a = accumulator[target];
+        operand_b = operand_m;
+        subtract = 1'b0;
+        case (state)
+            S_SUM: begin
+                if (!target[0]) begin
+                    subtract = (offset == 2'd0);
+                    if (offset == 2'd1) begin
+                        operand_b = 37'sd0;
+                    end
+                end else if (offset == 2'd1) begin
+                    operand_b = operand_m <<< 1;
+                end else begin
+                    subtract = 1'b1;
+                end
+            end
+            S_ABS: begin
+                operand_a = 37'sd0;
+                operand_b = accumulator[numerator];
+                subtract = 1'b1;
+            end
+            S_CHECK: begin
+                operand_a = accumulator[numerator];
+                operand_b = accumulator[denominator];
+                subtract = 1'b1;
+            end
+            default: begin
+                operand_a = accumulator[numerator] <<< 1;
+                operand_b = accumulator[denominator];
+                subtract = 1'b1;
+            end
+        endcase
+    end
+
+    assign sum = operand_a + (subtract ? ~operand_b : operand_b) + 37'(subtract);
+
     // STATE MACHINE
     logic       abandon;
-    logic [1:0] wait_count;
+    logic [2:0] wait_count;
+    logic       not_positive;
+    logic       last_step;
+
+    assign not_positive = accumulator[denominator][36] || (accumulator[denominator] == 37'd0);
+    assign last_step = (step == 3'd6);
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
             state <= S_IDLE;
             abandon <= 1'b0;
             result_valid <= 1'b0;
-            wait_count <= 2'd0;
-            read_count <= 3'd0;
+            wait_count <= 3'd0;
+            word_count <= 3'd0;
+            sample <= 2'd0;
+            target <= 2'd0;
             axis <= 1'b0;
             step <= 3'd0;
         end else begin
@@ -350,7 +341,7 @@ module trk_peak (
             end
             case (state)
                 S_IDLE: begin
-                    wait_count <= 2'd0;
+                    wait_count <= 3'd0;
                     if (refine_start) begin
                         state <= S_WAIT;
                         abandon <= 1'b0;
@@ -359,17 +350,18 @@ module trk_peak (
 
                 // the search pipeline settles four cycles after the pass
                 S_WAIT: begin
-                    wait_count <= wait_count + 2'd1;
-                    if (wait_count == 2'd3) begin
+                    wait_count <= wait_count + 3'd1;
+                    if (wait_count == 3'd3) begin
                         state <= S_EVAL;
                     end
                 end
 
                 S_EVAL: begin
-                    read_count <= 3'd0;
+                    word_count <= 3'd0;
                     axis <= 1'b0;
                     fx <= 9'sd0;
                     fy <= 9'sd0;
+                    accumulator <= '0;
                     if (edge_peak || weak_peak) begin
                         state <= S_RESULT;
                     end else begin
@@ -378,36 +370,51 @@ module trk_peak (
                 end
 
                 S_READ: begin
-                    read_count <= read_count + 3'd1;
-                    if (read_count == 3'd5) begin
-                        state <= S_COLLECT;
+                    wait_count <= 3'd0;
+                    sample <= 2'd0;
+                    target <= 2'd0;
+                    state <= S_LOAD;
+                end
+
+                // four cycles to the read data and one to its magnitudes
+                S_LOAD: begin
+                    wait_count <= wait_count + 3'd1;
+                    if (wait_count == 3'd4) begin
+                        state <= S_SUM;
                     end
                 end
 
-                S_COLLECT: begin
-                    if (!(|rb_valid_q) && sum_valid == 2'b00) begin
-                        state <= S_SETUP;
+                S_SUM: begin
+                    accumulator[target] <= sum;
+                    target <= target + 2'd1;
+                    if (target == 2'd3) begin
+                        sample <= sample + 2'd1;
+                        if (sample[0]) begin
+                            word_count <= word_count + 3'd1;
+                            state <= (word_count == 3'd5) ? S_ABS : S_READ;
+                        end
                     end
                 end
 
-                S_SETUP: begin
-                    negative <= difference[36];
-                    remainder <= difference[36] ? 37'(-difference) : 37'(difference);
-                    divisor <= 37'({sums[1], 1'b0}) - 37'(sums[0]) - 37'(sums[2]);
+                S_ABS: begin
+                    negative <= accumulator[numerator][36];
+                    if (accumulator[numerator][36]) begin
+                        accumulator[numerator] <= sum;
+                    end
                     quotient <= 6'd0;
                     step <= 3'd0;
                     state <= S_CHECK;
                 end
 
+                // a divisor that is not positive gives 0, a quotient of 128 or more saturates
                 S_CHECK: begin
-                    if (divisor <= 37'sd0 || remainder >= 37'(divisor)) begin
-                        state <= S_SETUP;
+                    if (not_positive || !sum[36]) begin
                         axis <= 1'b1;
+                        state <= axis ? S_RESULT : S_ABS;
                         if (axis) begin
-                            fy <= offset;
-                            state <= S_RESULT;
+                            fy <= signed_offset(not_positive ? 8'd0 : 8'd128, negative);
                         end else begin
-                            fx <= offset;
+                            fx <= signed_offset(not_positive ? 8'd0 : 8'd128, negative);
                         end
                     end else begin
                         state <= S_DIVIDE;
@@ -415,17 +422,16 @@ module trk_peak (
                 end
 
                 S_DIVIDE: begin
-                    quotient <= quotient_next[5:0];
-                    remainder <= fits ? doubled - 37'(divisor) : doubled;
+                    accumulator[numerator] <= sum[36] ? accumulator[numerator] <<< 1 : sum;
+                    quotient <= {quotient[4:0], !sum[36]};
                     step <= step + 3'd1;
-                    if (step == 3'd6) begin
-                        state <= S_SETUP;
+                    if (last_step) begin
                         axis <= 1'b1;
+                        state <= axis ? S_RESULT : S_ABS;
                         if (axis) begin
-                            fy <= offset;
-                            state <= S_RESULT;
+                            fy <= signed_offset({1'b0, quotient, !sum[36]}, negative);
                         end else begin
-                            fx <= offset;
+                            fx <= signed_offset({1'b0, quotient, !sum[36]}, negative);
                         end
                     end
                 end
@@ -441,6 +447,12 @@ module trk_peak (
             endcase
         end
     end
+
+    function automatic logic signed [8:0] signed_offset(input logic [7:0] magnitude_value, input logic sign);
+        logic signed [8:0] value;
+        value = $signed({1'b0, magnitude_value});
+        return sign ? -value : value;
+    endfunction
 
     // RESULT
     assign result_ok = !(edge_peak || weak_peak);

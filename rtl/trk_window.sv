@@ -181,15 +181,27 @@ module trk_window #(
         end
     end
 
+    // steps 5 x, 0x55 x, 0x5555 x and 0xAAAB x on one adder
+    logic [35:0] scale_base;
+    logic [35:0] scale_addend;
+
+    always_comb begin
+        scale_base = scaled;
+        scale_addend = scaled << 1;
+        case (scale_step)
+            3'd0: begin
+                scale_base = 36'(sum);
+                scale_addend = 36'(sum) << 2;
+            end
+            3'd1: scale_addend = scaled << 4;
+            3'd2: scale_addend = scaled << 8;
+            default: scale_base = 36'(sum);
+        endcase
+    end
+
     always_ff @(posedge gated_clk) begin
-        if (mean_busy && !mean_reading && mean_tail == 3'd4) begin
-            case (scale_step)
-                3'd0: scaled <= 36'(sum) + (36'(sum) << 2);
-                3'd1: scaled <= scaled + (scaled << 4);
-                3'd2: scaled <= scaled + (scaled << 8);
-                3'd3: scaled <= (scaled << 1) + 36'(sum);
-                default: scaled <= scaled;
-            endcase
+        if (mean_busy && !mean_reading && mean_tail == 3'd4 && scale_step != 3'd4) begin
+            scaled <= scale_base + scale_addend;
         end
     end
 
