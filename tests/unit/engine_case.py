@@ -24,33 +24,38 @@ def write_hex(path, values, digits):
     path.write_text(''.join(f'{v:0{digits}x}\n' for v in values))
 
 
-def make(folder, seed, k, dy, dx, flat):
+def make(folder, seed, strips, dy, dx, flat, weak):
     folder.mkdir(parents=True, exist_ok=True)
     ref, frame = scene.frame_pair(seed, dy, dx)
     if flat:
         ref = np.full((128, 128), 117, dtype=np.uint8)
         frame = ref.copy()
-    band = gm.band_spectrum(ref, k)
-    result = gm.process_strip(frame, ref, k, band=band)
     write_hex(folder / 'reference.hex', beats(ref), 8)
-    write_hex(folder / 'strip.hex', beats(frame[16 * k:16 * k + 16]), 8)
-    mag = result.mag & 0xFFFFFFFF
-    expect = [k, int(result.ok), result.sx & 0xFFFF, result.sy & 0xFFFF, mag]
-    write_hex(folder / 'expect.hex', expect, 8)
-    with open(folder / 'writes.txt', 'w') as f:
+    write_hex(folder / 'frame.hex', beats(frame), 8)
+    expect = [len(strips)]
+    writes = open(folder / 'writes.txt', 'w')
+    passes = open(folder / 'passes.txt', 'w')
+    for number, k in enumerate(strips):
+        result = gm.process_strip(frame, ref, k)
+        peak_min = result.mag + 1 if k in weak else 0
+        if peak_min:
+            result = gm.process_strip(frame, ref, k, peak_min)
+        expect += [k, int(result.ok), result.sx & 0xFFFF, result.sy & 0xFFFF, result.mag, peak_min]
         for index, p in enumerate(result.passes):
             job = 1 if index < 12 else 0
-            number = index + 1 if index < 12 else index - 11
+            pass_number = index + 1 if index < 12 else index - 11
             for instance, bank, addr, word in gm.spectrum_words(p.dest, p.re, p.im, p.rows):
-                unit = int(instance[7])
-                f.write(f'{job} {number} {unit} {addr:03x} {word:016x}\n')
-    with open(folder / 'passes.txt', 'w') as f:
+                writes.write(f'{number} {job} {pass_number} {instance[7]} {addr:03x} {word:016x}\n')
         for p in result.passes:
-            f.write(f'{p.name:16s} sh {p.sh} M {p.m}\n')
-        f.write(f'product k {result.product_k}\n')
-        f.write(f'result ok {result.ok} sx {result.sx} sy {result.sy} mag {result.mag} '
-                f'row {result.row} col {result.col} fx {result.fx} fy {result.fy} {result.reason}\n')
-    print(f'case in {folder}: strip {k}, ok {result.ok}, sx {result.sx}, sy {result.sy}, mag {result.mag}')
+            passes.write(f'{number} {p.name:16s} sh {p.sh} M {p.m}\n')
+        passes.write(f'{number} product k {result.product_k}\n')
+        passes.write(f'{number} result ok {result.ok} sx {result.sx} sy {result.sy} mag {result.mag} '
+                     f'row {result.row} col {result.col} fx {result.fx} fy {result.fy} {result.reason}\n')
+        print(f'{folder.name} strip {k}: ok {result.ok} sx {result.sx} sy {result.sy} mag {result.mag} '
+              f'fx {result.fx} fy {result.fy} {result.reason}')
+    writes.close()
+    passes.close()
+    write_hex(folder / 'expect.hex', expect, 8)
 
 
 def load(path):
@@ -58,8 +63,9 @@ def load(path):
     for line in path.read_text().split('\n'):
         if not line.strip():
             continue
-        job, number, unit, addr, word = line.split()
-        table.setdefault((int(job), int(number)), {})[(int(unit), int(addr, 16))] = int(word, 16)
+        number, job, pass_number, unit, addr, word = line.split()
+        key = (int(number), int(job), int(pass_number))
+        table.setdefault(key, {})[(int(unit), int(addr, 16))] = int(word, 16)
     return table
 
 
@@ -75,7 +81,7 @@ def check(folder):
         if wrong or extra:
             failed += 1
             unit, addr = (wrong + extra)[0]
-            print(f'job {key[0]} pass {key[1]}: {len(wrong)} words differ, {len(extra)} extra; '
+            print(f'strip {key[0]} job {key[1]} pass {key[2]}: {len(wrong)} words differ, {len(extra)} extra; '
                   f'first u_spec[{unit}] {addr:03x}: got {got.get((unit, addr), 0):016x} '
                   f'expected {want.get((unit, addr), 0):016x}')
     print(f'{len(expected) - failed} passed, {failed} failed')
@@ -87,13 +93,16 @@ def main():
     parser.add_argument('command', choices=('make', 'check'))
     parser.add_argument('folder', type=pathlib.Path)
     parser.add_argument('--seed', type=int, default=1)
-    parser.add_argument('--strip', type=int, default=3)
+    parser.add_argument('--strips', default='3')
+    parser.add_argument('--weak', default='', help='strips whose PEAK_MIN lies just above their peak')
     parser.add_argument('--dy', type=float, default=2.4)
     parser.add_argument('--dx', type=float, default=-5.3)
     parser.add_argument('--flat', action='store_true')
     args = parser.parse_args()
     if args.command == 'make':
-        make(args.folder, args.seed, args.strip, args.dy, args.dx, args.flat)
+        strips = [int(v) for v in args.strips.split(',')]
+        weak = [int(v) for v in args.weak.split(',') if v]
+        make(args.folder, args.seed, strips, args.dy, args.dx, args.flat, weak)
         return 0
     return check(args.folder)
 
