@@ -319,16 +319,17 @@ module trk_engine #(
     assign idle = !(fft_busy || window_busy || peak_busy || xbar_busy);
 
     // USE OF THE PORTS
-    // Work is started only while idle, and beats arrive only between passes.
+    // Work is started only while idle, and beats arrive only between passes. Checked on
+    // the falling edge, where the requests are stable.
     property start_when_idle;
-        @(posedge clk) disable iff (!rst_n)
+        @(negedge clk) disable iff (!rst_n)
         (band_start || strip_start) |-> !fft_busy;
     endproperty
 
     assert property (start_when_idle);
 
     property beats_between_passes;
-        @(posedge clk) disable iff (!rst_n)
+        @(negedge clk) disable iff (!rst_n)
         beat_valid |-> !fft_busy;
     endproperty
 

@@ -271,12 +271,12 @@ module trk_fft #(
                     inner <= 6'd0;
                     phase <= 1'b0;
                     sh <= 2'd0;
-                    if (band_start) begin
+                    if (band_start && !stop) begin
                         state <= S_MEAN;
                         job_band <= 1'b1;
                         job_band_index <= band_index;
                         pass <= 5'd0;
-                    end else if (strip_start) begin
+                    end else if (strip_start && !stop) begin
                         state <= S_RUN;
                         job_band <= 1'b0;
                         pass <= 5'd1;
@@ -343,7 +343,7 @@ module trk_fft #(
     end
 
     assign busy = (state != S_IDLE);
-    assign mean_start = (state == S_IDLE) && band_start;
+    assign mean_start = (state == S_IDLE) && band_start && !stop;
     assign band_done = (state == S_NEXT) && job_band && job_end;
     assign refine_start = (state == S_NEXT) && !job_band && job_end && !stop;
     assign search_clear = (state == S_NEXT) && !job_band && (pass == 5'd24) && !stop;

@@ -71,8 +71,10 @@ module trk_sram_ref (
 
     // DATASHEET RULE
     // The macro allows no access in the cycle before and the cycle after A_BIST_EN changes.
+    // Checked on the falling edge, where no register changes, so that every simulator
+    // samples the same values.
     property quiet_around_bist_change;
-        @(posedge clk) disable iff (!rst_n)
+        @(negedge clk) disable iff (!rst_n)
         (bist_en != $past(bist_en)) |-> (!men && !$past(men) && !bist_men && !$past(bist_men));
     endproperty
 

@@ -107,8 +107,9 @@ module trk_xbar (
         end
 
         // ONE ACCESS PER SRAM
+        // checked on the falling edge, where the requests are stable
         property single_access;
-            @(posedge clk) disable iff (!rst_n)
+            @(negedge clk) disable iff (!rst_n)
             $onehot0({rd_hit[j], aux_hit[j], pr_hit[j], wr_hit[j], px_hit[j]});
         endproperty
 

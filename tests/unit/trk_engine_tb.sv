@@ -102,16 +102,22 @@ module trk_engine_tb;
         end
     end
 
+    // inputs change just after the clock edge, so that no simulator sees them at that edge
+    task automatic tick();
+        @(posedge clk);
+        #1;
+    endtask
+
     task automatic start_band(input int k);
         band_index <= 3'(k);
         band_start <= 1'b1;
-        @(posedge clk);
+        tick();
         band_start <= 1'b0;
     endtask
 
     task automatic start_strip();
         strip_start <= 1'b1;
-        @(posedge clk);
+        tick();
         strip_start <= 1'b0;
     endtask
 
@@ -121,13 +127,13 @@ module trk_engine_tb;
         beat_line <= 7'(line);
         beat_index <= 5'(index);
         beat_to_ref <= to_ref;
-        @(posedge clk);
+        tick();
         beat_valid <= 1'b0;
     endtask
 
     task automatic send_strip(input int k);
         strip_clear <= 1'b1;
-        @(posedge clk);
+        tick();
         strip_clear <= 1'b0;
         for (int line = 16 * k; line < 16 * k + 16; line++) begin
             for (int index = 0; index < 32; index++) begin
@@ -140,7 +146,7 @@ module trk_engine_tb;
         int start;
         start = cycle;
         while (!signal) begin
-            @(posedge clk);
+            tick();
             if (cycle - start > TIMEOUT) begin
                 $error("timeout waiting for %s", what);
                 $finish;
@@ -161,27 +167,27 @@ module trk_engine_tb;
         int events;
         events = band_events;
         start_band(k);
-        repeat (3000) @(posedge clk);
+        repeat (3000) tick();
         stop <= 1'b1;
         wait_for(idle, "idle after a stopped band");
-        repeat (20) @(posedge clk);
+        repeat (20) tick();
         check(band_events == events, "no band_done after stop");
         check(idle, "idle while stopped");
         stop <= 1'b0;
-        @(posedge clk);
+        tick();
         start_band(k);
         wait_for(band_done, "band_done");
-        @(posedge clk);
+        tick();
         send_strip(k);
         events = result_events;
         start_strip();
-        repeat (20000) @(posedge clk);
+        repeat (20000) tick();
         stop <= 1'b1;
         wait_for(idle, "idle after a stopped strip");
-        repeat (200) @(posedge clk);
+        repeat (200) tick();
         check(result_events == events, "no result after stop");
         stop <= 1'b0;
-        @(posedge clk);
+        tick();
     endtask
 
     // MEMORY BIST PORT
@@ -193,45 +199,45 @@ module trk_engine_tb;
         bist_read <= !write;
         bist_addr <= addr;
         bist_wdata <= data;
-        @(posedge clk);
+        tick();
         bist_select <= 12'd0;
         bist_write <= 1'b0;
         bist_read <= 1'b0;
     endtask
 
     task automatic bist_compare_word(input logic [63:0] data);
-        @(posedge clk);
+        tick();
         bist_compare <= 1'b1;
         bist_expect <= data;
-        @(posedge clk);
+        tick();
         bist_compare <= 1'b0;
     endtask
 
     task automatic bist_test();
         wait_for(idle, "idle before BIST");
-        repeat (2) @(posedge clk);
+        repeat (2) tick();
         bist_en <= 1'b1;
-        repeat (2) @(posedge clk);
+        repeat (2) tick();
         bist_access(5, 1'b1, 10'h123, 64'h0123_4567_89ab_cdef);
         bist_access(10, 1'b1, 10'h0a5, 64'hfedc_ba98_7654_3210);
         bist_access(5, 1'b0, 10'h123, 64'd0);
         bist_compare_word(64'h0123_4567_89ab_cdef);
         bist_access(10, 1'b0, 10'h0a5, 64'd0);
         bist_compare_word(64'hfedc_ba98_7654_3210);
-        @(posedge clk);
+        tick();
         check(bist_fail == 12'd0, "no BIST failure on good words");
         bist_access(10, 1'b0, 10'h0a5, 64'd0);
         bist_compare_word(64'hfedc_ba98_7654_3211);
-        @(posedge clk);
+        tick();
         check(bist_fail == 12'h400, "BIST failure flagged in u_ref[2] alone");
         bist_clear <= 1'b1;
-        @(posedge clk);
+        tick();
         bist_clear <= 1'b0;
-        @(posedge clk);
+        tick();
         check(bist_fail == 12'd0, "BIST flags cleared");
-        repeat (2) @(posedge clk);
+        repeat (2) tick();
         bist_en <= 1'b0;
-        repeat (2) @(posedge clk);
+        repeat (2) tick();
     endtask
 
     initial begin
@@ -268,9 +274,9 @@ module trk_engine_tb;
         bist_compare <= 1'b0;
         bist_expect <= 64'd0;
         bist_clear <= 1'b0;
-        repeat (5) @(posedge clk);
+        repeat (5) tick();
         rst_n <= 1'b1;
-        repeat (3) @(posedge clk);
+        repeat (3) tick();
 
         // CAPTURE
         for (int line = 0; line < 128; line++) begin
@@ -278,7 +284,7 @@ module trk_engine_tb;
                 send_beat(reference[32 * line + index], line, index, 1'b1);
             end
         end
-        repeat (4) @(posedge clk);
+        repeat (4) tick();
 
         if ($test$plusargs("stop")) begin
             stop_test(int'(expected[1]));
@@ -293,7 +299,7 @@ module trk_engine_tb;
             start_band(k);
             wait_for(band_done, "band_done");
             $display("FIGURE band_cycles %0d", cycle - start);
-            @(posedge clk);
+            tick();
 
             // STRIP
             send_strip(k);
@@ -307,7 +313,7 @@ module trk_engine_tb;
             check(result_sx == expected[3 + 6 * r][15:0], "result_sx");
             check(result_sy == expected[4 + 6 * r][15:0], "result_sy");
             check(result_mag == expected[5 + 6 * r], "result_mag");
-            repeat (4) @(posedge clk);
+            repeat (4) tick();
             check(idle, "idle after the result");
         end
         round = -1;
