@@ -1,0 +1,112 @@
+# gingham_trk: synthesis, layout and checks. Tool commands live in tools/tools.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# SETTINGS
+DESIGN  ?= design.json
+TOP     := gingham_trk
+THREADS ?= 8
+BUILD   := build/layout
+STAMPS  := $(BUILD)/stamps
+PYTHON  ?= python3
+
+# Cell views are the flow platform's, as sign-off reads them; the SRAM views are the kit's own,
+# whose Liberty gives A_DOUT its real capacitance limit.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS    := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+KIT          := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+
+# Synthesis leaves scan cells, latches, delay cells and the probe cell to later steps.
+DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* \
+            sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+
+RTL_FILES  ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN) files)
+FLOW_SDC   := constraints/func.sdc
+SDC_FILES  := $(wildcard constraints/*.sdc)
+
+export THREADS TOP BUILD PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS DONT_USE FLOW_SDC
+
+include tools/tools.mk
+
+STAMP = $(PYTHON) scripts/stamp.py
+comma := ,
+
+.PHONY: all synth floorplan place check-floorplan early eqcheck test-checks clean-layout FORCE
+all: place
+
+# RTL, BENCH AND MODEL
+
+# SYNTHESIS
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
+	@mkdir -p $(BUILD)/logs
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
+	    $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^area\|^worst" $(BUILD)/logs/synth.log
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# LAYOUT
+# Each stage reads the database of the one before and writes its own, as .odb and .def:
+# stage, script, what it reads.
+LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
+                 2_scan,scan_swap,1_floorplan.odb \
+                 3_grid,power_grid,2_scan.odb \
+                 4_global,place,3_grid.odb \
+                 5_stitched,scan_stitch,4_global.odb \
+                 6_placed,place,5_stitched.odb
+
+define layout_stage
+$(STAMPS)/$(1): $(BUILD)/$(3) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(3) flow/setup.tcl flow/$(2).tcl $(SDC_FILES) $(KIT) tools/stage.tcl -- "$(TOOL_VERSIONS)"
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(BUILD)/logs
+	PLACE_STEP=$(if $(filter 4_global,$(1)),global,final) NETLIST=$(BUILD)/synth/$(TOP).v \
+	    $(call LAYOUT,flow/$(2).tcl) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+field = $(word $(1),$(subst $(comma), ,$(2)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)))))
+
+floorplan: $(BUILD)/3_grid.odb
+
+place: $(BUILD)/6_placed.odb
+	@grep -h "^utilization over\|^worst\|^tns" $(BUILD)/logs/6_placed.log
+
+# CHECKS
+# The floorplan check holds the placed DEF to the floorplan and scan targets, and is seen to fail
+# on a small bad floorplan.
+check-floorplan: $(BUILD)/6_placed.odb
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/6_placed.def --lef $(CELL_LEF) $(SRAM_LEFS) \
+	    --log $(BUILD)/logs/6_placed.log
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
+
+early: $(BUILD)/6_placed.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
+
+$(STAMPS)/eqcheck: $(BUILD)/6_placed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
+
+$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck
+	@rm -f $@
+	$(EQUIVALENCE) $(BUILD)/6_placed.v $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
+	@touch $@
+
+eqcheck: $(BUILD)/eqcheck/passed
+
+clean-layout:
+	rm -rf $(BUILD) build/signoff_early
+

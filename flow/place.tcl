@@ -1,0 +1,98 @@
+source flow/setup.tcl
+
+# DENSITY
+# The target density is the utilization over the L (macros and cells over the L's own area, not
+# its bounding box) with ten points added for the tree, hold and repair cells still to come.
+proc l_area {} {
+    set outline [[ord::get_db_block] getDieAreaPolygon]
+    set points [$outline getPoints]
+    set area 0.0
+    foreach a $points b [concat [lrange $points 1 end] [list [lindex $points 0]]] {
+        lassign $a ax ay
+        lassign $b bx by
+        set area [expr {$area + $ax * double($by) - $bx * double($ay)}]
+    }
+    expr {abs($area) / 2.0e6}
+}
+
+proc utilization {} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / 1.0e6}]
+        if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
+    }
+    list $cells $macros [expr {($cells + $macros) / [l_area]}]
+}
+
+if {$::env(PLACE_STEP) eq "global"} {
+    # FIRST PLACEMENT
+    # A quick placement by wire length alone, which the scan chains are stitched from.
+    open_stage 3_grid
+    lassign [utilization] cells macros used
+    set density [expr {$used + 0.10}]
+    puts [format "utilization over the L %.3f (cells %.0f um2, macros %.0f um2, L %.0f um2), density %.3f" \
+        $used $cells $macros [l_area] $density]
+    global_placement -density $density
+    save_stage 4_global
+    exit
+}
+
+# PLACEMENT
+open_stage 5_stitched
+set block [ord::get_db_block]
+
+# Each tie gets a load of its own, and every port that switches a buffer of its own. The inputs
+# under case analysis (scan_en, test_mode, mbist_en) get theirs from repair below.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+buffer_ports -inputs -outputs
+
+lassign [utilization] cells macros used
+set density [expr {$used + 0.10}]
+puts [format "utilization over the L %.3f (cells %.0f um2, macros %.0f um2, L %.0f um2), density %.3f" \
+    $used $cells $macros [l_area] $density]
+global_placement -timing_driven -density $density
+
+# REPAIR
+# scan_en is held by case analysis in the functional constraints but still needs its own buffer
+# tree to every scan cell, so ports under case analysis are repaired too.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+detailed_placement
+check_placement
+global_connect
+
+# CHECKS
+# Every register and output is timed, and every supply pin is on its net.
+with_output_to_variable open_ends { check_setup -verbose -unconstrained_endpoints }
+if {[string trim $open_ends] ne ""} {
+    error "unconstrained endpoints after placement:\n$open_ends"
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+file mkdir $::env(BUILD)/reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $::env(BUILD)/reports/place_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $::env(BUILD)/reports/place_paths.rpt
+report_design_area
+lassign [utilization] cells macros used
+puts [format "utilization over the L %.3f" $used]
+
+save_stage 6_placed
+write_verilog $::env(BUILD)/6_placed.v

@@ -1,0 +1,27 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+
+def lefs():
+    platform = Path(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    srams = Path(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    return [str(platform / "sg13g2_stdcell.lef"),
+            str(srams / "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
+            str(srams / "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+
+
+# A floorplan with u_spec[2] mirrored into the south row's orientation and plan_out_valid moved to
+# the south edge must fail on both.
+def test_bad_floorplan_fails():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(CASES / "floorplan_bad.def"),
+         "--lef", *lefs(), "--log", str(CASES / "floorplan_bad.log")],
+        cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL macros: u_spec[2] is FS, not N" in result.stdout
+    assert "FAIL pins: plan_out_valid at (2500.00, 0.36) is not on the notch west edge" in result.stdout
