@@ -1,0 +1,18 @@
+# Commands of the synthesis, layout, simulation and equivalence tools. The Makefile names only the
+# variables below.
+
+# SYNTHESIS
+# The script reads the kit and settings from the environment that make exports.
+SYNTHESIZE := gatesyn tools/synth.tcl
+
+# LAYOUT
+# --no-guess ends a run, with a non-zero exit, at any name in the constraints that matches nothing
+# and at anything else the tool would otherwise drop or guess.
+LAYOUT = STAGE_SCRIPT=$(1) laypnr -exit -threads $(THREADS) --no-guess tools/stage.tcl
+
+# EQUIVALENCE
+EQUIVALENCE := tools/equivalence.sh
+
+# VERSIONS
+# Part of every stamp, so a new tool redoes the steps that it runs.
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
