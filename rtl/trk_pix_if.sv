@@ -21,7 +21,7 @@ module trk_pix_if (
     input  logic        pop
 );
 
-    localparam int DEPTH = 8;
+    localparam int DEPTH = 8;               // covers the round trip of both pointers at the full pixel rate
     localparam int WIDTH = 35;              // {restart, sof, eol, data}
 
     logic [WIDTH-1:0] mem_q [DEPTH];
@@ -42,16 +42,18 @@ module trk_pix_if (
     logic        hold_pix;
     logic [3:0]  rd_gray_pix;
 
-    // core domain
-    logic        flush_req_q;               // set by core reset until the pixel side acknowledges
+    // CORE DOMAIN
+    logic        flush_req_q;               // from core reset until the pixel side acknowledges
     logic [3:0]  rd_bin_q;
     logic [3:0]  rd_gray_q;
     logic        head_valid_q;
     logic [WIDTH-1:0] word_q;
+
     logic [3:0]  wr_gray_core;
     logic        pix_up_core;
     logic        flush_ack_core;
 
+    // SYNCHRONIZERS INTO PIX_CLK
     trk_sync #(.WIDTH(1)) u_sync_flush (
         .clk      (pix_clk),
         .async_in (flush_req_q),
@@ -70,6 +72,7 @@ module trk_pix_if (
         .sync_out (rd_gray_pix)
     );
 
+    // SKID BUFFER AND WRITE SIDE
     logic        pix_clear;
     logic        full;
     logic        write_restart;
@@ -160,7 +163,7 @@ module trk_pix_if (
         end
     end
 
-    // CORE DOMAIN
+    // SYNCHRONIZERS INTO CLK_CORE
     trk_sync #(.WIDTH(4)) u_wr_sync (
         .clk      (clk),
         .async_in (wr_gray_q),
@@ -179,6 +182,11 @@ module trk_pix_if (
         .sync_out (flush_ack_core)
     );
 
+    // READ SIDE
+    // A core reset asks the pixel side to clear its pointer and waits for the
+    // acknowledge to rise and fall, so both pointers restart at zero together.
+    // A pixel reset clears the pixel side at once and holds the core side
+    // clear until the pixel side is up again.
     logic        core_clear;
     logic        empty;
     logic        load;
@@ -220,6 +228,7 @@ module trk_pix_if (
         end
     end
 
+    // OUTPUTS
     assign head_valid   = head_valid_q;
     assign head_restart = word_q[34];
     assign head_sof     = word_q[33];
