@@ -133,7 +133,7 @@ A beat is accepted on a `pix_clk` edge where `pix_tvalid` and `pix_tready` are b
 Galvo offsets
 -------------
 
-`plan_in` and `plan_out` are valid/ready channels on `clk_core` with a two-entry skid buffer, so `plan_in_ready` does not depend on `plan_out_ready` in the same cycle. Every `plan_in` transfer gives exactly one `plan_out` transfer, in order. Each field of `plan_out_data` is `sat16(plan_in field + C field)` while tracking is enabled, and equal to `plan_in` while it is not. While no correction exists (after reset or enable, before the first valid strip) the correction is zero and the offsets pass unchanged. An offset accepted after the correction changes leaves with the new correction. Both channels are idle (`plan_in_ready` and `plan_out_valid` low) while the core is in reset and during memory BIST.
+`plan_in` and `plan_out` are valid/ready channels on `clk_core` with a two-entry skid buffer, so `plan_in_ready` does not depend on `plan_out_ready` in the same cycle. Every `plan_in` transfer gives exactly one `plan_out` transfer, in order. Each field of `plan_out_data` is `sat16(plan_in field + C field)` while tracking is enabled, and equal to `plan_in` while it is not. While no correction exists (after reset or enable, before the first valid strip) the correction is zero and the offsets pass unchanged. The correction is added when an offset moves from the skid buffer to the output register, so an offset that is still queued when the correction changes leaves with the new correction. Both channels are idle (`plan_in_ready` and `plan_out_valid` low) while the core is in reset. During memory BIST `plan_in_ready` is low and no queued offset moves up, but an offset already offered on `plan_out` stays valid until it is taken.
 
 The latency from a strip's last accepted pixel to the first `plan_out` transfer that carries its correction is at most 24,000 `clk_core` cycles with two butterfly units, with the planner offering offsets and ready in every cycle.
 

@@ -5,7 +5,7 @@ module trk_fit (
 
     // CONTROL FROM TRK_CTRL
     input  logic        enable,             // copied CTRL.ENABLE
-    input  logic        hold,               // BIST: both planner channels idle
+    input  logic        hold,               // BIST: accept and offer nothing new
     input  logic        history_clear,
     input  logic        base_load,          // base = C
     input  logic        correction_zero,    // base = C = 0
@@ -375,7 +375,7 @@ module trk_fit (
 
     assign in_fire  = plan_in_valid && plan_in_ready;
     assign out_fire = plan_out_valid && plan_out_ready;
-    assign move     = (queue_count_q != 2'd0) && (!out_valid_q || out_fire);
+    assign move     = (queue_count_q != 2'd0) && (!out_valid_q || out_fire) && !hold_q;
     assign head     = queue_q[read_slot_q];
 
     always_comb begin
@@ -421,7 +421,9 @@ module trk_fit (
     end
 
     assign plan_in_ready  = rst_n && (queue_count_q != 2'd2) && !hold_q;
-    assign plan_out_valid = out_valid_q && !hold_q;
+    // An offset already offered at BIST entry stays valid until it is taken, as the
+    // handshake requires; nothing new moves up until BIST ends.
+    assign plan_out_valid = out_valid_q;
     assign plan_out_data  = out_data_q;
 
     // STATUS
