@@ -41,7 +41,7 @@ include tools/tools.mk
 STAMP = $(PYTHON) scripts/stamp.py
 comma := ,
 
-.PHONY: all synth floorplan place check-floorplan early eqcheck test-checks clean-layout FORCE
+.PHONY: all synth floorplan place groute pictures check-floorplan early eqcheck clean-layout FORCE
 all: place
 
 # RTL, BENCH AND MODEL
@@ -66,7 +66,8 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
                  3_grid,power_grid,2_scan.odb \
                  4_global,place,3_grid.odb \
                  5_stitched,scan_stitch,4_global.odb \
-                 6_placed,place,5_stitched.odb
+                 6_placed,place,5_stitched.odb \
+                 7_groute,route,6_placed.odb
 
 define layout_stage
 $(STAMPS)/$(1): $(BUILD)/$(3) FORCE
@@ -74,8 +75,8 @@ $(STAMPS)/$(1): $(BUILD)/$(3) FORCE
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(BUILD)/logs
-	PLACE_STEP=$(if $(filter 4_global,$(1)),global,final) NETLIST=$(BUILD)/synth/$(TOP).v \
-	    $(call LAYOUT,flow/$(2).tcl) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+	PLACE_STEP=$(if $(filter 4_global,$(1)),global,final) ROUTE_STEP=global ROUTE_INPUT=$(basename $(3)) \
+	    NETLIST=$(BUILD)/synth/$(TOP).v $(call LAYOUT,flow/$(2).tcl) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
 field = $(word $(1),$(subst $(comma), ,$(2)))
@@ -85,6 +86,20 @@ floorplan: $(BUILD)/3_grid.odb
 
 place: $(BUILD)/6_placed.odb
 	@grep -h "^utilization over\|^worst\|^tns" $(BUILD)/logs/6_placed.log
+
+# JUDGING A PLACEMENT
+# A global route of the placed design gives the congestion map; the layout picture and the count
+# of nets that cross each SRAM row go with it into the run records.
+groute: $(BUILD)/7_groute.odb
+	@grep -h "GRT-9010\|^worst\|^tns" $(BUILD)/logs/7_groute.log
+
+pictures: $(BUILD)/7_groute.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_placed.def PICTURE_PNG=$(BUILD)/reports/layout.png \
+	    openroad -gui -no_splash scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	$(PYTHON) scripts/congestion_map.py $(BUILD)/reports/congestion.rpt $(BUILD)/6_placed.def \
+	    $(BUILD)/reports/congestion.png --lef $(SRAM_LEFS)
+	$(PYTHON) scripts/row_crossings.py $(BUILD)/6_placed.def --lef $(CELL_LEF) $(SRAM_LEFS) \
+	    | tee $(BUILD)/reports/crossings.txt
 
 # CHECKS
 # The floorplan check holds the placed DEF to the floorplan and scan targets, and is seen to fail
@@ -97,15 +112,15 @@ check-floorplan: $(BUILD)/6_placed.odb
 early: $(BUILD)/6_placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
 
-$(STAMPS)/eqcheck: $(BUILD)/6_placed.odb FORCE
+$(STAMPS)/equivalence: $(BUILD)/6_placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
 
-$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck
+$(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 	@rm -f $@
-	$(EQUIVALENCE) $(BUILD)/6_placed.v $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
+	$(EQUIVALENCE) $(BUILD)/6_placed.v $(BUILD)/synth/stages $(BUILD)/equivalence $(RTL_FILES)
 	@touch $@
 
-eqcheck: $(BUILD)/eqcheck/passed
+eqcheck: $(BUILD)/equivalence/passed
 
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early

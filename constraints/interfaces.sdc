@@ -28,6 +28,16 @@ set_input_delay {*}$outside -min 0.0 $register_inputs
 set_output_delay {*}$outside -max 7.5 $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
 
+# RESETS
+# The resets are asynchronous and bounded in the crossing constraints. rst_core_n and pix_rst_n
+# get a zero delay that only names their clock; axil_rst_n comes from the chip's register-domain
+# logic and keeps the register port's budget.
+set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_core_n]
+set_input_delay {*}[at_mean_arrival pix_clk] 0.0 [get_ports pix_rst_n]
+set outside [at_mean_arrival axil_clk]
+set_input_delay {*}$outside -max 7.5 [get_ports axil_rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports axil_rst_n]
+
 # TEST PORTS
 # The tester keeps 40% of each clock's period in every mode. Chains 0 to 5 shift on clk_core,
 # chain 6 on axil_clk and chain 7 on pix_clk.

@@ -55,12 +55,13 @@ proc place_row {macros order x gaps y orient} {
 # Two rows of four spectrum SRAMs span the lower band. The south row is mirrored so that its pins
 # face north, and the north row faces south, both into the channel that holds the FFT engine and
 # the crossbar. Each pass reads one buffer and writes its partner, so S0 and B0 (south) face S1
-# and B1 (north) across the channel. The gaps under the reference group are wider because the
-# reference side of the crossbar crosses the north row there.
+# and B1 (north) across the channel. The gaps share the width left by the macros after the count
+# of nets that cross each row there: about 900 cross the north row, nearly all through its two
+# western gaps, and about 130 the south row.
 set spectrum [find_macros RM_IHPSG13_1P_1024x64_c2_bm_bist {u_spec\\?\[(\d)\\?\]} 8]
 set edge_clearance 40.32   ;# 84 sites
 place_row $spectrum {0 1 4 5} $edge_clearance {110.40 110.40 110.40} 41.58 MX   ;# 11 rows up
-place_row $spectrum {2 3 6 7} $edge_clearance {120.00 120.00 91.20} 910.98 R0   ;# 241 rows up
+place_row $spectrum {2 3 6 7} $edge_clearance {120.00 131.04 80.16} 910.98 R0   ;# 241 rows up
 
 # The four reference SRAMs form a 2 x 2 group in the upper left, beside the pixel input on the
 # west edge. The lower pair is mirrored so that both pairs face the group's own channel, which

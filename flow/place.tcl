@@ -30,6 +30,39 @@ if {$::env(PLACE_STEP) eq "global"} {
     # FIRST PLACEMENT
     # A quick placement by wire length alone, which the scan chains are stitched from.
     open_stage 3_grid
+    set block [ord::get_db_block]
+
+    # PIN-EDGE REGISTERS
+    # Each SRAM's read data goes straight into a register of its wrapper, which the read path
+    # (about 0.9 ns left after the macro's clock to output) needs at the pin edge. Those registers
+    # are held to the four rows in front of the macro's pins, just beyond the halo.
+    set halo [expr {round(40.0 * 1000)}]
+    set depth [expr {round(4 * 3.78 * 1000)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set edge [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $depth}]]
+        } else {
+            set edge [list [$box xMin] [expr {[$box yMin] - $halo - $depth}] [$box xMax] [expr {[$box yMin] - $halo}]]
+        }
+        set region [odb::dbRegion_create $block "pin_edge_[$inst getId]"]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}$edge
+        set group [odb::dbGroup_create $region "pin_edge_[$inst getId]"]
+        set wrapper [string range [$inst getName] 0 end-[string length ".u_macro"]]
+        set held 0
+        foreach cell [$block getInsts] {
+            if {[string first "$wrapper.dout" [$cell getName]] == 0} {
+                $group addInst $cell
+                incr held
+            }
+        }
+        if {$held != 64} {
+            error "[$inst getName]: $held read data registers found, not 64"
+        }
+    }
+
     lassign [utilization] cells macros used
     set density [expr {$used + 0.10}]
     puts [format "utilization over the L %.3f (cells %.0f um2, macros %.0f um2, L %.0f um2), density %.3f" \
@@ -62,6 +95,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+detailed_placement
+
+# Long wires that legalization stretched are sized and buffered again against setup.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 global_connect

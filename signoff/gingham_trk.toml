@@ -19,6 +19,13 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# RESETS
+# axil_rst_n is synchronized on axil_clk and keeps the register port's budget.
+[[timing.port]]
+name = "axil_rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 7.5]
+
 # TEST PORTS
 # The tester keeps 40% of each clock's period: in shift on every port, and in the other modes on
 # the scan and BIST status ports, against the clock of each chain (six on clk_core, one on

@@ -1,0 +1,89 @@
+Layout runs
+===========
+
+Every run starts from the RTL at commit f54acb2 with two butterfly units and goes through detailed
+placement and a global route. Runs 01 to 03 start from one synthesized netlist (46,899 cells), and
+runs 04 to 06 from the netlist of the constraints that give axil_rst_n the register port's budget
+(46,889 cells). Timing is at the slow corner
+(slow_1p08V_125C with the SRAMs' slow Liberty), with scan cells, clock gates, 5% OCV and 0.3 ns of
+setup uncertainty, and with ideal clocks, since no clock tree is built yet. Hold is read at the
+same corner with ideal clocks and means little before the tree. No run has reached detailed
+routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS placed (ns)
+     - TNS placed (ns)
+     - WNS / TNS global route (ns)
+     - hold placed (ns)
+     - overflow (tracks, gcell edges)
+     - DRC
+     - cell area (um2)
+     - cells
+   * - 01 first placement
+     - global route
+     - -0.685
+     - -0.685
+     - -1.316 / -45.751
+     - -0.568
+     - 11,375 on 2,974
+     - not run
+     - 853,759
+     - 60,971
+   * - 02 read registers at the pin edge
+     - global route
+     - +0.028
+     - 0.000
+     - -0.018 / -0.018
+     - -0.532
+     - 11,068 on 2,160
+     - not run
+     - 850,861
+     - 60,543
+   * - 03 gaps from the crossing count
+     - global route
+     - +0.370
+     - 0.000
+     - +0.300 / 0.000
+     - -0.564
+     - 228 on 202
+     - not run
+     - 850,712
+     - 60,591
+
+   * - 04 the fit's add across the north row
+     - global route
+     - -2.086
+     - -26.888
+     - -0.751 / -7.157
+     - -0.546
+     - 123 on 116
+     - not run
+     - 847,646
+     - 60,441
+   * - 05 fit registers in a region (dropped)
+     - global route
+     - -3.557
+     - -107.780
+     - -3.607 / -104.506
+     - -0.505
+     - 5,530 on 4,055
+     - not run
+     - not kept
+     - not kept
+   * - 06 setup repair after legalization
+     - global route
+     - +0.851
+     - 0.000
+     - +0.760 / 0.000
+     - -0.546
+     - 61 on 54
+     - not run
+     - 845,793
+     - 60,126
+
+Utilization over the L (6,615,854 um2) is 0.538 to 0.539 in every run, with 2,711,979 um2 of
+SRAMs.
