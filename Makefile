@@ -41,7 +41,7 @@ include tools/tools.mk
 STAMP = $(PYTHON) scripts/stamp.py
 comma := ,
 
-.PHONY: all synth floorplan place groute pictures check-floorplan early eqcheck clean-layout FORCE
+.PHONY: all synth floorplan place clock-tree groute pictures check-floorplan early eqcheck clean-layout FORCE
 all: place
 
 # RTL, BENCH AND MODEL
@@ -67,7 +67,8 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
                  4_global,place,3_grid.odb \
                  5_stitched,scan_stitch,4_global.odb \
                  6_placed,place,5_stitched.odb \
-                 7_groute,route,6_placed.odb
+                 7_groute,route,6_placed.odb \
+                 8_clock_tree,clock_tree,6_placed.odb
 
 define layout_stage
 $(STAMPS)/$(1): $(BUILD)/$(3) FORCE
@@ -86,6 +87,10 @@ floorplan: $(BUILD)/3_grid.odb
 
 place: $(BUILD)/6_placed.odb
 	@grep -h "^utilization over\|^worst\|^tns" $(BUILD)/logs/6_placed.log
+
+# The clock tree is a first trial and not part of the checks yet.
+clock-tree: $(BUILD)/8_clock_tree.odb
+	@grep -h "CTS-0901\|^worst" $(BUILD)/logs/8_clock_tree.log
 
 # JUDGING A PLACEMENT
 # A global route of the placed design gives the congestion map; the layout picture and the count

@@ -47,6 +47,5 @@ if {$::env(ROUTE_STEP) eq "global"} {
 }
 
 # DETAILED ROUTE
-# Not run yet: the clock tree comes first.
 detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -droute_end_iter 64
 save_stage 9_routed
