@@ -1,5 +1,3 @@
-# gingham_trk: synthesis, layout and checks. Tool commands live in tools/tools.mk.
-
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
