@@ -1,6 +1,3 @@
-# Commands of the synthesis, layout, simulation and equivalence tools. The Makefile names only the
-# variables below.
-
 # SYNTHESIS
 # The script reads the kit and settings from the environment that make exports.
 SYNTHESIZE := gatesyn tools/synth.tcl
