@@ -1,6 +1,11 @@
 include = "signoff/gingham_trk.limits.toml"
 design = "design.json"
 
+# CLOCK DOMAINS
+# axil_clk is clk_core divided by two outside the block, with its edges within 0.3 ns of every
+# other clk_core edge, and the SDC times the two as related.
+related_clocks = [["clk_core", "axil_clk"]]
+
 [files]
 synth = "build/layout/synth/gingham_trk.v"
 def = "build/layout/6_placed.def"
@@ -61,3 +66,54 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 [power]
 sources.VDD = [["TopMetal1", 620.00, 537.71], ["TopMetal1", 1760.00, 537.71], ["TopMetal1", 2960.00, 537.71], ["TopMetal1", 620.00, 1720.66], ["TopMetal1", 1760.00, 1720.66]]
 sources.VSS = [["TopMetal1", 590.00, 537.71], ["TopMetal1", 1790.00, 537.71], ["TopMetal1", 2930.00, 537.71], ["TopMetal1", 590.00, 1720.66], ["TopMetal1", 1790.00, 1720.66]]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_if.wr_gray_q", "u_pix_if.pix_up_q", "u_pix_if.flush_ack_q"]
+reason = "write pointer in Gray code, pixel-side release and flush acknowledge, each into two flops on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_if.rd_gray_q", "u_pix_if.flush_req_q", "u_ctrl.hold_q"]
+reason = "read pointer in Gray code, flush request and BIST hold, each into two flops on pix_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "BIST request from the tester, a level, into two flops on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pix_if.mem_q"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "axil_rst_n", "pix_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset enters through its own two-flop synchronizer; pix_rst_n asserts asynchronously and releases through it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "axil_rst_n", "pix_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so the tester holds the resets directly during shift"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every access is answered OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
