@@ -344,7 +344,7 @@ module trk_fft #(
 
     assign busy = (state != S_IDLE);
     assign mean_start = (state == S_IDLE) && band_start && !stop;
-    assign band_done = (state == S_NEXT) && job_band && job_end;
+    assign band_done = (state == S_NEXT) && job_band && job_end && !stop;
     assign refine_start = (state == S_NEXT) && !job_band && job_end && !stop;
     assign search_clear = (state == S_NEXT) && !job_band && (pass == 5'd24) && !stop;
     assign search_active = info.peak && (state == S_RUN || state == S_DRAIN);
