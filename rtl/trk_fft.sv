@@ -13,7 +13,7 @@ module trk_fft #(
     input  logic                    stop,
     output logic                    busy,
 
-    // window: mean pass and the first row pass
+    // window, mean pass and first row pass
     output logic                    mean_start,
     input  logic                    mean_done,
     output logic [2:0]              job_band_index,
@@ -89,9 +89,10 @@ module trk_fft #(
     } group_t;
 
     // PASS TABLE
-    // Band: 1 window row pass into B0, 6 row passes, 5 column passes ending in B1.
-    // Strip: 1 window row pass into S1, 6 row and 5 column passes ending in S0,
-    // the product into S1, 5 inverse column and 7 inverse row passes ending in S1.
+    // The band runs its window pass into B0, then six row and five column passes that end
+    // in B1. The strip runs its window pass into S1, six row and five column passes that
+    // end in S0, the product into S1, then five inverse column and seven inverse row
+    // passes that end in S1.
     function automatic pass_t pass_info(input logic band, input logic [4:0] pass);
         pass_t info;
         info = '0;

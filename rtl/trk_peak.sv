@@ -106,7 +106,7 @@ module trk_peak (
     end
 
     // SEARCH PIPELINE
-    // Candidates in the order c, c+1, c+64, c+65; a later one wins only when strictly larger.
+    // A later candidate in the order c, c+1, c+64, c+65 wins only when strictly larger.
     typedef struct packed {
         logic [3:0] in_area;
         logic [4:0] row;
@@ -234,8 +234,8 @@ module trk_peak (
     // NEIGHBOURHOOD SUMS AND DIVIDER
     // One adder serves both. The accumulators hold, for column offset j and row offset i,
     // X1 = sum m(i, +1) - m(i, -1), X2 = sum 2 m(i, 0) - m(i, -1) - m(i, +1), and Y1 and Y2
-    // likewise over rows. The division then works in place: the numerator accumulator
-    // becomes the remainder, and |X1| >= X2 means a quotient of 128 or more.
+    // likewise over rows. The division then works in place, with the numerator accumulator
+    // as the remainder, and |X1| >= X2 means a quotient of 128 or more.
     localparam logic [1:0] ACC_X1 = 2'd0;
     localparam logic [1:0] ACC_X2 = 2'd1;
     localparam logic [1:0] ACC_Y1 = 2'd2;
@@ -261,7 +261,7 @@ module trk_peak (
     logic signed [8:0]  fx;
     logic signed [8:0]  fy;
 
-    // word A holds c-1 and, for an odd c, c itself; word B holds c+1 and, for an even c, c
+    // Word A holds c-1 and, for an odd c, c itself. Word B holds c+1 and, for an even c, c.
     always_comb begin
         if (!read_half) begin
             used = sample[0] || peak_col[0];

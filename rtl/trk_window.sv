@@ -32,7 +32,7 @@ module trk_window #(
     input  logic [2:0]              band_index,
     output logic                    mean_done,
 
-    // first row pass: groups at pipeline stage 0, samples at stage 7
+    // first row pass, groups at pipeline stage 0 and samples at stage 7
     input  logic                    window_active,
     input  logic                    window_band,
     input  logic                    group_valid,
@@ -212,8 +212,8 @@ module trk_window #(
     end
 
     // REFERENCE ACCESS
-    // Capture beats write; the mean pass reads all four banks; the band's first
-    // row pass reads the words of columns c and c + 64 of one line in turn.
+    // Capture beats write the banks, the mean pass reads all four at once, and the band's
+    // first row pass reads the words of columns c and c + 64 of one line in turn.
     logic        second_read;
     logic [8:0]  second_addr;
     logic [1:0]  second_bank;

@@ -3,7 +3,7 @@ module trk_xbar (
     input  logic             clk,
     input  logic             rst_n,
 
-    // spectrum reads, one word per bank of buffer rd_buffer; data four cycles later
+    // spectrum reads of buffer rd_buffer, data four cycles later
     input  logic [1:0]       rd_en,
     input  logic [1:0]       rd_buffer,
     input  logic [9:0]       rd_addr0,
