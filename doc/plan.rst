@@ -225,7 +225,9 @@ The band transform for a strip runs before that strip is accepted, so `pix_tread
      -
      - 500 to 740
 
-The latency from a strip's last pixel to its correction is about 20,900 cycles against the specification's 24,000, and a strip takes about 34,700 cycles with about 1,100 cycles of input against 45,000. With one butterfly unit every figure doubles, as do both limits. Skipping the zero rows and the rows outside the vertical search is required to meet the latency.
+The latency from a strip's last pixel to its correction is about 20,900 cycles against the specification's 24,000, and a strip takes about 34,700 cycles with about 1,100 cycles of input against 45,000. Skipping the zero rows and the rows outside the vertical search is required to meet the latency.
+
+Trial synthesis gave 37,875 cells with one butterfly unit and 46,889 with two (run 00 in the run records), so the block is built with one unit, which comes nearest the planned 31,000. With one unit every butterfly and product cycle doubles, and so do both limits (48,000 cycles of latency and 90,000 a strip). The engine takes 24,879 cycles for a band and 40,716 from a strip's start to its result, so the latency is about 41,000 cycles and a strip about 67,000.
 
 In the first band row pass, the reference SRAM of a line is read twice every four cycles (the words of columns `c` and `c + 64`), which gives the eight butterflies of those four cycles. The strip's first row pass reads one word from each S0 SRAM every four cycles in the same way.
 
