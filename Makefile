@@ -43,6 +43,22 @@ comma := ,
 all: place
 
 # RTL, BENCH AND MODEL
+# The bench's expected results come from the model; tests/gen_cases.py writes them into
+# tests/cases, where they are committed.
+.PHONY: model-test unit cases signoff-ci
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+unit:
+	sh tests/unit/run.sh
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+signoff-ci:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
+
+CI_CHECKS ?= lock,design,bench
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE

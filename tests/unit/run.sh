@@ -2,6 +2,9 @@
 set -e
 
 poppy sim -f tests/unit/trk_bfly.f --top trk_bfly_tb
+for unit in regs pix_if fit mbist ctrl; do
+    poppy sim -f tests/unit/trk_$unit.f --top trk_${unit}_tb
+done
 
 run_case() {
     name=$1
