@@ -84,6 +84,16 @@ routing, so no DRC count exists yet.
      - not run
      - 845,793
      - 60,126
+   * - 07 one butterfly unit
+     - global route
+     - +0.891
+     - 0.000
+     - +0.807 / 0.000
+     - -0.489
+     - 129 on 120
+     - not run
+     - 727,393
+     - 50,201
 
-Utilization over the L (6,615,854 um2) is 0.538 to 0.539 in every run, with 2,711,979 um2 of
-SRAMs.
+Utilization over the L (6,615,854 um2) is 0.538 to 0.539 in runs 01 to 06, with 2,711,979 um2 of
+SRAMs, and 0.520 in run 07.
