@@ -40,8 +40,10 @@
     "files": ["tb/gingham_trk_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=power_virus"]
+    "plusargs": ["+test=workload", "+test=power_virus", "+test=track", "+test=bfp", "+test=mbist",
+                 "+test=resets", "+test=restart", "+test=capture", "+test=events", "+test=history"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gingham_model.py",
