@@ -982,10 +982,6 @@ module gingham_trk_tb;
         logic [47:0] other;
         correction = rec_correction(i);
         other = rec_correction(j);
-        // The specification leaves the correction shown while tracking is off open: the model keeps it,
-        // and zero is taken as well.
-        if (!rec_flags(j)[1])
-            other = '0;
         status_mask = STATUS_REF_VALID | STATUS_CAPTURING | STATUS_MBIST_ACTIVE | 32'hFF00;
         if (enable_written == rec_flags(i)[1] && enable_written == rec_flags(j)[1])
             status_mask |= STATUS_TRACKING;
