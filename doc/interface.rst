@@ -264,4 +264,4 @@ Resets
    * - `pix_rst_n`
      - The pixel side and the FIFO are cleared and `pix_tready` is low. The core drops the strip in progress, or restarts a capture in progress at the next start of frame, and waits for the next start of frame.
 
-Each reset releases through its synchronizer, two cycles of its own clock after the pin rises. The first access in the cycle after that is served normally.
+`rst_core_n` and `axil_rst_n` assert and release through their synchronizers, so their logic enters reset on the second rising edge of its own clock after the pin falls and leaves it on the second edge after the pin rises. Until it enters reset the domain works normally, and a transfer that completes in those two cycles is a normal transfer. `pix_rst_n` clears the pixel side at once and releases on the second `pix_clk` edge after the pin rises. The first access in the cycle after the release is served normally.
