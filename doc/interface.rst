@@ -240,7 +240,7 @@ All ready and valid outputs of the slave are low while the register domain is in
      - 0
      - 0 DONE, 1 FAIL, 23:16 fail flags of u_spec[0..7], 27:24 of u_ref[0..3]
 
-Events reach the register domain through a return-to-zero handshake, so each completed strip increments `STRIP_COUNT` exactly once and sets `IRQ_STATUS.STRIP_DONE`. A rejected strip also increments `REJECT_COUNT` and sets `STRIP_REJECTED`. A completed capture sets `CAPTURE_DONE`. Writing 1 to a bit of `IRQ_STATUS` clears it. When an event arrives in the same cycle as a write that clears its bit, the bit stays set.
+Events reach the register domain through a return-to-zero handshake, so each completed strip increments `STRIP_COUNT` exactly once and sets `IRQ_STATUS.STRIP_DONE`. A strip is reported once its history entry and its correction are in force, so `LAST_SHIFT`, `LAST_STRIP`, `CORR_XY` and `CORR_T` already hold its values when the count changes. A rejected strip also increments `REJECT_COUNT` and sets `STRIP_REJECTED`. A completed capture sets `CAPTURE_DONE`. Writing 1 to a bit of `IRQ_STATUS` clears it. When an event arrives in the same cycle as a write that clears its bit, the bit stays set.
 
 `CMD.CAPTURE` is held as a level until the core acknowledges it at the start of the capture. Writing it again while a request is pending or a capture runs has no further effect: the two merge into one capture.
 

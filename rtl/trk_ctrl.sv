@@ -492,6 +492,31 @@ module trk_ctrl (
 
     assign capture_done = (state_q == CTRL_CAPTURE) && take_beat && last_beat;
 
+    // A strip is reported once its correction is in force, so software that reads the
+    // correction on the event sees this strip's. The fit starts two cycles after the result.
+    logic       report_wait_q;
+    logic [1:0] report_delay_q;
+    logic       report_rejected_q;
+    logic       strip_report;
+
+    assign strip_report = report_wait_q && (report_delay_q == 2'd0) && !fit_busy;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            report_wait_q     <= 1'b0;
+            report_delay_q    <= 2'd0;
+            report_rejected_q <= 1'b0;
+        end else if (strip_result) begin
+            report_wait_q     <= 1'b1;
+            report_delay_q    <= 2'd2;
+            report_rejected_q <= !result_ok;
+        end else if (strip_report) begin
+            report_wait_q <= 1'b0;
+        end else if (report_delay_q != 2'd0) begin
+            report_delay_q <= report_delay_q - 2'd1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             strip_event_q           <= 1'b0;
@@ -508,13 +533,13 @@ module trk_ctrl (
                 strip_rejected_q <= strip_queued_rejected_q;
                 strip_queued_q   <= 1'b0;
             end
-            if (strip_result) begin
+            if (strip_report) begin
                 if (!strip_event_q && !strip_event_ack && !strip_queued_q) begin
                     strip_event_q    <= 1'b1;
-                    strip_rejected_q <= !result_ok;
+                    strip_rejected_q <= report_rejected_q;
                 end else begin
                     strip_queued_q          <= 1'b1;
-                    strip_queued_rejected_q <= !result_ok;
+                    strip_queued_rejected_q <= report_rejected_q;
                 end
             end
 
