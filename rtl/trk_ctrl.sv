@@ -155,6 +155,11 @@ module trk_ctrl (
     logic [15:0] push_sx_q;
     logic [15:0] push_sy_q;
 
+    logic        report_wait_q;             // a result waits for its fit
+    logic [1:0]  report_delay_q;
+    logic        report_rejected_q;
+    logic        strip_report;
+
     logic        strip_event_q;
     logic        strip_rejected_q;
     logic        strip_queued_q;
@@ -205,11 +210,11 @@ module trk_ctrl (
                     if (capture_wanted && head_sof) begin
                         if (band_busy_q) begin
                             want_stop = 1'b1;
-                        end else if (engine_free && !fit_busy) begin
+                        end else if (engine_free && !fit_busy && !report_wait_q) begin
                             take_capture = 1'b1;
                         end
-                    end else if (strip_busy_q || fit_busy) begin
-                        // the previous strip's result comes first
+                    end else if (strip_busy_q || fit_busy || report_wait_q) begin
+                        // the previous strip's result and fit come first
                     end else if (!track_live) begin
                         pass_strip = 1'b1;
                         discard    = 1'b1;
@@ -494,10 +499,6 @@ module trk_ctrl (
 
     // A strip is reported once its correction is in force, so software that reads the
     // correction on the event sees this strip's. The fit starts two cycles after the result.
-    logic       report_wait_q;
-    logic [1:0] report_delay_q;
-    logic       report_rejected_q;
-    logic       strip_report;
 
     assign strip_report = report_wait_q && (report_delay_q == 2'd0) && !fit_busy;
 

@@ -380,7 +380,8 @@ module trk_fit (
 
     always_comb begin
         head_corrected = head;
-        if (enable) begin
+        // the correction is zeroed in the cycle after tracking is switched on
+        if (enable && !correction_zero) begin
             head_corrected[15:0]  = sat16(32'($signed(head[15:0])) + 32'($signed(corr_x_q)));
             head_corrected[31:16] = sat16(32'($signed(head[31:16])) + 32'($signed(corr_y_q)));
             head_corrected[47:32] = sat16(32'($signed(head[47:32])) + 32'($signed(corr_t_q)));
@@ -423,7 +424,7 @@ module trk_fit (
     assign plan_in_ready  = rst_n && (queue_count_q != 2'd2) && !hold_q;
     // An offset already offered at BIST entry stays valid until it is taken, as the
     // handshake requires; nothing new moves up until BIST ends.
-    assign plan_out_valid = out_valid_q;
+    assign plan_out_valid = rst_n && out_valid_q;
     assign plan_out_data  = out_data_q;
 
     // STATUS

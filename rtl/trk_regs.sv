@@ -118,7 +118,7 @@ module trk_regs #(
 
     assign axil_awready = rst_n && !aw_full_q && !b_valid_q;
     assign axil_wready  = rst_n && !w_full_q && !b_valid_q;
-    assign axil_bvalid  = b_valid_q;
+    assign axil_bvalid  = rst_n && b_valid_q;
     assign axil_bresp   = 2'b00;
 
     assign aw_fire    = axil_awvalid && axil_awready;
@@ -297,7 +297,7 @@ module trk_regs #(
     end
 
     assign axil_arready = rst_n && !r_valid_q;
-    assign axil_rvalid  = r_valid_q;
+    assign axil_rvalid  = rst_n && r_valid_q;
     assign axil_rdata   = r_data_q;
     assign axil_rresp   = 2'b00;
 
