@@ -1,7 +1,7 @@
 gingham-trk design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The strip's row passes touch only rows 8 to 23, so the first column pass pairs data rows with rows that still hold the previous strip's result, or random contents after reset.
      - serious
      - The first forward column pass reads rows 0 to 7 and 24 to 31 as zero.
-     - `track` (two different strips back to back, first strip after reset); gate simulation from random starts
+     - `workload` (four different strips back to back), `track` (first strip after reset); gate simulation from random starts
    * - R2
      - A band clamped to lines 0 to 31 moves strip 0's zero shift by 8 lines, so two lines of upward motion fall outside the computed rows. Strip 7 mirrors this.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Without mean removal the window's self-correlation wins: a true shift of (-3, -5) was reported as (0, -3).
      - serious
      - Strip and band means are subtracted in the first row pass. The band has no vertical taper, as the model study shows.
-     - shift-recovery study in the specification, `track` (shifts at 8 lines and 32 pixels, and beyond)
+     - shift-recovery study in the specification, `restart` (shifts of 8 lines and 32 pixels), `history` (shifts beyond the range, rejected)
    * - R5
      - `mbist_en` rising in a column pass loses pixels and leaves March patterns in the reference and band buffers. The datasheet forbids access around `A_BIST_EN` changes, and neither Liberty nor the SRAM model checks it.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - An asynchronous clear of the register domain in mid-cycle can make core flops that read its configuration go metastable, and a core reset alone changes planner port signals in mid-cycle.
      - serious
      - Core and register resets assert and release through synchronizers on their own clocks. The core copies its configuration at each strip start.
-     - `resets` (each reset alone at several phases in mid-traffic, and an access in the first cycle after it)
+     - `resets` (core and register resets alone at three phases in mid-traffic, with an access in the first cycle after each), `restart` and `capture` (pixel resets at several phases)
    * - R7
      - A band read before its strip mixes new and old reference lines, and a history that spans two references gives false torsion.
      - serious
@@ -122,3 +122,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Every register of the core and register domains takes its reset through its D input, so setup and hold checks cover reset assertion.
      - `resets` (outputs sampled before each edge), sign-off setup and hold in every mode
+   * - R23
+     - A strip's event reached the registers about 180 cycles before its correction, so software that read `CORR_XY` on the interrupt got the previous strip's value.
+     - minor
+     - A strip is reported once its history entry and correction are in force.
+     - `track`, `history` (corrections read on each event)
+   * - R24
+     - `plan_out_valid`, `axil_rvalid` and `axil_bvalid` stayed high for one cycle after their domain had entered reset.
+     - minor
+     - Those outputs are gated by the synchronized reset, as the ready signals are.
+     - `resets` (port monitors in every cycle)
+   * - R25
+     - A strip start that switched tracking off aborted the previous strip's fit, so its correction was lost.
+     - minor
+     - A strip start waits until the previous strip's fit has finished.
+     - `track`, `resets`
+   * - R26
+     - When tracking was switched on, one offset left with the old correction before it was zeroed.
+     - minor
+     - The correction is not applied in the cycle in which it is zeroed.
+     - `track` (every `plan_out` transfer against the model)
+   * - R27
+     - At BIST entry `plan_out_valid` fell with an offset still offered, which withdraws a transfer.
+     - minor
+     - An offered offset stays valid until taken, and nothing new moves up during BIST.
+     - `mbist`
