@@ -247,7 +247,7 @@ Events reach the register domain through a return-to-zero handshake, so each com
 Test port
 ---------
 
-`mbist_en` is a level. While it is high the data ports accept nothing, and BIST starts as soon as the pass sequencer is idle. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` is high with it if any wrapper saw a mismatch. Both stay until `mbist_en` falls, and both are low in functional operation. On exit the reference, the band and the history are invalid.
+`mbist_en` is a level. It is synchronized into `clk_core`, so the data ports close within five `clk_core` cycles of its rise, and from then on accept nothing while it is high. BIST starts as soon as the pass sequencer is idle. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` is high with it if any wrapper saw a mismatch. Both stay until `mbist_en` falls, and both are low in functional operation. On exit the reference, the band and the history are invalid.
 
 Resets
 ------
