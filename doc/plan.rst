@@ -346,10 +346,36 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 - The lower band, the full width and 60% of the height, holds the eight spectrum SRAMs in two rows of four. The south row (S0 and B0) is mirrored (MX) so its pins face north. The north row (S1 and B1) is in R0 with its pins facing south. Every pass reads one buffer and writes its partner, so partners face each other across the central channel, which holds the FFT engine and the spectrum side of the crossbar.
-- The four reference SRAMs form a 2 x 2 group in the upper left, next to the pixel input on the west edge, with their pins facing their own channel. That channel holds the window, the mean logic and the reference side of the crossbar (bank select and one shared write bus), so only the window's sample bus and the band's control cross the north SRAM row.
+- The four reference SRAMs form a 2 x 2 group in the upper left, next to the pixel input on the west edge, with their pins facing their own channel. That channel holds the pixel input, the reference side of the crossbar (bank select and one shared write bus) and the reference wrappers' read registers.
 - Peak search and the motion fit sit near the L's inner corner, beside the notch edges that carry the planner ports.
 - The register slave and the BIST controller sit along the south edge, by the register and test ports. BIST addresses, data and commands are broadcast and compared in the wrappers.
 - Macros keep a 40 um halo and clear the outline's edges by the same. The macros' obstructions cover Metal1 to Metal4, so vertical routing passes through the gaps between macros on Metal2 and Metal4, at about 160 tracks each in an 80 um gap.
+
+Nets crossing the SRAM rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net crosses a row when it has pins both below and above it, and it is given to the gap nearest the middle of its pins. Tracks are Metal2 and Metal4 at a 0.48 um pitch, after the global route's reserve. The counts are from the placed design of run 07 (one butterfly unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - nets crossing
+     - west gap
+     - middle gap
+     - east gap
+   * - south (S0, B0)
+     - 128
+     - 20 nets, 110 um, 390 tracks
+     - 108 nets, 110 um, 390 tracks
+     - 0 nets, 110 um, 390 tracks
+   * - north (S1, B1)
+     - 702
+     - 237 nets, 120 um, 424 tracks
+     - 427 nets, 131 um, 464 tracks
+     - 38 nets, 80 um, 283 tracks
+
+The south row is crossed only by the register and test ports on their way from the south edge. The north row carries far more than the 150 nets first planned, because the placer keeps the window and the band mean beside the engine in the central channel: the largest flows are the BIST data broadcast to the reference wrappers (about 180 nets) and the reference read buses into the window (about 140). The north row's free width of 331 um is therefore shared out by these counts as 120, 131 and 80 um from west to east, which leaves every gap at least 37 tracks above its load.
 
 Pins
 ~~~~
