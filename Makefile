@@ -58,7 +58,7 @@ cases:
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,goals
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
@@ -144,3 +144,93 @@ eqcheck: $(BUILD)/equivalence/passed
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early
 
+
+# GATE-LEVEL CHECKS
+# Scan shift, unknown outputs after reset and memory BIST, on the newest netlist that the layout
+# wrote or on NETLIST=... The simulator is named in tools/tools.mk as GATE_SIM, called with the
+# bench's top. Each check is seen to fail on a broken copy of the netlist in gate-faults.
+ifndef NETLIST
+NETLIST := $(shell ls -t $(BUILD)/*.v 2>/dev/null | head -1)
+endif
+SCAN_CHAINS  ?= $(BUILD)/scan_chains.txt
+GATE_RUN     ?= build/gate/$(notdir $(basename $(NETLIST)))
+GATE_SRAM    ?= $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+GATE_FAULT   ?=
+ASYNC_INPUTS := rst_core_n axil_rst_n pix_rst_n mbist_en
+
+# Cell and SRAM models with the netlist; $(1) is the SRAM core model
+gate_files = -f tests/gate/kit_models.f $(1) $(NETLIST)
+
+# $(1): log, $(2): the line that a passing bench prints last
+gate_verdict = tail -3 $(1); grep -q "^$(2)" $(1)
+
+.PHONY: gate-checks gate-netlist scan-sim x-check mbist-gate gate-faults
+gate-checks: scan-sim x-check mbist-gate
+
+gate-netlist:
+	@test -n '$(value GATE_SIM)' || { echo "GATE_SIM is not set: tools/tools.mk names the simulator"; exit 1; }
+	@test -f "$(NETLIST)" || { echo "no netlist '$(NETLIST)'"; exit 1; }
+	@mkdir -p $(GATE_RUN)
+	@echo "netlist $(NETLIST), chains $(SCAN_CHAINS), logs in $(GATE_RUN)"
+
+# The chains are traced in the netlist and held to the stitching's list, and the shift bench then
+# takes each chain's length from that list.
+scan-sim: gate-netlist
+	status=0; \
+	$(PYTHON) scripts/scan_chains.py $(NETLIST) $(SCAN_CHAINS) --async-inputs $(ASYNC_INPUTS) \
+	    --related clk_core,axil_clk --plusargs $(GATE_RUN)/scan_chains.args > $(GATE_RUN)/scan_chains.log 2>&1 || status=1; \
+	cat $(GATE_RUN)/scan_chains.log | head -30; \
+	$(call GATE_SIM,scan_shift_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/scan_shift_tb.sv \
+	    -f $(GATE_RUN)/scan_chains.args > $(GATE_RUN)/scan_sim.log 2>&1 || status=1; \
+	$(call gate_verdict,$(GATE_RUN)/scan_sim.log,GATE PASS) || status=1; \
+	exit $$status
+
+x-check: gate-netlist
+	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/func_tb.sv +test=reset \
+	    > $(GATE_RUN)/x_check.log 2>&1 || { grep "ERROR\|unknown on" $(GATE_RUN)/x_check.log; exit 1; }
+	@$(call gate_verdict,$(GATE_RUN)/x_check.log,GATE PASS)
+
+# The top testbench's BIST run, the block's own BIST bench, and two SRAM cells stuck at a value,
+# which the BIST must flag in the right wrapper.
+mbist-gate: gate-netlist
+	status=0; \
+	$(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv +test=mbist $(GATE_FAULT) \
+	    > $(GATE_RUN)/bench_mbist.log 2>&1 || status=1; \
+	$(call gate_verdict,$(GATE_RUN)/bench_mbist.log,BENCH PASS) || status=1; \
+	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/func_tb.sv +test=mbist $(GATE_FAULT) \
+	    > $(GATE_RUN)/mbist.log 2>&1 || status=1; \
+	$(call gate_verdict,$(GATE_RUN)/mbist.log,GATE PASS) || status=1; \
+	exit $$status
+	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) tests/gate/func_tb.sv +test=mbist \
+	    +stuck_spec=5 +stuck_address=700 +stuck_bit=33 +stuck_value=1 +expect_flags=020 \
+	    > $(GATE_RUN)/mbist_stuck_spec.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_spec.log; exit 1; }
+	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_spec.log,GATE PASS)
+	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) tests/gate/func_tb.sv +test=mbist \
+	    +stuck_ref=2 +stuck_address=511 +stuck_bit=63 +stuck_value=0 +expect_flags=400 \
+	    > $(GATE_RUN)/mbist_stuck_ref.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_ref.log; exit 1; }
+	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_ref.log,GATE PASS)
+
+# BROKEN INPUTS
+# Each check runs on a broken copy under build/gate/fault and must fail with the expected message:
+# a chain one flop shorter than its list, a chain that ends on a synchronizer's first stage, the
+# interrupt register's D left undriven, and a stuck SRAM cell under the fault-free BIST runs.
+FAULT_DIR := build/gate/fault
+
+# $(1): target and settings, $(2): log folder, $(3): log, $(4): text that the log must hold
+expect_failure = if $(MAKE) --no-print-directory $(1) GATE_RUN=$(2) > $(2).log 2>&1; then \
+	    echo "$(firstword $(1)) passed on a broken input"; exit 1; fi; \
+	grep -q "$(4)" $(2)/$(3) || { echo "$(firstword $(1)) failed without '$(4)'"; tail $(2).log; exit 1; }; \
+	echo "$(firstword $(1)) fails as expected: $$(grep -m1 "$(4)" $(2)/$(3))"
+
+gate-faults: gate-netlist
+	@mkdir -p $(FAULT_DIR)
+	$(PYTHON) scripts/netlist_faults.py skip-flop $(NETLIST) $(SCAN_CHAINS) $(FAULT_DIR)/skip_flop.v --chain 3
+	@$(call expect_failure,scan-sim NETLIST=$(FAULT_DIR)/skip_flop.v SCAN_CHAINS=$(FAULT_DIR)/skip_flop.chains.txt,$(FAULT_DIR)/skip_flop,scan_chains.log,FAULT chain 3: flop)
+	@grep -m1 "ERROR chain 3" $(FAULT_DIR)/skip_flop/scan_sim.log
+	$(PYTHON) scripts/netlist_faults.py end-on-sync $(NETLIST) $(SCAN_CHAINS) $(FAULT_DIR)/end_on_sync.v --chain 7
+	@$(call expect_failure,scan-sim NETLIST=$(FAULT_DIR)/end_on_sync.v SCAN_CHAINS=$(FAULT_DIR)/end_on_sync.chains.txt,$(FAULT_DIR)/end_on_sync,scan_chains.log,chain 7 ends on a synchronizer)
+	$(PYTHON) scripts/netlist_faults.py open-input $(NETLIST) $(SCAN_CHAINS) $(FAULT_DIR)/open_irq.v \
+	    --instance 'u_regs.irq_q$$_DFF_P_' --pin D
+	@$(call expect_failure,x-check NETLIST=$(FAULT_DIR)/open_irq.v,$(FAULT_DIR)/open_irq,x_check.log,irq is unknown after reset)
+	@$(call expect_failure,mbist-gate GATE_SRAM=tests/gate/sram_stuck_bit.v GATE_FAULT='+stuck_spec=2 +stuck_address=17 +stuck_bit=5 +stuck_value=1',$(FAULT_DIR)/stuck_sram,mbist.log,mbist_fail is 1$(comma) expected 0)
+	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
