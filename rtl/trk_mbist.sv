@@ -20,9 +20,10 @@ module trk_mbist (
     input  logic [11:0] bist_fail
 );
 
-    // March C- (Digital System Testing course notes, chapter 11, section 11.1.4):
+    // March C- built in behind the SRAMs' BIST ports (Digital System Testing course
+    // notes, chapter 11, section 11.3.3 on built-in self-test):
     //   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
-    // The data background 0 is a word of a maximal-length LFSR (section 11.3.3 of the
+    // The data background 0 is a word of a maximal-length LFSR (section 11.1.4 of the
     // same notes) with the polynomial x^64 + x^63 + x^61 + x^60 + 1, and 1 is its
     // complement. The LFSR moves on 64 steps before each background, so every
     // background is a fresh word. Each group of four SRAMs gets two backgrounds.
