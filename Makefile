@@ -158,7 +158,7 @@ GATE_SRAM    ?= $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 GATE_FAULT   ?=
 ASYNC_INPUTS := rst_core_n axil_rst_n pix_rst_n mbist_en
 
-# Cell and SRAM models with the netlist; $(1) is the SRAM core model
+# Cell and SRAM models with the netlist, $(1) being the SRAM core model
 gate_files = -f tests/gate/kit_models.f $(1) $(NETLIST)
 
 # $(1): log, $(2): the line that a passing bench prints last
