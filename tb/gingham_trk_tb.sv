@@ -431,7 +431,8 @@ module gingham_trk_tb;
         int image;
         int first_line;
         int lines;
-        int broken_line;      // line sent without tlast on beat 31, or -1
+        int broken_line;      // line sent with a wrong tlast, or -1
+        int broken_beats;     // its beats: 32 without tlast, fewer with tlast on the last
     } pixel_job_t;
 
     pixel_job_t      pixel_jobs[$];
@@ -472,7 +473,7 @@ module gingham_trk_tb;
                 pixel_accepted = 1'b0;
                 pixel_offered = 1'b0;
                 pixel_beat++;
-                if (pixel_beat == 32) begin
+                if (pixel_beat == (pixel_line == pixel_job.broken_line ? pixel_job.broken_beats : 32)) begin
                     pixel_beat = 0;
                     pixel_line++;
                     if (pixel_line == pixel_job.first_line + pixel_job.lines) begin
@@ -492,7 +493,10 @@ module gingham_trk_tb;
                     word = pixel_job.image * IMAGE_WORDS + pixel_line * 32 + pixel_beat;
                     pix_tdata = image_mem[word];
                     pix_tuser = (pixel_line == 0 && pixel_beat == 0);
-                    pix_tlast = (pixel_beat == 31 && pixel_line != pixel_job.broken_line);
+                    if (pixel_line == pixel_job.broken_line)
+                        pix_tlast = (pixel_job.broken_beats < 32 && pixel_beat == pixel_job.broken_beats - 1);
+                    else
+                        pix_tlast = (pixel_beat == 31);
                     pix_tvalid = 1'b1;
                     pixel_offered = 1'b1;
                 end else begin
@@ -502,12 +506,14 @@ module gingham_trk_tb;
         end
     end
 
-    task automatic send_lines(input int image, input int first_line, input int lines, input int broken_line = -1);
+    task automatic send_lines(input int image, input int first_line, input int lines, input int broken_line = -1,
+                              input int broken_beats = 32);
         pixel_job_t job;
         job.image = image;
         job.first_line = first_line;
         job.lines = lines;
         job.broken_line = broken_line;
+        job.broken_beats = broken_beats;
         pixel_jobs.push_back(job);
         jobs_queued++;
     endtask
@@ -1654,6 +1660,17 @@ module gingham_trk_tb;
         wait_pixels_sent(STRIP_TIMEOUT);
         expect_no_strip(30000 * 2 / n_bfly, "strip 0 with a broken line");
         send_lines(7, 0, 16);
+        wait_strip();
+
+        // line 5 of strip 0 ends with tlast on beat 29
+        // The two missing beats move the FIFO pointers off the place that they take at every strip
+        // start after a reset, so the pixel FIFO fills from another position while the next frame
+        // waits for its bands.
+        send_lines(8, 0, 16, 5, 30);
+        wait_pixels_sent(STRIP_TIMEOUT);
+        expect_no_strip(30000 * 2 / n_bfly, "strip 0 with a short line");
+        send_lines(9, 0, 32);
+        wait_strip();
         wait_strip();
     endtask
 

@@ -231,6 +231,32 @@ def pattern(kind, period=2, low=0, high=255):
     return np.where(on, high, low).astype(np.uint8)
 
 
+def early_beat_probe(pixels, strips):
+    """Frame whose strip means move when beat 1 of a strip's first line is replaced by beat 9.
+
+    Beat 1 is dark and beat 9 bright, and each strip's sum is set 512 below a multiple of 2,048 by
+    single steps on its middle lines, so the 1,020 that the swap adds carries into the mean.
+    """
+    out = pixels.astype(int)
+    for k in strips:
+        first = 16 * k
+        out[first, 4:8] = 0
+        out[first, 36:40] = 255
+        need = 1536 - int(out[first:first + 16].sum()) % 2048
+        step = 1 if need > 0 else -1
+        for index in range(abs(need)):
+            line, column = first + 4 + index // 120, 4 + index % 120
+            out[line, column] = min(255, max(0, out[line, column] + step))
+        expect(int(out[first:first + 16].sum()) % 2048 == 1536, f'early beat probe: strip {k} sum')
+    return out.astype(np.uint8)
+
+
+def beat_swapped(pixels, k):
+    out = pixels.copy()
+    out[16 * k, 4:8] = out[16 * k, 36:40]
+    return out
+
+
 def threshold_pair(seed, threshold, trials=4000):
     """Reference and moved stripe images whose strip 0 has a pass with M exactly at a threshold."""
     rng = np.random.default_rng(seed)
@@ -451,8 +477,10 @@ def run_restart():
     canvas = scene.make_scene(71)
     ref = run.image(scene.sample(canvas))
     # the strips that complete sit at the edges of the range: 8 lines and 32 pixels
-    shifts = [(2, -3), (-1, 4), (8, 1), (-8, -2), (1, 32), (-4, 1), (-2, -32)]
+    shifts = [(2, -3), (-1, 4), (8, 1), (-8, -2), (1, 32), (-4, 1), (-2, -32), (3, 2)]
     frames = [run.image(moved(canvas, (dy, dx, 0.0))) for dy, dx in shifts]
+    probe_pixels = early_beat_probe(moved(canvas, (-2, 5, 0.0)), range(2))
+    probe = run.image(probe_pixels)
     run.enable(True)
     run.capture()
     run.frame(ref)
@@ -463,7 +491,15 @@ def run_restart():
     run.frame(frames[4], cut=1)
     run.frame(frames[5], cut=0)      # broken line in strip 0
     run.frame(frames[6], cut=1)
-    check_strips(run, [shifts[2], shifts[3], shifts[4], shifts[6]])
+    run.frame(frames[7], cut=0)      # short line in strip 0
+    run.frame(probe, cut=2)
+    check_strips(run, [shifts[2], shifts[3], shifts[4], shifts[6], (-2, 5), (-2, 5)])
+    # a pixel FIFO overrun at the strip start would replace beat 1 of the first line with beat 9
+    for record in run.strip_records()[-2:]:
+        k = record['k']
+        swapped = gm.process_strip(beat_swapped(probe_pixels, k), run.tracker.ref, k)
+        expect((swapped.sx, swapped.sy) != (record['sx'], record['sy']),
+               f'restart: strip {k} of the probe frame does not show a swapped beat')
     return run
 
 
