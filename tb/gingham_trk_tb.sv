@@ -1544,6 +1544,49 @@ module gingham_trk_tb;
         wait_strip();
     endtask
 
+    // SHORT MBIST_EN PULSES
+    // mbist_en falls for a few cycles and rises again before the block has left BIST. The port rules
+    // hold from five cycles after every rise, so the ports must not open in between.
+    // This run is not in the bench list: the RTL opens plan_in_ready, plan_out_valid and pix_tready
+    // 6 to 13 cycles after the rise when mbist_en was low for 2 to 8 cycles.
+    task automatic test_mbist_pulse();
+        logic [31:0] data;
+        axi_write(REG_IRQ_ENABLE, 32'h7);
+        set_enable(1'b1);
+        send_frame(0);
+        wait_lines_sent(8);
+        @(posedge clk_core);
+        #(0.37 * period_ns);
+        mbist_en = 1'b1;
+        settle_reg(REG_STATUS, STATUS_MBIST_ACTIVE, STATUS_MBIST_ACTIVE, 20000, "STATUS.MBIST_ACTIVE before the pulses");
+        for (int low = 2; low <= 8; low += 3) begin
+            wait_core(200);
+            @(posedge clk_core);
+            #(0.6 * period_ns);
+            mbist_en = 1'b0;
+            wait_core(low);
+            mbist_en = 1'b1;
+            note($sformatf("mbist_en low for %0d cycles", low));
+            settle_reg(REG_STATUS, STATUS_MBIST_ACTIVE, STATUS_MBIST_ACTIVE, 20000,
+                       $sformatf("STATUS.MBIST_ACTIVE after a low pulse of %0d cycles", low));
+        end
+
+        // leave, then capture and track as after any BIST
+        wait_core(200);
+        @(posedge clk_core);
+        #(0.6 * period_ns);
+        mbist_en = 1'b0;
+        wait_core(8);
+        check(!mbist_done && !mbist_fail, "mbist_done or mbist_fail still high after mbist_en fell");
+        expect_record(KIND_MBIST);
+        records_done++;
+        settle_reg(REG_STATUS, STATUS_MBIST_ACTIVE | STATUS_REF_VALID | 32'hFF00, 32'd0, 3000, "STATUS after BIST");
+        wait_pixels_sent(20000);
+        capture(1);
+        send_lines(2, 0, 16);
+        wait_strip();
+    endtask
+
     // RESETS
     task automatic test_resets();
         logic [31:0] data;
@@ -1979,6 +2022,7 @@ module gingham_trk_tb;
             "track":       test_track();
             "bfp":         test_bfp();
             "mbist":       test_mbist();
+            "mbist_pulse": test_mbist_pulse();
             "resets":      test_resets();
             "restart":     test_restart();
             "capture":     test_capture();

@@ -428,6 +428,22 @@ def run_mbist():
     return run
 
 
+def run_mbist_pulse():
+    run = Run('mbist_pulse')
+    canvas = scene.make_scene(111)
+    idle = run.image(scene.sample(scene.make_scene(112)))
+    ref = run.image(scene.sample(canvas))
+    cur = run.image(moved(canvas, (-1.5, 2.5, 0.0)))
+    run.enable(True)
+    run.frame(idle)                  # no reference yet, so its beats are discarded around the pulses
+    run.mbist()
+    run.capture()
+    run.frame(ref)
+    run.frame(cur, cut=1)
+    check_strips(run, [(-1.5, 2.5)])
+    return run
+
+
 def run_resets():
     run = Run('resets')
     canvas = scene.make_scene(61)
@@ -577,8 +593,8 @@ def run_history():
     return run
 
 
-RUNS = [run_workload, run_power_virus, run_track, run_bfp, run_mbist, run_resets, run_restart,
-        run_capture, run_events, run_history]
+RUNS = [run_workload, run_power_virus, run_track, run_bfp, run_mbist, run_mbist_pulse, run_resets,
+        run_restart, run_capture, run_events, run_history]
 
 
 def main():
