@@ -129,10 +129,8 @@ module func_tb;
     int unknown_count [string];
 
     function automatic void judge_outputs();
-        logic [7:0] known_scan_out;
         if (!judge)
             return;
-        known_scan_out = scan_out;
         check_known("pix_tready", pix_tready);
         check_known("plan_in_ready", plan_in_ready);
         check_known("plan_out_valid", plan_out_valid);
@@ -147,7 +145,7 @@ module func_tb;
         check_known("mbist_done", mbist_done);
         check_known("mbist_fail", mbist_fail);
         for (int k = 0; k < 8; k++)
-            check_known($sformatf("scan_out[%0d]", k), known_scan_out[k]);
+            check_known($sformatf("scan_out[%0d]", k), scan_out[k]);
         if (plan_out_valid === 1'b1)
             check_known("plan_out_data while plan_out_valid", ^plan_out_data);
         if (axil_rvalid === 1'b1)
