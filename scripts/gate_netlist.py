@@ -95,8 +95,17 @@ class Netlist:
     def is_inverter(self, instance):
         return bool(INVERTER_CELLS.match(self.cells.get(instance, "")))
 
-    def forward(self, net):
-        """Loads reached from a net through buffers and inverters, each with its inversion."""
+    def enabled_by(self, instance, pin, ports):
+        """True for an AND gate whose other input comes from one of the ports."""
+        if not ports or not re.match(r"sg13g2_and2_\d+$", self.cells.get(instance, "")):
+            return False
+        other = self.net(instance, "B" if pin == "A" else "A")
+        driver, port, inverted = self.source(other)
+        return driver == "" and port in ports and not inverted
+
+    def forward(self, net, enables=()):
+        """Loads reached from a net through buffers, inverters and AND gates that one of the
+        enable ports opens, each with its inversion."""
         found = []
         stack = [(net, False)]
         seen = set()
@@ -109,6 +118,8 @@ class Netlist:
                 if instance and (self.is_buffer(instance) or self.is_inverter(instance)):
                     output = self.net(instance, "X" if self.is_buffer(instance) else "Y")
                     stack.append((output, inverted ^ self.is_inverter(instance)))
+                elif instance and self.enabled_by(instance, pin, enables):
+                    stack.append((self.net(instance, "X"), inverted))
                 else:
                     found.append((instance, pin, inverted))
         return found

@@ -24,8 +24,12 @@ def read_chain_list(path):
     return chains
 
 
+# A scan output may be gated by test_mode or scan_en, so that it rests low in functional mode.
+TEST_ENABLES = ("test_mode", "scan_en")
+
+
 def scan_loads(netlist, net):
-    loads = netlist.forward(net)
+    loads = netlist.forward(net, TEST_ENABLES)
     return [(instance, pin, inverted) for instance, pin, inverted in loads
             if (instance and pin == "SCD") or (not instance and pin.startswith("scan_out["))]
 
