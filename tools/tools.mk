@@ -10,6 +10,10 @@ LAYOUT = STAGE_SCRIPT=$(1) laypnr -exit -threads $(THREADS) --no-guess tools/sta
 # EQUIVALENCE
 EQUIVALENCE := tools/equivalence.sh
 
+# GATE-LEVEL SIMULATION
+# Four states from X, the kit's cell models without their specify blocks; $(1) is the bench's top.
+GATE_SIM = poppy sim -nospecify --threads 4 --top $(1)
+
 # VERSIONS
 # Part of every stamp, so a new tool redoes the steps that it runs.
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
