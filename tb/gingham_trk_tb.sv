@@ -1708,10 +1708,9 @@ module gingham_trk_tb;
         // line 5 of strip 0 ends with tlast on beat 29
         // The two missing beats move the FIFO pointers off the place that they take at every strip
         // start after a reset, so the pixel FIFO fills from another position while the next frame
-        // waits for its bands.
+        // waits for its bands. A result from the broken strip would stand in the place of the next
+        // frame's strip 0 and differ from it.
         send_lines(8, 0, 16, 5, 30);
-        wait_pixels_sent(STRIP_TIMEOUT);
-        expect_no_strip(30000 * 2 / n_bfly, "strip 0 with a short line");
         send_lines(9, 0, 32);
         wait_strip();
         wait_strip();
