@@ -421,10 +421,15 @@ module trk_ctrl (
                     ref_valid_q  <= 1'b0;
                     band_valid_q <= 1'b0;
                     exit_count_q <= exit_count_q - 2'd1;
+                    // A request that is back by now re-enters BIST with the ports still held.
                     if (exit_count_q == 2'd0) begin
-                        state_q <= CTRL_RUN;
-                        stop_q  <= 1'b0;
-                        hold_q  <= 1'b0;
+                        if (mbist_request) begin
+                            state_q <= CTRL_BIST_STOP;
+                        end else begin
+                            state_q <= CTRL_RUN;
+                            stop_q  <= 1'b0;
+                            hold_q  <= 1'b0;
+                        end
                     end
                 end
 

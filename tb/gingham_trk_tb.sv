@@ -1547,9 +1547,6 @@ module gingham_trk_tb;
     // SHORT MBIST_EN PULSES
     // mbist_en falls for a few cycles and rises again before the block has left BIST. The port rules
     // hold from five cycles after every rise, so the ports must not open in between.
-    // This run is not in the bench list, because the RTL fails it. After mbist_en was low for 2 to 8
-    // cycles, the block passes through functional operation for one cycle on its way back into BIST,
-    // and plan_in_ready, plan_out_valid and pix_tready rise up to 13 cycles after mbist_en rose.
     task automatic test_mbist_pulse();
         logic [31:0] data;
         axi_write(REG_IRQ_ENABLE, 32'h7);
