@@ -147,3 +147,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - An offered offset stays valid until taken, and nothing new moves up during BIST.
      - `mbist`
+   * - R28
+     - When `mbist_en` fell for 2 to 8 cycles and rose again while the block was leaving BIST, the block passed through functional operation for a cycle, and the data ports opened up to 13 cycles after `mbist_en` rose.
+     - minor
+     - A request that is back when the exit ends re-enters BIST with the ports still held.
+     - `mbist_pulse`
