@@ -39,7 +39,8 @@ include tools/tools.mk
 STAMP = $(PYTHON) scripts/stamp.py
 comma := ,
 
-.PHONY: all synth floorplan place clock-tree groute pictures check-floorplan early eqcheck clean-layout FORCE
+.PHONY: all synth floorplan place clock-tree route gds routed-picture signoff clock-report groute pictures \
+        check-floorplan early eqcheck clean-layout FORCE
 all: place
 
 # RTL, BENCH AND MODEL
@@ -82,7 +83,9 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
                  5_stitched,scan_stitch,4_global.odb \
                  6_placed,place,5_stitched.odb \
                  7_groute,route,6_placed.odb \
-                 8_clock_tree,clock_tree,6_placed.odb
+                 8_clock_tree,clock_tree,6_placed.odb \
+                 9_groute,route,8_clock_tree.odb \
+                 10_routed,detail_route,9_groute.odb
 
 define layout_stage
 $(STAMPS)/$(1): $(BUILD)/$(3) FORCE
@@ -102,9 +105,53 @@ floorplan: $(BUILD)/3_grid.odb
 place: $(BUILD)/6_placed.odb
 	@grep -h "^utilization over\|^worst\|^tns" $(BUILD)/logs/6_placed.log
 
-# The clock tree is a first trial and not part of the checks yet.
 clock-tree: $(BUILD)/8_clock_tree.odb
-	@grep -h "CTS-0901\|^worst" $(BUILD)/logs/8_clock_tree.log
+	@grep -h "CTS-0901\|^axil_clk\|^worst" $(BUILD)/logs/8_clock_tree.log
+
+route: $(BUILD)/10_routed.odb
+	@grep -h "^router violations\|^worst\|^tns" $(BUILD)/logs/10_routed.log
+
+# GDS
+# The routed DEF is streamed with the cells' and SRAMs' own layouts.
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+$(STAMPS)/gds: $(BUILD)/10_routed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/10_routed.def scripts/merge_gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	    $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)
+
+$(BUILD)/$(TOP).gds: $(STAMPS)/gds
+	$(PYTHON) scripts/merge_gds.py $(BUILD)/10_routed.def $@ --top $(TOP) --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --layouts $(CELL_GDS) $(SRAM_GDS) \
+	    > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
+gds: $(BUILD)/$(TOP).gds
+
+routed-picture: $(BUILD)/10_routed.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/10_routed.def PICTURE_PNG=$(BUILD)/reports/routed.png \
+	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
+
+# SIGN-OFF
+# The whole sign-off of the routed block, then the project's own checks: skew and insertion delay
+# per clock at the registers, and the gate-level scan, reset and BIST runs on the routed netlist.
+# Every part runs even after one has failed.
+SIGNOFF_OUT ?= build/signoff/full
+CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0
+
+signoff: $(BUILD)/$(TOP).gds
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
+	exit $$status
+
+clock-report: $(BUILD)/10_routed.odb
+	PLACE_STEP=final $(call LAYOUT,flow/clock_arrivals.tcl) > $(BUILD)/logs/clock_arrivals.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/clock_arrivals.log; exit 1; }
+	$(PYTHON) scripts/clock_report.py $(BUILD)/reports/clock_arrivals.txt $(CLOCK_TARGETS) \
+	    | tee $(BUILD)/reports/clock_report.txt
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_clock_report.py
 
 # JUDGING A PLACEMENT
 # A global route of the placed design gives the congestion map; the layout picture and the count

@@ -1,5 +1,13 @@
 source flow/setup.tcl
+
+# Behind the tree, port budgets count from the tree's mean arrival.
+if {$::env(ROUTE_INPUT) ne "6_placed"} {
+    set ::clock_tree_built 1
+}
 open_stage $::env(ROUTE_INPUT)
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
@@ -41,11 +49,36 @@ report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
     > $::env(BUILD)/reports/groute_paths.rpt
 
-if {$::env(ROUTE_STEP) eq "global"} {
+# A placement before the tree is only judged here.
+if {$::env(ROUTE_INPUT) eq "6_placed"} {
     save_stage 7_groute
     exit
 }
 
-# DETAILED ROUTE
-detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -droute_end_iter 64
-save_stage 9_routed
+# REPAIR
+# Setup reads worse on global routes than on the placement's estimates, and hold cells from the
+# tree stage may need resizing on real wire lengths. The routes are updated for what changes.
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repaired.rpt
+
+# ANTENNAS
+# Diodes go on the nets whose global routes break the ratios, with 30% in hand for the detailed
+# route's own wire lengths.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+    > $::env(BUILD)/reports/groute_tree_paths.rpt
+report_design_area
+
+save_stage 9_groute

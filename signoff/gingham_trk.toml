@@ -8,7 +8,7 @@ related_clocks = [["clk_core", "axil_clk"]]
 
 [files]
 synth = "build/layout/synth/gingham_trk.v"
-def = "build/layout/6_placed.def"
+def = "build/layout/10_routed.def"
 gds = "build/layout/gingham_trk.gds"
 
 # MODES
