@@ -82,11 +82,6 @@ from = ["u_pix_if.rd_gray_q", "u_pix_if.flush_req_q", "u_ctrl.hold_q"]
 reason = "read pointer in Gray code, flush request and BIST hold, each into two flops on pix_clk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "BIST request from the tester, a level, into two flops on clk_core"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_pix_if.mem_q"]
 reason = "FIFO words are read only after the synchronized write pointer has passed them"
@@ -96,12 +91,6 @@ scheme = "reset"
 from = ["rst_core_n", "axil_rst_n", "pix_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset enters through its own two-flop synchronizer; pix_rst_n asserts asynchronously and releases through it"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "axil_rst_n", "pix_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so the tester holds the resets directly during shift"
 
 # SCAN
 [[inserted]]
