@@ -73,6 +73,20 @@ puts [format "axil_clk: %d root buffers, registers %.3f ns against clk_core %.3f
     $added [register_arrival axil_clk] $core [get_property [get_ports axil_clk] arrival_max_rise]]
 detailed_placement
 
+# PORT BUFFERS
+# The placement's port buffering passes over inputs under case analysis. scan_en and test_mode get
+# buffer trees from repair, but mbist_en drives only its synchronizer, so it gets its buffer here.
+foreach name {test_mode scan_en mbist_en} {
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength [lsearch -all -inline -not -glob $loads sg13g2_buf_*]]} {
+        set pin_box [[lindex [$net getBTerms] 0] getBBox]
+        insert_buffer -net $name -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_buffer \
+            -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMax] / 1000.0 + 8.0}]]
+    }
+}
+detailed_placement
+
 # Port budgets count from the mean clock arrival, which exists only now: the constraints are read
 # again with the tree in place.
 set ::clock_tree_built 1
