@@ -40,7 +40,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 comma := ,
 
 .PHONY: all synth floorplan place clock-tree route gds routed-picture signoff clock-report groute pictures \
-        check-floorplan early eqcheck clean-layout FORCE
+        check-floorplan early equivalence clean-layout FORCE
 all: place
 
 # RTL, BENCH AND MODEL
@@ -51,7 +51,7 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 unit:
-	sh tests/unit/run.sh
+	SIM="$(UNIT_SIM)" sh tests/unit/run.sh
 
 cases:
 	$(PYTHON) tests/gen_cases.py
@@ -186,7 +186,7 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 	$(EQUIVALENCE) $(BUILD)/6_placed.v $(BUILD)/synth/stages $(BUILD)/equivalence $(RTL_FILES)
 	@touch $@
 
-eqcheck: $(BUILD)/equivalence/passed
+equivalence: $(BUILD)/equivalence/passed
 
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early

@@ -14,6 +14,10 @@ EQUIVALENCE := tools/equivalence.sh
 # Four states from X, the kit's cell models without their specify blocks; $(1) is the bench's top.
 GATE_SIM = poppy sim -nospecify --threads 4 --top $(1)
 
+# UNIT BENCHES
+# The unit benches of tests/unit, at register-transfer level.
+UNIT_SIM := poppy sim
+
 # VERSIONS
 # Part of every stamp, so a new tool redoes the steps that it runs.
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)

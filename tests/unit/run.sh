@@ -1,9 +1,11 @@
 #!/bin/sh
 set -e
+# The simulator command comes from make (UNIT_SIM in the tools' make include).
+: "${SIM:?SIM is not set: run the unit benches through make unit}"
 
-poppy sim -f tests/unit/trk_bfly.f --top trk_bfly_tb
+$SIM -f tests/unit/trk_bfly.f --top trk_bfly_tb
 for unit in regs pix_if fit mbist ctrl; do
-    poppy sim -f tests/unit/trk_$unit.f --top trk_${unit}_tb
+    $SIM -f tests/unit/trk_$unit.f --top trk_${unit}_tb
 done
 
 run_case() {
@@ -13,7 +15,7 @@ run_case() {
     shift 3
     folder=build/engine/$name
     python3 tests/unit/engine_case.py make "$folder" "$@"
-    poppy sim -f tests/unit/trk_engine.f -DN_BFLY="$units" --top trk_engine_tb -nospecify +case="$folder" $options
+    $SIM -f tests/unit/trk_engine.f -DN_BFLY="$units" --top trk_engine_tb -nospecify +case="$folder" $options
     python3 tests/unit/engine_case.py check "$folder"
 }
 
