@@ -137,11 +137,13 @@ routed-picture: $(BUILD)/10_routed.odb
 # per clock at the registers, and the gate-level scan, reset and BIST runs on the routed netlist.
 # Every part runs even after one has failed.
 SIGNOFF_OUT ?= build/signoff/full
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed with its record.
+SIGNOFF_ARGS ?=
 CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0
 
 signoff: $(BUILD)/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
 	exit $$status

@@ -76,13 +76,15 @@ detailed_placement
 # PORT BUFFERS
 # The placement's port buffering passes over inputs under case analysis. scan_en and test_mode get
 # buffer trees from repair, but mbist_en drives only its synchronizer, so it gets its buffer here.
+# Repair removes a lone buffer on a path it judges short, so these are kept from it.
 foreach name {test_mode scan_en mbist_en} {
     set net [$block findNet $name]
     set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
     if {[llength [lsearch -all -inline -not -glob $loads sg13g2_buf_*]]} {
         set pin_box [[lindex [$net getBTerms] 0] getBBox]
-        insert_buffer -net $name -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_buffer \
-            -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMax] / 1000.0 + 8.0}]]
+        set buffer [insert_buffer -net $name -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_buffer \
+            -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMax] / 1000.0 + 8.0}]]]
+        $buffer setDoNotTouch 1
     }
 }
 detailed_placement

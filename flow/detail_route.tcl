@@ -4,6 +4,14 @@ open_stage 9_groute
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# PLACEMENT GUIDES
+# The regions that held the SRAM read registers at the pin edges served placement and repair,
+# which are over: no cell moves from here on. The routed database carries none of them, so its
+# placement is judged as plain rows (the sign-off's placement check stops on them, reading past the
+# end of its own row table).
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # FILL
 # Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells. They
 # go in before the detailed route, which then routes around them.

@@ -126,8 +126,10 @@ lappend chains [dict get $links axil_clk] [dict get $links pix_clk]
 
 # STITCH
 # Each SCD takes the Q of the flop before it. The RTL ties scan_out low, so each port leaves its
-# constant net for a net of its own, driven by a new buffer from the chain's last Q; a constant
-# that nothing reads any more goes with its driver.
+# constant net for a net of its own, driven through a port buffer by a new AND gate of the chain's
+# last Q and test_mode; a constant that nothing reads any more goes with its driver. Some chains
+# end on flops without a reset, whose Q is unknown after a functional reset: the gate holds every
+# scan_out low outside test mode, as the register-transfer description does.
 proc constant_driver {net} {
     set driver [driver_of $net]
     if {$driver eq ""} { return "" }
@@ -151,7 +153,9 @@ proc remove_if_unread {net} {
     }
 }
 
+set gate_cell [[ord::get_db] findMaster sg13g2_and2_2]
 set buffer_cell [[ord::get_db] findMaster sg13g2_buf_2]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 set record [open $::env(BUILD)/scan_chains.txt w]
 set k 0
 foreach links $chains clock $chain_clocks {
@@ -171,9 +175,15 @@ foreach links $chains clock $chain_clocks {
     $port disconnect
     set port_net [odb::dbNet_create $block "scan_out\[$k\]"]
     $port connect $port_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$k"]
+    set gate [odb::dbInst_create $block $gate_cell "scan_out_gate_$k"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gated_net
     set buffer [odb::dbInst_create $block $buffer_cell "scan_out_buffer_$k"]
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm X] connect $port_net
+    $buffer setDoNotTouch 1
     remove_if_unread $constant
 
     puts $record "chain $k $clock [llength $flops]"
