@@ -40,7 +40,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 comma := ,
 
 .PHONY: all synth floorplan place clock-tree route gds routed-picture signoff clock-report groute pictures \
-        check-floorplan early equivalence clean-layout FORCE
+        check-floorplan early equivalence clean-layout ir-maps FORCE
 all: place
 
 # RTL, BENCH AND MODEL
@@ -59,7 +59,7 @@ cases:
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
 
-CI_CHECKS ?= lock,design,bench,mutants,goals
+CI_CHECKS ?= lock,design,bench,mutants,coverage,goals
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
@@ -144,9 +144,19 @@ CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-sk
 signoff: $(BUILD)/$(TOP).gds
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
+	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
 	exit $$status
+
+# The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
+# the worst pin, the L's inner corner and the lower band's east end.
+ir-maps:
+	for net in VDD VSS; do \
+	    $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $(BUILD)/10_routed.def \
+	        $(BUILD)/reports/ir_$$net.png --net $$net --lef $(SRAM_LEFS) || exit 1; \
+	done | tee $(BUILD)/reports/ir_maps.txt
 
 clock-report: $(BUILD)/10_routed.odb
 	PLACE_STEP=final $(call LAYOUT,flow/clock_arrivals.tcl) > $(BUILD)/logs/clock_arrivals.log 2>&1 \
