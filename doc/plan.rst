@@ -342,6 +342,31 @@ Outline derivation
 
 At 53% utilization over the L, 3.51 mm2 needs about 6.6 mm2 of L, or a bounding box of about 7.6 mm2. The row of four spectrum SRAMs sets the width: 4 x 784.48 um, three gaps of at least 80 um and two edge clearances of 40 um make 3,458 um, and the macros' 40 um halos would leave no room in a box of 3,450 um. We start from a bounding box of 3,550 x 2,150 um. The outline is fixed at RTL freeze from the measured cell area.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit a808abe. The routed block of run 09, built from that RTL, has 743,006 um2 of standard cells after scan, clock trees, hold and repair, fillers excluded, as the whole sign-off measures it. With the twelve SRAMs' 2,711,979 um2 the placed area is 3,454,985 um2, which fills 52.2% of the starting L (6,615,848 um2).
+
+At 53% the L needs 6,518,840 um2. We keep the width of 3,550.08 um, which the SRAM row sets, and the notch's share of a third of the width and 40% of the height, so the bounding box needs 7,521,738 um2 and a height of 2,118.7 um. Rounded up to whole rows of 3.78 um, the frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 3,550.08 x 2,120.58 um (561 rows), 7,528,229 um2
+   * - notch, northeast
+     - x from 2,366.88 um and y from 1,273.86 um (337 rows), 1,183.20 x 846.72 um
+   * - die area, the L
+     - 6,526,390 um2, 52.9% utilization with the cells of run 09
+   * - taps of VDD, on TopMetal1
+     - (620.00, 530.15), (1760.00, 530.15), (2960.00, 530.15), (620.00, 1696.46) and (1760.00, 1696.46) um
+   * - taps of VSS, on TopMetal1
+     - (590.00, 530.15), (1790.00, 530.15), (2930.00, 530.15), (590.00, 1696.46) and (1790.00, 1696.46) um
+
+The taps are at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) on the nearest strap of each net. The grid's straps keep their x positions, because the width does not change. In the lower outline the north spectrum row must move down by about 14 um to keep its 40 um clearance from the notch, which narrows the engine's channel to about 519 um, and the upper reference pair moves down by 30.24 um. Run 09 and the figures of the README still use the starting box of 3,550.08 x 2,150.82 um.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

@@ -1,14 +1,15 @@
 Layout runs
 ===========
 
-Every run starts from the RTL at commit f54acb2 with two butterfly units and goes through detailed
+Runs 01 to 06 start from the RTL at commit f54acb2 with two butterfly units and go through detailed
 placement and a global route. Runs 01 to 03 start from one synthesized netlist (46,899 cells), and
 runs 04 to 06 from the netlist of the constraints that give axil_rst_n the register port's budget
-(46,889 cells). Timing is at the slow corner
+(46,889 cells). Run 07 has one butterfly unit. In runs 01 to 07 timing is at the slow corner
 (slow_1p08V_125C with the SRAMs' slow Liberty), with scan cells, clock gates, 5% OCV and 0.3 ns of
-setup uncertainty, and with ideal clocks, since no clock tree is built yet. Hold is read at the
-same corner with ideal clocks and means little before the tree. No run has reached detailed
-routing, so no DRC count exists yet.
+setup uncertainty, and with ideal clocks, since no clock tree is built yet, so their hold figures
+mean little. Runs 08 and 09 go on through the clock trees, repair, detailed routing and the GDS,
+and their figures are the whole sign-off's: worst slack over the three modes and three corners on
+extracted wires, and the sign-off's DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +95,28 @@ routing, so no DRC count exists yet.
      - not run
      - 727,393
      - 50,201
+   * - 08 first routed block
+     - GDS, whole sign-off
+     - +0.788
+     - not kept
+     - not kept
+     - -0.329 (register port outputs, fast)
+     - not kept
+     - 0
+     - 731,519
+     - 48,581
+   * - 09 sign-off pass
+     - GDS, whole sign-off
+     - +0.716
+     - 0.000
+     - +0.598 / 0.000 after the trees
+     - +0.024 (fast)
+     - 74 on 68
+     - 0
+     - 743,006
+     - 49,298
 
-Utilization over the L (6,615,854 um2) is 0.538 to 0.539 in runs 01 to 06, with 2,711,979 um2 of
-SRAMs, and 0.520 in run 07.
+For runs 08 and 09 the WNS column holds the sign-off's worst setup slack, the hold column its
+worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of run 09 and its
+overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
+2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in run 09.
