@@ -358,6 +358,21 @@ def trace_chains(design, cells, failures):
             return "Y", 1
         return None, 0
 
+    def from_test_mode(net, seen=0):
+        driver = drivers.get(net)
+        inverted = 0
+        while driver and seen < 50:
+            if driver[0] == "PIN":
+                return driver[1] == "test_mode" and not inverted
+            output, flips = through(driver[0])
+            if not output:
+                return False
+            inverted ^= flips
+            driver = drivers.get(net_of.get((driver[0], "A")))
+            seen += 1
+        return False
+
+    # A chain leaves through an AND with test_mode, which holds scan_out low in functional mode.
     def next_scan(net, inverted=0, seen=0):
         found = []
         for owner, pin in loads.get(net, []):
@@ -366,6 +381,9 @@ def trace_chains(design, cells, failures):
                     found.append(("PIN", pin, inverted))
             elif pin == "SCD":
                 found.append((owner, pin, inverted))
+            elif pin in ("A", "B") and master(owner).startswith("sg13g2_and2_") and seen < 40:
+                if from_test_mode(net_of.get((owner, "B" if pin == "A" else "A"))):
+                    found.extend(next_scan(net_of.get((owner, "X")), inverted, seen + 1))
             elif pin == "A" and seen < 40:
                 output, flips = through(owner)
                 if output:
