@@ -148,6 +148,7 @@ signoff: $(BUILD)/$(TOP).gds
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
+	$(MAKE) --no-print-directory bist-power || status=1; \
 	exit $$status
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
@@ -268,6 +269,63 @@ mbist-gate: gate-netlist
 	    +stuck_ref=2 +stuck_address=511 +stuck_bit=63 +stuck_value=0 +expect_flags=400 \
 	    > $(GATE_RUN)/mbist_stuck_ref.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_ref.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_ref.log,GATE PASS)
+
+# BIST AND VIRUS POWER
+# The top testbench's BIST and power-virus runs on the routed netlist, each dumped over its own
+# window by tests/gate/power_window.sv, give the activity for the routed block's power at the
+# typical corner, reported in build/power. A run fails when its bench does not pass, when the dump
+# does not span exactly the window that the bench reports, or when the dump sets the activity of
+# fewer than 90% of the pins. POWER_DUMP=... reports on another dump, and POWER_RUN and POWER_OUT
+# move the logs, for the checks on broken inputs.
+POWER_NETLIST := $(BUILD)/10_routed.v
+POWER_TESTS   := mbist power_virus
+POWER_RUN     ?= build/gate/power
+POWER_OUT     ?= build/power
+POWER_DUMP    ?=
+TYPICAL_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+# $(1): bench log, which must end with the pass line
+power_verdict = tail -3 $(1); test "$$(tail -1 $(1))" = "BENCH PASS"
+power_sdc_mbist       := constraints/mbist.sdc
+power_sdc_power_virus := constraints/func.sdc
+
+.PHONY: bist-power $(POWER_TESTS:%=power-sim-%) $(POWER_TESTS:%=power-report-%)
+bist-power:
+	status=0; \
+	for test in $(POWER_TESTS); do \
+	    $(MAKE) --no-print-directory power-sim-$$test && $(MAKE) --no-print-directory power-report-$$test || status=1; \
+	done; \
+	cat $(POWER_TESTS:%=$(POWER_OUT)/%.txt) || status=1; \
+	exit $$status
+
+$(POWER_TESTS:%=power-sim-%): power-sim-%:
+	@test -n '$(value GATE_SIM)' || { echo "GATE_SIM is not set: tools/tools.mk names the simulator"; exit 1; }
+	@test -f $(POWER_NETLIST) || { echo "no routed netlist $(POWER_NETLIST)"; exit 1; }
+	@mkdir -p $(POWER_RUN)_$*
+	rm -f $(POWER_RUN)_$*/activity.vcd $(POWER_OUT)/$*.txt
+	$(call GATE_SIM,gingham_trk_tb) -f tests/gate/kit_models.f $(GATE_SRAM) $(POWER_NETLIST) tb/gingham_trk_tb.sv \
+	    tests/gate/power_window.sv +test=$* +power_vcd=$(POWER_RUN)_$*/activity.vcd $(GATE_FAULT) \
+	    > $(POWER_RUN)_$*/bench.log 2>&1 || { tail $(POWER_RUN)_$*/bench.log; exit 1; }
+	@$(call power_verdict,$(POWER_RUN)_$*/bench.log)
+
+# The virus window must match the bench's own figures (virus_from_ns, virus_to_ns), which also
+# bound the sign-off's power window.
+$(POWER_TESTS:%=power-report-%): THREADS := 4
+$(POWER_TESTS:%=power-report-%): power-report-%:
+	@mkdir -p $(POWER_OUT)
+	@$(call power_verdict,$(POWER_RUN)_$*/bench.log) || { echo "$(POWER_RUN)_$*/bench.log: the bench did not pass"; exit 1; }
+	window=($$(sed -n 's/^POWER WINDOW $* from_ps \([0-9]*\) to_ps \([0-9]*\)$$/\1 \2/p' $(POWER_RUN)_$*/bench.log)); \
+	test $${#window[@]} -eq 2 || { echo "no power window in $(POWER_RUN)_$*/bench.log"; exit 1; }; \
+	if [ $* = power_virus ]; then \
+	    figures="$$(sed -n 's/^FIGURE virus_\(from\|to\)_ns //p' $(POWER_RUN)_$*/bench.log | xargs)"; \
+	    rounded="$$(( (window[0] + 500) / 1000 )) $$(( (window[1] + 500) / 1000 ))"; \
+	    test "$$figures" = "$$rounded" || { echo "virus window $$rounded ns, the bench's figures '$$figures'"; exit 1; }; \
+	fi; \
+	POWER_TEST=$* POWER_SDC=$(power_sdc_$*) POWER_DUMP=$(or $(POWER_DUMP),$(POWER_RUN)_$*/activity.vcd) \
+	POWER_FROM_PS=$${window[0]} POWER_TO_PS=$${window[1]} POWER_REPORT=$(POWER_OUT)/$*.txt \
+	TYPICAL_LIBS="$(TYPICAL_LIBS)" PLACE_STEP=final $(call LAYOUT,flow/power_report.tcl) \
+	    > $(POWER_OUT)/$*.log 2>&1 || { rm -f $(POWER_OUT)/$*.txt; tail -5 $(POWER_OUT)/$*.log; exit 1; }
+	@cat $(POWER_OUT)/$*.txt
 
 # BROKEN INPUTS
 # Each check runs on a broken copy under build/gate/fault and must fail with the expected message:
