@@ -43,7 +43,8 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=power_virus", "+test=track", "+test=bfp", "+test=mbist",
-                 "+test=resets", "+test=restart", "+test=capture", "+test=events", "+test=history", "+test=mbist_pulse"]
+                 "+test=resets", "+test=restart", "+test=capture", "+test=events", "+test=history", "+test=mbist_pulse",
+                 "+test=mbist_exit"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gingham_model.py",

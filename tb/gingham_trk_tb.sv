@@ -1585,6 +1585,125 @@ module gingham_trk_tb;
         wait_strip();
     endtask
 
+    // BIST EXIT WITH A HISTORY
+    // A valid strip is in the history when BIST starts. A two-cycle drop of mbist_en takes the block
+    // through its exit and straight back into BIST, and the history must be invalid from that exit on.
+    // The second BIST is left in the usual way with a strip in the history. Short pulses then come
+    // around the ends of strips, and a strip that is reported must have its correction in force.
+
+    // Pulse offsets from a strip's last pixel
+    // With one butterfly unit the result comes out about 40,720 cycles after the last pixel, and the
+    // fit takes about 100 more.
+    // The first pulse comes before the result and drops its strip, and the others come while the fit
+    // runs. The second is 55 cycles after the first, fewer than the fit takes, so as long as the first
+    // drops its strip and the second does not, the second arrives during the fit.
+    localparam longint PULSE_OFFSETS [3] = '{40680, 40735, 40770};
+
+    // Tracking is off for the capture, so the strip starts from a zero correction. A dropped strip
+    // leaves no report and the correction at zero.
+    task automatic strip_with_pulse(input int image, input longint offset);
+        int          mark;
+        int          i;
+        bit          dropped;
+        string       what;
+        capture(0);
+        set_enable(1'b1);
+        mark = strips_in;
+        send_lines(image, 0, 16);
+        wait_strips_in(mark + 1);
+        take_strip_starts();
+        i = records_done;
+        dropped = rec_kind(i) == KIND_MBIST;
+        what = $sformatf("record %0d, strip 0 with mbist_en raised %0d cycles after its last pixel", i, offset);
+
+        // pulse of 12 cycles
+        // Tracking is switched off before BIST, so no band is prepared after the result and BIST
+        // could start while the fit runs.
+        set_enable(1'b0);
+        while (longint'(core_cycle) < strip_last_cycle[0] + offset)
+            @(posedge clk_core);
+        #(0.4 * period_ns);
+        mbist_en = 1'b1;
+        wait_core(12);
+        #(0.3 * period_ns);
+        mbist_en = 1'b0;
+
+        // outcome once BIST has been left
+        settle_reg(REG_STATUS, STATUS_MBIST_ACTIVE | STATUS_REF_VALID | 32'hFF00, 32'd0, 20000,
+                   {what, ": STATUS after BIST"});
+        wait_core(100);
+        if (!dropped) begin
+            expect_record(KIND_STRIP);
+            strip_count++;
+            records_done++;
+        end
+        expect_reg(REG_STRIP_COUNT, 32'hFFFF_FFFF, 32'(strip_count), {what, ": STRIP_COUNT"});
+        expect_reg(REG_CORR_XY, 32'hFFFF_FFFF, rec_correction(i)[31:0], {what, ": CORR_XY"});
+        expect_reg(REG_CORR_T, 32'h0000_FFFF, {16'd0, rec_correction(i)[47:32]}, {what, ": CORR_T"});
+        if (dropped)
+            expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'd0, {what, ": IRQ_STATUS"});
+        else
+            check_events(rec_flags(i)[0] ? IRQ_STRIP_DONE : (IRQ_STRIP_DONE | IRQ_STRIP_REJECTED), what);
+        check(!mbist_done && !mbist_fail, {what, ": mbist_done or mbist_fail high after BIST"});
+        expect_record(KIND_MBIST);
+        records_done++;
+        if (dropped)
+            note({what, ": dropped"});
+        else
+            note({what, ": reported"});
+    endtask
+
+    task automatic test_mbist_exit();
+        axi_write(REG_IRQ_ENABLE, 32'h7);
+        set_enable(1'b1);
+        capture(0);
+        send_lines(1, 0, 16);
+        wait_strip();
+
+        // BIST while band 1 is prepared, with one drop once the test runs
+        // BIST waits for the pass in progress, at most a band row pass of 14,336 cycles with one unit.
+        @(posedge clk_core);
+        #(0.44 * period_ns);
+        mbist_en = 1'b1;
+        settle_reg(REG_STATUS, STATUS_MBIST_ACTIVE, STATUS_MBIST_ACTIVE, 20000, "STATUS.MBIST_ACTIVE before the drop");
+        wait_core(16000);
+        @(posedge clk_core);
+        #(0.6 * period_ns);
+        mbist_en = 1'b0;
+        wait_core(2);
+        #(0.3 * period_ns);
+        mbist_en = 1'b1;
+        note("mbist_en low for 2 cycles");
+        wait_core(200);
+        expect_reg(REG_STATUS, STATUS_MBIST_ACTIVE | STATUS_REF_VALID | 32'hFF00, STATUS_MBIST_ACTIVE,
+                   "STATUS back in BIST after the drop (reference and history invalid)");
+
+        // leave
+        wait_core(200);
+        @(posedge clk_core);
+        #(0.6 * period_ns);
+        mbist_en = 1'b0;
+        wait_core(8);
+        check(!mbist_done && !mbist_fail, "mbist_done or mbist_fail still high after mbist_en fell");
+        expect_record(KIND_MBIST);
+        records_done++;
+        settle_reg(REG_STATUS, STATUS_MBIST_ACTIVE | STATUS_REF_VALID | 32'hFF00, 32'd0, 3000, "STATUS after BIST");
+        expect_reg(REG_CORR_XY, 32'hFFFF_FFFF, rec_correction(records_done - 1)[31:0], "CORR_XY kept over BIST");
+        wait_pixels_sent(20000);
+
+        // a strip in the history again, then BIST left before the test ends
+        capture(0);
+        send_lines(2, 0, 16);
+        wait_strip();
+        mbist_window(0.52, 1'b0, 3000);
+
+        // short pulses around the end of a strip, on the first and second images in turn
+        check(n_bfly == 1, $sformatf("the pulse offsets are set for one butterfly unit, ID gives %0d", n_bfly));
+        set_enable(1'b0);
+        for (int p = 0; p < $size(PULSE_OFFSETS); p++)
+            strip_with_pulse(p % 2 + 1, PULSE_OFFSETS[p]);
+    endtask
+
     // RESETS
     task automatic test_resets();
         logic [31:0] data;
@@ -2020,6 +2139,7 @@ module gingham_trk_tb;
             "bfp":         test_bfp();
             "mbist":       test_mbist();
             "mbist_pulse": test_mbist_pulse();
+            "mbist_exit":  test_mbist_exit();
             "resets":      test_resets();
             "restart":     test_restart();
             "capture":     test_capture();

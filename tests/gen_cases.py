@@ -444,6 +444,52 @@ def run_mbist_pulse():
     return run
 
 
+# The strips of the mbist_exit run's BIST pulses, in step with PULSE_OFFSETS in the bench: the image
+# (0 first, 1 second) and whether the pulse comes before the result and drops the strip
+MBIST_EXIT_PULSES = ((0, True), (1, False), (0, False))
+
+
+def run_mbist_exit():
+    run = Run('mbist_exit')
+    canvas = scene.make_scene(121)
+    ref = run.image(scene.sample(canvas))
+    first = run.image(moved(canvas, (1.0, -2.5, 0.0)))
+    second = run.image(moved(canvas, (-2.0, 1.5, 0.0)))
+    run.gains(0x0100, 0x0100, 0x0100)
+    run.enable(True)
+    run.capture()
+    run.frame(ref)
+    run.frame(first, cut=1)
+    run.mbist()                      # mbist_en drops for two cycles while the test runs
+    run.capture()
+    run.frame(ref)
+    run.frame(second, cut=1)
+    run.mbist()                      # left before the test ends
+    # short BIST pulses around the ends of strips, each strip after its own capture with tracking
+    # off for the capture, so that every strip's correction starts from zero
+    run.enable(False)
+    for image, dropped in MBIST_EXIT_PULSES:
+        run.capture()
+        run.frame(ref)
+        run.enable(True)
+        run.frame((first, second)[image], cut=0 if dropped else 1)
+        run.enable(False)            # written while the strip is processed
+        run.mbist()
+    check_strips(run, [(1, -2.5), (-2, 1.5)] + [((1, -2.5), (-2, 1.5))[image] for image, dropped in MBIST_EXIT_PULSES
+                                                  if not dropped])
+    strips = run.strip_records()
+    expect(all(r['history'] == 1 for r in strips), 'mbist_exit: BIST starts with an empty history')
+    expect(all(r['c'] != (0, 0, 0) for r in strips), 'mbist_exit: a strip leaves the correction at zero')
+    # the bench reads the correction after BIST, so it must differ from the zero before the strip
+    places = [i for i, r in enumerate(run.records) if r['kind'] == STRIP]
+    for place in places[2:]:
+        before, record = run.records[place - 1], run.records[place]
+        expect(before['kind'] == STRIP_START and before['c'] == (0, 0, 0) and record['enable'],
+               'mbist_exit: a pulsed strip does not follow a strip start that zeroes the correction')
+        expect(record['c'][0] != 0 and record['c'][1] != 0, 'mbist_exit: a pulsed strip leaves CORR_XY half zero')
+    return run
+
+
 def run_resets():
     run = Run('resets')
     canvas = scene.make_scene(61)
@@ -594,7 +640,7 @@ def run_history():
 
 
 RUNS = [run_workload, run_power_virus, run_track, run_bfp, run_mbist, run_mbist_pulse, run_resets,
-        run_restart, run_capture, run_events, run_history]
+        run_restart, run_capture, run_events, run_history, run_mbist_exit]
 
 
 def main():
