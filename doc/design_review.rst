@@ -60,13 +60,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R10
      - A pass reads two spectrum SRAMs and writes two, so the virus cannot keep all twelve busy. The estimate falls from 190 to about 110 mW.
      - minor
-     - Restated budget. BIST tests one buffer pair at a time.
-     - power of `power_virus` and of the BIST run
+     - Restated budget. BIST tests one buffer pair at a time, which still makes the BIST run the highest load (71.0 mW against 36.6 mW for the virus by the project's estimate, run 09), with an estimated drop of 0.63% against the 1.6% limit.
+     - power of `power_virus` (sign-off) and of the BIST run (`make bist-power`)
    * - R11
      - The lower band's east end is 1,345 um from its nearest tap, so the inner corner may not be the worst spot.
      - minor
-     - ECO sites are taken from the IR map.
-     - IR maps before and after the ECO
+     - ECO sites are taken from the IR map. In run 09 the worst drop is in the engine's channel under the north spectrum row, ahead of the inner corner.
+     - IR maps of each rail (`make ir-maps`, run 09), and after the ECO
    * - R12
      - The `axil_clk` phase offset was not budgeted. A divider's clock-to-Q alone is 0.1 to 0.5 ns.
      - minor
@@ -151,4 +151,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - When `mbist_en` fell for 2 to 8 cycles and rose again while the block was leaving BIST, the block passed through functional operation for a cycle, and the data ports opened up to 13 cycles after `mbist_en` rose.
      - minor
      - A request that is back when the exit ends re-enters BIST with the ports still held.
-     - `mbist_pulse`
+     - `mbist_pulse`, `mbist_exit` (status and history after a drop of two cycles)
+   * - R29
+     - A short BIST that began after a strip's result, while its fit was still running, cleared the history on exit and aborted the fit. The strip was still reported, with its correction lost.
+     - minor
+     - BIST starts only when no fit is running and no strip report is waiting, so the strip is reported with its correction first.
+     - `mbist_exit` (BIST pulses before, during and after a strip's fit, with tracking switched off)

@@ -311,9 +311,9 @@ Memory BIST
 
     up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)
 
-The data background `0` is a 64-bit word from a linear feedback shift register with a primitive characteristic polynomial, which gives a maximal-length sequence (the same notes, section 11.1.4), and `1` is its complement. Two backgrounds are run. The SRAMs are tested four at a time, one buffer pair (S0 with S1, B0 with B1, then the reference group), so that test-mode SRAM power stays within the functional power virus. Each wrapper compares its registered read data with the broadcast expected word and keeps a sticky fail flag.
+The data background `0` is a 64-bit word from a linear feedback shift register with a primitive characteristic polynomial, which gives a maximal-length sequence (the same notes, section 11.1.4), and `1` is its complement. Two backgrounds are run. The SRAMs are tested four at a time, one buffer pair (S0 with S1, B0 with B1, then the reference group). Four SRAMs accessed in every cycle draw about 43 mW, so the BIST run is the block's highest load, not the power virus (see Power grid). Each wrapper compares its registered read data with the broadcast expected word and keeps a sticky fail flag.
 
-- `mbist_en` is synchronized into `clk_core`. The core stops at the end of the pass in progress, and BIST starts only with the pass sequencer idle.
+- `mbist_en` is synchronized into `clk_core`. The core stops at the end of the pass in progress, and BIST starts only with the pass sequencer idle and with no fit running or strip report waiting, so a strip whose result has come out is reported with its correction in force.
 - Functional `A_MEN` is low in the cycle before and the cycle after `A_BIST_EN` changes, as the SRAM datasheet requires. Each wrapper asserts this rule.
 - The data ports accept nothing during BIST (`pix_tready` low, `plan_in_ready` low).
 - On exit the reference, the band and the history are invalid, and tracking restarts with a new capture. The correction and its base are kept.
@@ -413,6 +413,8 @@ Power grid
 The grid has Metal1 follow-pin rails, Metal5 horizontal straps that also cross the SRAMs' vertical Metal4 supply pins, and TopMetal1 vertical straps. No signal or clock uses TopMetal1. The chip's TopMetal2 straps feed each rail at five taps, none over the notch. With a bounding box of width W and height H they are taken at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H), on the nearest TopMetal1 strap of each net. For the starting box of 3,550 x 2,150 um that is (592, 538), (1775, 538), (2958, 538), (592, 1720) and (1775, 1720) um. The notch starts at x = 2,367 um and y = 1,290 um, so no tap lies over it.
 
 The power virus is about 110 mW: a pass reads two spectrum SRAMs and writes two (9.7 and 11.8 mW each when busy at 106 MHz), the reference banks are read at most every other cycle, and the logic adds about 60 mW. The limit is 2% of drop at 1.25 times that load, and static drop is linear in current, so the limit at the virus's own load is 1.6%. The inner corner is fed from one side only, because the straps end at the notch, and the east end of the lower band is far from every tap, so both are expected hot spots.
+
+The routed block of run 09 draws 43.6 mW under the virus at sign-off, with a worst drop of 0.33% on VDD in the engine's channel under the north spectrum row, and less at the inner corner (0.20%) and at the east end of the lower band (0.12%). Our own estimate from the routed netlist puts the BIST run at 71.0 mW against 36.6 mW for the virus by the same method, since BIST keeps four SRAMs busy in every cycle. Static drop scales with current, so BIST's drop is estimated at about 0.63%, still within the 1.6% limit. It rests on scaling, because the sign-off's drop analysis runs only the virus.
 
 Sizes and margins
 -----------------

@@ -394,7 +394,9 @@ module trk_ctrl (
                 end
 
                 CTRL_BIST_STOP: begin
-                    if (idle && settle_q == 2'd0) begin
+                    // A fit in progress finishes and its strip is reported first, since
+                    // the history clear on exit would abort it.
+                    if (idle && settle_q == 2'd0 && !fit_busy && !report_wait_q) begin
                         state_q      <= CTRL_BIST_RUN;
                         band_busy_q  <= 1'b0;
                         strip_busy_q <= 1'b0;
