@@ -60,13 +60,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R10
      - A pass reads two spectrum SRAMs and writes two, so the virus cannot keep all twelve busy. The estimate falls from 190 to about 110 mW.
      - minor
-     - Restated budget. BIST tests one buffer pair at a time, which still makes the BIST run the highest load (71.0 mW against 36.6 mW for the virus by the project's estimate, run 09), with an estimated drop of 0.63% against the 1.6% limit.
+     - Restated budget. BIST tests one buffer pair at a time, which still makes the BIST run the highest load (70.7 mW against 36.6 mW for the virus by the project's estimate, run 10), with an estimated drop of 0.76% against the 1.6% limit.
      - power of `power_virus` (sign-off) and of the BIST run (`make bist-power`)
    * - R11
      - The lower band's east end is 1,345 um from its nearest tap, so the inner corner may not be the worst spot.
      - minor
-     - ECO sites are taken from the IR map. In run 09 the worst drop is in the engine's channel under the north spectrum row, ahead of the inner corner.
-     - IR maps of each rail (`make ir-maps`, run 09), and after the ECO
+     - ECO sites are taken from the IR map. In run 10 the worst drops are at the inner corner (VSS) and in the engine's channel under the north spectrum row (VDD). The east end of the lower band is not a hot spot.
+     - IR maps of each rail (`make ir-maps`, runs 09 and 10), and after the ECO
    * - R12
      - The `axil_clk` phase offset was not budgeted. A divider's clock-to-Q alone is 0.1 to 0.5 ns.
      - minor

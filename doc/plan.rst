@@ -345,9 +345,9 @@ At 53% utilization over the L, 3.51 mm2 needs about 6.6 mm2 of L, or a bounding 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit a808abe. The routed block of run 09, built from that RTL, has 743,006 um2 of standard cells after scan, clock trees, hold and repair, fillers excluded, as the whole sign-off measures it. With the twelve SRAMs' 2,711,979 um2 the placed area is 3,454,985 um2, which fills 52.2% of the starting L (6,615,848 um2).
+The RTL was frozen at commit a808abe, and changed once after that for R29 (commit 04f9eac). The routed block of run 10, built from that RTL, has 740,729 um2 of standard cells after scan, clock trees, hold and repair, fillers excluded, as the whole sign-off measures it. With the twelve SRAMs' 2,711,979 um2 the placed area is 3,452,708 um2, which fills 52.2% of the starting L (6,615,848 um2).
 
-At 53% the L needs 6,518,840 um2. We keep the width of 3,550.08 um, which the SRAM row sets, and the notch's share of a third of the width and 40% of the height, so the bounding box needs 7,521,738 um2 and a height of 2,118.7 um. Rounded up to whole rows of 3.78 um, the frozen outline is:
+At 53% the L needs 6,514,543 um2. We keep the width of 3,550.08 um, which the SRAM row sets, and the notch's share of a third of the width and 40% of the height, so the bounding box needs 7,516,781 um2 and a height of 2,117.4 um. Rounded up to whole rows of 3.78 um, the frozen outline is:
 
 .. list-table::
    :header-rows: 1
@@ -359,13 +359,13 @@ At 53% the L needs 6,518,840 um2. We keep the width of 3,550.08 um, which the SR
    * - notch, northeast
      - x from 2,366.88 um and y from 1,273.86 um (337 rows), 1,183.20 x 846.72 um
    * - die area, the L
-     - 6,526,390 um2, 52.9% utilization with the cells of run 09
+     - 6,526,390 um2, 52.9% utilization with the cells of run 10
    * - taps of VDD, on TopMetal1
      - (620.00, 530.15), (1760.00, 530.15), (2960.00, 530.15), (620.00, 1696.46) and (1760.00, 1696.46) um
    * - taps of VSS, on TopMetal1
      - (590.00, 530.15), (1790.00, 530.15), (2930.00, 530.15), (590.00, 1696.46) and (1790.00, 1696.46) um
 
-The taps are at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) on the nearest strap of each net. The grid's straps keep their x positions, because the width does not change. In the lower outline the north spectrum row must move down by about 14 um to keep its 40 um clearance from the notch, which narrows the engine's channel to about 519 um, and the upper reference pair moves down by 30.24 um. Run 09 and the figures of the README still use the starting box of 3,550.08 x 2,150.82 um.
+The taps are at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) on the nearest strap of each net. The grid's straps keep their x positions, because the width does not change. In the lower outline the north spectrum row must move down by about 14 um to keep its 40 um clearance from the notch, which narrows the engine's channel to about 519 um, and the upper reference pair moves down by 30.24 um. Runs 09 and 10 and the figures of the README still use the starting box of 3,550.08 x 2,150.82 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -414,7 +414,7 @@ The grid has Metal1 follow-pin rails, Metal5 horizontal straps that also cross t
 
 The power virus is about 110 mW: a pass reads two spectrum SRAMs and writes two (9.7 and 11.8 mW each when busy at 106 MHz), the reference banks are read at most every other cycle, and the logic adds about 60 mW. The limit is 2% of drop at 1.25 times that load, and static drop is linear in current, so the limit at the virus's own load is 1.6%. The inner corner is fed from one side only, because the straps end at the notch, and the east end of the lower band is far from every tap, so both are expected hot spots.
 
-The routed block of run 09 draws 43.6 mW under the virus at sign-off, with a worst drop of 0.33% on VDD in the engine's channel under the north spectrum row, and less at the inner corner (0.20%) and at the east end of the lower band (0.12%). Our own estimate from the routed netlist puts the BIST run at 71.0 mW against 36.6 mW for the virus by the same method, since BIST keeps four SRAMs busy in every cycle. Static drop scales with current, so BIST's drop is estimated at about 0.63%, still within the 1.6% limit. It rests on scaling, because the sign-off's drop analysis runs only the virus.
+The routed block of run 10 draws 43.6 mW under the virus at sign-off. The worst drop is 0.40% on VSS, at a spot beside the inner corner, and 0.34% on VDD in the engine's channel under the north spectrum row. The east end of the lower band stays at 0.12%. Our own estimate from the routed netlist puts the BIST run at 70.7 mW against 36.6 mW for the virus by the same method, since BIST keeps four SRAMs busy in every cycle. Static drop scales with current, so BIST's drop is estimated at about 0.76%, still within the 1.6% limit. It rests on scaling, because the sign-off's drop analysis runs only the virus.
 
 Sizes and margins
 -----------------

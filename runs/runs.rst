@@ -7,7 +7,7 @@ runs 04 to 06 from the netlist of the constraints that give axil_rst_n the regis
 (46,889 cells). Run 07 has one butterfly unit. In runs 01 to 07 timing is at the slow corner
 (slow_1p08V_125C with the SRAMs' slow Liberty), with scan cells, clock gates, 5% OCV and 0.3 ns of
 setup uncertainty, and with ideal clocks, since no clock tree is built yet, so their hold figures
-mean little. Runs 08 and 09 go on through the clock trees, repair, detailed routing and the GDS,
+mean little. Runs 08 to 10 go on through the clock trees, repair, detailed routing and the GDS,
 and their figures are the whole sign-off's: worst slack over the three modes and three corners on
 extracted wires, and the sign-off's DRC count.
 
@@ -115,8 +115,18 @@ extracted wires, and the sign-off's DRC count.
      - 0
      - 743,006
      - 49,298
+   * - 10 BIST after the fit (R29)
+     - GDS, whole sign-off
+     - +0.641
+     - 0.000
+     - +0.582 / 0.000 after the trees
+     - +0.039 (fast)
+     - 99 on 87
+     - 0
+     - 740,729
+     - 48,941
 
-For runs 08 and 09 the WNS column holds the sign-off's worst setup slack, the hold column its
-worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of run 09 and its
-overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
-2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in run 09.
+For runs 08 to 10 the WNS column holds the sign-off's worst setup slack, the hold column its
+worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and
+their overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
+2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10.
