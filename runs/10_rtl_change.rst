@@ -169,5 +169,24 @@ the gate-level runs with a stuck bit.
 
 .. image:: 10_routed.png
 
-Not run: `mbist_exit` on the gate-level netlist outside the sign-off's own gate simulation, and
-the probe's exact case with tracking on, where the window is one or two cycles wide.
+Known weaknesses
+----------------
+
+- In the core cycle after the BIST exit ends, `MBIST_ACTIVE` is already clear while the history's
+  valid bits are not yet, so a `STATUS` read can land in that cycle. This was found by reading
+  the RTL and was not simulated.
+- The bench's planner monitor counts `plan_out_valid` more than 5.5 cycles after BIST entry as a
+  fault, which is stricter than the interface. It holds because the BIST runs keep
+  `plan_out_ready` high.
+- The BIST pulses of `mbist_exit` are aimed at cycle counts of one butterfly unit. If the engine's
+  timing moves by more than about 14 cycles, an expected outcome flips and the run fails, so the
+  offsets must be aimed again.
+- The probe's exact case with tracking on, where the window is one or two cycles wide, is not
+  aimed at. The fix covers it in the same way.
+- The power estimate rests on a zero-delay simulation, so glitch power is left out, and the
+  project's virus figure is 16% below the sign-off's because the flops' clock-pin power is costed
+  differently. The dump's time span is checked because the reader accepts a dump cut short.
+- The floorplan check's test on a bad floorplan does not exercise the chains' exit through the
+  `test_mode` AND. The check failed on the real layout before it learned that exit.
+
+Not run: `mbist_exit` on the gate-level netlist outside the sign-off's own gate simulation.
