@@ -12,6 +12,11 @@ top_supply_layer = "TopMetal1"
 
 [power]
 workload = "test=power_virus"
+# The chip's TopMetal2 straps meet the block's TopMetal1 straps at five fixed taps a rail, none over the notch
+sources.VDD = [["TopMetal1", 620.00, 530.15], ["TopMetal1", 1760.00, 530.15], ["TopMetal1", 2960.00, 530.15],
+               ["TopMetal1", 620.00, 1696.46], ["TopMetal1", 1760.00, 1696.46]]
+sources.VSS = [["TopMetal1", 590.00, 530.15], ["TopMetal1", 1790.00, 530.15], ["TopMetal1", 2930.00, 530.15],
+               ["TopMetal1", 590.00, 1696.46], ["TopMetal1", 1790.00, 1696.46]]
 
 # CLOCKS
 [[timing.clock]]
@@ -83,3 +88,9 @@ max = 48000
 figure = "bench_bfly_units"
 min = 1
 max = 3
+
+# OUTLINE AT RTL FREEZE
+# 53% utilization over the L gives a bounding box of 3,550.08 x 2,120.58 um, the notch a third of the width and 40% of the height
+[[goal]]
+figure = "die_area_um2"
+max = 7528229

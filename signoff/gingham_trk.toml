@@ -67,8 +67,6 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 # The virus window starts once the first strip of random data enters, after reset and capture.
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
-sources.VDD = [["TopMetal1", 620.00, 537.71], ["TopMetal1", 1760.00, 537.71], ["TopMetal1", 2960.00, 537.71], ["TopMetal1", 620.00, 1720.66], ["TopMetal1", 1760.00, 1720.66]]
-sources.VSS = [["TopMetal1", 590.00, 537.71], ["TopMetal1", 1790.00, 537.71], ["TopMetal1", 2930.00, 537.71], ["TopMetal1", 590.00, 1720.66], ["TopMetal1", 1790.00, 1720.66]]
 
 # CROSSINGS
 [[crossing]]
