@@ -13,9 +13,9 @@ remove_buffers
 # An L around the planner's notch in the northeast corner. Sizes are whole sites (0.48 um) across
 # and whole rows (3.78 um) up.
 set width 3550.08          ;# 7396 sites
-set height 2150.82         ;# 569 rows
+set height 2120.58         ;# 561 rows
 set notch_x 2366.88        ;# 4931 sites, two thirds of the width
-set notch_y 1288.98        ;# 341 rows, 60% of the height
+set notch_y 1273.86        ;# 337 rows, 60% of the height
 set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 initialize_floorplan -die_area $outline -core_area $outline -site CoreSite
 
@@ -56,19 +56,21 @@ proc place_row {macros order x gaps y orient} {
 # face north, and the north row faces south, both into the channel that holds the FFT engine and
 # the crossbar. Each pass reads one buffer and writes its partner, so S0 and B0 (south) face S1
 # and B1 (north) across the channel. The gaps share the width left by the macros after the count
-# of nets that cross each row there: about 900 cross the north row, nearly all through its two
-# western gaps, and about 130 the south row.
+# of nets that cross each row there: about 700 cross the north row, nearly all through its two
+# western gaps, and about 130 the south row. The north row stands as high as the halo under the
+# notch allows, which leaves the engine's channel 517.82 um.
 set spectrum [find_macros RM_IHPSG13_1P_1024x64_c2_bm_bist {u_spec\\?\[(\d)\\?\]} 8]
 set edge_clearance 40.32   ;# 84 sites
 place_row $spectrum {0 1 4 5} $edge_clearance {110.40 110.40 110.40} 41.58 MX   ;# 11 rows up
-place_row $spectrum {2 3 6 7} $edge_clearance {120.00 131.04 80.16} 910.98 R0   ;# 241 rows up
+place_row $spectrum {2 3 6 7} $edge_clearance {120.00 131.04 80.16} 895.86 R0   ;# 237 rows up
 
 # The four reference SRAMs form a 2 x 2 group in the upper left, beside the pixel input on the
 # west edge. The lower pair is mirrored so that both pairs face the group's own channel, which
-# holds the window, the means and the reference side of the crossbar.
+# holds the window, the means and the reference side of the crossbar. The upper pair keeps its halo
+# from the top edge, and the channel keeps its 262.26 um.
 set reference [find_macros RM_IHPSG13_1P_512x64_c2_bm_bist {u_ref\\?\[(\d)\\?\]} 4]
-place_row $reference {0 1} $edge_clearance {80.16} 1916.46 R0   ;# 507 rows up
-place_row $reference {2 3} $edge_clearance {80.16} 1462.86 MX   ;# 387 rows up
+place_row $reference {0 1} $edge_clearance {80.16} 1886.22 R0   ;# 499 rows up
+place_row $reference {2 3} $edge_clearance {80.16} 1432.62 MX   ;# 379 rows up
 
 # Every macro lies inside the L, clear of its edges and of every other macro by a halo.
 set halo 40.0
@@ -152,7 +154,8 @@ proc gap_centre {west east} {
 }
 
 set pixel_ports [ports_in_order {pix_clk pix_rst_n pix_tvalid pix_tready pix_tlast pix_tuser pix_tdata[*]}]
-place_pin_row $pixel_ports Metal3 0 1785.0 2.52 1
+set reference_channel [expr {([[[dict get $reference 0] getBBox] yMin] + [[[dict get $reference 2] getBBox] yMax]) / 2000.0}]
+place_pin_row $pixel_ports Metal3 0 $reference_channel 2.52 1
 
 set plan_in_ports [ports_in_order {plan_in_valid plan_in_ready plan_in_data[*]}]
 place_pin_row $plan_in_ports Metal2 [expr {$notch_x + 80.0}] $notch_y 1.92 -1

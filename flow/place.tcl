@@ -76,8 +76,8 @@ if {$::env(PLACE_STEP) eq "global"} {
 open_stage 5_stitched
 set block [ord::get_db_block]
 
-# Each tie gets a load of its own, and every port that switches a buffer of its own. The inputs
-# under case analysis (scan_en, test_mode, mbist_en) get theirs from repair below.
+# Each tie gets a load of its own for the placement, and every port that switches a buffer of its
+# own. The inputs under case analysis (scan_en, test_mode, mbist_en) get theirs from repair below.
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 buffer_ports -inputs -outputs
@@ -88,13 +88,71 @@ puts [format "utilization over the L %.3f (cells %.0f um2, macros %.0f um2, L %.
     $used $cells $macros [l_area] $density]
 global_placement -timing_driven -density $density
 
+# SHARED TIE CELLS
+# Every register without a reset holds its RESET_B high through a tie cell. Once the loads are
+# placed, the loads of each 30 um square share one tie for every eight of them, placed at their
+# pins' middle. The shared ties and their nets are kept from later repairs, which would otherwise merge
+# ties over any distance or split them again.
+proc share_ties {master port fanout square} {
+    set block [ord::get_db_block]
+    set loads {}
+    set ties [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {
+        list $inst [[$inst getMaster] getName]
+    }] $master]
+    foreach tie $ties {
+        set inst [lindex $tie 0]
+        set net [[$inst findITerm $port] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        foreach iterm [$net getITerms] { $iterm disconnect }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+
+    set squares [dict create]
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set key [list [expr {int($x / ($square * 1000))}] [expr {int($y / ($square * 1000))}]]
+        dict lappend squares $key [list $y $x $iterm]
+    }
+
+    set count 0
+    set tie_master [[ord::get_db] findMaster $master]
+    foreach key [lsort -dictionary [dict keys $squares]] {
+        set members [lsort -real -index 1 [lsort -real -index 0 [dict get $squares $key]]]
+        for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+            set group [lrange $members $first [expr {$first + $fanout - 1}]]
+            set tie [odb::dbInst_create $block $tie_master "shared_tie_$count"]
+            set net [odb::dbNet_create $block "shared_tie_net_$count"]
+            [$tie findITerm $port] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach member $group {
+                lassign $member y x iterm
+                $iterm connect $net
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $tie setPlacementStatus PLACED
+            $tie setDoNotTouch 1
+            $net setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "tie cells: $count $master for [llength $loads] loads, at most $fanout loads in a $square um square"
+}
+share_ties sg13g2_tiehi L_HI 8 30.0
+
 # REPAIR
 # scan_en is held by case analysis in the functional constraints but still needs its own buffer
 # tree to every scan cell, so ports under case analysis are repaired too.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
 
 # Long wires that legalization stretched are sized and buffered again against setup.

@@ -9,7 +9,9 @@ from pathlib import Path
 HALO = 40.0                      # um around every macro, and from macro to outline
 NOTCH_WIDTH = 1 / 3              # share of the bounding box
 NOTCH_HEIGHT = 0.40
-UTILIZATION_RANGE = (0.45, 0.60)  # macros and cells over the L
+UTILIZATION = 0.53               # macros and cells over the L, at RTL freeze
+FROZEN_CELL_AREA = 740729.0      # um2 of standard cells in run 10, which the outline was derived from
+SITE = (0.48, 3.78)              # um
 DENSITY_MARGIN = 0.10            # placement density over the utilization
 SIGNAL_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
@@ -28,6 +30,9 @@ PIN_SIDES = [
 ]
 PASS_THROUGH = {"A": "X"}        # buffers and delay cells: input to output
 CLOCK_GATE = "sg13g2_slgcp_1"
+TIE_CELL = "sg13g2_tiehi"
+TIE_FANOUT = 8                   # loads of one shared tie cell
+TIE_REACH = 80.0                 # um from the tie to a load's cell, or to an SRAM behind its 40 um halo
 
 
 class Failures(list):
@@ -169,7 +174,7 @@ def check_outline(design, failures):
     notch_x, notch_y = xs[1], ys[1]
     if (notch_x, notch_y) not in die or (width, notch_y) not in die or (notch_x, height) not in die:
         failures.add("outline: the notch is not in the northeast corner")
-    if abs((width - notch_x) / width - NOTCH_WIDTH) > 0.01 or abs((height - notch_y) / height - NOTCH_HEIGHT) > 0.01:
+    if abs(width - notch_x - NOTCH_WIDTH * width) > SITE[0] or abs(height - notch_y - NOTCH_HEIGHT * height) > SITE[1]:
         failures.add(f"outline: notch {width - notch_x:.1f} x {height - notch_y:.1f} um is not a third of the width "
                      f"and 40% of the height")
     return {"width": width, "height": height, "notch_x": notch_x, "notch_y": notch_y,
@@ -275,9 +280,16 @@ def check_utilization(design, cells, outline, log, failures):
         else:
             cell_area += width * height
     used = (cell_area + macro_area) / outline["area"]
-    low, high = UTILIZATION_RANGE
-    if not low <= used <= high:
-        failures.add(f"utilization: {used:.3f} over the L lies outside {low} to {high}")
+    if used > UTILIZATION:
+        failures.add(f"utilization: {used:.4f} over the L is above {UTILIZATION}")
+
+    # The outline is the smallest L in whole sites and rows that holds the frozen cell area at 53%,
+    # so one row or one site less would take it over.
+    frozen = (FROZEN_CELL_AREA + macro_area) / outline["area"]
+    rounding = UTILIZATION * (SITE[0] / outline["width"] + SITE[1] / outline["height"])
+    if not UTILIZATION - rounding <= frozen <= UTILIZATION:
+        failures.add(f"utilization: the frozen cell area fills {frozen:.4f} of the L, not {UTILIZATION} "
+                     f"within {rounding:.4f}")
     densities = re.findall(r"utilization over the L ([\d.]+) .*density ([\d.]+)", Path(log).read_text())
     if not densities:
         failures.add(f"utilization: {log} gives no placement density")
@@ -321,6 +333,31 @@ def check_layers(design, flow, limits, failures):
     for net, layers in design["special"].items():
         if "TopMetal1" in layers and net not in ("VDD", "VSS"):
             failures.add(f"layers: {net} uses TopMetal1")
+
+
+def check_ties(design, cells, failures):
+    components = design["components"]
+    ties = loads = 0
+    farthest = 0.0
+    for net, ends in design["nets"].items():
+        tie = [owner for owner, pin in ends if components.get(owner, {}).get("master") == TIE_CELL]
+        if not tie:
+            continue
+        ties += 1
+        others = [owner for owner, pin in ends if owner != tie[0]]
+        loads += len(others)
+        if len(others) > TIE_FANOUT:
+            failures.add(f"ties: {tie[0]} drives {len(others)} loads, more than {TIE_FANOUT}")
+        for owner in others:
+            if owner == "PIN":
+                continue
+            x0, y0, x1, y1 = box(components[owner], cells)
+            x, y = components[tie[0]]["x"], components[tie[0]]["y"]
+            distance = max(x0 - x, 0.0, x - x1) + max(y0 - y, 0.0, y - y1)
+            farthest = max(farthest, distance)
+            if distance > TIE_REACH:
+                failures.add(f"ties: {tie[0]} lies {distance:.1f} um from its load {owner}")
+    print(f"{ties} tie cells for {loads} loads, the farthest load {farthest:.1f} um away")
 
 
 def trace_chains(design, cells, failures):
@@ -473,6 +510,7 @@ def main():
               f"utilization over the L {used:.3f}")
     check_pins(design, outline, failures)
     check_layers(design, args.flow, args.limits, failures)
+    check_ties(design, cells, failures)
     trace_chains(design, cells, failures)
     for failure in failures:
         print(f"FAIL {failure}")
