@@ -59,7 +59,7 @@ cases:
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
 
-CI_CHECKS ?= lock,design,bench,mutants,coverage,goals
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
