@@ -15,6 +15,14 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "detail_route.tcl"} {
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 
+# The stand-in chip of the notch route connects only the planner ports of the block, which has no
+# timing view there, and it has no extraction rules: these messages pass, as does the one on the
+# LEF rules that the router leaves to the decks. On the abstract as written the notch is blocked,
+# so the top's pins lie on the blockage (PPL-0217) and the run must end at the global route.
+if {[file tail $::env(STAGE_SCRIPT)] eq "notch_access.tcl"} {
+    check_run -allow {ORD-2011 STA-9701 LPN-0082 LPN-0083 DRT-9890 PPL-0217}
+}
+
 # Hold is repaired once more on extracted wires, where the port paths of axil_clk lose the credit
 # for the common source latency that estimates give them; the tool reroutes what it changes.
 # Sign-off's fast corner takes 0.88 of the extracted capacitance, hence the margin.
