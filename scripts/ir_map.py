@@ -44,7 +44,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--net", choices=["VDD", "VSS"], required=True)
     parser.add_argument("--supply", type=float, default=1.2)
-    parser.add_argument("--config", default="signoff/gingham_trk.toml", help="for the taps of the rail")
+    parser.add_argument("--config", default="signoff/gingham_trk.limits.toml", help="for the taps of the rail")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
