@@ -15,6 +15,15 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "detail_route.tcl"} {
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 
+# HAND-OFF VIEWS
+# A timing model leaves out the exceptions that end at inner pins (LPN-0006). Of the block's ports
+# only the resets and mbist_en have one, their bound into the synchronizers, so the model times
+# them as plain setup and hold against their clock. The message passes, and the integration notes
+# say so.
+if {[file tail $::env(STAGE_SCRIPT)] eq "views_timing.tcl"} {
+    check_run -allow {LPN-0006}
+}
+
 # Hold is repaired once more on extracted wires, where the port paths of axil_clk lose the credit
 # for the common source latency that estimates give them; the tool reroutes what it changes.
 # Sign-off's fast corner takes 0.88 of the extracted capacitance, hence the margin.
