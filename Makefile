@@ -351,3 +351,61 @@ gate-faults: gate-netlist
 	@$(call expect_failure,x-check NETLIST=$(FAULT_DIR)/open_irq.v,$(FAULT_DIR)/open_irq,x_check.log,irq is unknown after reset)
 	@$(call expect_failure,mbist-gate GATE_SRAM=tests/gate/sram_stuck_bit.v GATE_FAULT='+stuck_spec=2 +stuck_address=17 +stuck_bit=5 +stuck_value=1',$(FAULT_DIR)/stuck_sram,mbist.log,mbist_fail is 1$(comma) expected 0)
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
+
+# HAND-OFF VIEWS
+# The block's views for the chip, from the ECO database or from VIEWS_ODB=..., whose DEF and netlist
+# lie beside it. The GDS is the merged one, and the IR maps and the power virus's activity come
+# from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps` drew them from
+# it. Each corner's timing model is written in a session that loads that corner alone. Nothing in
+# build/views is committed.
+VIEWS_ODB     ?= build/eco/$(TOP)_eco.odb
+VIEWS_DEF     ?= $(basename $(VIEWS_ODB)).def
+VIEWS_NETLIST ?= $(basename $(VIEWS_ODB)).v
+VIEWS_GDS     ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
+VIEWS_SIGNOFF ?= build/signoff/eco
+VIEWS_IR_MAPS ?= $(BUILD)/reports/ir_VDD.png $(BUILD)/reports/ir_VSS.png $(BUILD)/reports/ir_maps.txt
+VIEWS         := build/views
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES   := func shift mbist
+# The block draws on Metal1 to TopMetal1, and the chip's straps cross it on TopMetal2.
+VIEWS_LAYERS  := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+views_session = VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS) VIEWS_LIBS_slow="$(SLOW_LIBS)" \
+    VIEWS_LIBS_typical="$(TYPICAL_LIBS)" VIEWS_LIBS_fast="$(FAST_LIBS)" PLACE_STEP=final $(call LAYOUT,flow/$(1).tcl) \
+    > $(VIEWS)/work/$(2).log 2>&1 || { tail -20 $(VIEWS)/work/$(2).log; exit 1; }
+
+.PHONY: views views-check
+views:
+	@for file in $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS) $(VIEWS_IR_MAPS) \
+	        $(VIEWS_SIGNOFF)/activity/activity.tcl; do \
+	    test -f $$file || { echo "views: no $$file"; exit 1; }; \
+	done
+	@for map in $(VIEWS_IR_MAPS); do \
+	    test $$map -nt $(VIEWS_SIGNOFF)/ir/VDD.voltage.csv || { echo "views: $$map is older than the sign-off's drop"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	VIEWS_CORNERS=typical $(call views_session,views_layout,layout)
+	$(PYTHON) scripts/abstract_outline.py $(VIEWS)/work/abstract.lef $(VIEWS_DEF) $(VIEWS)/$(TOP).lef \
+	    --layers $(VIEWS_LAYERS) | tee $(VIEWS)/work/abstract.log
+	for mode in $(VIEWS_MODES); do \
+	    VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode.sdc VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	        $(call views_session,views_constraints,sdc_$$mode); \
+	    grep "port drivers left out" $(VIEWS)/work/sdc_$$mode.log; \
+	done
+	for corner in $(VIEWS_CORNERS); do \
+	    VIEWS_CORNERS=$$corner $(call views_session,views_timing,timing_$$corner); \
+	    echo "$$corner: $$(grep -h '^worst slack' $(VIEWS)/work/timing_$$corner.log | xargs)"; \
+	done
+	cp $(VIEWS_GDS) $(VIEWS)/$(TOP).gds
+	cp $(VIEWS_NETLIST) $(VIEWS)/$(TOP).v
+	cp $(VIEWS_IR_MAPS) $(VIEWS)/
+	cp $(VIEWS_SIGNOFF)/activity/activity.tcl $(VIEWS)/power_virus_activity.tcl
+	cd $(VIEWS) && { echo "database $(abspath $(VIEWS_ODB))"; echo "sign-off $(abspath $(VIEWS_SIGNOFF))"; \
+	    find . -maxdepth 1 -type f ! -name manifest.txt | sort | xargs sha256sum; } > manifest.txt
+	ls -l $(VIEWS) | tail -n +2
+
+views-check:
+	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/$(TOP).lef --def $(VIEWS_DEF) --netlist $(VIEWS)/$(TOP).v \
+	    --liberty $(VIEWS_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) --limits signoff/$(TOP).limits.toml
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_views.py
