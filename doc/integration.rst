@@ -1,0 +1,266 @@
+gingham-trk integration
+=======================
+
+gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
+
+Figures that depend on the layout are marked with the run they come from. Run 10 is the last routed block and still uses the starting box. The final run, on the frozen outline, fills the columns headed "final".
+
+Outline and pins
+----------------
+
+The outline is frozen in the locked limits. The notch in the northeast corner holds the scan planner, and no part of the block lies over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen outline
+     - run 10
+   * - bounding box
+     - 3,550.08 x 2,120.58 um (561 rows of 3.78 um)
+     - 3,550.08 x 2,150.82 um
+   * - notch, northeast
+     - x from 2,366.88 um and y from 1,273.86 um
+     - x from 2,366.88 um and y from 1,288.98 um
+   * - area of the L
+     - 6,526,390 um2
+     - 6,615,848 um2
+   * - layers used by the block
+     - Metal1 to Metal5 for signals, TopMetal1 for the grid
+     - same
+
+The LEF abstract gives the bounding box as its `SIZE` and the L as an `OVERLAP` obstruction, so the planner can be placed in the notch. Metal1 to TopMetal1 are blocked over the whole L. TopMetal2 is left free for the chip's straps, and no layer is blocked over the notch.
+
+Every pin is 0.72 um long, lies inside the outline on its edge, and is placed by the floorplan relative to the macros and the notch. The positions below are run 10's. Along the south edge and the west edge they stay the same in the frozen outline, and the planner pins move with the notch's inner corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer, pitch
+     - run 10
+   * - pixel stream: `pix_clk`, `pix_rst_n`, `pix_tvalid`, `pix_tready`, `pix_tlast`, `pix_tuser`, `pix_tdata[31:0]`
+     - west
+     - Metal3, 2.52 um
+     - y from 1,738.38 to 1,831.62 um
+   * - `plan_in_valid`, `plan_in_ready`, `plan_in_data[47:0]`
+     - notch, south-facing inner edge, centred 80 um east of the inner corner
+     - Metal2, 1.92 um
+     - x from 2,400.00 to 2,494.08 um
+   * - `plan_out_valid`, `plan_out_ready`, `plan_out_data[47:0]`
+     - notch, west-facing inner edge, centred 70 um above the inner corner
+     - Metal3, 1.68 um
+     - y from 1,317.96 to 1,400.28 um
+   * - register port, `irq`, `clk_core`, `rst_core_n`, `axil_clk`, `axil_rst_n`
+     - south, in the gap between spectrum SRAMs 1 and 4
+     - Metal2, 0.96 um
+     - x from 1,721.76 to 1,827.36 um
+   * - `test_mode`, `scan_en`, `mbist_en`, `mbist_done`, `mbist_fail`, `scan_in[7:0]`, `scan_out[7:0]`
+     - south, in the gap between spectrum SRAMs 0 and 1
+     - Metal2, 1.92 um
+     - x from 860.64 to 899.04 um
+
+Power
+-----
+
+The block runs from one 1.2 V supply (`VDD`, `VSS`) and has no power domains. Its grid has Metal1 rails under the cells, Metal5 straps of 2.4 um at a 37.8 um pitch, and upright TopMetal1 straps of 8 um, `VDD` and `VSS` in turn every 30 um. The TopMetal1 straps are the block's supply pins. The chip's TopMetal2 straps meet them at five fixed taps a rail, none over the notch. The taps are the locked limits' and must not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - taps on TopMetal1 (x, y in um)
+   * - `VDD`
+     - (620.00, 530.15), (1760.00, 530.15), (2960.00, 530.15), (620.00, 1696.46), (1760.00, 1696.46)
+   * - `VSS`
+     - (590.00, 530.15), (1790.00, 530.15), (2930.00, 530.15), (590.00, 1696.46), (1790.00, 1696.46)
+
+The taps lie at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) of the frozen box, each on the nearest strap of its net. Straps keep their x positions in the frozen outline, because the width does not change.
+
+Under the power virus, run 10 draws 43.6 mW at sign-off and drops 0.34% on `VDD` and 0.40% on `VSS` at worst, against the specification's 1.6%. Memory BIST keeps four SRAMs busy in every cycle and draws about twice the virus's power by our estimate, for an estimated drop of 0.76%. The chip's supply must be sized for the BIST run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - insertion delay at the registers, run 10, slow / fast (mean)
+     - final
+   * - `clk_core`
+     - 9.433 ns (106 MHz)
+     - chip clock
+     - 2.077 / 0.884 ns, SRAM clock pins 1.978 to 2.130 ns at slow
+     - to be filled
+   * - `axil_clk`
+     - 18.866 ns
+     - `clk_core` divided by two outside the block
+     - 2.023 / 0.861 ns
+     - to be filled
+   * - `pix_clk`
+     - 20 ns
+     - SLO front end, asynchronous to the others
+     - 0.955 / 0.400 ns
+     - to be filled
+
+Every rising edge of `axil_clk` must reach its pin within 0.3 ns either side of the `clk_core` edge that it follows at the `clk_core` pin. The block's two trees are balanced to each other, so paths between the two clocks are timed as synchronous with that window as source latency. The chip must therefore balance its divider output to `clk_core` at the block's pins, not only at its own registers. `pix_clk` may stop. In shift mode the tester drives all three clocks at 40 ns in step.
+
+Resets
+------
+
+The three resets are active low and have no required order. Each enters through a two-flop synchronizer on its own clock, and a reset of one domain clears only that domain. The wire from each reset pin to its synchronizer is bounded to one period of its clock, and hold is not checked there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - assertion and release
+     - effect of this reset alone
+   * - `rst_core_n`
+     - `clk_core`
+     - on the second `clk_core` edge after the pin falls, and after it rises
+     - The core goes idle. Reference, band and history become invalid, the correction and its base are zero, both planner channels are idle, and the pixel FIFO is cleared with `pix_tready` low. Registers keep their contents, and a capture request written during the reset is acted on after it.
+   * - `axil_rst_n`
+     - `axil_clk`
+     - on the second `axil_clk` edge after the pin falls, and after it rises
+     - Registers return to their reset values and the AXI4-Lite channels are idle. The core sees tracking disabled at its next strip start, finishes the strip in progress and clears the history.
+   * - `pix_rst_n`
+     - `pix_clk`
+     - at once, and on the second `pix_clk` edge after the pin rises
+     - The pixel side and the FIFO are cleared and `pix_tready` is low. The core drops the strip in progress, or restarts a capture, and waits for the next start of frame.
+
+`axil_rst_n` comes from the chip's register-domain logic and keeps the register port's budget below. `test_mode` bypasses all three synchronizers, so it must be held low outside scan test. The full rules are in the interface document (gingham-trk interface, Resets).
+
+Port budgets, drivers and loads
+-------------------------------
+
+Each budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The chip's registers on these paths must therefore be clocked in step with the block's registers, which the insertion delays above and the timing models give. Minimum delays are zero in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input, outside
+     - output, outside
+   * - pixel stream
+     - `pix_clk`, 20 ns
+     - 9.0 ns
+     - 9.0 ns
+   * - planner, `plan_in_*` and `plan_out_*`
+     - `clk_core`, 9.433 ns
+     - 3.8 ns
+     - 4.7 ns
+   * - register port, `irq`, `axil_rst_n`
+     - `axil_clk`, 18.866 ns
+     - 7.5 ns
+     - 7.5 ns
+   * - `scan_in`, `scan_out`, `mbist_done`, `mbist_fail` in functional and BIST modes
+     - clock of the chain, `clk_core` for the BIST status
+     - 40% of the period
+     - 40% of the period
+   * - every port in shift mode
+     - its interface's clock, 40 ns
+     - 16.0 ns
+     - 16.0 ns
+
+The block was closed with an `sg13g2_buf_4` driving every input, clocks included, and 20 fF on every output. A driver or load that differs must be timed with the views. Each port has its own buffer inside the block, but the south SRAM row leaves no cell rows within about 420 um of the south edge, so the ports there reach their buffers over long wires. In run 10's slow model the inputs present 44 fF in the median and at most 185 fF (`scan_in[7]`), and each output may drive up to 0.3 pF.
+
+`rst_core_n`, `pix_rst_n` and `mbist_en` are asynchronous and carry no budget. `test_mode` and `scan_en` are static in functional and BIST operation.
+
+Test
+----
+
+Scan
+~~~~
+
+Mux-D scan (`sg13g2_sdfrbpq_1`) is stitched into eight chains, none of which crosses a clock. Clock gates (`sg13g2_slgcp_1`) are opened by `scan_en`. To shift, the tester holds `test_mode` and `scan_en` high and runs all three clocks at 40 ns. Each `scan_out` is gated by `test_mode`, so it is low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in run 10
+     - final
+   * - 0 to 5
+     - `clk_core`
+     - 758, 757, 758, 757, 758, 757
+     - to be filled
+   * - 6
+     - `axil_clk`
+     - 239
+     - to be filled
+   * - 7
+     - `pix_clk`
+     - 376
+     - to be filled
+
+Run 10's chains hold 5,160 flops in all. The longest chain therefore needs 758 shift cycles, and no chain ends on a synchronizer's first stage.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST is requested by raising `mbist_en` and holding it high. The request is synchronized into `clk_core`, the data ports close within five `clk_core` cycles, and the test starts once the pass in progress has ended and no fit or strip report is waiting. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` rises with it if any SRAM failed. Both hold until `mbist_en` falls, and the `MBIST` register names the failing SRAMs. In run 10's bench the test ended 51,861 `clk_core` cycles after `mbist_en` rose.
+
+To leave BIST, the chip lowers `mbist_en`. The reference, band and history are then invalid, so tracking restarts with a new reference capture, while the correction and its base are kept. A request that returns before the exit has ended re-enters BIST with the ports still closed. BIST runs with the functional clocks and constraints (mode `mbist`), and the full rules are in the interface document (gingham-trk interface, Test port).
+
+Views
+-----
+
+`make views` builds the views into `build/views` from the ECO database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The IR maps and the activity come from the sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF and the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - made by
+   * - `gingham_trk.gds`
+     - layout
+     - copy of the merged GDS of the database
+   * - `gingham_trk.lef`
+     - abstract
+     - the layout tool's abstract with every routing layer blocked, cut back to the L, with TopMetal2 left free and an `OVERLAP` obstruction for the L
+   * - `gingham_trk.v`
+     - netlist, flat, with fill and without supply connections
+     - copy of the netlist written with the database
+   * - `gingham_trk_slow.lib`, `_typical.lib`, `_fast.lib`
+     - timing model of mode `func` at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (SRAMs -55 C)
+     - one session of the layout tool for each corner, with only that corner's libraries, its SPEF and the `func` SDC
+   * - `gingham_trk_slow.spef`, `_typical.spef`, `_fast.spef`
+     - parasitics
+     - one extraction with the platform's rules, written with 1.12, 1 and 0.88 times its capacitance for the slow, typical and fast corners as sign-off takes them
+   * - `gingham_trk_func.sdc`, `_shift.sdc`, `_mbist.sdc`
+     - constraints of each mode
+     - the mode's constraints read on the routed block with all three corners loaded, written out flat, without the port drivers
+   * - `ir_VDD.png`, `ir_VSS.png`, `ir_maps.txt`
+     - static drop of each rail under the power virus, with the taps
+     - copies of `make ir-maps` drawn from the sign-off's pin voltages
+   * - `power_virus_activity.tcl`
+     - activity of the power virus, toggles a second and the probability of a one for each port and pin
+     - copy of the sign-off's own activity from its gate-level run of the virus, which its power check annotated
+   * - `manifest.txt`
+     - database, sign-off run and a checksum of each file
+     - `make views`
+
+The timing models and the SDC leave the port drivers out, so that the chip's own drivers take their place. Each model is written in a session with only its own corner loaded, because with several corners the fast model takes the slow clock-to-output and hides hold misses at the top. The SDC names the register whose clock arrival is the reference of each budget, so it serves flat timing with the netlist and SPEF, not the Liberty model.
+
+On the views of run 10, the block's own worst slack is +0.561 ns setup at the slow corner and +0.033 ns hold at the fast corner, against +0.641 and +0.039 ns at sign-off. The views are thus slightly more pessimistic than the sign-off.
+
+Open
+----
+
+- The frozen outline is not laid out yet. The views and every figure marked run 10 come from the starting box, and the final run fills the columns headed "final".
+- The ECO database does not exist yet. The views have been built from run 10's routed database only.
+- A timing model leaves out the exceptions that end inside the block, so the models time `rst_core_n`, `axil_rst_n`, `pix_rst_n` and `mbist_en` with plain setup and hold against their clock. The chip should take these inputs from the block's SDC instead.
+- The models cover mode `func` only. Shift and BIST are timed at the chip with the flat views and the SDC of those modes.
+- Capture with `test_mode` high and `scan_en` low is not one of the block's timed modes.
+- The corner SPEF files differ only in their capacitance unit. Resistance is the same at every corner.
+- The TopMetal1 supply straps end up to 0.63 um beyond the north and south edges of the outline in run 10. No signal shape leaves the outline.
+- The BIST run's drop is an estimate scaled from the virus, because the sign-off's drop analysis runs only the virus.
