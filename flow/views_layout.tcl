@@ -1,8 +1,10 @@
 source flow/views_setup.tcl
 
 # ABSTRACT
-# Written before the extraction, which drops the router's patches from the database.
-write_abstract_lef $work/abstract.lef
+# Every layer that the block draws on is blocked whole, so that the chip routes no wire through
+# the gaps in the block's own wiring. Written before the extraction, which drops the router's
+# patches from the database.
+write_abstract_lef -bloat_occupied_layers $work/abstract.lef
 
 # PARASITICS
 # One extraction with the platform's rules. Sign-off's slow and fast corners take 1.12 and 0.88 of
