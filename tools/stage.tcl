@@ -23,6 +23,15 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "notch_access.tcl"} {
     check_run -allow {ORD-2011 STA-9701 LPN-0082 LPN-0083 DRT-9890 PPL-0217}
 }
 
+# HAND-OFF VIEWS
+# A timing model leaves out the exceptions that end at inner pins (LPN-0006). Of the block's ports
+# only the resets and mbist_en have one, their bound into the synchronizers, so the model times
+# them as plain setup and hold against their clock. The message passes, and the integration notes
+# say so.
+if {[file tail $::env(STAGE_SCRIPT)] eq "views_timing.tcl"} {
+    check_run -allow {LPN-0006}
+}
+
 # Hold is repaired once more on extracted wires, where the port paths of axil_clk lose the credit
 # for the common source latency that estimates give them; the tool reroutes what it changes.
 # Sign-off's fast corner takes 0.88 of the extracted capacitance, hence the margin.
