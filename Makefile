@@ -405,6 +405,26 @@ views:
 	    find . -maxdepth 1 -type f ! -name manifest.txt | sort | xargs sha256sum; } > manifest.txt
 	ls -l $(VIEWS) | tail -n +2
 
+# The chip reaches the planner pins from the notch: a stand-in top routes every planner net from
+# the notch's far edges to the abstract, and the same route must fail on the abstract as the
+# layout tool wrote it, which blocks the notch.
+NOTCH        := $(VIEWS)/notch
+NOTCH_BLOCKED := the planner pins can't all be reached from the notch
+
+.PHONY: notch-access
+notch-access:
+	@test -f $(VIEWS)/$(TOP).lef || { echo "notch-access: no $(VIEWS)/$(TOP).lef, make views first"; exit 1; }
+	@mkdir -p $(NOTCH)/written
+	ABSTRACT_LEF=$(VIEWS)/$(TOP).lef NOTCH_BUILD=$(NOTCH) PLACE_STEP=final \
+	    $(call LAYOUT,flow/notch_access.tcl) > $(NOTCH)/notch_access.log 2>&1 || { tail -20 $(NOTCH)/notch_access.log; exit 1; }
+	@grep "^planner nets routed" $(NOTCH)/notch_access.log
+	if ABSTRACT_LEF=$(VIEWS)/work/abstract.lef NOTCH_BUILD=$(NOTCH)/written PLACE_STEP=final \
+	    $(call LAYOUT,flow/notch_access.tcl) > $(NOTCH)/written/notch_access.log 2>&1; then \
+	    echo "the notch route passed on the abstract as written"; exit 1; fi
+	@grep -q "$(NOTCH_BLOCKED)" $(NOTCH)/written/notch_access.log || \
+	    { echo "the notch route failed without '$(NOTCH_BLOCKED)'"; tail $(NOTCH)/written/notch_access.log; exit 1; }
+	@echo "fails as expected on the abstract as written: $(NOTCH_BLOCKED)"
+
 views-check:
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/$(TOP).lef --def $(VIEWS_DEF) --netlist $(VIEWS)/$(TOP).v \
 	    --liberty $(VIEWS_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) --limits signoff/$(TOP).limits.toml
