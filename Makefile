@@ -327,6 +327,25 @@ $(POWER_TESTS:%=power-report-%): power-report-%:
 	    > $(POWER_OUT)/$*.log 2>&1 || { rm -f $(POWER_OUT)/$*.txt; tail -5 $(POWER_OUT)/$*.log; exit 1; }
 	@cat $(POWER_OUT)/$*.txt
 
+# VIRUS DUTY
+# The bench's power_virus run at RTL, with tests/rtl/virus_duty.sv bound in, counts each SRAM's
+# enables, the butterfly issues and the magnitude loads over the virus window. scripts/virus_duty.py
+# prints the duty table against the schedule's maximum and fails when the engine waits for more than
+# the pixel input, its refinement and its job starts, or when a strip's S0 and S1 accesses differ
+# from the schedule's.
+DUTY_RUN  := build/virus_duty
+DUTY_LIBS := --spec-lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+             --ref-lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: virus-duty
+virus-duty:
+	@mkdir -p $(DUTY_RUN)
+	$(UNIT_SIM) -f tests/gate/kit_models.f $(GATE_SRAM) $(RTL_FILES) tb/gingham_trk_tb.sv tests/rtl/virus_duty.sv \
+	    --top gingham_trk_tb -nospecify +test=power_virus > $(DUTY_RUN)/bench.log 2>&1 || { tail $(DUTY_RUN)/bench.log; exit 1; }
+	@$(call power_verdict,$(DUTY_RUN)/bench.log)
+	$(PYTHON) scripts/virus_duty.py $(DUTY_RUN)/bench.log $(DUTY_LIBS) | tee $(DUTY_RUN)/duty.txt
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_virus_duty.py
+
 # BROKEN INPUTS
 # Each check runs on a broken copy under build/gate/fault and must fail with the expected message:
 # a chain one flop shorter than its list, a chain that ends on a synchronizer's first stage, the
