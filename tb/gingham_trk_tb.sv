@@ -1412,16 +1412,20 @@ module gingham_trk_tb;
     endtask
 
     // POWER VIRUS
-    // Random reference and random pixels, tracking on, pixels and the planner without gaps.
+    // Random reference and random pixels, tracking on, the planner without gaps and each strip's
+    // beats at the full pixel rate. A strip's lines are sent only once the strip before has been
+    // reported, because a strip start waiting at the FIFO head holds the next band until the fit
+    // has finished, while an empty FIFO lets the band start at the strip's result.
     task automatic test_power_virus();
         realtime from_ns;
         axi_write(REG_IRQ_ENABLE, 32'h7);
         set_enable(1'b1);
         capture(0);
         from_ns = $realtime;
-        send_lines(1, 0, 48);
-        for (int s = 0; s < 3; s++)
+        for (int s = 0; s < 3; s++) begin
+            send_lines(1, 16 * s, 16);
             wait_strip();
+        end
         $display("FIGURE virus_from_ns %0d", longint'(from_ns));
         $display("FIGURE virus_to_ns %0d", longint'($realtime));
     endtask
