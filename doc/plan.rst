@@ -412,9 +412,13 @@ Power grid
 
 The grid has Metal1 follow-pin rails, Metal5 horizontal straps that also cross the SRAMs' vertical Metal4 supply pins, and TopMetal1 vertical straps. No signal or clock uses TopMetal1. The chip's TopMetal2 straps feed each rail at five taps, none over the notch. With a bounding box of width W and height H they are taken at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H), on the nearest TopMetal1 strap of each net. For the starting box of 3,550 x 2,150 um that is (592, 538), (1775, 538), (2958, 538), (592, 1720) and (1775, 1720) um. The notch starts at x = 2,367 um and y = 1,290 um, so no tap lies over it.
 
-The power virus is about 110 mW: a pass reads two spectrum SRAMs and writes two (9.7 and 11.8 mW each when busy at 106 MHz), the reference banks are read at most every other cycle, and the logic adds about 60 mW. The limit is 2% of drop at 1.25 times that load, and static drop is linear in current, so the limit at the virus's own load is 1.6%. The inner corner is fed from one side only, because the straps end at the notch, and the east end of the lower band is far from every tap, so both are expected hot spots.
+The power virus draws about 59 mW. The first estimate of 110 mW assumed two butterfly units, with two spectrum SRAMs read and two written in every cycle of a pass (9.7 and 11.8 mW each when busy at 106 MHz), the reference banks read at most every other cycle and about 60 mW of logic. With one unit a pass reads its source SRAMs in one cycle of each butterfly pair and writes its destination in the other, so a spectrum SRAM is enabled in at most half the cycles of a pass. The reference banks are read only in the band mean and the band's first row pass. Over the virus the spectrum SRAMs are enabled in 18 to 29% of the cycles and the reference SRAMs in 0.4%, which at the Liberty's access energies gives 20.1 mW (run 12). Their other pins add 2.0 mW, and the logic draws 36.8 mW, of which 8.2 mW in the clock network, 19.0 mW in registers and 9.6 mW in combinational cells (sign-off, run 10).
 
-The routed block of run 10 draws 43.6 mW under the virus at sign-off. The worst drop is 0.40% on VSS, at a spot beside the inner corner, and 0.34% on VDD in the engine's channel under the north spectrum row. The east end of the lower band stays at 0.12%. Our own estimate from the routed netlist puts the BIST run at 70.7 mW against 36.6 mW for the virus by the same method, since BIST keeps four SRAMs busy in every cycle. Static drop scales with current, so BIST's drop is estimated at about 0.76%, still within the 1.6% limit. It rests on scaling, because the sign-off's drop analysis runs only the virus.
+The sign-off reports 43.6 mW for the virus (run 10) because it costs the SRAM accesses at 4.8 mW. It weights each access state of a macro (`A_MEN` with `A_WEN` or `A_REN`) by the product of the pins' duties, as though they were independent, which counts about a quarter of the accesses. The project's own estimate on the routed netlist does the same, so we judge the drop at the counted load.
+
+The limit is 2% of drop at 1.25 times the virus's load, and static drop is linear in current, so the limit at the virus's own load is 1.6%. The inner corner is fed from one side only, because the straps end at the notch, and the east end of the lower band is far from every tap, so both are expected hot spots.
+
+The routed block of run 10 draws 43.6 mW under the virus at sign-off. The worst drop is 0.40% on VSS, at a spot beside the inner corner, and 0.34% on VDD in the engine's channel under the north spectrum row. The east end of the lower band stays at 0.12%. At the counted 59 mW the worst drop scales to about 0.54%. Our own estimate from the routed netlist puts the BIST run at 70.7 mW against 36.6 mW for the virus by the same method, since BIST keeps four SRAMs busy in every cycle. Static drop scales with current, so BIST's drop is estimated at about 0.76%, still within the 1.6% limit. It rests on scaling, because the sign-off's drop analysis runs only the virus.
 
 Sizes and margins
 -----------------
