@@ -157,3 +157,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - BIST starts only when no fit is running and no strip report is waiting, so the strip is reported with its correction first.
      - `mbist_exit` (BIST pulses before, during and after a strip's fit, with tracking switched off)
+   * - R30
+     - The power virus queued all its lines at once, so the next strip's first beat waited at the FIFO head and held each band behind the previous strip's fit and report, 100 to 190 cycles a strip. Its power was planned at 110 mW for two units, and the sign-off costs the SRAM accesses at a quarter of their counted energy (43.6 mW in run 10).
+     - minor
+     - The bench sends each strip's lines once the strip before is reported. The virus is restated at about 59 mW from the counted accesses, with the worst drop scaled to 0.54%.
+     - `make virus-duty` (duty of every SRAM, the butterfly unit and the magnitude units against the schedule, run 12), `power_virus`
