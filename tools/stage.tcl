@@ -34,10 +34,13 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "views_timing.tcl"} {
 
 # Hold is repaired once more on extracted wires, where the port paths of axil_clk lose the credit
 # for the common source latency that estimates give them; the tool reroutes what it changes.
-# Sign-off's fast corner takes 0.88 of the extracted capacitance, hence the margin.
+# Sign-off times the slow corner on 1.12 times the extracted capacitance and the fast one on 0.88.
+# The first run in the frozen outline met setup by 0.84 ns here and by 0.01 ns at sign-off, on a
+# butterfly path of slow edges, and missed hold into an SRAM by 0.056 ns that met here by 0.073 ns.
+# The repair therefore aims at 1.0 ns of setup slack and 0.15 ns of hold on its own extraction.
 proc after_detailed_route {} {
     puts "router violations left: [finish_route]"
-    repair_routed_timing -skip_design -hold_margin 0.05 \
+    repair_routed_timing -skip_design -setup_margin 1.0 -hold_margin 0.15 \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
     puts "router violations left after repair: [finish_route]"
     check_wiring
