@@ -162,3 +162,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The bench sends each strip's lines once the strip before is reported. The virus is restated at about 59 mW from the counted accesses, with the worst drop scaled to 0.54%.
      - `make virus-duty` (duty of every SRAM, the butterfly unit and the magnitude units against the schedule, run 12), `power_virus`
+   * - R31
+     - Every register without a reset had a tie cell of its own at placement (6,629), and repair then merged ties over any distance, leaving 2,603 after the tree with no bound on their fanout or reach.
+     - minor
+     - After global placement the loads of each 30 um square share one tie for every eight of them, and the ties are kept from later repairs: 1,715 ties in run 15. The floorplan check holds every tie to eight loads within 80 um.
+     - `make check-floorplan` (with its bad case of ten loads, 300 um away), run 15
+   * - R32
+     - The plan put peak search and the fit at the inner corner and the window in the reference channel, while the placer put all three elsewhere, and the north row carried 702 nets against 150 planned.
+     - minor
+     - Kept as placed and the plan restated from the data flow: the fit has about 710 nets to units in the central channel and 98 to the planner ports, peak search feeds on the engine, and the window lies between the reference group and the engine.
+     - `scripts/unit_map.py` on run 15 (picture coloured by unit, nets by unit, port distances), crossing count
+   * - R33
+     - The layout tool takes the notch for an obstruction on every layer. Its router marks the 100 planner pins on the notch edges (DRT-9950), and its abstract fills the notch with obstructions, so the chip could neither place the planner there nor reach the pins.
+     - serious
+     - The hand-off abstract is cut back to the L, with an OVERLAP polygon for the outline. The router's own markers stay, because the pins must lie on the notch edges.
+     - `make notch-access` (100 planner nets routed from the notch to the abstract, failing on the abstract as written), `make views-check`
+   * - R34
+     - The first sign-off in the frozen outline missed hold into an SRAM by 0.056 ns at the fast corner and by 0.001 ns at the typical one, where the flow's own extraction gave +0.073 ns. Setup met by 0.012 ns against the flow's 0.84 ns, because the sign-off's slow corner takes 1.12 times the extracted capacitance.
+     - serious
+     - The repair on extracted wires aims at 1.0 ns of setup and 0.15 ns of hold.
+     - runs 14 and 15, sign-off slack in every mode and corner

@@ -365,21 +365,49 @@ At 53% the L needs 6,514,543 um2. We keep the width of 3,550.08 um, which the SR
    * - taps of VSS, on TopMetal1
      - (590.00, 530.15), (1790.00, 530.15), (2930.00, 530.15), (590.00, 1696.46) and (1790.00, 1696.46) um
 
-The taps are at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) on the nearest strap of each net. The grid's straps keep their x positions, because the width does not change. In the lower outline the north spectrum row must move down by about 14 um to keep its 40 um clearance from the notch, which narrows the engine's channel to about 519 um, and the upper reference pair moves down by 30.24 um. Runs 09 and 10 and the figures of the README still use the starting box of 3,550.08 x 2,150.82 um.
+The taps are at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) on the nearest strap of each net. The outline and the taps are locked limits from here on, and the chip fixes the taps. The grid's straps keep their x positions, because the width does not change.
+
+The layout in this outline (run 15) shares the tie cells of registers without a reset, eight loads to a tie within a 30 um square, which takes the cells from 740,729 to 729,543 um2 after the same flow. Utilization over the L is therefore 52.7% (3,441,522 um2 of 6,526,390 um2). The outline stays as frozen: it is a ceiling, and the 0.3 points are the room that a later change of the logic may take.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 - The lower band, the full width and 60% of the height, holds the eight spectrum SRAMs in two rows of four. The south row (S0 and B0) is mirrored (MX) so its pins face north. The north row (S1 and B1) is in R0 with its pins facing south. Every pass reads one buffer and writes its partner, so partners face each other across the central channel, which holds the FFT engine and the spectrum side of the crossbar.
 - The four reference SRAMs form a 2 x 2 group in the upper left, next to the pixel input on the west edge, with their pins facing their own channel. That channel holds the pixel input, the reference side of the crossbar (bank select and one shared write bus) and the reference wrappers' read registers.
-- Peak search and the motion fit sit near the L's inner corner, beside the notch edges that carry the planner ports.
+- Peak search and the motion fit sit in the central channel, east of the engine, and the window sits in the upper band between the north spectrum row and the reference group, reaching into the group's channel. The placer chooses these places from the connections, and we keep them, because the data flow puts them there too (run 15, cells given the unit of the nearest named register):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - unit
+       - cells
+       - centre (um)
+       - nets to other units, largest first
+       - nets across the north row
+     * - peak search
+       - 4,657
+       - (1,611, 571)
+       - FFT 647, control 340, crossbar 325, spectrum wrappers 216
+       - 4
+     * - motion fit
+       - 5,952
+       - (2,553, 693)
+       - control 389, spectrum wrappers 203, planner ports 98, register slave 74, crossbar 48
+       - 123
+     * - window
+       - 4,699
+       - (1,638, 1,415)
+       - crossbar 330, reference wrappers 260, control 235, FFT 192
+       - 69
+
+  Peak search reads the last inverse pass and the spectrum SRAMs, so it belongs beside the engine. The fit exchanges about 710 nets with the control, the spectrum wrappers, the register slave and the crossbar, all in the central channel or on the south edge, against 98 with the planner ports. At the inner corner it would bring those 710 nets across the north row in place of the 98 planner nets that cross it now, through gaps that hold 283 to 464 tracks each. The planner ports meet their budgets with this placement: the `plan_out` pins lie 21 to 115 um from their registers, which the placer keeps at the notch's west edge, and the `plan_in` pins 152 to 709 um from theirs, with the block's worst setup slack at sign-off (run 15) elsewhere. The window has about as many nets to the reference wrappers as to the engine's crossbar and FFT, so it sits between the two groups.
 - The register slave and the BIST controller sit along the south edge, by the register and test ports. BIST addresses, data and commands are broadcast and compared in the wrappers.
 - Macros keep a 40 um halo and clear the outline's edges by the same. The macros' obstructions cover Metal1 to Metal4, so vertical routing passes through the gaps between macros on Metal2 and Metal4, at about 160 tracks each in an 80 um gap.
 
 Nets crossing the SRAM rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A net crosses a row when it has pins both below and above it, and it is given to the gap nearest the middle of its pins. Tracks are Metal2 and Metal4 at a 0.48 um pitch, after the global route's reserve. The counts are from the placed design of run 07 (one butterfly unit).
+A net crosses a row when it has pins both below and above it, and it is given to the gap nearest the middle of its pins. Tracks are Metal2 and Metal4 at a 0.48 um pitch, after the global route's reserve. The counts are from the placed design of run 15, in the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -391,16 +419,16 @@ A net crosses a row when it has pins both below and above it, and it is given to
      - east gap
    * - south (S0, B0)
      - 128
-     - 20 nets, 110 um, 390 tracks
-     - 108 nets, 110 um, 390 tracks
+     - 18 nets, 110 um, 390 tracks
+     - 110 nets, 110 um, 390 tracks
      - 0 nets, 110 um, 390 tracks
    * - north (S1, B1)
-     - 702
-     - 237 nets, 120 um, 424 tracks
-     - 427 nets, 131 um, 464 tracks
-     - 38 nets, 80 um, 283 tracks
+     - 787
+     - 241 nets, 120 um, 424 tracks
+     - 425 nets, 131 um, 464 tracks
+     - 121 nets, 80 um, 283 tracks
 
-The south row is crossed only by the register and test ports on their way from the south edge. The north row carries far more than the 150 nets first planned, because the placer keeps the window and the band mean beside the engine in the central channel: the largest flows are the BIST data broadcast to the reference wrappers (about 180 nets) and the reference read buses into the window (about 140). The north row's free width of 331 um is therefore shared out by these counts as 120, 131 and 80 um from west to east, which leaves every gap at least 37 tracks above its load.
+The south row is crossed only by the register and test ports on their way from the south edge. The north row carries far more than the 150 nets first planned. By unit, the BIST controller's broadcast to the reference wrappers takes 139, the crossbar 176, the fit 123 (its planner ports among them), the FFT 120 and the spectrum wrappers 81, and the window 69. The north row's free width of 331 um is shared out by the counts of run 07 as 120, 131 and 80 um from west to east, which still leaves every gap at least 39 tracks above its load in run 15. The east gap carries 121 nets against 38 in run 07, well within its 283 tracks.
 
 Pins
 ~~~~
@@ -410,7 +438,7 @@ The pixel stream enters on the west edge. `plan_in` crosses the notch's south-fa
 Power grid
 ----------
 
-The grid has Metal1 follow-pin rails, Metal5 horizontal straps that also cross the SRAMs' vertical Metal4 supply pins, and TopMetal1 vertical straps. No signal or clock uses TopMetal1. The chip's TopMetal2 straps feed each rail at five taps, none over the notch. With a bounding box of width W and height H they are taken at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H), on the nearest TopMetal1 strap of each net. For the starting box of 3,550 x 2,150 um that is (592, 538), (1775, 538), (2958, 538), (592, 1720) and (1775, 1720) um. The notch starts at x = 2,367 um and y = 1,290 um, so no tap lies over it.
+The grid has Metal1 follow-pin rails, Metal5 horizontal straps that also cross the SRAMs' vertical Metal4 supply pins, and TopMetal1 vertical straps. No signal or clock uses TopMetal1. The chip's TopMetal2 straps feed each rail at five taps, none over the notch. With a bounding box of width W and height H they are taken at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H), on the nearest TopMetal1 strap of each net. On the nearest straps of the frozen outline that gives the locked taps of the table above. The notch starts at x = 2,366.88 um and y = 1,273.86 um, so no tap lies over it.
 
 The power virus draws about 59 mW. The first estimate of 110 mW assumed two butterfly units, with two spectrum SRAMs read and two written in every cycle of a pass (9.7 and 11.8 mW each when busy at 106 MHz), the reference banks read at most every other cycle and about 60 mW of logic. With one unit a pass reads its source SRAMs in one cycle of each butterfly pair and writes its destination in the other, so a spectrum SRAM is enabled in at most half the cycles of a pass. The reference banks are read only in the band mean and the band's first row pass. Over the virus the spectrum SRAMs are enabled in 18 to 29% of the cycles and the reference SRAMs in 0.4%, which at the Liberty's access energies gives 20.1 mW (run 12). Their other pins add 2.0 mW, and the logic draws 36.8 mW, of which 8.2 mW in the clock network, 19.0 mW in registers and 9.6 mW in combinational cells (sign-off, run 10).
 

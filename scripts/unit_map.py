@@ -144,6 +144,59 @@ def main():
                   f"{sums[unit][1] / count[unit]:9.0f} {crossing[unit]:9d}")
     print(f"nets of {LARGE_NET} pins or fewer crossing the north row: {sum(crossing.values())}")
 
+    # Nets that join each unit to another unit or to ports
+    links = defaultdict(Counter)
+    for net, ends in design["nets"].items():
+        if len(ends) > LARGE_NET:
+            continue
+        ends_units = {("ports " + pin.split("[")[0]) if owner == "PIN" else label.get(owner) for owner, pin in ends}
+        ends_units.discard(None)
+        for unit in ends_units:
+            if not unit.startswith("ports "):
+                for other in ends_units - {unit}:
+                    links[unit][other] += 1
+    for unit in ("peak", "fit", "window"):
+        print(f"{unit} nets: " + ", ".join(f"{other} {n}" for other, n in links[unit].most_common(6)))
+
+    # Planner ports: distance from each pin to the first register behind or before it
+    cells_of = defaultdict(list)
+    nets_of = defaultdict(list)
+    for net, ends in design["nets"].items():
+        for owner, pin in ends:
+            cells_of[net].append((owner, pin))
+            nets_of[owner].append(net)
+    for prefix in ("plan_in_", "plan_out_"):
+        reach = []
+        for port, place in design["pins"].items():
+            if not port.startswith(prefix) or place["x"] is None:
+                continue
+            seen = set()
+            frontier = [net for net, ends in design["nets"].items() if ("PIN", port) in ends]
+            found = None
+            for _ in range(8):
+                following = []
+                for net in frontier:
+                    for owner, _ in cells_of[net]:
+                        if owner == "PIN" or owner in seen:
+                            continue
+                        seen.add(owner)
+                        if "$_" in owner or "_q" in owner:
+                            found = owner
+                            break
+                        following.extend(nets_of[owner])
+                    if found:
+                        break
+                if found:
+                    break
+                frontier = following
+            if found:
+                x0, y0, x1, y1 = box(components[found], cells)
+                reach.append(abs((x0 + x1) / 2 - place["x"]) + abs((y0 + y1) / 2 - place["y"]))
+        if reach:
+            reach.sort()
+            print(f"{prefix}* pins to their registers: {len(reach)} pins, {reach[0]:.0f} to {reach[-1]:.0f} um, "
+                  f"median {reach[len(reach) // 2]:.0f} um")
+
 
 if __name__ == "__main__":
     main()
