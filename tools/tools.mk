@@ -10,9 +10,16 @@ LAYOUT = STAGE_SCRIPT=$(1) laypnr -exit -threads $(THREADS) --no-guess tools/sta
 # EQUIVALENCE
 EQUIVALENCE := tools/equivalence.sh
 
+# A mutant's netlist against the unmutated RTL; exit 1 is a difference, 2 no answer.
+MUTANT_EQUIVALENCE := tools/mutant_equivalence.sh
+
 # GATE-LEVEL SIMULATION
 # Four states from X, the kit's cell models without their specify blocks; $(1) is the bench's top.
 GATE_SIM = poppy sim -nospecify --threads 4 --top $(1)
+
+# TOP BENCH
+# The top testbench at register-transfer level, for the runs that sign-off does not make.
+BENCH_SIM := poppy sim --timescale 1ns/1ps --top gingham_trk_tb
 
 # UNIT BENCHES
 # The unit benches of tests/unit, at register-transfer level.
