@@ -201,6 +201,76 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 
 equivalence: $(BUILD)/equivalence/passed
 
+# BENCH RUNS OUTSIDE SIGN-OFF
+# Each run's log is in build/bench; a run passes when its last line is BENCH PASS. The simulator
+# is named in tools/tools.mk as BENCH_SIM.
+BENCH_DIR   := build/bench
+BENCH_RUNS  := $(shell $(PYTHON) scripts/design_files.py $(DESIGN) bench-runs)
+BENCH_UNITS ?= 2 3
+bench_models = -f tests/gate/kit_models.f $(GATE_SRAM)
+
+# $(1): log, $(2): RTL files, $(3): plusargs
+bench_run = $(BENCH_SIM) $(bench_models) $(2) tb/gingham_trk_tb.sv $(3) > $(1) 2>&1
+
+.PHONY: bench-units $(BENCH_UNITS:%=bench-units-%) bench-faults bench-extra
+
+# Every sign-off run with another butterfly count, which the ID register reports to the bench.
+bench-units:
+	status=0; \
+	for units in $(BENCH_UNITS); do $(MAKE) --no-print-directory bench-units-$$units || status=1; done; \
+	exit $$status
+
+$(BENCH_UNITS:%=bench-units-%): bench-units-%:
+	@mkdir -p $(BENCH_DIR)/units_$*
+	sed 's/^\(    parameter int N_BFLY = \)1$$/\1$*/' rtl/$(TOP).sv > $(BENCH_DIR)/units_$*/$(TOP).sv
+	@grep -q "^    parameter int N_BFLY = $*$$" $(BENCH_DIR)/units_$*/$(TOP).sv \
+	    || { echo "rtl/$(TOP).sv has no default N_BFLY of 1 to change"; exit 1; }
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/units_$*/$$run.log; \
+	    $(call bench_run,$$log,$(patsubst rtl/$(TOP).sv,$(BENCH_DIR)/units_$*/$(TOP).sv,$(RTL_FILES)),+test=$$run) || true; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "units $* $$run: pass"; \
+	    else echo "units $* $$run: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The planner port rules on broken handshakes: the mbist run must fail with each rule's message.
+planner_fault_message_withdraw := plan_out offer [0-9a-f]* withdrawn or changed before it was taken
+planner_fault_message_ready    := plan_in_ready high during memory BIST
+planner_fault_message_offer    := new plan_out offer [0-9a-f]* during memory BIST
+
+bench-faults:
+	@mkdir -p $(BENCH_DIR)/faults
+	@status=0; \
+	for fault in withdraw ready offer; do \
+	    log=$(BENCH_DIR)/faults/$$fault.log; \
+	    $(call bench_run,$$log,$(RTL_FILES),+test=mbist +planner_fault=$$fault) || true; \
+	    case $$fault in \
+	        withdraw) message="$(planner_fault_message_withdraw)" ;; \
+	        ready) message="$(planner_fault_message_ready)" ;; \
+	        offer) message="$(planner_fault_message_offer)" ;; \
+	    esac; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] || ! grep -q "BENCH FAIL" $$log; then \
+	        echo "planner fault $$fault: the bench passed"; status=1; \
+	    elif ! grep -q "ERROR $$message" $$log; then \
+	        echo "planner fault $$fault: failed without '$$message'"; grep -m3 ERROR $$log; status=1; \
+	    else echo "planner fault $$fault fails as expected: $$(grep -m1 "ERROR $$message" $$log)"; fi; \
+	done; \
+	exit $$status
+
+# Runs that fail on the current RTL and stay listed until it changes: STATUS read in the cycle
+# after the BIST exit, and the pixel port held to the interface's five cycles after mbist_en rises.
+bench-extra:
+	@mkdir -p $(BENCH_DIR)/extra
+	@status=0; \
+	for args in +test=mbist_status "+test=mbist_pulse +pixel_close_exact"; do \
+	    log=$(BENCH_DIR)/extra/$$(echo $$args | tr -d '+' | tr ' =' '__').log; \
+	    $(call bench_run,$$log,$(RTL_FILES),$$args) || true; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "$$args: pass"; \
+	    else echo "$$args: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; status=1; fi; \
+	done; \
+	exit $$status
+
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early
 

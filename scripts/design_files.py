@@ -5,14 +5,20 @@ from pathlib import Path
 
 
 def main(argv):
-    if len(argv) != 3 or argv[2] not in ("top", "files"):
-        sys.exit("usage: design_files.py DESIGN.json top|files")
+    if len(argv) != 3 or argv[2] not in ("top", "files", "bench-runs"):
+        sys.exit("usage: design_files.py DESIGN.json top|files|bench-runs")
     path = Path(argv[1])
     if not path.is_file():
         sys.exit(f"design_files.py: {path} does not exist yet")
     design = json.loads(path.read_text())
     if argv[2] == "top":
         print(design["top"])
+        return
+    if argv[2] == "bench-runs":
+        runs = [args.split() for args in design["bench"]["plusargs"]]
+        if not runs or any(len(args) != 1 or not args[0].startswith("+test=") for args in runs):
+            sys.exit(f"design_files.py: {path} has a bench run that is not a single +test=NAME")
+        print(" ".join(args[0][len("+test="):] for args in runs))
         return
     files = design.get("verilog") or design.get("files") or []
     if not files:

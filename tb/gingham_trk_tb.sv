@@ -382,21 +382,41 @@ module gingham_trk_tb;
             fail("pix_tready changed between pix_clk edges");
 
     // PORT RULES
-    // mbist_en is asynchronous, so the ports are judged from five cycles after it rises: two for the
-    // synchronizer and up to two register stages before the ports close, and the last offer taken.
+    // The planner ports close within five clk_core cycles of a rise of mbist_en, and from then on,
+    // while it stays high, plan_in_ready is low and plan_out holds at most the offset that was
+    // offered before, until it is taken. An offer is never withdrawn or changed before it is taken,
+    // but by a core reset.
+    bit          plan_out_waiting;          // offered and not taken at the last edge
+    logic [47:0] plan_out_held;
+    realtime     last_core_edge;
+    int          bist_offers_taken;         // offers taken while the ports were closed
+
     always @(posedge clk_core) begin
+        bit closed;
+        bit closed_before;
+        closed = mbist_en && $realtime > mbist_rise_time + 5.0 * period_ns;
+        closed_before = closed && last_core_edge > mbist_rise_time + 5.0 * period_ns;
         if (judge_core) begin
             if ($isunknown({plan_in_ready, plan_out_valid, mbist_done, mbist_fail}))
                 fail("a clk_core control output is unknown");
             if (!core_sync2 && (plan_in_ready || plan_out_valid))
                 fail($sformatf("planner port active while the core is in reset (plan_in_ready %0b, plan_out_valid %0b)",
                                plan_in_ready, plan_out_valid));
-            if (mbist_sync2 && $realtime > mbist_rise_time + 5.5 * period_ns && (plan_in_ready || plan_out_valid))
-                fail($sformatf("planner port active during memory BIST (plan_in_ready %0b, plan_out_valid %0b)",
-                               plan_in_ready, plan_out_valid));
+            if (core_sync2 && plan_out_waiting && (!plan_out_valid || plan_out_data != plan_out_held))
+                fail($sformatf("plan_out offer %h withdrawn or changed before it was taken (plan_out_valid %0b, data %h)",
+                               plan_out_held, plan_out_valid, plan_out_data));
+            if (closed && plan_in_ready)
+                fail("plan_in_ready high during memory BIST");
+            if (closed_before && plan_out_valid && !plan_out_waiting)
+                fail($sformatf("new plan_out offer %h during memory BIST", plan_out_data));
+            if (closed && plan_out_valid && plan_out_ready)
+                bist_offers_taken++;
             if (mbist_low_edges > 3 && (mbist_done || mbist_fail))
                 fail("mbist_done or mbist_fail high without mbist_en");
         end
+        plan_out_waiting = judge_core && core_sync2 && plan_out_valid && !plan_out_ready;
+        plan_out_held = plan_out_data;
+        last_core_edge = $realtime;
         mbist_low_edges = mbist_sync2 ? 0 : mbist_low_edges + 1;
     end
 
@@ -413,6 +433,11 @@ module gingham_trk_tb;
         axil_reset_edges = axil_sync2 ? 0 : axil_reset_edges + 1;
     end
 
+    // The hold reaches the pixel side through a synchronizer on pix_clk, so the pixel port is judged
+    // from 3.5 core and four pixel cycles after mbist_en rises. +pixel_close_exact judges it from
+    // five core cycles, as the interface states for every data port.
+    bit pixel_close_exact;
+
     always @(posedge pix_clk) begin
         if (judge_pix) begin
             if ($isunknown(pix_tready))
@@ -421,8 +446,11 @@ module gingham_trk_tb;
                 fail("pix_tready high while the pixel side is in reset");
             if (!core_sync2 && $realtime > core_reset_since + 4.0 * pix_period_ns && pix_tready)
                 fail("pix_tready high while the core is in reset");
-            if (mbist_sync2 && $realtime > mbist_rise_time + 3.5 * period_ns + 4.0 * pix_period_ns && pix_tready)
-                fail("pix_tready high during memory BIST");
+            if (pixel_close_exact ? mbist_en && $realtime > mbist_rise_time + 5.0 * period_ns
+                                  : mbist_sync2 && $realtime > mbist_rise_time + 3.5 * period_ns + 4.0 * pix_period_ns)
+                if (pix_tready)
+                    fail($sformatf("pix_tready high during memory BIST, %0.2f clk_core cycles after mbist_en rose",
+                                   ($realtime - mbist_rise_time) / period_ns));
         end
     end
 
@@ -566,7 +594,7 @@ module gingham_trk_tb;
     // PLANNER
     logic [47:0] plan_in_queue[$];
     int          plan_offer_percent;
-    int          plan_ready_mode;            // 0 always, 1 random, 2 long stretches
+    int          plan_ready_mode;            // 0 always, 1 random, 2 long stretches, 3 never
     int          plan_stretch;
     int unsigned plan_random;
     int          plan_range;
@@ -656,6 +684,7 @@ module gingham_trk_tb;
             case (plan_ready_mode)
                 0: plan_out_ready = 1'b1;
                 1: plan_out_ready = next_random(plan_random) % 100 < 60;
+                3: plan_out_ready = 1'b0;
                 default: begin
                     if (plan_stretch == 0) begin
                         plan_out_ready = !plan_out_ready;
@@ -1530,9 +1559,23 @@ module gingham_trk_tb;
         mark = strips_in;
         send_frame(1);
         // enter in the middle of strip 0's passes and run the whole test
+        // The planner stops taking offsets before the entry, so one offer waits into BIST, and is
+        // taken there 40 cycles after mbist_en rises.
         wait_strips_in(mark + 1);
         wait_core(6000);
-        mbist_window(0.37, 1'b1, 0);
+        plan_ready_mode = 3;
+        wait_core(20);
+        check(plan_out_valid, "no plan_out offer waiting before BIST");
+        fork
+            mbist_window(0.37, 1'b1, 0);
+            begin
+                @(posedge mbist_en);
+                wait_core(40);
+                plan_ready_mode = 0;
+            end
+        join
+        check(bist_offers_taken == 1, $sformatf("%0d plan_out offers taken during BIST, expected the one offered before",
+                                               bist_offers_taken));
         expect_no_strip(100, "strip 0 abandoned by BIST");
         wait_pixels_sent(20000);
         // enter while band 0 is prepared after a capture, and leave before the test ends
@@ -1591,13 +1634,15 @@ module gingham_trk_tb;
     // The second BIST is left in the usual way with a strip in the history. Short pulses then come
     // around the ends of strips, and a strip that is reported must have its correction in force.
 
-    // Pulse offsets from a strip's last pixel
-    // With one butterfly unit the result comes out about 40,720 cycles after the last pixel, and the
-    // fit takes about 100 more.
+    // Pulse leads before the correction's first plan_out
+    // The pulses are placed against the latency from the last pixel to the correction at plan_out,
+    // measured on the run's first strip, which starts from an empty history as the pulsed strips
+    // do. The result comes out about 110 cycles before that correction, since the fit and the
+    // offset update that follow take the same cycles with any number of butterfly units.
     // The first pulse comes before the result and drops its strip, and the others come while the fit
     // runs. The second is 55 cycles after the first, fewer than the fit takes, so as long as the first
     // drops its strip and the second does not, the second arrives during the fit.
-    localparam longint PULSE_OFFSETS [3] = '{40680, 40735, 40770};
+    localparam longint PULSE_LEADS [3] = '{148, 93, 58};
 
     // Tracking is off for the capture, so the strip starts from a zero correction. A dropped strip
     // leaves no report and the correction at zero.
@@ -1654,11 +1699,18 @@ module gingham_trk_tb;
     endtask
 
     task automatic test_mbist_exit();
+        longint latency;
         axi_write(REG_IRQ_ENABLE, 32'h7);
         set_enable(1'b1);
         capture(0);
         send_lines(1, 0, 16);
         wait_strip();
+        if (first_seen[records_done] < 0) begin
+            fail("the first strip's correction never reached plan_out, so the pulses cannot be placed");
+            stop_run();
+        end
+        latency = first_seen[records_done] - record_last_pixel[records_done - 1];
+        note($sformatf("latency of the first strip %0d cycles, %0d butterfly units", latency, n_bfly));
 
         // BIST while band 1 is prepared, with one drop once the test runs
         // BIST waits for the pass in progress, at most a band row pass of 14,336 cycles with one unit.
@@ -1698,10 +1750,88 @@ module gingham_trk_tb;
         mbist_window(0.52, 1'b0, 3000);
 
         // short pulses around the end of a strip, on the first and second images in turn
-        check(n_bfly == 1, $sformatf("the pulse offsets are set for one butterfly unit, ID gives %0d", n_bfly));
         set_enable(1'b0);
-        for (int p = 0; p < $size(PULSE_OFFSETS); p++)
-            strip_with_pulse(p % 2 + 1, PULSE_OFFSETS[p]);
+        for (int p = 0; p < $size(PULSE_LEADS); p++)
+            strip_with_pulse(p % 2 + 1, latency - PULSE_LEADS[p]);
+    endtask
+
+    // STATUS AT BIST EXIT
+    // STATUS is read back to back while the block leaves BIST with a strip in the history. A read
+    // that shows MBIST_ACTIVE clear must show the reference and the history invalid. Reads are four
+    // core cycles apart, so the exit is repeated with mbist_en falling one core cycle later each
+    // time, and some read lands in every core cycle around the end of the exit.
+    localparam int STATUS_EXITS = 4;
+
+    task automatic exit_under_reads(input int offset);
+        logic [31:0] data;
+        int          reads;
+        int          in_bist_reads;
+        int          first_outside;
+        string       what;
+        capture(0);
+        send_lines(1, 0, 16);
+        wait_strip();
+        what = $sformatf("exit %0d", offset);
+
+        @(posedge clk_core);
+        #(0.4 * period_ns);
+        mbist_en = 1'b1;
+        settle_reg(REG_STATUS, STATUS_MBIST_ACTIVE, STATUS_MBIST_ACTIVE, 20000, {what, ": STATUS.MBIST_ACTIVE"});
+        // BIST waits for the pass in progress, at most a band row pass of 14,336 cycles with one unit.
+        wait_core(16000);
+        expect_reg(REG_STATUS, STATUS_MBIST_ACTIVE | STATUS_REF_VALID | 32'hFF00, STATUS_MBIST_ACTIVE | 32'h0100,
+                   {what, ": STATUS in BIST, before the exit clears the history"});
+
+        // reads of STATUS with ready held high, and mbist_en falling among them
+        axi_take_port();
+        axil_araddr = REG_STATUS;
+        axil_arvalid = 1'b1;
+        axil_rready = 1'b1;
+        reads = 0;
+        in_bist_reads = 0;
+        first_outside = -1;
+        fork
+            begin
+                wait_core(8 + offset);
+                #(0.6 * period_ns);
+                mbist_en = 1'b0;
+            end
+            begin
+                repeat (60) begin
+                    @(negedge axil_clk);
+                    if (r_taken) begin
+                        data = rdata_seen;
+                        reads++;
+                        if (data[3]) begin
+                            in_bist_reads++;
+                        end else begin
+                            if (first_outside < 0)
+                                first_outside = reads;
+                            check(data[15:8] == 8'd0 && !data[0],
+                                  $sformatf("%s: STATUS %h, read %0d, shows BIST left with the reference or history still valid",
+                                            what, data, reads));
+                        end
+                    end
+                end
+            end
+        join
+        axil_arvalid = 1'b0;
+        @(negedge axil_clk);
+        @(negedge axil_clk);
+        axi_give_port();
+        check(in_bist_reads > 0 && first_outside > 0, $sformatf("%s: %0d reads in BIST, first read outside at %0d",
+                                                         what, in_bist_reads, first_outside));
+        note($sformatf("%s: %0d reads, %0d in BIST, first outside is read %0d", what, reads, in_bist_reads, first_outside));
+        expect_record(KIND_MBIST);
+        records_done++;
+        wait_pixels_sent(20000);
+    endtask
+
+    task automatic test_mbist_status();
+        axi_write(REG_IRQ_ENABLE, 32'h7);
+        set_enable(1'b1);
+        for (int offset = 0; offset < STATUS_EXITS; offset++)
+            exit_under_reads(offset);
     endtask
 
     // RESETS
@@ -2067,6 +2197,30 @@ module gingham_trk_tb;
         wait_strip();
     endtask
 
+    // BROKEN HANDSHAKES
+    // +planner_fault=withdraw, ready or offer breaks one planner output for a cycle in the mbist run,
+    // after the first rise of mbist_en, so that the port rules can be seen to fail: the waiting offer
+    // is dropped, plan_in_ready rises, or a new offer appears once the waiting one has been taken.
+    string planner_fault;
+
+    initial begin : planner_faults
+        if ($value$plusargs("planner_fault=%s", planner_fault)) begin
+            @(posedge mbist_en);
+            wait_core(planner_fault == "offer" ? 80 : 20);
+            @(negedge clk_core);
+            note($sformatf("planner fault %s", planner_fault));
+            case (planner_fault)
+                "withdraw": force plan_out_valid = 1'b0;
+                "ready":    force plan_in_ready = 1'b1;
+                "offer":    force plan_out_valid = 1'b1;
+                default:    fail($sformatf("no planner fault named %s", planner_fault));
+            endcase
+            @(negedge clk_core);
+            release plan_out_valid;
+            release plan_in_ready;
+        end
+    end
+
     // DISPATCH
     initial begin : main
         errors = 0;
@@ -2113,6 +2267,9 @@ module gingham_trk_tb;
         mbist_sync1 = 1'b0;
         mbist_sync2 = 1'b0;
         mbist_low_edges = 0;
+        plan_out_waiting = 1'b0;
+        last_core_edge = 0.0;
+        bist_offers_taken = 0;
         axil_reset_edges = 0;
         core_reset_since = 0.0;
         mbist_rise_time = 0.0;
@@ -2127,6 +2284,7 @@ module gingham_trk_tb;
         n_bfly = 2;
         for (int k = 0; k < 8; k++)
             strip_last_cycle[k] = -1;
+        pixel_close_exact = $test$plusargs("pixel_close_exact");
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         note($sformatf("+test=%s, clk_core period %0.3f ns", test_name, period_ns));
@@ -2140,6 +2298,7 @@ module gingham_trk_tb;
             "mbist":       test_mbist();
             "mbist_pulse": test_mbist_pulse();
             "mbist_exit":  test_mbist_exit();
+            "mbist_status": test_mbist_status();
             "resets":      test_resets();
             "restart":     test_restart();
             "capture":     test_capture();

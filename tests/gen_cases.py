@@ -444,7 +444,7 @@ def run_mbist_pulse():
     return run
 
 
-# The strips of the mbist_exit run's BIST pulses, in step with PULSE_OFFSETS in the bench: the image
+# The strips of the mbist_exit run's BIST pulses, in step with PULSE_LEADS in the bench: the image
 # (0 first, 1 second) and whether the pulse comes before the result and drops the strip
 MBIST_EXIT_PULSES = ((0, True), (1, False), (0, False))
 
@@ -487,6 +487,28 @@ def run_mbist_exit():
         expect(before['kind'] == STRIP_START and before['c'] == (0, 0, 0) and record['enable'],
                'mbist_exit: a pulsed strip does not follow a strip start that zeroes the correction')
         expect(record['c'][0] != 0 and record['c'][1] != 0, 'mbist_exit: a pulsed strip leaves CORR_XY half zero')
+    return run
+
+
+# The mbist_status run leaves BIST once for each of the four core cycles of a register read, each
+# time with one strip in the history.
+MBIST_STATUS_EXITS = 4
+
+
+def run_mbist_status():
+    run = Run('mbist_status')
+    canvas = scene.make_scene(131)
+    ref = run.image(scene.sample(canvas))
+    cur = run.image(moved(canvas, (1.5, 1.0, 0.0)))
+    run.enable(True)
+    for _ in range(MBIST_STATUS_EXITS):
+        run.capture()
+        run.frame(ref)
+        run.frame(cur, cut=1)
+        run.mbist()
+    check_strips(run, [(1.5, 1.0)] * MBIST_STATUS_EXITS)
+    strips = run.strip_records()
+    expect(all(r['history'] == 1 for r in strips), 'mbist_status: BIST starts without one valid entry')
     return run
 
 
@@ -640,7 +662,7 @@ def run_history():
 
 
 RUNS = [run_workload, run_power_virus, run_track, run_bfp, run_mbist, run_mbist_pulse, run_resets,
-        run_restart, run_capture, run_events, run_history, run_mbist_exit]
+        run_restart, run_capture, run_events, run_history, run_mbist_exit, run_mbist_status]
 
 
 def main():
