@@ -271,6 +271,32 @@ bench-extra:
 	done; \
 	exit $$status
 
+# MUTANT PROOFS
+# Survivors whose ports never differ in the bench are each proved equal to the design, or shown a
+# difference, by the equivalence checker: the mutant's patch from tests/mutants is applied to a
+# copy of the RTL, which is synthesized and compared with the unmutated RTL.
+MUTANTS_TO_PROVE := 16 96
+MUTANT_DIR       := build/mutants
+
+.PHONY: mutant-proofs $(MUTANTS_TO_PROVE:%=mutant-proof-%)
+mutant-proofs:
+	status=0; \
+	for number in $(MUTANTS_TO_PROVE); do \
+	    $(MAKE) --no-print-directory mutant-proof-$$number || status=1; \
+	done; \
+	exit $$status
+
+$(MUTANTS_TO_PROVE:%=mutant-proof-%): mutant-proof-%: tests/mutants/%.patch
+	rm -rf $(MUTANT_DIR)/$*
+	mkdir -p $(MUTANT_DIR)/$*/rtl
+	cp --parents $(RTL_FILES) $(MUTANT_DIR)/$*/rtl
+	patch -s -d $(MUTANT_DIR)/$*/rtl -p1 < tests/mutants/$*.patch
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(addprefix $(MUTANT_DIR)/$*/rtl/,$(RTL_FILES))" SYNTH_SDC=$(FLOW_SDC) \
+	    SYNTH_OUT=$(MUTANT_DIR)/$*/synth $(SYNTHESIZE) > $(MUTANT_DIR)/$*/synth.log 2>&1 \
+	    || { tail -20 $(MUTANT_DIR)/$*/synth.log; exit 1; }
+	$(MUTANT_EQUIVALENCE) $(MUTANT_DIR)/$*/synth/$(TOP).v $(MUTANT_DIR)/$*/synth/stages $(MUTANT_DIR)/$*/equivalence \
+	    $(RTL_FILES) | tee $(MUTANT_DIR)/$*/verdict.txt
+
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early
 
