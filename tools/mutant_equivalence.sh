@@ -20,10 +20,10 @@ cp "$netlist" "$out/in/net.v"
 cp -r "$(realpath "$stages")" "$out/in/stages"
 
 # JOB
-# Both designs start from the three resets held for four cycles, and a clock gate stands for the
-# enable of the registers behind it. The SRAMs are boxes compared at their pins, so a mutant that
-# only adds reads of an SRAM is reported as different there. Scan shift is held off, as sign-off
-# holds it for the mutants.
+# Both designs start from the three resets held for four cycles, registers without a reset may
+# take any value after it, and a clock gate stands for the enable of the registers behind it. The
+# SRAMs are boxes compared at their pins, so a mutant that only adds reads of an SRAM is reported
+# as different there. Scan shift is held off, as sign-off holds it for the mutants.
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -38,6 +38,7 @@ cp -r "$(realpath "$stages")" "$out/in/stages"
     echo "reset: {rst_core_n: 0, axil_rst_n: 0, pix_rst_n: 0}"
     echo "reset_cycles: 4"
     echo "clock_gates: as_enables"
+    echo "unset_registers: chosen_after_reset"
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: ['clk_core', 'axil_clk', 'pix_clk']"
