@@ -157,3 +157,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - BIST starts only when no fit is running and no strip report is waiting, so the strip is reported with its correction first.
      - `mbist_exit` (BIST pulses before, during and after a strip's fit, with tracking switched off)
+   * - R30
+     - In the core cycle after a BIST exit ends, `STATUS` read `0x0000_0100`: `MBIST_ACTIVE` was already clear while the history's valid bits were still set, although the history is invalid on exit.
+     - minor
+     - Open: the history's valid bits must be clear by the cycle in which `MBIST_ACTIVE` falls, which is an RTL change.
+     - `mbist_status` (`STATUS` read back to back over four exits, one core cycle apart), outside the sign-off list in `make bench-extra`, failing
+   * - R31
+     - The bench's planner monitor failed a legal handshake: an offset offered before BIST entry and still waiting 5.5 cycles after `mbist_en` rose.
+     - minor
+     - The monitor judges the planner ports exactly as the interface states: `plan_in_ready` low and no new offer from five cycles after the rise, a waiting offer kept until taken.
+     - `mbist` (an offer waiting into BIST and taken there), `make bench-faults` (three broken handshakes, each failing with its message)
+   * - R32
+     - The `mbist_exit` pulses were aimed at the cycle counts of one butterfly unit, so the run failed with two. With three units the engine gives no result at all, because `trk_fft` takes `PHASES = 2 / N_BFLY`.
+     - minor
+     - The pulses lead the correction's first `plan_out`, whose latency the run measures on its first strip. Three units are open: the RTL supports one and two.
+     - `mbist_exit`, `make bench-units` (all runs pass with two units and fail with three)
+   * - R33
+     - The mutants 15, 16, 96 and 106 survive the bench. 16 and 96 change no port in any run, and 15 and 106 move only cycle counts that the interface leaves free.
+     - minor
+     - The equivalence checker gave no answer on 16 and 96, so both stay survivors. Every cycle count of the interface is tested, and none bears on 15 or 106.
+     - `make mutant-proofs`, `workload` (latency), the planner monitor (five cycles at BIST entry)
+   * - R34
+     - `pix_tready` stayed high up to 6.3 `clk_core` cycles after `mbist_en` rose, and a beat was accepted 5.5 cycles after the rise, although the interface closes the data ports within five.
+     - minor
+     - Open: the interface's rule for the pixel port, whose hold passes a synchronizer on `pix_clk`, or the RTL.
+     - `mbist_pulse +pixel_close_exact`, outside the sign-off list in `make bench-extra`, failing
