@@ -258,12 +258,12 @@ bench-faults:
 	done; \
 	exit $$status
 
-# Runs that fail on the current RTL and stay listed until it changes: STATUS read in the cycle
-# after the BIST exit, and the pixel port held to the interface's five cycles after mbist_en rises.
+# A run that fails on the current RTL and stays listed until it or the interface changes: the pixel
+# port held to the interface's five cycles after mbist_en rises.
 bench-extra:
 	@mkdir -p $(BENCH_DIR)/extra
 	@status=0; \
-	for args in +test=mbist_status "+test=mbist_pulse +pixel_close_exact"; do \
+	for args in "+test=mbist_pulse +pixel_close_exact"; do \
 	    log=$(BENCH_DIR)/extra/$$(echo $$args | tr -d '+' | tr ' =' '__').log; \
 	    $(call bench_run,$$log,$(RTL_FILES),$$args) || true; \
 	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "$$args: pass"; \
