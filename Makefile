@@ -153,17 +153,24 @@ signoff: $(BUILD)/$(TOP).gds
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
 # the worst pin, the L's inner corner and the lower band's east end.
-ir-maps:
-	for net in VDD VSS; do \
-	    $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $(BUILD)/10_routed.def \
-	        $(BUILD)/reports/ir_$$net.png --net $$net --lef $(SRAM_LEFS) || exit 1; \
-	done | tee $(BUILD)/reports/ir_maps.txt
+# ROUTED=... and ROUTED_REPORTS=... take another routed database, as the IR ECO's.
+ROUTED         ?= $(BUILD)/10_routed
+ROUTED_REPORTS ?= $(BUILD)/reports
 
-clock-report: $(BUILD)/10_routed.odb
-	PLACE_STEP=final $(call LAYOUT,flow/clock_arrivals.tcl) > $(BUILD)/logs/clock_arrivals.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/clock_arrivals.log; exit 1; }
-	$(PYTHON) scripts/clock_report.py $(BUILD)/reports/clock_arrivals.txt $(CLOCK_TARGETS) \
-	    | tee $(BUILD)/reports/clock_report.txt
+ir-maps:
+	@mkdir -p $(ROUTED_REPORTS)
+	for net in VDD VSS; do \
+	    $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $(ROUTED).def \
+	        $(ROUTED_REPORTS)/ir_$$net.png --net $$net --lef $(SRAM_LEFS) || exit 1; \
+	done | tee $(ROUTED_REPORTS)/ir_maps.txt
+
+clock-report: $(ROUTED).odb
+	@mkdir -p $(ROUTED_REPORTS)
+	ROUTED_DB=$(ROUTED).odb ARRIVALS=$(ROUTED_REPORTS)/clock_arrivals.txt PLACE_STEP=final \
+	    $(call LAYOUT,flow/clock_arrivals.tcl) > $(ROUTED_REPORTS)/clock_arrivals.log 2>&1 \
+	    || { tail -20 $(ROUTED_REPORTS)/clock_arrivals.log; exit 1; }
+	$(PYTHON) scripts/clock_report.py $(ROUTED_REPORTS)/clock_arrivals.txt $(CLOCK_TARGETS) \
+	    | tee $(ROUTED_REPORTS)/clock_report.txt
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_clock_report.py
 
 # JUDGING A PLACEMENT
@@ -351,3 +358,102 @@ gate-faults: gate-netlist
 	@$(call expect_failure,x-check NETLIST=$(FAULT_DIR)/open_irq.v,$(FAULT_DIR)/open_irq,x_check.log,irq is unknown after reset)
 	@$(call expect_failure,mbist-gate GATE_SRAM=tests/gate/sram_stuck_bit.v GATE_FAULT='+stuck_spec=2 +stuck_address=17 +stuck_bit=5 +stuck_value=1',$(FAULT_DIR)/stuck_sram,mbist.log,mbist_fail is 1$(comma) expected 0)
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
+
+# IR ECO
+# The ECO works on the frozen database, which make route builds from the frozen RTL and scripts, and
+# writes its own database, DEF, netlist and GDS under build/eco. Its edits come from the frozen
+# database's own IR maps in the whole sign-off's output: make signoff, then make eco. Any RTL or test
+# change would be a patch in eco/, applied to a copy; there is none.
+ECO_START   ?= $(BUILD)/10_routed.odb
+ECO_BEFORE  ?= build/signoff/full
+ECO_DIR     := build/eco
+ECO_OUT     := $(ECO_DIR)/$(TOP)_eco
+ECO_SIGNOFF ?= build/signoff/eco
+ECO_SPOTS   := $(ECO_DIR)/hotspots.txt
+# One colour scale for every map before and after, in mV: the specification's 1.6% of 1.2 V is
+# 19.2 mV, far above the block's drop, so the scale is set at the frozen block's worst pin, rounded up.
+ECO_SCALE_MV ?= 5.0
+
+.PHONY: eco eco-spots eco-gds eco-reports signoff-eco
+$(ECO_SPOTS): $(ECO_BEFORE)/ir/VDD.voltage.csv $(ECO_BEFORE)/ir/VSS.voltage.csv scripts/ir_hotspots.py
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/ir_hotspots.py find $(ECO_BEFORE)/ir/VDD.voltage.csv $(ECO_BEFORE)/ir/VSS.voltage.csv \
+	    $(basename $(ECO_START)).def --lef $(SRAM_LEFS) --out $@ | tee $(ECO_DIR)/hotspots.log
+
+eco-spots: $(ECO_SPOTS)
+
+# The frozen database is held by its content, so a copy or a rebuild with the same result redoes nothing.
+$(STAMPS)/eco: FORCE
+	@test -f $(ECO_START) || { echo "no frozen database $(ECO_START): make route first"; exit 1; }
+	@$(STAMP) $@ $(ECO_START) $(ECO_SPOTS) flow/setup.tcl eco/eco.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
+	    -- "$(TOOL_VERSIONS)"
+
+$(ECO_OUT).odb: $(ECO_SPOTS) $(STAMPS)/eco
+	@mkdir -p $(ECO_DIR)/reports $(BUILD)/logs
+	ECO_START=$(ECO_START) ECO_SPOTS=$(ECO_SPOTS) ECO_OUT=$(ECO_OUT) ECO_REPORTS=$(ECO_DIR)/reports PLACE_STEP=final \
+	    $(call LAYOUT,eco/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+
+eco: $(ECO_OUT).odb
+	@grep -h "^added\|^spread\|^nets routed\|^router violations\|^worst\|^tns" $(ECO_DIR)/eco.log
+
+$(ECO_OUT).gds: $(ECO_OUT).odb scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $(ECO_OUT).def $@ --top $(TOP) --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --layouts $(CELL_GDS) $(SRAM_GDS) \
+	    > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+eco-gds: $(ECO_OUT).gds
+
+# IR maps of each rail before and after on one scale, the worst drop in each hot spot before and
+# after, and the router's own grid analysis of both databases under the BIST run's activity
+# (make bist-power dumps it on the frozen netlist). That last drop is an estimate: the tool's own
+# solver, its own power from the one dump, and the taps of the locked limits.
+ECO_BIST_DUMP ?= build/gate/power_mbist/activity.vcd
+ECO_REPORTS   := $(ECO_DIR)/reports
+
+eco-reports: $(ECO_SPOTS)
+	@test -f $(ECO_SIGNOFF)/ir/VDD.voltage.csv || { echo "no IR output in $(ECO_SIGNOFF): make signoff-eco first"; exit 1; }
+	@mkdir -p $(ECO_REPORTS)
+	for net in VDD VSS; do \
+	    for run in before after; do \
+	        if [ $$run = before ]; then out=$(ECO_BEFORE); def=$(basename $(ECO_START)).def; \
+	        else out=$(ECO_SIGNOFF); def=$(ECO_OUT).def; fi; \
+	        echo "$$run: $$($(PYTHON) scripts/ir_map.py $$out/ir/$$net.voltage.csv $$def $(ECO_REPORTS)/ir_$${net}_$$run.png \
+	            --net $$net --lef $(SRAM_LEFS) --scale-mv $(ECO_SCALE_MV) | head -1)" || exit 1; \
+	    done; \
+	done | tee $(ECO_REPORTS)/ir_maps.txt
+	$(PYTHON) scripts/ir_hotspots.py table $(ECO_SPOTS) \
+	    --before $(ECO_BEFORE)/ir/VDD.voltage.csv $(ECO_BEFORE)/ir/VSS.voltage.csv \
+	    --after $(ECO_SIGNOFF)/ir/VDD.voltage.csv $(ECO_SIGNOFF)/ir/VSS.voltage.csv | tee $(ECO_REPORTS)/hotspots.txt
+	$(MAKE) --no-print-directory eco-bist-drop
+
+# $(1): before or after, $(2): database
+eco_bist_drop = ECO_DATABASE=$(2) ECO_DUMP=$(ECO_BIST_DUMP) ECO_RUN=$(1) ECO_REPORTS=$(ECO_REPORTS) \
+	POWER_SDC=constraints/mbist.sdc TYPICAL_LIBS="$(TYPICAL_LIBS)" PLACE_STEP=final \
+	$(call LAYOUT,eco/bist_drop.tcl) > $(ECO_REPORTS)/bist_drop_$(1).log 2>&1 \
+	    || { tail -20 $(ECO_REPORTS)/bist_drop_$(1).log; exit 1; }
+
+.PHONY: eco-bist-drop
+eco-bist-drop: THREADS := 4
+eco-bist-drop:
+	@test -f $(ECO_BIST_DUMP) || { echo "no BIST dump $(ECO_BIST_DUMP): make bist-power first"; exit 1; }
+	@window=($$(sed -n 's/^POWER WINDOW mbist from_ps \([0-9]*\) to_ps \([0-9]*\)$$/\1 \2/p' $(dir $(ECO_BIST_DUMP))bench.log)); \
+	test $${#window[@]} -eq 2 || { echo "no power window in $(dir $(ECO_BIST_DUMP))bench.log"; exit 1; }; \
+	export POWER_FROM_PS=$${window[0]} POWER_TO_PS=$${window[1]}; \
+	for net in VDD VSS; do $(PYTHON) scripts/ir_hotspots.py taps --net $$net --out $(ECO_REPORTS)/taps_$$net.csv; done; \
+	$(call eco_bist_drop,before,$(ECO_START)); \
+	$(call eco_bist_drop,after,$(ECO_OUT).odb)
+	@echo "Estimate: the router's grid analysis under the BIST run's activity, fed at the locked taps"
+	$(PYTHON) scripts/ir_hotspots.py table $(ECO_SPOTS) \
+	    --before $(ECO_REPORTS)/bist_VDD_before.csv $(ECO_REPORTS)/bist_VSS_before.csv \
+	    --after $(ECO_REPORTS)/bist_VDD_after.csv $(ECO_REPORTS)/bist_VSS_after.csv | tee $(ECO_REPORTS)/bist_drop.txt
+
+# The ECO's own sign-off, then the project's checks on the ECO's netlist and database. Every part
+# runs even after one has failed.
+signoff-eco: $(ECO_OUT).gds
+	status=0; \
+	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(ECO_SIGNOFF) ROUTED=$(ECO_OUT) ROUTED_REPORTS=$(ECO_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory clock-report ROUTED=$(ECO_OUT) ROUTED_REPORTS=$(ECO_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO_OUT).v || status=1; \
+	$(MAKE) --no-print-directory gate-faults NETLIST=$(ECO_OUT).v || status=1; \
+	exit $$status

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 10_routed
+read_db $::env(ROUTED_DB)
+read_constraints
 set_propagated_clock [all_clocks]
 set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
@@ -9,7 +10,7 @@ extract_parasitics -for_timing
 # One section for each clock and corner, one line for each clock pin on a rising edge: its kind
 # (register, sram or gate), its name and its early and late arrival. The source latency is in
 # both, so a window that is symmetric about the edge drops out of their middle.
-set out [open $::env(BUILD)/reports/clock_arrivals.txt w]
+set out [open $::env(ARRIVALS) w]
 foreach scene {slow fast} {
     foreach clock {clk_core axil_clk pix_clk} {
         puts $out "CLOCK $clock $scene"

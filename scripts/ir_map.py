@@ -33,6 +33,17 @@ def read_drops(path, net, supply):
     return points
 
 
+# The taps stand in the configuration or in the file that it includes, as the locked limits hold them.
+def read_taps(config):
+    data = tomllib.load(open(config, "rb"))
+    sources = data.get("power", {}).get("sources")
+    if sources is None and "include" in data:
+        sources = tomllib.load(open(data["include"], "rb")).get("power", {}).get("sources")
+    if sources is None:
+        sys.exit(f"{config}: no power.sources, nor in its include")
+    return sources
+
+
 def nearest(points, x, y):
     return min(points, key=lambda point: (point[0] - x) ** 2 + (point[1] - y) ** 2)
 
@@ -46,10 +57,12 @@ def main():
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--config", default="signoff/gingham_trk.toml", help="for the taps of the rail")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--scale-mv", type=float, help="drop at full red, so that several maps share one scale; "
+                        "by default the map's own worst drop")
     args = parser.parse_args()
 
     points = read_drops(args.voltages, args.net, args.supply)
-    taps = tomllib.load(open(args.config, "rb"))["power"]["sources"][args.net]
+    taps = read_taps(args.config)[args.net]
     die, macros = read_outline(args.def_file, read_sizes(args.lef))
     width = max(x for x, _ in die)
     height = max(y for _, y in die)
@@ -64,6 +77,8 @@ def main():
         worst_bin[row, column] = max(worst_bin[row, column], drop)
     worst = max(points, key=lambda point: point[2])
     scale = worst[2] if worst[2] > 0 else 1.0
+    if args.scale_mv:
+        scale = args.scale_mv / 1000.0
 
     # PICTURE
     pixels_x, pixels_y = int(width / SCALE) + 1, int(height / SCALE) + 1
