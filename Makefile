@@ -381,14 +381,15 @@ $(ECO_SPOTS): $(ECO_BEFORE)/ir/VDD.voltage.csv $(ECO_BEFORE)/ir/VSS.voltage.csv 
 	    $(basename $(ECO_START)).def --lef $(SRAM_LEFS) --out $@ | tee $(ECO_DIR)/hotspots.log
 
 eco-spots: $(ECO_SPOTS)
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_ir_hotspots.py
 
 # The frozen database is held by its content, so a copy or a rebuild with the same result redoes nothing.
-$(STAMPS)/eco: FORCE
+$(STAMPS)/eco: $(ECO_SPOTS) FORCE
 	@test -f $(ECO_START) || { echo "no frozen database $(ECO_START): make route first"; exit 1; }
 	@$(STAMP) $@ $(ECO_START) $(ECO_SPOTS) flow/setup.tcl eco/eco.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
 	    -- "$(TOOL_VERSIONS)"
 
-$(ECO_OUT).odb: $(ECO_SPOTS) $(STAMPS)/eco
+$(ECO_OUT).odb: $(STAMPS)/eco
 	@mkdir -p $(ECO_DIR)/reports $(BUILD)/logs
 	ECO_START=$(ECO_START) ECO_SPOTS=$(ECO_SPOTS) ECO_OUT=$(ECO_OUT) ECO_REPORTS=$(ECO_DIR)/reports PLACE_STEP=final \
 	    $(call LAYOUT,eco/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }

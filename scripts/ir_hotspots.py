@@ -110,10 +110,13 @@ def find(args):
     points = {rail: read_drops(path, rail, args.supply) for rail, path in zip(RAILS, args.voltages)}
     grids = {rail: drop_grid(points[rail], columns, rows) for rail in RAILS}
 
-    # Squares within the share of each rail's worst drop, joined where they touch, and widened by the margin
+    # Squares within the share of each rail's worst drop, joined where they touch, and widened by the
+    # margin. A square must also stand a quarter above the rail's mean, so that a rail of even drop
+    # has no hot spot at all.
     hot = numpy.zeros((rows, columns), bool)
     for rail in RAILS:
-        hot |= grids[rail] >= args.share * grids[rail].max()
+        mean = numpy.mean([point[2] for point in points[rail]])
+        hot |= (grids[rail] >= args.share * grids[rail].max()) & (grids[rail] >= 1.25 * mean)
     boxes = []
     for spot_rows, spot_columns in clusters(hot):
         boxes.append((max(0.0, spot_columns.min() * BIN - args.margin), max(0.0, spot_rows.min() * BIN - args.margin),
@@ -185,7 +188,7 @@ def taps(args):
             handle.write(f"{x}, {y}, {args.size}, {volts}\n")
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description="Find the IR hot spots of a routed block, or compare two runs on them.")
     commands = parser.add_subparsers(dest="command", required=True)
     finder = commands.add_parser("find", help="hot spots from each rail's pin voltages")
@@ -208,7 +211,7 @@ def main():
     sources.add_argument("--size", type=float, default=8.0, help="um, the width of a TopMetal1 strap")
     sources.add_argument("--supply", type=float, default=1.2)
     sources.add_argument("--out", required=True)
-    args = parser.parse_args()
+    args = parser.parse_args(argv)
     {"find": find, "table": table, "taps": taps}[args.command](args)
 
 
