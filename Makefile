@@ -418,8 +418,9 @@ eco-reports: $(ECO_SPOTS)
 	    for run in before after; do \
 	        if [ $$run = before ]; then out=$(ECO_BEFORE); def=$(basename $(ECO_START)).def; \
 	        else out=$(ECO_SIGNOFF); def=$(ECO_OUT).def; fi; \
-	        echo "$$run: $$($(PYTHON) scripts/ir_map.py $$out/ir/$$net.voltage.csv $$def $(ECO_REPORTS)/ir_$${net}_$$run.png \
-	            --net $$net --lef $(SRAM_LEFS) --scale-mv $(ECO_SCALE_MV) | head -1)" || exit 1; \
+	        $(PYTHON) scripts/ir_map.py $$out/ir/$$net.voltage.csv $$def $(ECO_REPORTS)/ir_$${net}_$$run.png \
+	            --net $$net --lef $(SRAM_LEFS) --scale-mv $(ECO_SCALE_MV) > $(ECO_REPORTS)/ir_$${net}_$$run.txt || exit 1; \
+	        echo "$$run: $$(grep "worst drop" $(ECO_REPORTS)/ir_$${net}_$$run.txt)"; \
 	    done; \
 	done | tee $(ECO_REPORTS)/ir_maps.txt
 	$(PYTHON) scripts/ir_hotspots.py table $(ECO_SPOTS) \
