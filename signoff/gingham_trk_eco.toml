@@ -17,9 +17,11 @@ gds = "build/eco/gingham_trk_eco.gds"
 # FROZEN DATABASE
 # The ECO adds supply straps and vias, spreads clock buffers bunched at the SRAM pin edges, lays the
 # fillers again round them and reroutes the nets that cross the new metal or reach a moved buffer.
+# The hold repair after that route may add hold buffers, which logic allows and netlist does not, so
+# the netlist is not kept.
 [frozen]
 start = "build/layout/10_routed.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "netlist", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 except = ["clkbuf_*", "sram_leaf*"]
 reason = "the clock tree's buffers (clkbuf_*) and SRAM leaf buffers (sram_leaf*) in the hot spots at the SRAM pin edges are spread apart"
 
