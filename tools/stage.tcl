@@ -20,10 +20,12 @@ if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl}} {
 
 # Hold is repaired once more on extracted wires, where the port paths of axil_clk lose the credit
 # for the common source latency that estimates give them; the tool reroutes what it changes.
-# Sign-off's fast corner takes 0.88 of the extracted capacitance, hence the margin.
+# Sign-off's fast corner takes 0.88 of the extracted capacitance, hence the margin. HOLD_MARGIN
+# replaces it where a stage needs more.
 proc after_detailed_route {} {
     puts "router violations left: [finish_route]"
-    repair_routed_timing -skip_design -hold_margin 0.05 \
+    set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.05}]
+    repair_routed_timing -skip_design -hold_margin $margin \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
     puts "router violations left after repair: [finish_route]"
     check_wiring
