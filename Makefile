@@ -387,11 +387,16 @@ eco-spots: $(ECO_SPOTS)
 $(STAMPS)/eco: $(ECO_SPOTS) FORCE
 	@test -f $(ECO_START) || { echo "no frozen database $(ECO_START): make route first"; exit 1; }
 	@$(STAMP) $@ $(ECO_START) $(ECO_SPOTS) flow/setup.tcl eco/eco.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
-	    -- "$(TOOL_VERSIONS)"
+	    -- "$(TOOL_VERSIONS)" "$(ECO_HOLD_MARGIN)"
+
+# The reroute moves long SRAM data nets, and on one of them in run 13 sign-off read hold 43 ps below
+# the layout's own figure, so the hold repair after the ECO's route keeps 0.1 ns in hand.
+ECO_HOLD_MARGIN := 0.1
 
 $(ECO_OUT).odb: $(STAMPS)/eco
 	@mkdir -p $(ECO_DIR)/reports $(BUILD)/logs
 	ECO_START=$(ECO_START) ECO_SPOTS=$(ECO_SPOTS) ECO_OUT=$(ECO_OUT) ECO_REPORTS=$(ECO_DIR)/reports PLACE_STEP=final \
+	HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(call LAYOUT,eco/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 
 eco: $(ECO_OUT).odb
