@@ -123,16 +123,18 @@ names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
 # ECO TARGETS
-# The frozen block's worst drop was 4.75 mV (VSS, inner corner) and 4.11 mV (VDD, pin edge of
-# u_spec[3]), and its hot spots are the squares within 80% of each rail's worst, 3.80 mV. The ECO
-# must bring every pin under that, on the rail that is worse after it. Sign-off gives the drop of
+# The targets are set from run 10's database, on which the ECO was tried (run 13), and are to be set
+# again from the frozen database's own maps and slacks. There the worst drop was 4.75 mV (VSS, inner
+# corner) and 4.11 mV (VDD, pin edge of u_spec[3]), and the hot spots are the squares within 80% of
+# each rail's worst, 3.80 mV. The ECO must bring every pin under that, on the rail that is worse
+# after it. Sign-off gives the drop of
 # the worse rail as a figure; each rail's own drop is an item of the ir check and is tabled by make
 # eco-reports.
 [[goal]]
 figure = "ir_drop_mv"
 max = 3.8
 
-# The frozen block had +0.641 ns of setup slack and +0.039 ns of hold slack at the fast corner. The
+# Run 10 had +0.641 ns of setup slack and +0.039 ns of hold slack at the fast corner. The
 # ECO moves clock buffers by tens of microns and reroutes about a thousand nets, so it may spend
 # some setup slack, but not more than 0.14 ns of it, and hold must keep half of its margin.
 [[goal]]
