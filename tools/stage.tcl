@@ -3,7 +3,9 @@
 # are read from the flow's own reports until the clock tree is built, since ideal clocks through
 # the clock gates give no real figures before it; the flow checks its constraints itself.
 switch -glob -- "[file tail $::env(STAGE_SCRIPT)] $::env(PLACE_STEP)" {
-    "place.tcl final" - "route.tcl *" - "clock_tree.tcl *" - "detail_route.tcl *" { check_run {placement power_grid} }
+    "place.tcl final" - "route.tcl *" - "clock_tree.tcl *" - "detail_route.tcl *" - "eco.tcl *" {
+        check_run {placement power_grid}
+    }
 }
 
 # DETAILED ROUTE
@@ -11,7 +13,8 @@ switch -glob -- "[file tail $::env(STAGE_SCRIPT)] $::env(PLACE_STEP)" {
 # which alone leaves the route open (DRT-9910); finish_route then clears those markers. DRT-9890
 # says that the technology LEF's density, current and enclosure rules are not the router's: fill,
 # the IR check and the kit's DRC deck cover them. The three pass here, and what is left is printed.
-if {[file tail $::env(STAGE_SCRIPT)] eq "detail_route.tcl"} {
+# The IR ECO routes the same block again and meets the same three.
+if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl}} {
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 
@@ -38,9 +41,11 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "views_timing.tcl"} {
 # The first run in the frozen outline met setup by 0.84 ns here and by 0.01 ns at sign-off, on a
 # butterfly path of slow edges, and missed hold into an SRAM by 0.056 ns that met here by 0.073 ns.
 # The repair therefore aims at 1.0 ns of setup slack and 0.15 ns of hold on its own extraction.
+# HOLD_MARGIN replaces the hold margin where a stage needs another.
 proc after_detailed_route {} {
     puts "router violations left: [finish_route]"
-    repair_routed_timing -skip_design -setup_margin 1.0 -hold_margin 0.15 \
+    set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.15}]
+    repair_routed_timing -skip_design -setup_margin 1.0 -hold_margin $margin \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
     puts "router violations left after repair: [finish_route]"
     check_wiring
