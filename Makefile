@@ -133,22 +133,47 @@ routed-picture: $(BUILD)/10_routed.odb
 	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
 
 # SIGN-OFF
-# The whole sign-off of the routed block, then the project's own checks: skew and insertion delay
-# per clock at the registers, and the gate-level scan, reset and BIST runs on the routed netlist.
-# Every part runs even after one has failed.
+# make signoff builds the frozen database and the IR ECO's from this checkout and signs off both.
+# The ECO takes its hot spots from the frozen database's drop, so the sign-off's power and drop
+# checks of the frozen database run first. The two whole runs then go side by side on half the
+# threads each, while the project's own checks run on both netlists: skew and insertion delay per
+# clock, the gate-level scan, reset and BIST runs and their broken copies, the BIST run's power,
+# and last the IR maps and the ECO's reports. Every part runs even after one has failed, and each
+# whole run's log is build/signoff/NAME.log.
 SIGNOFF_OUT ?= build/signoff/full
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed with its record.
+IR_BEFORE   := build/signoff/ir_before
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs, to be committed with their record.
 SIGNOFF_ARGS ?=
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0
 
+# $(1): configuration, $(2): output folder
+whole_signoff = if signoff run signoff/$(1).toml --out $(2) -j $(HALF_THREADS) $(SIGNOFF_ARGS) \
+	    > build/signoff/$(1).log 2>&1; then echo 0; else echo 1; fi > build/signoff/$(1).status
+
 signoff: $(BUILD)/$(TOP).gds
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory ir-maps || status=1; \
+	signoff run signoff/$(TOP).toml --only power,ir --out $(IR_BEFORE) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-gds ECO_BEFORE=$(IR_BEFORE) || status=1; \
+	rm -f build/signoff/*.status; \
+	$(call whole_signoff,$(TOP),$(SIGNOFF_OUT)) & \
+	$(call whole_signoff,$(TOP)_eco,$(ECO_SIGNOFF)) & \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory bist-power || status=1; \
+	$(MAKE) --no-print-directory clock-report ROUTED=$(ECO_OUT) ROUTED_REPORTS=$(ECO_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO_OUT).v || status=1; \
+	$(MAKE) --no-print-directory gate-faults NETLIST=$(ECO_OUT).v || status=1; \
+	wait; \
+	for name in $(TOP) $(TOP)_eco; do \
+	    tail -1 build/signoff/$$name.log; \
+	    test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(ECO_SIGNOFF) ROUTED=$(ECO_OUT) ROUTED_REPORTS=$(ECO_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory eco-reports ECO_BEFORE=$(IR_BEFORE) || status=1; \
 	exit $$status
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at

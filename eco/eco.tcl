@@ -368,9 +368,20 @@ global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/conges
 # extracted wires where the tool has that hook.
 detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -droute_end_iter 64 \
     -bottom_routing_layer Metal1 -top_routing_layer Metal5
+# The repair's own legalization moved two cells of the frozen database beside its hold buffers in
+# the first ECO on the frozen outline, so every placed cell but the fill is locked through it and
+# only the repair's new cells find room among the fill.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 if {[llength [info procs after_detailed_route]]} {
     after_detailed_route
 }
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_antennas
 
 # Written before any extraction, which drops the router's patches

@@ -60,9 +60,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # POWER
-# The five taps a rail, at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H)
-# of the 3,550.08 x 2,150.82 um box, each on the nearest TopMetal1 strap of its net (from
-# scripts/power_taps.py on the placed DEF).
+# The chip's five taps a rail are in the locked limits.
 [power]
 # The virus window starts once the first strip of random data enters, after reset and capture.
 from_ns = "virus_from_ns"

@@ -74,9 +74,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # POWER
-# The five taps a rail, at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H)
-# of the 3,550.08 x 2,150.82 um box, each on the nearest TopMetal1 strap of its net (from
-# scripts/power_taps.py on the placed DEF).
+# The chip's five taps a rail are in the locked limits.
 [power]
 # The virus window starts once the first strip of random data enters, after reset and capture.
 from_ns = "virus_from_ns"
@@ -123,20 +121,18 @@ names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
 # ECO TARGETS
-# The targets are set from run 10's database, on which the ECO was tried (run 13), and are to be set
-# again from the frozen database's own maps and slacks. There the worst drop was 4.75 mV (VSS, inner
-# corner) and 4.11 mV (VDD, pin edge of u_spec[3]), and the hot spots are the squares within 80% of
-# each rail's worst, 3.80 mV. The ECO must bring every pin under that, on the rail that is worse
-# after it. Sign-off gives the drop of
-# the worse rail as a figure; each rail's own drop is an item of the ir check and is tabled by make
-# eco-reports.
+# On the frozen database (run 15) the worst drop was 4.96 mV on VSS at the inner corner and
+# 4.63 mV on VDD at the pin edge of u_spec[3], and the hot spots are the squares within 80% of a
+# rail's worst, 3.97 mV on VSS. The ECO must bring every pin of the worse rail after it under
+# that, to 3.9 mV. Sign-off gives the drop of the worse rail as a figure; each rail's own drop is
+# an item of the ir check and is tabled by make eco-reports.
 [[goal]]
 figure = "ir_drop_mv"
-max = 3.8
+max = 3.9
 
-# Run 10 had +0.641 ns of setup slack and +0.039 ns of hold slack at the fast corner. The
-# ECO moves clock buffers by tens of microns and reroutes about a thousand nets, so it may spend
-# some setup slack, but not more than 0.14 ns of it, and hold must keep half of its margin.
+# The frozen database had +0.597 ns of setup slack and +0.039 ns of hold slack at the fast corner.
+# The ECO moves clock buffers by tens of microns and reroutes about a thousand nets, so it may spend
+# some setup slack, but not more than 0.1 ns of it, and hold must keep half of its margin.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.5
