@@ -244,7 +244,7 @@ bench_models = -f tests/gate/kit_models.f $(GATE_SRAM)
 # $(1): log, $(2): RTL files, $(3): plusargs
 bench_run = $(BENCH_SIM) $(bench_models) $(2) tb/gingham_trk_tb.sv $(3) > $(1) 2>&1
 
-.PHONY: bench-units $(BENCH_UNITS:%=bench-units-%) bench-faults bench-extra
+.PHONY: bench-units $(BENCH_UNITS:%=bench-units-%) bench-faults bench-extra bench-status
 
 # Every sign-off run with another butterfly count, which the ID register reports to the bench.
 bench-units:
@@ -289,6 +289,14 @@ bench-faults:
 	    else echo "planner fault $$fault fails as expected: $$(grep -m1 "ERROR $$message" $$log)"; fi; \
 	done; \
 	exit $$status
+
+# The STATUS reads across BIST exits (R35). The sign-off takes at most twelve bench runs, so this
+# thirteenth runs here, in CI.
+bench-status:
+	@mkdir -p $(BENCH_DIR)/extra
+	$(call bench_run,$(BENCH_DIR)/extra/mbist_status.log,$(RTL_FILES),+test=mbist_status) || true
+	@tail -1 $(BENCH_DIR)/extra/mbist_status.log
+	@test "$$(tail -1 $(BENCH_DIR)/extra/mbist_status.log)" = "BENCH PASS"
 
 # A run that fails on the current RTL and stays listed until it or the interface changes: the pixel
 # port held to the interface's five cycles after mbist_en rises.

@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=power_virus", "+test=track", "+test=bfp", "+test=mbist",
                  "+test=resets", "+test=restart", "+test=capture", "+test=events", "+test=history", "+test=mbist_pulse",
-                 "+test=mbist_exit", "+test=mbist_status"]
+                 "+test=mbist_exit"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gingham_model.py",
