@@ -39,7 +39,7 @@ include tools/tools.mk
 STAMP = $(PYTHON) scripts/stamp.py
 comma := ,
 
-.PHONY: all synth floorplan place clock-tree route gds routed-picture signoff clock-report groute pictures \
+.PHONY: all synth floorplan place clock-tree route gds routed-picture signoff release clock-report groute pictures \
         check-floorplan early equivalence clean-layout ir-maps FORCE
 all: place
 
@@ -139,26 +139,28 @@ routed-picture: $(BUILD)/10_routed.odb
 # threads each, while the project's own checks run on both netlists: skew and insertion delay per
 # clock, the gate-level scan, reset and BIST runs and their broken copies, the BIST run's power,
 # and last the IR maps and the ECO's reports. Every part runs even after one has failed, and each
-# whole run's log is build/signoff/NAME.log.
+# whole run's log lies beside its folder (build/signoff/full.log).
 SIGNOFF_OUT ?= build/signoff/full
 IR_BEFORE   := build/signoff/ir_before
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs, to be committed with their record.
+# The release bars compare the figures with that record, so make release runs after it, on the
+# same build, and may not be combined with --record.
 SIGNOFF_ARGS ?=
 HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0
 
-# $(1): configuration, $(2): output folder
-whole_signoff = if signoff run signoff/$(1).toml --out $(2) -j $(HALF_THREADS) $(SIGNOFF_ARGS) \
-	    > build/signoff/$(1).log 2>&1; then echo 0; else echo 1; fi > build/signoff/$(1).status
+# $(1): configuration, $(2): output folder, $(3): more arguments
+whole_signoff = if signoff run signoff/$(1).toml --out $(2) -j $(HALF_THREADS) $(3) \
+	    > $(2).log 2>&1; then echo 0; else echo 1; fi > $(2).status
 
 signoff: $(BUILD)/$(TOP).gds
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/$(TOP).toml --only power,ir --out $(IR_BEFORE) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco-gds ECO_BEFORE=$(IR_BEFORE) || status=1; \
-	rm -f build/signoff/*.status; \
-	$(call whole_signoff,$(TOP),$(SIGNOFF_OUT)) & \
-	$(call whole_signoff,$(TOP)_eco,$(ECO_SIGNOFF)) & \
+	rm -f $(SIGNOFF_OUT).status $(ECO_SIGNOFF).status; \
+	$(call whole_signoff,$(TOP),$(SIGNOFF_OUT),$(SIGNOFF_ARGS)) & \
+	$(call whole_signoff,$(TOP)_eco,$(ECO_SIGNOFF),$(SIGNOFF_ARGS)) & \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
@@ -167,13 +169,27 @@ signoff: $(BUILD)/$(TOP).gds
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO_OUT).v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(ECO_OUT).v || status=1; \
 	wait; \
-	for name in $(TOP) $(TOP)_eco; do \
-	    tail -1 build/signoff/$$name.log; \
-	    test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || status=1; \
+	for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF); do \
+	    tail -1 $$run.log; \
+	    test "$$(cat $$run.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(ECO_SIGNOFF) ROUTED=$(ECO_OUT) ROUTED_REPORTS=$(ECO_REPORTS) || status=1; \
 	$(MAKE) --no-print-directory eco-reports ECO_BEFORE=$(IR_BEFORE) || status=1; \
+	exit $$status
+
+# RELEASE
+# Both databases under the release bars, side by side, in folders of their own.
+release:
+	@mkdir -p build/signoff
+	status=0; \
+	$(call whole_signoff,$(TOP),build/signoff/release,--release) & \
+	$(call whole_signoff,$(TOP)_eco,build/signoff/release_eco,--release) & \
+	wait; \
+	for run in build/signoff/release build/signoff/release_eco; do \
+	    tail -1 $$run.log; \
+	    test "$$(cat $$run.status 2>/dev/null)" = 0 || status=1; \
+	done; \
 	exit $$status
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
