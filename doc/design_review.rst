@@ -185,8 +185,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R35
      - In the core cycle after a BIST exit ends, `STATUS` read `0x0000_0100`: `MBIST_ACTIVE` was already clear while the history's valid bits were still set, although the history is invalid on exit.
      - minor
-     - The history is cleared one cycle earlier in the BIST exit, so its valid bits fall on the same edge as `MBIST_ACTIVE`.
-     - `mbist_status` (`STATUS` read back to back over four exits, one core cycle apart), failing before the change (run 11) and passing since, in `make bench-status` in CI, since the sign-off takes at most twelve runs
+     - Open. Clearing the history one cycle earlier in the BIST exit makes the run pass, but the resynthesis of that change merged the register port's reset bypass into its counters' logic, which the sign-off's crossing check rejects (run 16), so the frozen RTL keeps the fault until the bypass is a kept cell.
+     - `mbist_status` (`STATUS` read back to back over four exits, one core cycle apart), outside the sign-off list in `make bench-extra`, failing
    * - R36
      - The bench's planner monitor failed a legal handshake: an offset offered before BIST entry and still waiting 5.5 cycles after `mbist_en` rose.
      - minor

@@ -345,7 +345,7 @@ At 53% utilization over the L, 3.51 mm2 needs about 6.6 mm2 of L, or a bounding 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit a808abe, and changed after that for R29 (commit 04f9eac) and for R35, a `STATUS` read in the cycle after a BIST exit that showed the history still valid. The routed block of run 10, built from that RTL, has 740,729 um2 of standard cells after scan, clock trees, hold and repair, fillers excluded, as the whole sign-off measures it. With the twelve SRAMs' 2,711,979 um2 the placed area is 3,452,708 um2, which fills 52.2% of the starting L (6,615,848 um2).
+The RTL was frozen at commit a808abe, and changed once after that for R29 (commit 04f9eac). The routed block of run 10, built from that RTL, has 740,729 um2 of standard cells after scan, clock trees, hold and repair, fillers excluded, as the whole sign-off measures it. With the twelve SRAMs' 2,711,979 um2 the placed area is 3,452,708 um2, which fills 52.2% of the starting L (6,615,848 um2).
 
 At 53% the L needs 6,514,543 um2. We keep the width of 3,550.08 um, which the SRAM row sets, and the notch's share of a third of the width and 40% of the height, so the bounding box needs 7,516,781 um2 and a height of 2,117.4 um. Rounded up to whole rows of 3.78 um, the frozen outline is:
 

@@ -478,7 +478,7 @@ module trk_ctrl (
             correction_zero_q <= (take_strip || pass_strip || take_capture) && cfg_enable && !enable_q;
             history_clear_q   <= ((take_strip || pass_strip || take_capture) && (cfg_enable != enable_q))
                                  || ((state_q == CTRL_CAPTURE) && take_beat && last_beat)
-                                 || ((state_q == CTRL_BIST_EXIT) && exit_count_q == 2'd1);
+                                 || ((state_q == CTRL_BIST_EXIT) && exit_count_q == 2'd0);
         end
     end
 

@@ -10,5 +10,7 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::fit
-save_image -area {0 0 3550.08 2150.82} -width 640 $::env(PICTURE_PNG)
+set die [[ord::get_db_block] getDieArea]
+save_image -area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$v / 1000.0} }] -width 640 \
+    $::env(PICTURE_PNG)
 exit
