@@ -3,7 +3,7 @@ gingham-trk integration
 
 gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
 
-Figures that depend on the layout are marked with the run they come from. Run 10 is the last routed block and still uses the starting box. The final run, on the frozen outline, fills the columns headed "final".
+Figures that depend on the layout are marked with the run they come from. Run 16 is the release: the frozen database and its IR ECO, from which the views are made. Run 10 is the last block in the starting box and is kept for comparison.
 
 Outline and pins
 ----------------
@@ -15,23 +15,18 @@ The outline is frozen in the locked limits. The notch in the northeast corner ho
 
    * - item
      - frozen outline
-     - run 10
    * - bounding box
      - 3,550.08 x 2,120.58 um (561 rows of 3.78 um)
-     - 3,550.08 x 2,150.82 um
    * - notch, northeast
      - x from 2,366.88 um and y from 1,273.86 um
-     - x from 2,366.88 um and y from 1,288.98 um
    * - area of the L
      - 6,526,390 um2
-     - 6,615,848 um2
    * - layers used by the block
      - Metal1 to Metal5 for signals, TopMetal1 for the grid
-     - same
 
-The LEF abstract gives the bounding box as its `SIZE` and the L as an `OVERLAP` obstruction, so the planner can be placed in the notch. Metal1 to TopMetal1 are blocked over the whole L. TopMetal2 is left free for the chip's straps, and no layer is blocked over the notch.
+The LEF abstract gives the bounding box as its `SIZE` and the L as an `OVERLAP` obstruction, so the planner can be placed in the notch. Metal1 to TopMetal1 are blocked over the whole L. TopMetal2 is left free for the chip's straps, and no layer is blocked over the notch. The layout tool's own abstract blocks the notch on every layer, and its router marks each planner pin where it meets the notch (DRT-9950), so the delivered abstract is cut back to the L. `make notch-access` places the abstract in a stand-in top and routes all 100 planner nets from the notch's far edges to their pins with no violation, and the same route fails on the tool's abstract.
 
-Every pin is 0.72 um long, lies inside the outline on its edge, and is placed by the floorplan relative to the macros and the notch. The positions below are run 10's. Along the south edge and the west edge they stay the same in the frozen outline, and the planner pins move with the notch's inner corner.
+Every pin is 0.72 um long, lies inside the outline on its edge, and is placed by the floorplan relative to the macros and the notch. The positions below are the pin centres of run 16.
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +34,11 @@ Every pin is 0.72 um long, lies inside the outline on its edge, and is placed by
    * - ports
      - edge
      - layer, pitch
-     - run 10
+     - run 16
    * - pixel stream: `pix_clk`, `pix_rst_n`, `pix_tvalid`, `pix_tready`, `pix_tlast`, `pix_tuser`, `pix_tdata[31:0]`
      - west
      - Metal3, 2.52 um
-     - y from 1,738.38 to 1,831.62 um
+     - y from 1,708.56 to 1,801.80 um
    * - `plan_in_valid`, `plan_in_ready`, `plan_in_data[47:0]`
      - notch, south-facing inner edge, centred 80 um east of the inner corner
      - Metal2, 1.92 um
@@ -51,7 +46,7 @@ Every pin is 0.72 um long, lies inside the outline on its edge, and is placed by
    * - `plan_out_valid`, `plan_out_ready`, `plan_out_data[47:0]`
      - notch, west-facing inner edge, centred 70 um above the inner corner
      - Metal3, 1.68 um
-     - y from 1,317.96 to 1,400.28 um
+     - y from 1,302.84 to 1,385.16 um
    * - register port, `irq`, `clk_core`, `rst_core_n`, `axil_clk`, `axil_rst_n`
      - south, in the gap between spectrum SRAMs 1 and 4
      - Metal2, 0.96 um
@@ -78,7 +73,7 @@ The block runs from one 1.2 V supply (`VDD`, `VSS`) and has no power domains. It
 
 The taps lie at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) of the frozen box, each on the nearest strap of its net. Straps keep their x positions in the frozen outline, because the width does not change.
 
-Under the power virus, run 10 draws 43.6 mW at sign-off and drops 0.34% on `VDD` and 0.40% on `VSS` at worst, against the specification's 1.6%. Memory BIST keeps four SRAMs busy in every cycle and draws about twice the virus's power by our estimate, for an estimated drop of 0.76%. The chip's supply must be sized for the BIST run.
+Under the power virus the ECO database draws 44.9 mW at sign-off and drops 0.304% on `VDD` and 0.316% on `VSS` at worst, both at the inner corner, against the specification's 1.6% (run 16). The ECO added TopMetal1 straps and stacks at the inner corner and at the pin edges of u_spec[3] and u_spec[6], where the frozen database dropped 0.413% at worst. Memory BIST keeps four SRAMs busy in every cycle and draws about twice the virus's power by our estimate (71.0 against 37.9 mW). The router's own grid analysis under the BIST run's activity gives 0.64% on `VDD` and 0.65% on `VSS` after the ECO, an estimate. The chip's supply must be sized for the BIST run, and the sign-off costs SRAM accesses at about a quarter of their counted energy (gingham-trk specification, Power grid), so the counted virus is about 59 mW.
 
 Clocks
 ------
@@ -89,23 +84,19 @@ Clocks
    * - clock
      - period
      - source
-     - insertion delay at the registers, run 10, slow / fast (mean)
-     - final
+     - insertion delay at the registers of the ECO database, slow / fast (mean), and skew at slow, run 16
    * - `clk_core`
      - 9.433 ns (106 MHz)
      - chip clock
-     - 2.077 / 0.884 ns, SRAM clock pins 1.978 to 2.130 ns at slow
-     - to be filled
+     - 1.993 / 0.841 ns, SRAM clock pins 1.849 to 2.055 ns at slow, skew 0.315 ns
    * - `axil_clk`
      - 18.866 ns
      - `clk_core` divided by two outside the block
-     - 2.023 / 0.861 ns
-     - to be filled
+     - 1.809 / 0.770 ns, skew 0.008 ns
    * - `pix_clk`
      - 20 ns
      - SLO front end, asynchronous to the others
-     - 0.955 / 0.400 ns
-     - to be filled
+     - 0.944 / 0.404 ns, skew 0.030 ns
 
 Every rising edge of `axil_clk` must reach its pin within 0.3 ns either side of the `clk_core` edge that it follows at the `clk_core` pin. The block's two trees are balanced to each other, so paths between the two clocks are timed as synchronous with that window as source latency. The chip must therefore balance its divider output to `clk_core` at the block's pins, not only at its own registers. `pix_clk` may stop. In shift mode the tester drives all three clocks at 40 ns in step.
 
@@ -186,27 +177,23 @@ Mux-D scan (`sg13g2_sdfrbpq_1`) is stitched into eight chains, none of which cro
 
    * - chains
      - clock
-     - flops in run 10
-     - final
+     - flops in run 16
    * - 0 to 5
      - `clk_core`
      - 758, 757, 758, 757, 758, 757
-     - to be filled
    * - 6
      - `axil_clk`
      - 239
-     - to be filled
    * - 7
      - `pix_clk`
      - 376
-     - to be filled
 
-Run 10's chains hold 5,160 flops in all. The longest chain therefore needs 758 shift cycles, and no chain ends on a synchronizer's first stage.
+The chains hold 5,160 flops in all, and the ECO changes none of them. The longest chain therefore needs 758 shift cycles, and no chain ends on a synchronizer's first stage.
 
 Memory BIST
 ~~~~~~~~~~~
 
-BIST is requested by raising `mbist_en` and holding it high. The request is synchronized into `clk_core`, the data ports close within five `clk_core` cycles, and the test starts once the pass in progress has ended and no fit or strip report is waiting. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` rises with it if any SRAM failed. Both hold until `mbist_en` falls, and the `MBIST` register names the failing SRAMs. In run 10's bench the test ended 51,861 `clk_core` cycles after `mbist_en` rose.
+BIST is requested by raising `mbist_en` and holding it high. The request is synchronized into `clk_core`, the data ports close within five `clk_core` cycles, and the test starts once the pass in progress has ended and no fit or strip report is waiting. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` rises with it if any SRAM failed. Both hold until `mbist_en` falls, and the `MBIST` register names the failing SRAMs. In the bench's `mbist` run on the routed netlist the test ended 51,841 `clk_core` cycles after `mbist_en` rose (run 16).
 
 To leave BIST, the chip lowers `mbist_en`. The reference, band and history are then invalid, so tracking restarts with a new reference capture, while the correction and its base are kept. A request that returns before the exit has ended re-enters BIST with the ports still closed. BIST runs with the functional clocks and constraints (mode `mbist`), and the full rules are in the interface document (gingham-trk interface, Test port).
 
@@ -251,16 +238,15 @@ Views
 
 The timing models and the SDC leave the port drivers out, so that the chip's own drivers take their place. Each model is written in a session with only its own corner loaded, because with several corners the fast model takes the slow clock-to-output and hides hold misses at the top. The SDC names the register whose clock arrival is the reference of each budget, so it serves flat timing with the netlist and SPEF, not the Liberty model.
 
-On the views of run 10, the block's own worst slack is +0.561 ns setup at the slow corner and +0.033 ns hold at the fast corner, against +0.641 and +0.039 ns at sign-off. The views are thus slightly more pessimistic than the sign-off.
+On the views of the ECO database (run 16), the block's own worst slack is +0.684 ns setup at the slow corner and +0.099 ns hold at the fast corner, against +0.608 and +0.056 ns at sign-off. The views are thus 0.08 ns optimistic in setup and 0.04 ns in hold against the sign-off, and the chip should keep that much margin on paths that end in the block, or time the block flat.
 
 Open
 ----
 
-- The frozen outline is not laid out yet. The views and every figure marked run 10 come from the starting box, and the final run fills the columns headed "final".
-- The ECO database does not exist yet. The views have been built from run 10's routed database only.
 - A timing model leaves out the exceptions that end inside the block, so the models time `rst_core_n`, `axil_rst_n`, `pix_rst_n` and `mbist_en` with plain setup and hold against their clock. The chip should take these inputs from the block's SDC instead.
 - The models cover mode `func` only. Shift and BIST are timed at the chip with the flat views and the SDC of those modes.
 - Capture with `test_mode` high and `scan_en` low is not one of the block's timed modes.
-- The corner SPEF files differ only in their capacitance unit. Resistance is the same at every corner.
-- The TopMetal1 supply straps end up to 0.63 um beyond the north and south edges of the outline in run 10. No signal shape leaves the outline.
-- The BIST run's drop is an estimate scaled from the virus, because the sign-off's drop analysis runs only the virus.
+- The corner SPEF files differ only in their capacitance. Resistance is the same at every corner.
+- The TopMetal1 supply straps end up to 0.63 um beyond the north and south edges of the outline. No signal shape leaves the outline.
+- The BIST run's drop is the router's own estimate, because the sign-off's drop analysis runs only the virus.
+- `pix_tready` may stay high up to 6.3 `clk_core` cycles after `mbist_en` rises (R39), and a `STATUS` read in the cycle after a BIST exit can show the history still valid (R35). Both are open in the RTL.

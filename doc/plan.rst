@@ -367,14 +367,14 @@ At 53% the L needs 6,514,543 um2. We keep the width of 3,550.08 um, which the SR
 
 The taps are at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) on the nearest strap of each net. The outline and the taps are locked limits from here on, and the chip fixes the taps. The grid's straps keep their x positions, because the width does not change.
 
-The layout in this outline (run 15) shares the tie cells of registers without a reset, eight loads to a tie within a 30 um square, which takes the cells from 740,729 to 729,543 um2 after the same flow. Utilization over the L is therefore 52.7% (3,441,522 um2 of 6,526,390 um2). The outline stays as frozen: it is a ceiling, and the 0.3 points are the room that a later change of the logic may take.
+The layout in this outline shares the tie cells of registers without a reset, eight loads to a tie within a 30 um square (1,715 ties for 6,629 loads), and its repair keeps wider margins for the sign-off's extraction (R34). The frozen database of release 1.0 (run 16) has 732,934 um2 of cells against run 10's 740,729 um2, so utilization over the L is 52.8% (3,444,913 um2 of 6,526,390 um2). The outline stays as frozen: it is a ceiling, and the 0.2 points are the room that a later change of the logic may take.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 - The lower band, the full width and 60% of the height, holds the eight spectrum SRAMs in two rows of four. The south row (S0 and B0) is mirrored (MX) so its pins face north. The north row (S1 and B1) is in R0 with its pins facing south. Every pass reads one buffer and writes its partner, so partners face each other across the central channel, which holds the FFT engine and the spectrum side of the crossbar.
 - The four reference SRAMs form a 2 x 2 group in the upper left, next to the pixel input on the west edge, with their pins facing their own channel. That channel holds the pixel input, the reference side of the crossbar (bank select and one shared write bus) and the reference wrappers' read registers.
-- Peak search and the motion fit sit in the central channel, east of the engine, and the window sits in the upper band between the north spectrum row and the reference group, reaching into the group's channel. The placer chooses these places from the connections, and we keep them, because the data flow puts them there too (run 15, cells given the unit of the nearest named register):
+- Peak search and the motion fit sit in the central channel, east of the engine, and the window sits in the upper band between the north spectrum row and the reference group, reaching into the group's channel. The placer chooses these places from the connections, and we keep them, because the data flow puts them there too (run 16's placement, cells given the unit of the nearest named register):
 
   .. list-table::
      :header-rows: 1
@@ -400,14 +400,14 @@ Macro placement
        - crossbar 330, reference wrappers 260, control 235, FFT 192
        - 69
 
-  Peak search reads the last inverse pass and the spectrum SRAMs, so it belongs beside the engine. The fit exchanges about 710 nets with the control, the spectrum wrappers, the register slave and the crossbar, all in the central channel or on the south edge, against 98 with the planner ports. At the inner corner it would bring those 710 nets across the north row in place of the 98 planner nets that cross it now, through gaps that hold 283 to 464 tracks each. The planner ports meet their budgets with this placement: the `plan_out` pins lie 21 to 115 um from their registers, which the placer keeps at the notch's west edge, and the `plan_in` pins 152 to 709 um from theirs, with the block's worst setup slack at sign-off (run 15) elsewhere. The window has about as many nets to the reference wrappers as to the engine's crossbar and FFT, so it sits between the two groups.
+  Peak search reads the last inverse pass and the spectrum SRAMs, so it belongs beside the engine. The fit exchanges about 710 nets with the control, the spectrum wrappers, the register slave and the crossbar, all in the central channel or on the south edge, against 98 with the planner ports. At the inner corner it would bring those 710 nets across the north row in place of the 98 planner nets that cross it now, through gaps that hold 283 to 464 tracks each. The planner ports meet their budgets with this placement: the `plan_out` pins lie 21 to 115 um from their registers, which the placer keeps at the notch's west edge, and the `plan_in` pins 152 to 709 um from theirs, and the block's worst setup path at sign-off (+0.597 ns, run 16) lies in the FFT, not on a planner port. The window has about as many nets to the reference wrappers as to the engine's crossbar and FFT, so it sits between the two groups.
 - The register slave and the BIST controller sit along the south edge, by the register and test ports. BIST addresses, data and commands are broadcast and compared in the wrappers.
 - Macros keep a 40 um halo and clear the outline's edges by the same. The macros' obstructions cover Metal1 to Metal4, so vertical routing passes through the gaps between macros on Metal2 and Metal4, at about 160 tracks each in an 80 um gap.
 
 Nets crossing the SRAM rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A net crosses a row when it has pins both below and above it, and it is given to the gap nearest the middle of its pins. Tracks are Metal2 and Metal4 at a 0.48 um pitch, after the global route's reserve. The counts are from the placed design of run 15, in the frozen outline.
+A net crosses a row when it has pins both below and above it, and it is given to the gap nearest the middle of its pins. Tracks are Metal2 and Metal4 at a 0.48 um pitch, after the global route's reserve. The counts are from the placed design of run 16, in the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ A net crosses a row when it has pins both below and above it, and it is given to
      - 425 nets, 131 um, 464 tracks
      - 121 nets, 80 um, 283 tracks
 
-The south row is crossed only by the register and test ports on their way from the south edge. The north row carries far more than the 150 nets first planned. By unit, the BIST controller's broadcast to the reference wrappers takes 139, the crossbar 176, the fit 123 (its planner ports among them), the FFT 120 and the spectrum wrappers 81, and the window 69. The north row's free width of 331 um is shared out by the counts of run 07 as 120, 131 and 80 um from west to east, which still leaves every gap at least 39 tracks above its load in run 15. The east gap carries 121 nets against 38 in run 07, well within its 283 tracks.
+The south row is crossed only by the register and test ports on their way from the south edge. The north row carries far more than the 150 nets first planned. By unit, the BIST controller's broadcast to the reference wrappers takes 139, the crossbar 176, the fit 123 (its planner ports among them), the FFT 120 and the spectrum wrappers 81, and the window 69. The north row's free width of 331 um is shared out by the counts of run 07 as 120, 131 and 80 um from west to east, which still leaves every gap at least 39 tracks above its load in run 16. The east gap carries 121 nets against 38 in run 07, well within its 283 tracks.
 
 Pins
 ~~~~

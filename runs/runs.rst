@@ -176,19 +176,19 @@ extracted wires, and the sign-off's DRC count.
      - 732,934
      - 48,482
    * - 16 release: frozen database and IR ECO
-     - GDS, ECO, both whole sign-offs
-     - see record
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - GDS, ECO, both whole sign-offs, release bars
+     - +0.597 (ECO +0.608)
+     - 0.000
+     - +0.798 / 0.000 after the trees
+     - +0.039 (ECO +0.056, fast)
+     - 1,617 on 1,605
+     - 0
+     - 732,934 (ECO 733,351)
+     - 48,482 (ECO 48,533)
 
 For runs 08 to 10 and 13 to 16 the WNS column holds the sign-off's worst setup slack, the hold column its
 worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and
 their overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
-2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 16 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14 and 52.7% in run 15.
+2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 16 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14 and 52.8% in runs 15 and 16.
 Runs 11 and 12 change only the bench and build no layout; run 13 is the ECO on a copy of run 10's
 database.

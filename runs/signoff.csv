@@ -3,19 +3,39 @@ gingham_trk,bench_bfly_units,1
 gingham_trk,bench_latency_cycles,40911
 gingham_trk,bench_strip_cycles,66859
 gingham_trk,bench_virus_from_ns,85675
-gingham_trk,bench_virus_to_ns,1.97639e+06
-gingham_trk,cell_area_um2,740729
-gingham_trk,core_area_um2,6.14604e+06
-gingham_trk,die_area_um2,7.63558e+06
+gingham_trk,bench_virus_to_ns,1.97444e+06
+gingham_trk,cell_area_um2,732934
+gingham_trk,core_area_um2,6.03869e+06
+gingham_trk,die_area_um2,7.52823e+06
 gingham_trk,excepted_endpoints,308
 gingham_trk,exceptions,16
-gingham_trk,hold_slack_ns,0.039318
+gingham_trk,hold_slack_ns,0.038858
 gingham_trk,latency_unit_cycles,40911
 gingham_trk,max_delays_ns,97.732
 gingham_trk,period_ns,9.433
-gingham_trk,power_mw,43.5929
-gingham_trk,setup_slack_ns,0.641181
+gingham_trk,power_mw,44.8157
+gingham_trk,setup_slack_ns,0.597116
 gingham_trk,strip_unit_cycles,66859
 gingham_trk,synth_cells,37895
 gingham_trk,timed_endpoints,36999
-gingham_trk,wire_length_um,4.92166e+06
+gingham_trk,wire_length_um,5.02125e+06
+gingham_trk_eco,bench_bfly_units,1
+gingham_trk_eco,bench_latency_cycles,40911
+gingham_trk_eco,bench_strip_cycles,66859
+gingham_trk_eco,bench_virus_from_ns,85675
+gingham_trk_eco,bench_virus_to_ns,1.97444e+06
+gingham_trk_eco,cell_area_um2,733351
+gingham_trk_eco,core_area_um2,6.03869e+06
+gingham_trk_eco,die_area_um2,7.52823e+06
+gingham_trk_eco,excepted_endpoints,308
+gingham_trk_eco,exceptions,16
+gingham_trk_eco,hold_slack_ns,0.056236
+gingham_trk_eco,latency_unit_cycles,40911
+gingham_trk_eco,max_delays_ns,97.732
+gingham_trk_eco,period_ns,9.433
+gingham_trk_eco,power_mw,44.8589
+gingham_trk_eco,setup_slack_ns,0.607535
+gingham_trk_eco,strip_unit_cycles,66859
+gingham_trk_eco,synth_cells,37895
+gingham_trk_eco,timed_endpoints,36999
+gingham_trk_eco,wire_length_um,5.01109e+06
