@@ -21,7 +21,12 @@ Sign-off
    SIGNOFF PASS gingham_trk_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 The lock is not applicable in a checkout outside the project's own folder, and the record was
-written by these runs. The release runs' verdicts are in the closing section below.
+written by these runs. The release runs (``make release``, on the same build, comparing the figures with that record):
+
+.. code-block:: text
+
+   SIGNOFF PASS gingham_trk: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS gingham_trk_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
