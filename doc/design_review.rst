@@ -173,7 +173,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Kept as placed and the plan restated from the data flow: the fit has about 710 nets to units in the central channel and 98 to the planner ports, peak search feeds on the engine, and the window lies between the reference group and the engine.
      - `scripts/unit_map.py` on run 15 (picture coloured by unit, nets by unit, port distances), crossing count
    * - R33
-     - The layout tool takes the notch for an obstruction on every layer. Its router marks the 100 planner pins on the notch edges (DRT-9950), and its abstract fills the notch with obstructions, so the chip could neither place the planner there nor reach the pins.
+     - The layout tool takes the notch for an obstruction on every layer. Its router marks the 100 planner pins on the notch edges, and its abstract fills the notch with obstructions, so the chip could neither place the planner there nor reach the pins.
      - serious
      - The hand-off abstract is cut back to the L, with an OVERLAP polygon for the outline. The router's own markers stay, because the pins must lie on the notch edges.
      - `make notch-access` (100 planner nets routed from the notch to the abstract, failing on the abstract as written), `make views-check`

@@ -24,7 +24,7 @@ The outline is frozen in the locked limits. The notch in the northeast corner ho
    * - layers used by the block
      - Metal1 to Metal5 for signals, TopMetal1 for the grid
 
-The LEF abstract gives the bounding box as its `SIZE` and the L as an `OVERLAP` obstruction, so the planner can be placed in the notch. Metal1 to TopMetal1 are blocked over the whole L. TopMetal2 is left free for the chip's straps, and no layer is blocked over the notch. The layout tool's own abstract blocks the notch on every layer, and its router marks each planner pin where it meets the notch (DRT-9950), so the delivered abstract is cut back to the L. `make notch-access` places the abstract in a stand-in top and routes all 100 planner nets from the notch's far edges to their pins with no violation, and the same route fails on the tool's abstract.
+The LEF abstract gives the bounding box as its `SIZE` and the L as an `OVERLAP` obstruction, so the planner can be placed in the notch. Metal1 to TopMetal1 are blocked over the whole L. TopMetal2 is left free for the chip's straps, and no layer is blocked over the notch. The layout tool's own abstract blocks the notch on every layer, and its router marks each planner pin where it meets the notch, so the delivered abstract is cut back to the L. `make notch-access` places the abstract in a stand-in top and routes all 100 planner nets from the notch's far edges to their pins with no violation, and the same route fails on the tool's abstract.
 
 Every pin is 0.72 um long, lies inside the outline on its edge, and is placed by the floorplan relative to the macros and the notch. The positions below are the pin centres of run 16.
 

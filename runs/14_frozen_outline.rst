@@ -66,7 +66,7 @@ Router markers at the notch
 ---------------------------
 
 The router still reports 100 markers, one per planner pin, where the pins meet the notch
-(DRT-9950). The layout tool takes a polygon die's notch for an obstruction on every layer, and its
+. The layout tool takes a polygon die's notch for an obstruction on every layer, and its
 own pin placer says as much: it puts pins on the inner edges of a polygon die only on request,
 and then its DRC marks them. The same model shows in its abstract, which filled the notch with
 obstructions on every layer, so the chip's router could not reach the planner pins at all, and
