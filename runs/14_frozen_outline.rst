@@ -65,8 +65,8 @@ figures of this run: VDD drop 4.95 mV (0.41%), power 44.8 mW, clock latency 2.15
 Router markers at the notch
 ---------------------------
 
-The router still reports 100 markers, one per planner pin, where the pins meet the notch
-. The layout tool takes a polygon die's notch for an obstruction on every layer, and its
+The router still reports 100 markers, one per planner pin, where the pins meet the
+notch. The layout tool takes a polygon die's notch for an obstruction on every layer, and its
 own pin placer says as much: it puts pins on the inner edges of a polygon die only on request,
 and then its DRC marks them. The same model shows in its abstract, which filled the notch with
 obstructions on every layer, so the chip's router could not reach the planner pins at all, and
