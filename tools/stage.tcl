@@ -3,7 +3,7 @@
 # are read from the flow's own reports until the clock tree is built, since ideal clocks through
 # the clock gates give no real figures before it; the flow checks its constraints itself.
 switch -glob -- "[file tail $::env(STAGE_SCRIPT)] $::env(PLACE_STEP)" {
-    "place.tcl final" - "route.tcl *" - "clock_tree.tcl *" - "detail_route.tcl *" - "eco.tcl *" {
+    "place.tcl final" - "route.tcl *" - "clock_tree.tcl *" - "detail_route.tcl *" - "eco.tcl *" - "release_1_1.tcl *" {
         check_run {placement power_grid}
     }
 }
@@ -14,7 +14,7 @@ switch -glob -- "[file tail $::env(STAGE_SCRIPT)] $::env(PLACE_STEP)" {
 # says that the technology LEF's density, current and enclosure rules are not the router's: fill,
 # the IR check and the kit's DRC deck cover them. The three pass here, and what is left is printed.
 # The IR ECO routes the same block again and meets the same three.
-if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl}} {
+if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl release_1_1.tcl}} {
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 

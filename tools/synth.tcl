@@ -26,6 +26,9 @@ read_sdc -read_dir /opt/signoff -read_dir constraints $env(SYNTH_SDC)
 # The clock gates are instantiated in the wrappers; an always-open one would otherwise go.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# So are the reset synchronizers' test bypass muxes, which must stay the only path from a reset port.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+
 # BUILD
 synthesize -stages $out/stages
 write_netlist $out/$top.v
