@@ -29,6 +29,11 @@ DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* s
             sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
 
 RTL_FILES  ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN) files)
+
+# Release 1.0's frozen database is built from the 1.0 RTL: rtl/ with eco/rtl_1_1.patch taken back,
+# in a copy whose every file must match eco/rtl_1_0.sha256.
+FROZEN_RTL       := build/rtl_1_0
+FROZEN_RTL_FILES := $(RTL_FILES:%=$(FROZEN_RTL)/%)
 FLOW_SDC   := constraints/func.sdc
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
@@ -61,17 +66,50 @@ signoff-ci:
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
+# RELEASE 1.0 RTL
+# The copy is rewritten only where its content changes, so the synthesis stamp sees no new date.
+.PHONY: frozen-rtl rtl-patch
+frozen-rtl:
+	@rm -rf $(FROZEN_RTL).new
+	@mkdir -p $(FROZEN_RTL).new
+	@cp --parents $(RTL_FILES) $(FROZEN_RTL).new
+	@patch -s -R -p1 -d $(FROZEN_RTL).new < eco/rtl_1_1.patch
+	@cd $(FROZEN_RTL).new && sha256sum --quiet --strict -c $(CURDIR)/eco/rtl_1_0.sha256 \
+	    || { echo "frozen-rtl: rtl/ less eco/rtl_1_1.patch is not the 1.0 RTL of eco/rtl_1_0.sha256"; exit 1; }
+	@mkdir -p $(FROZEN_RTL)
+	@rsync -rc --delete $(FROZEN_RTL).new/ $(FROZEN_RTL)/
+	@rm -rf $(FROZEN_RTL).new
+
+# The patch is the RTL change since release 1.0, whose commit is 96c7372.
+rtl-patch:
+	git diff 96c7372 -- rtl > eco/rtl_1_1.patch
+
 # SYNTHESIS
-$(STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+# The frozen database's netlist comes from the 1.0 RTL.
+$(STAMPS)/synth: frozen-rtl FORCE
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(FROZEN_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/logs
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(FROZEN_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
 	    $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(BUILD)/logs/synth.log
 
 synth: $(BUILD)/synth/$(TOP).v
+
+# The RTL of rtl/, synthesized alone: release 1.1's reference for the functional ECO's netlist.
+SYNTH_1_1 := build/synth_1_1
+
+$(SYNTH_1_1)/stamp: FORCE
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+
+$(SYNTH_1_1)/$(TOP).v: $(SYNTH_1_1)/stamp
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_1_1) \
+	    $(SYNTHESIZE) > $(SYNTH_1_1)/synth.log 2>&1 || { tail -20 $(SYNTH_1_1)/synth.log; exit 1; }
+	@grep -h "^cells\|^area\|^worst" $(SYNTH_1_1)/synth.log
+
+.PHONY: synth-1.1
+synth-1.1: $(SYNTH_1_1)/$(TOP).v
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own, as .odb and .def:
@@ -240,11 +278,11 @@ early: $(BUILD)/6_placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
 
 $(STAMPS)/equivalence: $(BUILD)/6_placed.odb FORCE
-	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(FROZEN_RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
 
 $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 	@rm -f $@
-	$(EQUIVALENCE) $(BUILD)/6_placed.v $(BUILD)/synth/stages $(BUILD)/equivalence $(RTL_FILES)
+	$(EQUIVALENCE) $(BUILD)/6_placed.v $(BUILD)/synth/stages $(BUILD)/equivalence $(FROZEN_RTL_FILES)
 	@touch $@
 
 equivalence: $(BUILD)/equivalence/passed
@@ -700,3 +738,36 @@ signoff-eco: $(ECO_OUT).gds
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO_OUT).v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(ECO_OUT).v || status=1; \
 	exit $$status
+
+# RELEASE 1.1
+# The functional ECO on the IR ECO's database of release 1.0: the RTL change of eco/rtl_1_1.patch
+# as a few cells (R35), the spare cells, and the supply straps cut back to the outline. Its output
+# lies in build/eco_1_1, and its sign-off (make signoff-1.1) proves the patched netlist against the
+# RTL of rtl/ synthesized alone (make synth-1.1).
+ECO11_START   ?= $(ECO_OUT).odb
+ECO11_DIR     := build/eco_1_1
+ECO11_OUT     := $(ECO11_DIR)/$(TOP)_1_1
+ECO11_REPORTS := $(ECO11_DIR)/reports
+ECO11_SIGNOFF ?= build/signoff/release_1_1
+
+.PHONY: eco-1.1 eco-1.1-gds signoff-1.1
+$(STAMPS)/eco_1_1: FORCE
+	@test -f $(ECO11_START) || { echo "no release 1.0 database $(ECO11_START): make eco-gds first"; exit 1; }
+	@$(STAMP) $@ $(ECO11_START) flow/setup.tcl eco/release_1_1.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
+	    -- "$(TOOL_VERSIONS)" "$(ECO_HOLD_MARGIN)"
+
+$(ECO11_OUT).odb: $(STAMPS)/eco_1_1
+	@mkdir -p $(ECO11_REPORTS)
+	ECO_START=$(ECO11_START) ECO_OUT=$(ECO11_OUT) ECO_REPORTS=$(ECO11_REPORTS) PLACE_STEP=final \
+	HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(call LAYOUT,eco/release_1_1.tcl) > $(ECO11_DIR)/eco.log 2>&1 || { tail -30 $(ECO11_DIR)/eco.log; exit 1; }
+
+eco-1.1: $(ECO11_OUT).odb
+	@grep -h "^R35\|^spares\|^cut\|^nets routed\|^router violations\|^worst\|^tns" $(ECO11_DIR)/eco.log
+
+$(ECO11_OUT).gds: $(ECO11_OUT).odb scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $(ECO11_OUT).def $@ --top $(TOP) --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --layouts $(CELL_GDS) $(SRAM_GDS) \
+	    > $(ECO11_DIR)/gds.log 2>&1 || { tail -20 $(ECO11_DIR)/gds.log; exit 1; }
+
+eco-1.1-gds: $(ECO11_OUT).gds
