@@ -62,7 +62,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP)_1_1.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -171,64 +171,65 @@ routed-picture: $(BUILD)/10_routed.odb
 	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
 
 # SIGN-OFF
-# make signoff builds the frozen database and the IR ECO's from this checkout and signs off both.
-# The ECO takes its hot spots from the frozen database's drop, so the sign-off's power and drop
-# checks of the frozen database run first. The two whole runs then go side by side on half the
-# threads each, while the project's own checks run on both netlists: skew and insertion delay per
-# clock, the gate-level scan, reset and BIST runs and their broken copies, the BIST run's power,
-# and last the IR maps and the ECO's reports. Every part runs even after one has failed, and each
-# whole run's log lies beside its folder (build/signoff/full.log).
+# make signoff builds release 1.0's frozen database and IR ECO from this checkout, the functional
+# ECO of release 1.1 on them, and signs off release 1.1. The IR ECO takes its hot spots from the
+# frozen database's drop, so the sign-off's power and drop checks of the frozen database run first.
+# The whole sign-off of release 1.1 then runs while the project's own checks run on its netlist:
+# skew and insertion delay per clock, the gate-level scan, reset and BIST runs and their broken
+# copies, and the bench runs that failed on release 1.0; the IR maps come last. Every part runs even
+# after one has failed, and the whole run's log lies beside its folder. The release 1.0
+# configurations are not run whole here: their bench and rtl checks would judge the 1.0 netlists
+# against the RTL of rtl/, which is release 1.1's.
 SIGNOFF_OUT ?= build/signoff/full
 IR_BEFORE   := build/signoff/ir_before
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs, to be committed with their record.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed with its record.
 # The release bars compare the figures with that record, so make release runs after it, on the
 # same build, and may not be combined with --record.
 SIGNOFF_ARGS ?=
-HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+# The own checks take four threads beside the whole sign-off.
+SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) - 4 : 1 )))
 CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0
 
+# The Python scripts that the sign-off and view targets run, whose packages python-needs names and
+# imports before any long step. Their own tests run in CI and need pytest besides.
+SIGNOFF_SCRIPTS := scripts/stamp.py scripts/design_files.py scripts/merge_gds.py scripts/ir_hotspots.py \
+                   scripts/ir_map.py scripts/clock_report.py scripts/scan_chains.py scripts/netlist_faults.py \
+                   scripts/check_views.py scripts/abstract_outline.py
+
+.PHONY: python-needs
+python-needs:
+	@$(PYTHON) scripts/python_needs.py $(SIGNOFF_SCRIPTS)
+
 # $(1): configuration, $(2): output folder, $(3): more arguments
-whole_signoff = if signoff run signoff/$(1).toml --out $(2) -j $(HALF_THREADS) $(3) \
+whole_signoff = if signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(3) \
 	    > $(2).log 2>&1; then echo 0; else echo 1; fi > $(2).status
 
-signoff: $(BUILD)/$(TOP).gds
+signoff: python-needs
 	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory gds
 	status=0; \
 	signoff run signoff/$(TOP).toml --only power,ir --out $(IR_BEFORE) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-gds ECO_BEFORE=$(IR_BEFORE) || status=1; \
-	rm -f $(SIGNOFF_OUT).status $(ECO_SIGNOFF).status; \
-	$(call whole_signoff,$(TOP),$(SIGNOFF_OUT),$(SIGNOFF_ARGS)) & \
-	$(call whole_signoff,$(TOP)_eco,$(ECO_SIGNOFF),$(SIGNOFF_ARGS)) & \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
-	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
-	$(MAKE) --no-print-directory bist-power || status=1; \
-	$(MAKE) --no-print-directory clock-report ROUTED=$(ECO_OUT) ROUTED_REPORTS=$(ECO_REPORTS) || status=1; \
-	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO_OUT).v || status=1; \
-	$(MAKE) --no-print-directory gate-faults NETLIST=$(ECO_OUT).v || status=1; \
+	$(MAKE) --no-print-directory eco-gds ECO_BEFORE=$(IR_BEFORE) || exit 1; \
+	$(MAKE) --no-print-directory synth-1.1 eco-1.1-gds || exit 1; \
+	rm -f $(ECO11_SIGNOFF).status; \
+	$(call whole_signoff,$(TOP)_1_1,$(ECO11_SIGNOFF),$(SIGNOFF_ARGS)) & \
+	$(MAKE) --no-print-directory clock-report ROUTED=$(ECO11_OUT) ROUTED_REPORTS=$(ECO11_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO11_OUT).v || status=1; \
+	$(MAKE) --no-print-directory gate-faults NETLIST=$(ECO11_OUT).v || status=1; \
+	$(MAKE) --no-print-directory gate-bench-extra NETLIST=$(ECO11_OUT).v || status=1; \
 	wait; \
-	for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF); do \
-	    tail -1 $$run.log; \
-	    test "$$(cat $$run.status 2>/dev/null)" = 0 || status=1; \
-	done; \
-	$(MAKE) --no-print-directory ir-maps || status=1; \
-	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(ECO_SIGNOFF) ROUTED=$(ECO_OUT) ROUTED_REPORTS=$(ECO_REPORTS) || status=1; \
-	$(MAKE) --no-print-directory eco-reports ECO_BEFORE=$(IR_BEFORE) || status=1; \
+	tail -1 $(ECO11_SIGNOFF).log; \
+	test "$$(cat $(ECO11_SIGNOFF).status 2>/dev/null)" = 0 || status=1; \
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(ECO11_SIGNOFF) ROUTED=$(ECO11_OUT) ROUTED_REPORTS=$(ECO11_REPORTS) || status=1; \
 	exit $$status
 
 # RELEASE
-# Both databases under the release bars, side by side, in folders of their own.
-release:
+# Release 1.1 under the release bars, in a folder of its own, on the build of make signoff.
+release: python-needs
 	@mkdir -p build/signoff
-	status=0; \
-	$(call whole_signoff,$(TOP),build/signoff/release,--release) & \
-	$(call whole_signoff,$(TOP)_eco,build/signoff/release_eco,--release) & \
-	wait; \
-	for run in build/signoff/release build/signoff/release_eco; do \
-	    tail -1 $$run.log; \
-	    test "$$(cat $$run.status 2>/dev/null)" = 0 || status=1; \
-	done; \
-	exit $$status
+	signoff run signoff/$(TOP)_1_1.toml --out build/signoff/release_1_1_bars -j $(THREADS) --release \
+	    > build/signoff/release_1_1_bars.log 2>&1 || { tail -5 build/signoff/release_1_1_bars.log; exit 1; }
+	tail -1 build/signoff/release_1_1_bars.log
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
 # the worst pin, the L's inner corner and the lower band's east end.
@@ -250,7 +251,6 @@ clock-report: $(ROUTED).odb
 	    || { tail -20 $(ROUTED_REPORTS)/clock_arrivals.log; exit 1; }
 	$(PYTHON) scripts/clock_report.py $(ROUTED_REPORTS)/clock_arrivals.txt $(CLOCK_TARGETS) \
 	    | tee $(ROUTED_REPORTS)/clock_report.txt
-	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_clock_report.py
 
 # JUDGING A PLACEMENT
 # A global route of the placed design gives the congestion map; the layout picture and the count
