@@ -283,9 +283,12 @@ $(BENCH_UNITS:%=bench-units-%): bench-units-%:
 	exit $$status
 
 # The planner port rules on broken handshakes: the mbist run must fail with each rule's message.
+# The pixel port's bound, one pix_clk edge early, must fail mbist_pulse, whose first BIST entry
+# leaves pix_tready high at the last edge that the interface allows.
 planner_fault_message_withdraw := plan_out offer [0-9a-f]* withdrawn or changed before it was taken
 planner_fault_message_ready    := plan_in_ready high during memory BIST
 planner_fault_message_offer    := new plan_out offer [0-9a-f]* during memory BIST
+pixel_fault_message            := pix_tready high at pix_clk edge 4 after mbist_en rose
 
 bench-faults:
 	@mkdir -p $(BENCH_DIR)/faults
@@ -304,15 +307,21 @@ bench-faults:
 	        echo "planner fault $$fault: failed without '$$message'"; grep -m3 ERROR $$log; status=1; \
 	    else echo "planner fault $$fault fails as expected: $$(grep -m1 "ERROR $$message" $$log)"; fi; \
 	done; \
+	log=$(BENCH_DIR)/faults/pixel_close.log; \
+	$(call bench_run,$$log,$(RTL_FILES),+define+PIXEL_CLOSE_TIGHT +test=mbist_pulse) || true; \
+	if [ "$$(tail -1 $$log)" = "BENCH PASS" ] || ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pixel close one edge early: the bench passed"; status=1; \
+	elif ! grep -q "ERROR $(pixel_fault_message)" $$log; then \
+	    echo "pixel close one edge early: failed without '$(pixel_fault_message)'"; grep -m3 ERROR $$log; status=1; \
+	else echo "pixel close one edge early fails as expected: $$(grep -m1 "ERROR $(pixel_fault_message)" $$log)"; fi; \
 	exit $$status
 
-# Runs that fail on the current RTL and stay listed until it or the interface changes: STATUS read
-# in the cycle after the BIST exit (R35), and the pixel port held to the interface's five cycles
-# after mbist_en rises (R39).
+# A run that fails on the current RTL and stays listed until it changes: STATUS read in the cycle
+# after the BIST exit (R35).
 bench-extra:
 	@mkdir -p $(BENCH_DIR)/extra
 	@status=0; \
-	for args in +test=mbist_status "+test=mbist_pulse +pixel_close_exact"; do \
+	for args in +test=mbist_status; do \
 	    log=$(BENCH_DIR)/extra/$$(echo $$args | tr -d '+' | tr ' =' '__').log; \
 	    $(call bench_run,$$log,$(RTL_FILES),$$args) || true; \
 	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "$$args: pass"; \

@@ -247,7 +247,7 @@ Events reach the register domain through a return-to-zero handshake, so each com
 Test port
 ---------
 
-`mbist_en` is a level. It is synchronized into `clk_core`, so the data ports close within five `clk_core` cycles of its rise, and from then on accept nothing while it is high. BIST starts as soon as the pass sequencer is idle. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` is high with it if any wrapper saw a mismatch. Both stay until `mbist_en` falls, and both are low in functional operation. On exit the reference, the band and the history are invalid.
+`mbist_en` is a level. It is synchronized into `clk_core`, so the planner ports close within five `clk_core` cycles of its rise, and from then on accept nothing while it is high. The pixel port learns of BIST through a second synchronizer, on `pix_clk`, so its bound is counted in rising `pix_clk` edges after the rise of `mbist_en`: a beat can be accepted at the first four edges and at none from the fifth on while `mbist_en` stays high. The core raises the pixel hold at most three `clk_core` cycles (28.3 ns) after the rise, a missed first sample included. With a `pix_clk` period of 20 ns or more the third edge comes at least 40 ns after the rise, which leaves 11.7 ns for the hold's clock-to-output and setup, so the third edge catches the hold at the latest, even when the second misses it, and `pix_tready` is low after the fourth. BIST starts as soon as the pass sequencer is idle. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` is high with it if any wrapper saw a mismatch. Both stay until `mbist_en` falls, and both are low in functional operation. On exit the reference, the band and the history are invalid.
 
 Resets
 ------

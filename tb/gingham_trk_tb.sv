@@ -433,11 +433,6 @@ module gingham_trk_tb;
         axil_reset_edges = axil_sync2 ? 0 : axil_reset_edges + 1;
     end
 
-    // The hold reaches the pixel side through a synchronizer on pix_clk, so the pixel port is judged
-    // from 3.5 core and four pixel cycles after mbist_en rises. +pixel_close_exact judges it from
-    // five core cycles, as the interface states for every data port.
-    bit pixel_close_exact;
-
     always @(posedge pix_clk) begin
         if (judge_pix) begin
             if ($isunknown(pix_tready))
@@ -446,11 +441,52 @@ module gingham_trk_tb;
                 fail("pix_tready high while the pixel side is in reset");
             if (!core_sync2 && $realtime > core_reset_since + 4.0 * pix_period_ns && pix_tready)
                 fail("pix_tready high while the core is in reset");
-            if (pixel_close_exact ? mbist_en && $realtime > mbist_rise_time + 5.0 * period_ns
-                                  : mbist_sync2 && $realtime > mbist_rise_time + 3.5 * period_ns + 4.0 * pix_period_ns)
-                if (pix_tready)
-                    fail($sformatf("pix_tready high during memory BIST, %0.2f clk_core cycles after mbist_en rose",
-                                   ($realtime - mbist_rise_time) / period_ns));
+        end
+    end
+
+    // PIXEL PORT AT BIST ENTRY
+    // The hold passes two synchronizers, on clk_core and then on pix_clk, so the pixel port is judged
+    // in rising pix_clk edges after each rise of mbist_en: a beat may be taken at the first four and
+    // never from the fifth on while mbist_en stays high. Each rise reports pix_tready at its first
+    // five edges.
+`ifdef PIXEL_CLOSE_TIGHT
+    localparam int PIXEL_OPEN_EDGES = 3;    // one edge short of the interface, for make bench-faults
+`else
+    localparam int PIXEL_OPEN_EDGES = 4;
+`endif
+    localparam int PIXEL_REPORT_EDGES = 5;
+    realtime pixel_counted_rise;
+    real     mbist_rise_core_phase;
+    real     mbist_rise_pix_phase;
+    int      pixel_edges;                   // rising pix_clk edges since mbist_en rose
+    int      pixel_last_open;               // the last of them with pix_tready high
+    string   pixel_trace;
+
+    always @(posedge mbist_en) begin
+        mbist_rise_core_phase = ($realtime - core_rise_time) / period_ns;
+        mbist_rise_pix_phase = ($realtime - pix_rise_time) / pix_period_ns;
+    end
+
+    always @(posedge pix_clk) begin
+        if (mbist_en && $realtime > mbist_rise_time) begin
+            if (pixel_counted_rise != mbist_rise_time) begin
+                pixel_counted_rise = mbist_rise_time;
+                pixel_edges = 0;
+                pixel_last_open = 0;
+                pixel_trace = "";
+            end
+            pixel_edges++;
+            if (pix_tready === 1'b1)
+                pixel_last_open = pixel_edges;
+            if (pixel_edges <= PIXEL_REPORT_EDGES)
+                pixel_trace = {pixel_trace, pix_tready === 1'b1 ? "1" : "0"};
+            if (pixel_edges == PIXEL_REPORT_EDGES)
+                note($sformatf("mbist_en rose at %0.1f ns (clk_core phase %0.2f, pix_clk phase %0.2f): pix_tready %s at edges 1 to %0d, last high at edge %0d",
+                               mbist_rise_time, mbist_rise_core_phase, mbist_rise_pix_phase, pixel_trace,
+                               PIXEL_REPORT_EDGES, pixel_last_open));
+            if (judge_pix && pixel_edges > PIXEL_OPEN_EDGES && pix_tready)
+                fail($sformatf("pix_tready high at pix_clk edge %0d after mbist_en rose, %0.2f clk_core cycles after it",
+                               pixel_edges, ($realtime - mbist_rise_time) / period_ns));
         end
     end
 
@@ -1591,6 +1627,21 @@ module gingham_trk_tb;
         wait_strip();
     endtask
 
+    // The hold reaches the core almost three clk_core cycles after a rise just past a clk_core edge.
+    // With the next pix_clk edge 1.5 to 5.5 ns after that edge, the second pix_clk edge comes before
+    // the hold and the third catches it, the latest that the pixel port allows, so pix_tready stays
+    // high at the fourth edge.
+    task automatic raise_mbist_en_late_for_pixels();
+        realtime lead;
+        do begin
+            @(posedge clk_core);
+            lead = pix_rise_time + pix_period_ns - $realtime;
+        end while (lead < 1.5 || lead > 5.5);
+        #(0.05 * period_ns);
+        mbist_en = 1'b1;
+        note($sformatf("mbist_en raised %0.2f ns before a pix_clk edge", lead - 0.05 * period_ns));
+    endtask
+
     // SHORT MBIST_EN PULSES
     // mbist_en falls for a few cycles and rises again before the block has left BIST. The port rules
     // hold from five cycles after every rise, so the ports must not open in between.
@@ -1600,9 +1651,7 @@ module gingham_trk_tb;
         set_enable(1'b1);
         send_frame(0);
         wait_lines_sent(8);
-        @(posedge clk_core);
-        #(0.37 * period_ns);
-        mbist_en = 1'b1;
+        raise_mbist_en_late_for_pixels();
         settle_reg(REG_STATUS, STATUS_MBIST_ACTIVE, STATUS_MBIST_ACTIVE, 20000, "STATUS.MBIST_ACTIVE before the pulses");
         for (int low = 2; low <= 8; low += 3) begin
             wait_core(200);
@@ -2277,6 +2326,12 @@ module gingham_trk_tb;
         axil_reset_edges = 0;
         core_reset_since = 0.0;
         mbist_rise_time = 0.0;
+        pixel_counted_rise = -1.0;
+        mbist_rise_core_phase = 0.0;
+        mbist_rise_pix_phase = 0.0;
+        pixel_edges = 0;
+        pixel_last_open = 0;
+        pixel_trace = "";
         pix_rst_fall_time = -1.0;
         poller_on = 1'b0;
         late_enable = 1'b0;
@@ -2288,7 +2343,6 @@ module gingham_trk_tb;
         n_bfly = 2;
         for (int k = 0; k < 8; k++)
             strip_last_cycle[k] = -1;
-        pixel_close_exact = $test$plusargs("pixel_close_exact");
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         note($sformatf("+test=%s, clk_core period %0.3f ns", test_name, period_ns));
