@@ -260,7 +260,7 @@ bench_models = -f tests/gate/kit_models.f $(GATE_SRAM)
 # $(1): log, $(2): RTL files, $(3): plusargs
 bench_run = $(BENCH_SIM) $(bench_models) $(2) tb/gingham_trk_tb.sv $(3) > $(1) 2>&1
 
-.PHONY: bench-units $(BENCH_UNITS:%=bench-units-%) bench-faults bench-extra
+.PHONY: bench-units $(BENCH_UNITS:%=bench-units-%) bench-faults bench-status
 
 # Every sign-off run with another butterfly count, which the ID register reports to the bench.
 bench-units:
@@ -316,18 +316,14 @@ bench-faults:
 	else echo "pixel close one edge early fails as expected: $$(grep -m1 "ERROR $(pixel_fault_message)" $$log)"; fi; \
 	exit $$status
 
-# A run that fails on the current RTL and stays listed until it changes: STATUS read in the cycle
-# after the BIST exit (R35).
-bench-extra:
-	@mkdir -p $(BENCH_DIR)/extra
-	@status=0; \
-	for args in +test=mbist_status; do \
-	    log=$(BENCH_DIR)/extra/$$(echo $$args | tr -d '+' | tr ' =' '__').log; \
-	    $(call bench_run,$$log,$(RTL_FILES),$$args) || true; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "$$args: pass"; \
-	    else echo "$$args: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; status=1; fi; \
-	done; \
-	exit $$status
+# STATUS read back to back across BIST exits (R35). The sign-off takes at most twelve bench runs,
+# so this thirteenth runs here.
+bench-status:
+	@mkdir -p $(BENCH_DIR)/status
+	@log=$(BENCH_DIR)/status/mbist_status.log; \
+	$(call bench_run,$$log,$(RTL_FILES),+test=mbist_status) || true; \
+	if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "mbist_status: pass"; \
+	else echo "mbist_status: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; exit 1; fi
 
 # MUTANT PROOFS
 # Survivors whose ports never differ in the bench are each proved equal to the design, or shown a
