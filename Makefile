@@ -374,7 +374,7 @@ gate_files = -f tests/gate/kit_models.f $(1) $(NETLIST)
 # $(1): log, $(2): the line that a passing bench prints last
 gate_verdict = tail -3 $(1); grep -q "^$(2)" $(1)
 
-.PHONY: gate-checks gate-netlist scan-sim x-check mbist-gate gate-faults
+.PHONY: gate-checks gate-netlist scan-sim x-check mbist-gate gate-faults gate-bench-extra
 gate-checks: scan-sim x-check mbist-gate
 
 gate-netlist:
@@ -419,6 +419,21 @@ mbist-gate: gate-netlist
 	    +stuck_ref=2 +stuck_address=511 +stuck_bit=63 +stuck_value=0 +expect_flags=400 \
 	    > $(GATE_RUN)/mbist_stuck_ref.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_ref.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_ref.log,GATE PASS)
+
+# The top testbench's runs that matter on a netlist beyond the sign-off's own: STATUS across BIST
+# exits (R35), which the sign-off's list has no room for, and the pixel port held to its bound at
+# BIST entry.
+GATE_BENCH_RUNS := mbist_status mbist_pulse
+
+gate-bench-extra: gate-netlist
+	@status=0; \
+	for run in $(GATE_BENCH_RUNS); do \
+	    log=$(GATE_RUN)/bench_$$run.log; \
+	    $(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv +test=$$run > $$log 2>&1 || true; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "gate $$run: pass"; \
+	    else echo "gate $$run: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; status=1; fi; \
+	done; \
+	exit $$status
 
 # BIST AND VIRUS POWER
 # The top testbench's BIST and power-virus runs on the routed netlist, each dumped over its own
