@@ -325,6 +325,26 @@ bench-status:
 	if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "mbist_status: pass"; \
 	else echo "mbist_status: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; exit 1; fi
 
+# Checkers bound into the block, over the twelve sign-off runs, which all have idle stretches: the
+# window's gated clock must not rise in a cycle where the window is idle. A run passes with BENCH
+# PASS last and the checker's report of idle cycles counted with no edge among them.
+BENCH_CHECKERS := tests/rtl/window_clock_check.sv
+
+.PHONY: bench-checkers
+bench-checkers:
+	@mkdir -p $(BENCH_DIR)/checkers
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/checkers/$$run.log; \
+	    $(call bench_run,$$log,$(RTL_FILES) $(BENCH_CHECKERS),+test=$$run) || true; \
+	    window="$$(grep -h "^WINDOW CLOCK" $$log || true)"; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] \
+	       && echo "$$window" | grep -q "^WINDOW CLOCK idle cycles [1-9][0-9]* edges 0,"; then \
+	        echo "$$run: pass, $$window"; \
+	    else echo "$$run: FAIL ($$(grep -m1 ERROR $$log || echo "$${window:-no window clock report}"))"; status=1; fi; \
+	done; \
+	exit $$status
+
 # MUTANT PROOFS
 # Survivors whose ports never differ in the bench are each proved equal to the design, or shown a
 # difference, by the equivalence checker: the mutant's patch from tests/mutants is applied to a
@@ -350,6 +370,28 @@ $(MUTANTS_TO_PROVE:%=mutant-proof-%): mutant-proof-%: tests/mutants/%.patch
 	    || { tail -20 $(MUTANT_DIR)/$*/synth.log; exit 1; }
 	$(MUTANT_EQUIVALENCE) $(MUTANT_DIR)/$*/synth/$(TOP).v $(MUTANT_DIR)/$*/synth/stages $(MUTANT_DIR)/$*/equivalence \
 	    $(RTL_FILES) | tee $(MUTANT_DIR)/$*/verdict.txt
+
+# The survivors under the bound checkers: the patch is applied to a copy of the RTL, and the run
+# must fail with the checker's message.
+MUTANT_BENCHES          := 16
+mutant_bench_run_16     := workload
+mutant_bench_message_16 := window clock: the gated clock rose in a cycle where the window is idle
+
+.PHONY: mutant-benches $(MUTANT_BENCHES:%=mutant-bench-%)
+mutant-benches: $(MUTANT_BENCHES:%=mutant-bench-%)
+
+$(MUTANT_BENCHES:%=mutant-bench-%): mutant-bench-%: tests/mutants/%.patch
+	rm -rf $(MUTANT_DIR)/$*/bench
+	mkdir -p $(MUTANT_DIR)/$*/bench/rtl
+	cp --parents $(RTL_FILES) $(MUTANT_DIR)/$*/bench/rtl
+	patch -s -d $(MUTANT_DIR)/$*/bench/rtl -p1 < tests/mutants/$*.patch
+	@log=$(MUTANT_DIR)/$*/bench/$(mutant_bench_run_$*).log; \
+	$(call bench_run,$$log,$(addprefix $(MUTANT_DIR)/$*/bench/rtl/,$(RTL_FILES)) $(BENCH_CHECKERS),+test=$(mutant_bench_run_$*)) || true; \
+	if [ "$$(tail -1 $$log)" = "BENCH PASS" ] || ! grep -q "BENCH FAIL" $$log; then \
+	    echo "mutant $*: $(mutant_bench_run_$*) passed"; exit 1; \
+	elif ! grep -q "ERROR $(mutant_bench_message_$*)" $$log; then \
+	    echo "mutant $*: $(mutant_bench_run_$*) failed without '$(mutant_bench_message_$*)'"; grep -m3 ERROR $$log; exit 1; \
+	else echo "mutant $* caught: $$(grep -m1 "ERROR $(mutant_bench_message_$*)" $$log)"; fi
 
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early

@@ -269,6 +269,7 @@ Clocks, resets and modes
 - `test_mode` bypasses the reset synchronizers for scan.
 - A reset of one domain clears only that domain. A register-domain reset in mid-strip takes effect at the next strip start, with tracking then off by the reset value. The pixel FIFO is cleared on both sides when either side resets.
 - No port accepts a transfer while the logic behind it is in reset: `pix_tready` is low while the pixel or core domain is in reset, the AXI4-Lite ready signals while the register domain is, `plan_in_ready` and `plan_out_valid` while the core is.
+- The window's registers take a gated clock, which is enabled in a cycle with a pixel beat, a strip clear, a mean pass (its start, its run or its done cycle) or a first row pass, and while the core is in reset. Outside scan shift the window's gated clock must not rise in any other cycle.
 
 Modes:
 

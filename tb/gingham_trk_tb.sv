@@ -1405,6 +1405,8 @@ module gingham_trk_tb;
         $finish;
     endtask
 
+    event run_ending;                       // checkers bound into the block report on it
+
     task automatic finish_run();
         logic [31:0] data;
         if (errors == 0 && records_done < record_count) begin
@@ -1418,6 +1420,8 @@ module gingham_trk_tb;
             check(data == 32'(strip_count), $sformatf("STRIP_COUNT %0d at the end, expected %0d", data, strip_count));
             drain_planner();
         end
+        -> run_ending;
+        @(negedge clk_core);
         note($sformatf("%0d checks, %0d errors", checks, errors));
         if (errors == 0) begin
             $display("BENCH PASS");
