@@ -326,9 +326,11 @@ bench-status:
 	else echo "mbist_status: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; exit 1; fi
 
 # Checkers bound into the block, over the twelve sign-off runs, which all have idle stretches: the
-# window's gated clock must not rise in a cycle where the window is idle. A run passes with BENCH
-# PASS last and the checker's report of idle cycles counted with no edge among them.
-BENCH_CHECKERS := tests/rtl/window_clock_check.sv
+# window's gated clock must not rise in a cycle where the window is idle, and every SRAM enable must
+# be one that a request to the crossbar names, which also counts the product pass's reads of each
+# bank of B1. A run passes with BENCH PASS last and both reports, idle cycles counted with no edge
+# among them and access cycles counted with no error.
+BENCH_CHECKERS := tests/rtl/window_clock_check.sv tests/rtl/xbar_access_check.sv
 
 .PHONY: bench-checkers
 bench-checkers:
@@ -338,10 +340,12 @@ bench-checkers:
 	    log=$(BENCH_DIR)/checkers/$$run.log; \
 	    $(call bench_run,$$log,$(RTL_FILES) $(BENCH_CHECKERS),+test=$$run) || true; \
 	    window="$$(grep -h "^WINDOW CLOCK" $$log || true)"; \
+	    access="$$(grep -h "^XBAR ACCESS" $$log || true)"; \
 	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] \
-	       && echo "$$window" | grep -q "^WINDOW CLOCK idle cycles [1-9][0-9]* edges 0,"; then \
-	        echo "$$run: pass, $$window"; \
-	    else echo "$$run: FAIL ($$(grep -m1 ERROR $$log || echo "$${window:-no window clock report}"))"; status=1; fi; \
+	       && echo "$$window" | grep -q "^WINDOW CLOCK idle cycles [1-9][0-9]* edges 0," \
+	       && echo "$$access" | grep -q "^XBAR ACCESS cycles [1-9][0-9]* errors 0,"; then \
+	        echo "$$run: pass, $$window; $$access"; \
+	    else echo "$$run: FAIL ($$(grep -m1 ERROR $$log || echo "reports '$$window' '$$access'"))"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -373,9 +377,11 @@ $(MUTANTS_TO_PROVE:%=mutant-proof-%): mutant-proof-%: tests/mutants/%.patch
 
 # The survivors under the bound checkers: the patch is applied to a copy of the RTL, and the run
 # must fail with the checker's message.
-MUTANT_BENCHES          := 16
+MUTANT_BENCHES          := 16 96
 mutant_bench_run_16     := workload
 mutant_bench_message_16 := window clock: the gated clock rose in a cycle where the window is idle
+mutant_bench_run_96     := workload
+mutant_bench_message_96 := xbar access: spectrum SRAMs enabled 11000010
 
 .PHONY: mutant-benches $(MUTANT_BENCHES:%=mutant-bench-%)
 mutant-benches: $(MUTANT_BENCHES:%=mutant-bench-%)

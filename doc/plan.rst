@@ -62,6 +62,8 @@ Every radix-2 stage pairs two addresses that differ in one bit `s`. For `s >= 1`
 
 Strip pixels are written into S0 as they arrive, eight pixels a word, at bank `col[6]` and SRAM address `{row[3:0], col[5:3]}` (strip row 0 to 15), pixel `col[2:0]` in bits `8*col[2:0] + 7 : 8*col[2:0]`. The reference frame is stored in the four reference SRAMs at bank `line[1:0]`, address `{line[6:2], col[6:3]}`, eight pixels a word in the same byte order.
 
+An SRAM is enabled only in a cycle that reads or writes one of its words for a pass, a pixel store or the peak's read-back. The product pass therefore reads one SRAM of S0 and one of B1 in a cycle, both in the bank of the word.
+
 Transforms
 ~~~~~~~~~~
 
