@@ -1631,10 +1631,10 @@ module gingham_trk_tb;
         wait_strip();
     endtask
 
-    // The hold reaches the core almost three clk_core cycles after a rise just past a clk_core edge.
-    // With the next pix_clk edge 1.5 to 5.5 ns after that edge, the second pix_clk edge comes before
-    // the hold and the third catches it, the latest that the pixel port allows, so pix_tready stays
-    // high at the fourth edge.
+    // A rise just after a clk_core edge sets the core's pixel hold almost three clk_core cycles later.
+    // With the next pix_clk edge 1.5 to 5.5 ns after that clk_core edge, the second pix_clk edge comes
+    // before the hold and the third catches it, the latest that the interface allows, so pix_tready
+    // stays high at the fourth edge.
     task automatic raise_mbist_en_late_for_pixels();
         realtime lead;
         do begin
@@ -1648,7 +1648,7 @@ module gingham_trk_tb;
 
     // SHORT MBIST_EN PULSES
     // mbist_en falls for a few cycles and rises again before the block has left BIST. The port rules
-    // hold from five cycles after every rise, so the ports must not open in between.
+    // hold after every rise, so the ports must not open in between.
     task automatic test_mbist_pulse();
         logic [31:0] data;
         axi_write(REG_IRQ_ENABLE, 32'h7);
