@@ -298,7 +298,7 @@ bench_models = -f tests/gate/kit_models.f $(GATE_SRAM)
 # $(1): log, $(2): RTL files, $(3): plusargs
 bench_run = $(BENCH_SIM) $(bench_models) $(2) tb/gingham_trk_tb.sv $(3) > $(1) 2>&1
 
-.PHONY: bench-units $(BENCH_UNITS:%=bench-units-%) bench-faults bench-extra
+.PHONY: bench-units $(BENCH_UNITS:%=bench-units-%) bench-faults bench-status
 
 # Every sign-off run with another butterfly count, which the ID register reports to the bench.
 bench-units:
@@ -321,9 +321,12 @@ $(BENCH_UNITS:%=bench-units-%): bench-units-%:
 	exit $$status
 
 # The planner port rules on broken handshakes: the mbist run must fail with each rule's message.
+# The pixel port's bound, one pix_clk edge early, must fail mbist_pulse, whose first BIST entry
+# leaves pix_tready high at the last edge that the interface allows.
 planner_fault_message_withdraw := plan_out offer [0-9a-f]* withdrawn or changed before it was taken
 planner_fault_message_ready    := plan_in_ready high during memory BIST
 planner_fault_message_offer    := new plan_out offer [0-9a-f]* during memory BIST
+pixel_fault_message            := pix_tready high at pix_clk edge 4 after mbist_en rose
 
 bench-faults:
 	@mkdir -p $(BENCH_DIR)/faults
@@ -342,19 +345,45 @@ bench-faults:
 	        echo "planner fault $$fault: failed without '$$message'"; grep -m3 ERROR $$log; status=1; \
 	    else echo "planner fault $$fault fails as expected: $$(grep -m1 "ERROR $$message" $$log)"; fi; \
 	done; \
+	log=$(BENCH_DIR)/faults/pixel_close.log; \
+	$(call bench_run,$$log,$(RTL_FILES),+define+PIXEL_CLOSE_TIGHT +test=mbist_pulse) || true; \
+	if [ "$$(tail -1 $$log)" = "BENCH PASS" ] || ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pixel close one edge early: the bench passed"; status=1; \
+	elif ! grep -q "ERROR $(pixel_fault_message)" $$log; then \
+	    echo "pixel close one edge early: failed without '$(pixel_fault_message)'"; grep -m3 ERROR $$log; status=1; \
+	else echo "pixel close one edge early fails as expected: $$(grep -m1 "ERROR $(pixel_fault_message)" $$log)"; fi; \
 	exit $$status
 
-# Runs that fail on the current RTL and stay listed until it or the interface changes: STATUS read
-# in the cycle after the BIST exit (R35), and the pixel port held to the interface's five cycles
-# after mbist_en rises (R39).
-bench-extra:
-	@mkdir -p $(BENCH_DIR)/extra
+# STATUS read back to back across BIST exits (R35). The sign-off takes at most twelve bench runs,
+# so this thirteenth runs here.
+bench-status:
+	@mkdir -p $(BENCH_DIR)/status
+	@log=$(BENCH_DIR)/status/mbist_status.log; \
+	$(call bench_run,$$log,$(RTL_FILES),+test=mbist_status) || true; \
+	if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "mbist_status: pass"; \
+	else echo "mbist_status: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; exit 1; fi
+
+# Checkers bound into the block, over the twelve sign-off runs, which all have idle stretches: the
+# window's gated clock must not rise in a cycle where the window is idle, and every SRAM enable must
+# be one that a request to the crossbar names, which also counts the product pass's reads of each
+# bank of B1. A run passes with BENCH PASS last and both reports, idle cycles counted with no edge
+# among them and access cycles counted with no error.
+BENCH_CHECKERS := tests/rtl/window_clock_check.sv tests/rtl/xbar_access_check.sv
+
+.PHONY: bench-checkers
+bench-checkers:
+	@mkdir -p $(BENCH_DIR)/checkers
 	@status=0; \
-	for args in +test=mbist_status "+test=mbist_pulse +pixel_close_exact"; do \
-	    log=$(BENCH_DIR)/extra/$$(echo $$args | tr -d '+' | tr ' =' '__').log; \
-	    $(call bench_run,$$log,$(RTL_FILES),$$args) || true; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "$$args: pass"; \
-	    else echo "$$args: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; status=1; fi; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/checkers/$$run.log; \
+	    $(call bench_run,$$log,$(RTL_FILES) $(BENCH_CHECKERS),+test=$$run) || true; \
+	    window="$$(grep -h "^WINDOW CLOCK" $$log || true)"; \
+	    access="$$(grep -h "^XBAR ACCESS" $$log || true)"; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] \
+	       && echo "$$window" | grep -q "^WINDOW CLOCK idle cycles [1-9][0-9]* edges 0," \
+	       && echo "$$access" | grep -q "^XBAR ACCESS cycles [1-9][0-9]* errors 0,"; then \
+	        echo "$$run: pass, $$window; $$access"; \
+	    else echo "$$run: FAIL ($$(grep -m1 ERROR $$log || echo "reports '$$window' '$$access'"))"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -384,6 +413,30 @@ $(MUTANTS_TO_PROVE:%=mutant-proof-%): mutant-proof-%: tests/mutants/%.patch
 	$(MUTANT_EQUIVALENCE) $(MUTANT_DIR)/$*/synth/$(TOP).v $(MUTANT_DIR)/$*/synth/stages $(MUTANT_DIR)/$*/equivalence \
 	    $(RTL_FILES) | tee $(MUTANT_DIR)/$*/verdict.txt
 
+# The survivors under the bound checkers: the patch is applied to a copy of the RTL, and the run
+# must fail with the checker's message.
+MUTANT_BENCHES          := 16 96
+mutant_bench_run_16     := workload
+mutant_bench_message_16 := window clock: the gated clock rose in a cycle where the window is idle
+mutant_bench_run_96     := workload
+mutant_bench_message_96 := xbar access: spectrum SRAMs enabled 11000010
+
+.PHONY: mutant-benches $(MUTANT_BENCHES:%=mutant-bench-%)
+mutant-benches: $(MUTANT_BENCHES:%=mutant-bench-%)
+
+$(MUTANT_BENCHES:%=mutant-bench-%): mutant-bench-%: tests/mutants/%.patch
+	rm -rf $(MUTANT_DIR)/$*/bench
+	mkdir -p $(MUTANT_DIR)/$*/bench/rtl
+	cp --parents $(RTL_FILES) $(MUTANT_DIR)/$*/bench/rtl
+	patch -s -d $(MUTANT_DIR)/$*/bench/rtl -p1 < tests/mutants/$*.patch
+	@log=$(MUTANT_DIR)/$*/bench/$(mutant_bench_run_$*).log; \
+	$(call bench_run,$$log,$(addprefix $(MUTANT_DIR)/$*/bench/rtl/,$(RTL_FILES)) $(BENCH_CHECKERS),+test=$(mutant_bench_run_$*)) || true; \
+	if [ "$$(tail -1 $$log)" = "BENCH PASS" ] || ! grep -q "BENCH FAIL" $$log; then \
+	    echo "mutant $*: $(mutant_bench_run_$*) passed"; exit 1; \
+	elif ! grep -q "ERROR $(mutant_bench_message_$*)" $$log; then \
+	    echo "mutant $*: $(mutant_bench_run_$*) failed without '$(mutant_bench_message_$*)'"; grep -m3 ERROR $$log; exit 1; \
+	else echo "mutant $* caught: $$(grep -m1 "ERROR $(mutant_bench_message_$*)" $$log)"; fi
+
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early
 
@@ -407,7 +460,7 @@ gate_files = -f tests/gate/kit_models.f $(1) $(NETLIST)
 # $(1): log, $(2): the line that a passing bench prints last
 gate_verdict = tail -3 $(1); grep -q "^$(2)" $(1)
 
-.PHONY: gate-checks gate-netlist scan-sim x-check mbist-gate gate-faults
+.PHONY: gate-checks gate-netlist scan-sim x-check mbist-gate gate-faults gate-bench-extra
 gate-checks: scan-sim x-check mbist-gate
 
 gate-netlist:
@@ -452,6 +505,21 @@ mbist-gate: gate-netlist
 	    +stuck_ref=2 +stuck_address=511 +stuck_bit=63 +stuck_value=0 +expect_flags=400 \
 	    > $(GATE_RUN)/mbist_stuck_ref.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_ref.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_ref.log,GATE PASS)
+
+# The top testbench's runs that matter on a netlist beyond the sign-off's own: STATUS across BIST
+# exits (R35), which the sign-off's list has no room for, and the pixel port held to its bound at
+# BIST entry.
+GATE_BENCH_RUNS := mbist_status mbist_pulse
+
+gate-bench-extra: gate-netlist
+	@status=0; \
+	for run in $(GATE_BENCH_RUNS); do \
+	    log=$(GATE_RUN)/bench_$$run.log; \
+	    $(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv +test=$$run > $$log 2>&1 || true; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "gate $$run: pass"; \
+	    else echo "gate $$run: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; status=1; fi; \
+	done; \
+	exit $$status
 
 # BIST AND VIRUS POWER
 # The top testbench's BIST and power-virus runs on the routed netlist, each dumped over its own

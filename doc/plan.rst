@@ -62,6 +62,8 @@ Every radix-2 stage pairs two addresses that differ in one bit `s`. For `s >= 1`
 
 Strip pixels are written into S0 as they arrive, eight pixels a word, at bank `col[6]` and SRAM address `{row[3:0], col[5:3]}` (strip row 0 to 15), pixel `col[2:0]` in bits `8*col[2:0] + 7 : 8*col[2:0]`. The reference frame is stored in the four reference SRAMs at bank `line[1:0]`, address `{line[6:2], col[6:3]}`, eight pixels a word in the same byte order.
 
+An SRAM is enabled only in a cycle that reads or writes one of its words for a pass, a pixel store or the peak's read-back. The product pass therefore reads one SRAM of S0 and one of B1 in a cycle, both in the bank of the word.
+
 Transforms
 ~~~~~~~~~~
 
@@ -269,6 +271,7 @@ Clocks, resets and modes
 - `test_mode` bypasses the reset synchronizers for scan.
 - A reset of one domain clears only that domain. A register-domain reset in mid-strip takes effect at the next strip start, with tracking then off by the reset value. The pixel FIFO is cleared on both sides when either side resets.
 - No port accepts a transfer while the logic behind it is in reset: `pix_tready` is low while the pixel or core domain is in reset, the AXI4-Lite ready signals while the register domain is, `plan_in_ready` and `plan_out_valid` while the core is.
+- The window's registers take a gated clock, which is enabled in a cycle with a pixel beat, a strip clear, a mean pass (its start, its run or its done cycle) or a first row pass, and while the core is in reset. Outside scan shift the window's gated clock must not rise in any other cycle.
 
 Modes:
 
