@@ -600,7 +600,8 @@ virus-duty:
 # BROKEN INPUTS
 # Each check runs on a broken copy under build/gate/fault and must fail with the expected message:
 # a chain one flop shorter than its list, a chain that ends on a synchronizer's first stage, the
-# interrupt register's D left undriven, and a stuck SRAM cell under the fault-free BIST runs.
+# interrupt register's D left undriven, a spare flop's D left untied (in a netlist with spares), and
+# a stuck SRAM cell under the fault-free BIST runs.
 FAULT_DIR := build/gate/fault
 
 # $(1): target and settings, $(2): log folder, $(3): log, $(4): text that the log must hold
@@ -619,6 +620,11 @@ gate-faults: gate-netlist
 	$(PYTHON) scripts/netlist_faults.py open-input $(NETLIST) $(SCAN_CHAINS) $(FAULT_DIR)/open_irq.v \
 	    --instance 'u_regs.irq_q$$_DFF_P_' --pin D
 	@$(call expect_failure,x-check NETLIST=$(FAULT_DIR)/open_irq.v,$(FAULT_DIR)/open_irq,x_check.log,irq is unknown after reset)
+	@if grep -q "spare_00_10 " $(NETLIST); then \
+	    $(PYTHON) scripts/netlist_faults.py open-input $(NETLIST) $(SCAN_CHAINS) $(FAULT_DIR)/open_spare.v \
+	        --instance spare_00_10 --pin D && \
+	    $(call expect_failure,scan-sim NETLIST=$(FAULT_DIR)/open_spare.v,$(FAULT_DIR)/open_spare,scan_chains.log,spare flop spare_00_10: D is not tied); \
+	else echo "no spare flop spare_00_10 in $(NETLIST): the spare check's broken copy is left out"; fi
 	@$(call expect_failure,mbist-gate GATE_SRAM=tests/gate/sram_stuck_bit.v GATE_FAULT='+stuck_spec=2 +stuck_address=17 +stuck_bit=5 +stuck_value=1',$(FAULT_DIR)/stuck_sram,mbist.log,mbist_fail is 1$(comma) expected 0)
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
 

@@ -105,8 +105,23 @@ def main():
         if chain["length"] != len(chain["flops"]):
             problems.append(f"chain {chain['index']}: length {chain['length']} but {len(chain['flops'])} flops listed")
 
+    # SPARE FLOPS
+    # A spare flop has every input on a tie cell, its clock too, and stays off the chains.
+    spares = []
+    for name, cell in netlist.cells.items():
+        if not SCAN_FLOP.match(cell):
+            continue
+        clock = netlist.driver.get(netlist.net(name, "CLK"))
+        if not clock or not netlist.cells.get(clock[0], "").startswith("sg13g2_tie"):
+            continue
+        spares.append(name)
+        for pin in ("D", "SCD", "SCE", "RESET_B"):
+            driver = netlist.driver.get(netlist.net(name, pin))
+            if not driver or not netlist.cells.get(driver[0], "").startswith("sg13g2_tie"):
+                problems.append(f"spare flop {name}: {pin} is not tied")
+
     # CLOCK DOMAINS
-    scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
+    scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and name not in spares]
     domain = {flop: netlist.clock_root(flop) for flop in scan_flops}
     for flop, clock in domain.items():
         if clock is None:
@@ -141,7 +156,8 @@ def main():
     for flop in scan_flops:
         if flop not in on_chain:
             problems.append(f"{flop} is on no chain")
-    print(f"{len(scan_flops)} scan flops, {len(on_chain)} on chains, {len(stages)} synchronizer first stages")
+    print(f"{len(scan_flops)} scan flops, {len(on_chain)} on chains, {len(stages)} synchronizer first stages, "
+          f"{len(spares)} spare flops with every input tied")
 
     if args.plusargs:
         with open(args.plusargs, "w") as handle:
