@@ -518,30 +518,44 @@ gate-faults: gate-netlist
 
 # HAND-OFF VIEWS
 # The block's views for the chip, from the ECO database or from VIEWS_ODB=..., whose DEF and netlist
-# lie beside it. The GDS is the merged one, and the IR maps and the power virus's activity come
-# from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps` drew them from
-# it. Each corner's timing model is written in a session that loads that corner alone. Nothing in
-# build/views is committed.
-VIEWS_ODB     ?= build/eco/$(TOP)_eco.odb
-VIEWS_DEF     ?= $(basename $(VIEWS_ODB)).def
-VIEWS_NETLIST ?= $(basename $(VIEWS_ODB)).v
-VIEWS_GDS     ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
-VIEWS_SIGNOFF ?= build/signoff/eco
-VIEWS_IR_MAPS ?= $(ECO_REPORTS)/ir_VDD.png $(ECO_REPORTS)/ir_VSS.png $(ECO_REPORTS)/ir_maps.txt
-VIEWS         := build/views
-VIEWS_CORNERS := slow typical fast
-VIEWS_MODES   := func shift mbist
+# lie beside it. The GDS is the merged one. The parasitics, the IR maps and the power virus's
+# activity come from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps`
+# drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
+# its worst slack must equal sign-off's within VIEWS_SLACK_NS. The layout tool then writes each
+# timing model from the constraints as that session held them, loading its corner alone, and its
+# slack at the registers must agree too. Nothing in build/views is committed.
+VIEWS_ODB        ?= build/eco/$(TOP)_eco.odb
+VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
+VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
+VIEWS_GDS        ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
+VIEWS_SIGNOFF    ?= build/signoff/eco
+VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
+VIEWS_IR_MAPS    ?= $(ECO_REPORTS)/ir_VDD.png $(ECO_REPORTS)/ir_VSS.png $(ECO_REPORTS)/ir_maps.txt
+VIEWS            ?= build/views
+VIEWS_MODES      := func shift mbist
+VIEWS_SLACK_NS   := 0.010
+# Sign-off's corners, by its own names, and the libraries that it reads at each
+VIEWS_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+views_libs       := VIEWS_LIBS_slow_1p08V_125C="$(SLOW_LIBS)" VIEWS_LIBS_typ_1p20V_25C="$(TYPICAL_LIBS)" \
+                    VIEWS_LIBS_fast_1p32V_m40C="$(FAST_LIBS)"
 # The block draws on Metal1 to TopMetal1, and the chip's straps cross it on TopMetal2.
-VIEWS_LAYERS  := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+VIEWS_LAYERS     := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+VIEWS_MODELS     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.lib))
 
-views_session = VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS) VIEWS_LIBS_slow="$(SLOW_LIBS)" \
-    VIEWS_LIBS_typical="$(TYPICAL_LIBS)" VIEWS_LIBS_fast="$(FAST_LIBS)" PLACE_STEP=final $(call LAYOUT,flow/$(1).tcl) \
+views_session = VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS) $(views_libs) PLACE_STEP=final $(call LAYOUT,flow/$(1).tcl) \
+    > $(VIEWS)/work/$(2).log 2>&1 || { tail -20 $(VIEWS)/work/$(2).log; exit 1; }
+
+# Sign-off's own timer, with the layout read from the DEF, for the sessions that must time the block
+# exactly as sign-off does. Like sign-off's, each runs on one thread, and a mode's three corners
+# run side by side.
+views_timer = VIEWS_DEF=$(VIEWS_DEF) VIEWS_OUT=$(VIEWS) $(views_libs) \
+    openroad -no_splash -no_init -threads 1 -exit flow/$(1).tcl \
     > $(VIEWS)/work/$(2).log 2>&1 || { tail -20 $(VIEWS)/work/$(2).log; exit 1; }
 
 .PHONY: views views-check
 views:
 	@for file in $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS) $(VIEWS_IR_MAPS) \
-	        $(VIEWS_SIGNOFF)/activity/activity.tcl; do \
+	        $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF)/activity/activity.tcl $(VIEWS_CORNERS:%=$(VIEWS_PARASITICS)/%.spef); do \
 	    test -f $$file || { echo "views: no $$file"; exit 1; }; \
 	done
 	@for map in $(VIEWS_IR_MAPS); do \
@@ -549,18 +563,28 @@ views:
 	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
-	VIEWS_CORNERS=typical $(call views_session,views_layout,layout)
+	VIEWS_CORNERS=typ_1p20V_25C $(call views_session,views_layout,layout)
 	$(PYTHON) scripts/abstract_outline.py $(VIEWS)/work/abstract.lef $(VIEWS_DEF) $(VIEWS)/$(TOP).lef \
 	    --layers $(VIEWS_LAYERS) | tee $(VIEWS)/work/abstract.log
+	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_PARASITICS)/$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; done
 	for mode in $(VIEWS_MODES); do \
 	    VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode.sdc VIEWS_CORNERS="$(VIEWS_CORNERS)" \
 	        $(call views_session,views_constraints,sdc_$$mode); \
 	    grep "port drivers left out" $(VIEWS)/work/sdc_$$mode.log; \
 	done
-	for corner in $(VIEWS_CORNERS); do \
-	    VIEWS_CORNERS=$$corner $(call views_session,views_timing,timing_$$corner); \
-	    echo "$$corner: $$(grep -h '^worst slack' $(VIEWS)/work/timing_$$corner.log | xargs)"; \
+	for mode in $(VIEWS_MODES); do \
+	    sessions=""; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        ( VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner VIEWS_SDC=constraints/$$mode.sdc \
+	            $(call views_timer,views_slack,slack_$${mode}_$$corner) ) & sessions="$$sessions $$!"; \
+	    done; \
+	    for session in $$sessions; do wait $$session || exit 1; done; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner $(call views_session,views_timing,timing_$${mode}_$$corner); \
+	    done; \
 	done
+	$(PYTHON) scripts/view_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS)/work --modes $(VIEWS_MODES) \
+	    --corners $(VIEWS_CORNERS) --tolerance $(VIEWS_SLACK_NS) | tee $(VIEWS)/slack.txt
 	cp $(VIEWS_GDS) $(VIEWS)/$(TOP).gds
 	cp $(VIEWS_NETLIST) $(VIEWS)/$(TOP).v
 	cp $(VIEWS_IR_MAPS) $(VIEWS)/
@@ -589,10 +613,16 @@ notch-access:
 	    { echo "the notch route failed without '$(NOTCH_BLOCKED)'"; tail $(NOTCH)/written/notch_access.log; exit 1; }
 	@echo "fails as expected on the abstract as written: $(NOTCH_BLOCKED)"
 
+# The views against the DEF's outline and pins, the netlist and the chip's taps, and the timing
+# sessions' slack against sign-off's once more.
 views-check:
+	status=0; \
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/$(TOP).lef --def $(VIEWS_DEF) --netlist $(VIEWS)/$(TOP).v \
-	    --liberty $(VIEWS_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) --limits signoff/$(TOP).limits.toml
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_views.py
+	    --liberty $(VIEWS_MODELS) --limits signoff/$(TOP).limits.toml || status=1; \
+	$(PYTHON) scripts/view_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS)/work --modes $(VIEWS_MODES) \
+	    --corners $(VIEWS_CORNERS) --tolerance $(VIEWS_SLACK_NS) || status=1; \
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_views.py || status=1; \
+	exit $$status
 
 # IR ECO
 # The ECO works on the frozen database, which make route builds from the frozen RTL and scripts, and

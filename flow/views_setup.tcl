@@ -16,3 +16,26 @@ set_thread_count $::env(THREADS)
 read_db $::env(VIEWS_ODB)
 set views $::env(VIEWS_OUT)
 set work $views/work
+
+# The port drivers of a written SDC name a cell of the block's own library, which the chip replaces
+# with its own drivers. They go to a file of their own, without the library that they name, so
+# that a session of any one corner can put them back.
+proc split_drivers {written sdc drivers} {
+    set source [open $written r]
+    set kept [open $sdc w]
+    set dropped [open $drivers w]
+    set count 0
+    while {[gets $source line] >= 0} {
+        if {[string match "set_driving_cell *" $line]} {
+            regsub {^set_driving_cell -library \S+ } $line {set_driving_cell } line
+            puts $dropped $line
+            incr count
+        } else {
+            puts $kept $line
+        }
+    }
+    close $source
+    close $kept
+    close $dropped
+    return $count
+}

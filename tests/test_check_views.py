@@ -1,3 +1,4 @@
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -83,3 +84,75 @@ def test_moved_pin_and_size_fail(abstract, tmp_path):
     assert "FAIL lef: SIZE 100.320 x 64.000, the outline's bounding box is 100.320 x 60.000 um" in result.stdout
     assert "FAIL lef: pin ready does not touch the outline" in result.stdout
     assert "FAIL lef: pin ready is drawn" in result.stdout
+
+
+
+# SLACK AGAINST SIGN-OFF
+# Logs of one mode at one corner as the two sessions print them, and sign-off's figures.
+def write_slack(folder, views=(0.6075, 0.3516), registers=(0.6075, 0.3516), session=(0.6070, 0.3513),
+                session_registers=(0.6070, 0.3513), figures=(0.607535, 0.351649)):
+    folder.mkdir(exist_ok=True)
+    (folder / "slack_func_slow.log").write_text(
+        f"[INFO] reading\nslack with the port drivers: setup {views[0]:.4f} hold {views[1]:.4f}\n"
+        f"slack at registers: setup {registers[0]:.4f} hold {registers[1]:.4f}\n")
+    (folder / "timing_func_slow.log").write_text(
+        "slack without the port drivers: setup 0.6070 hold 0.2901\n"
+        f"slack with the port drivers: setup {session[0]:.4f} hold {session[1]:.4f}\n"
+        f"slack at registers: setup {session_registers[0]:.4f} hold {session_registers[1]:.4f}\n")
+    report = folder / "report.json"
+    report.write_text(json.dumps({"figures": {"setup_slack_func_slow_ns": figures[0],
+                                              "hold_slack_func_slow_ns": figures[1]}}))
+    return report
+
+
+def compare(folder, report):
+    return run("view_slack.py", report, folder, "--modes", "func", "--corners", "slow", "--tolerance", "0.010")
+
+
+def test_slack_equal_passes(tmp_path):
+    report = write_slack(tmp_path / "logs")
+    result = compare(tmp_path / "logs", report)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "slack against sign-off: PASS (0 faults)" in result.stdout
+    assert "func  slow    setup  +0.6075" in result.stdout
+
+
+def test_slack_of_views_off_fails(tmp_path):
+    report = write_slack(tmp_path / "logs", views=(0.6075, 0.3627))
+    result = compare(tmp_path / "logs", report)
+    assert result.returncode == 1
+    assert "FAIL func slow: hold slack of the views +0.3627 ns, sign-off's +0.3516 ns" in result.stdout
+
+
+def test_slack_at_registers_off_fails(tmp_path):
+    report = write_slack(tmp_path / "logs", session_registers=(0.5960, 0.3513))
+    result = compare(tmp_path / "logs", report)
+    assert result.returncode == 1
+    assert ("FAIL func slow: setup slack at registers +0.5960 ns in the model's session, +0.6075 ns in "
+            "sign-off's timer" in result.stdout)
+
+
+def test_optimistic_session_fails(tmp_path):
+    report = write_slack(tmp_path / "logs", session=(0.6840, 0.3513), session_registers=(0.6840, 0.3513),
+                         registers=(0.6840, 0.3516))
+    result = compare(tmp_path / "logs", report)
+    assert result.returncode == 1
+    assert "FAIL func slow: the model's session reads setup slack +0.6840 ns, better than sign-off's +0.6075 ns" \
+        in result.stdout
+
+
+def test_slack_line_missing_fails(tmp_path):
+    report = write_slack(tmp_path / "logs")
+    log = tmp_path / "logs" / "timing_func_slow.log"
+    log.write_text(log.read_text().replace("slack at registers", "slack at regs"))
+    result = compare(tmp_path / "logs", report)
+    assert result.returncode == 1
+    assert "timing_func_slow.log: slack at registers" in result.stdout
+
+
+def test_signoff_figure_missing_fails(tmp_path):
+    report = write_slack(tmp_path / "logs")
+    report.write_text(json.dumps({"figures": {"setup_slack_func_slow_ns": 0.607535}}))
+    result = compare(tmp_path / "logs", report)
+    assert result.returncode == 1
+    assert "FAIL func slow: sign-off has no figure hold_slack_func_slow_ns" in result.stdout
