@@ -613,12 +613,13 @@ notch-access:
 	    { echo "the notch route failed without '$(NOTCH_BLOCKED)'"; tail $(NOTCH)/written/notch_access.log; exit 1; }
 	@echo "fails as expected on the abstract as written: $(NOTCH_BLOCKED)"
 
-# The views against the DEF's outline and pins, the netlist and the chip's taps, and the timing
-# sessions' slack against sign-off's once more.
+# The views against the DEF's outline and pins, the netlist and the chip's taps, every shape of the
+# GDS against the outline, and the timing sessions' slack against sign-off's once more.
 views-check:
 	status=0; \
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/$(TOP).lef --def $(VIEWS_DEF) --netlist $(VIEWS)/$(TOP).v \
-	    --liberty $(VIEWS_MODELS) --limits signoff/$(TOP).limits.toml || status=1; \
+	    --liberty $(VIEWS_MODELS) --limits signoff/$(TOP).limits.toml \
+	    --gds $(VIEWS)/$(TOP).gds --layer-names $(PLATFORM_DIR)/sg13g2.lyp || status=1; \
 	$(PYTHON) scripts/view_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS)/work --modes $(VIEWS_MODES) \
 	    --corners $(VIEWS_CORNERS) --tolerance $(VIEWS_SLACK_NS) || status=1; \
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_views.py || status=1; \

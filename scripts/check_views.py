@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 import tomllib
 from pathlib import Path
+from xml.etree import ElementTree
 
 from outline import area, bounding_box, clip, read_die, slabs
 
@@ -206,6 +208,14 @@ def outside_area(rect, pieces):
     return area(rect) - sum(area(part) for part in clip(rect, pieces))
 
 
+def distance_outside(rect, pieces):
+    """How far the farthest corner of rect lies from the region that the pieces cover."""
+    def distance(x, y):
+        return min(math.hypot(max(piece[0] - x, 0, x - piece[2]), max(piece[1] - y, 0, y - piece[3]))
+                   for piece in pieces)
+    return max(distance(x, y) for x in (rect[0], rect[2]) for y in (rect[1], rect[3]))
+
+
 def same_region(first, second):
     """Whether two sets of disjoint rectangles cover the same region, on the grid of their own edges."""
     xs = sorted({v for r in first + second for v in (r[0], r[2])})
@@ -236,7 +246,7 @@ def close(first, second):
 
 
 # CHECKS
-def check_outline(macro, points, failures, notes):
+def check_outline(macro, points, failures):
     box = bounding_box(points)
     size = macro["size"]
     if size is None:
@@ -274,14 +284,11 @@ def check_outline(macro, points, failures, notes):
     for name, pin in sorted(macro["pins"].items()):
         rects = [rect_of(shape) for shape in pin["shapes"]]
         beyond = [rect for rect in rects if outside_area(rect, pieces) > TOLERANCE ** 2]
-        if pin["use"] in ("POWER", "GROUND"):
-            if beyond:
-                reach = max(max(box[0] - r[0], box[1] - r[1], r[2] - box[2], r[3] - box[3]) for r in beyond)
-                notes.append(f"supply {name}: {len(beyond)} of {len(rects)} shapes reach up to {reach:.2f} um "
-                             f"beyond the outline")
-        elif beyond:
-            failures.append(f"lef: pin {name} reaches outside the outline")
-        elif not any(on_boundary(rect, points) for rect in rects):
+        if beyond:
+            reach = max(distance_outside(rect, pieces) for rect in beyond)
+            failures.append(f"lef: {len(beyond)} of {len(rects)} shapes of pin {name} reach up to {reach:.2f} um "
+                            f"outside the outline")
+        elif pin["use"] not in ("POWER", "GROUND") and not any(on_boundary(rect, points) for rect in rects):
             failures.append(f"lef: pin {name} does not touch the outline")
 
 
@@ -351,17 +358,88 @@ def check_liberty(path, top, macro, failures):
         failures.append(f"liberty {name}: supply pins {sorted(cells[top]['supplies'])}, the LEF's {sorted(supplies)}")
 
 
+def read_layer_names(path):
+    """GDS layer and datatype to the name that the kit's KLayout layer properties give them."""
+    names = {}
+    for entry in ElementTree.parse(path).getroot().iter("properties"):
+        name, source = entry.findtext("name"), entry.findtext("source")
+        found = re.match(r"\s*(\d+)/(\d+)", source or "")
+        if name and found:
+            names.setdefault((int(found.group(1)), int(found.group(2))), name)
+    return names
+
+
+def side(rect, box):
+    """The edge of the outline's bounding box that rect lies beyond, or the recess for the notch."""
+    beyond = {"west": box[0] - rect[0], "south": box[1] - rect[1], "east": rect[2] - box[2], "north": rect[3] - box[3]}
+    edge, reach = max(beyond.items(), key=lambda item: item[1])
+    return edge if reach > 0 else "notch"
+
+
+def check_gds(path, top, points, masters, layer_names, failures):
+    """Every shape of the layout, the placed cells' and SRAMs' own included, against the outline.
+
+    Only shapes that overlap the frame between the outline and the layout's bounding box can lie
+    outside, so the search keeps to that frame and descends only into the cells that reach it.
+    """
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(path))
+    cell = layout.cell(top)
+    if cell is None:
+        failures.append(f"gds {Path(path).name}: no cell {top}")
+        return
+    unit = layout.dbu
+    outline = db.Region(db.Polygon([db.Point(round(x / unit), round(y / unit)) for x, y in points]))
+    frame = db.Region(cell.bbox() + outline.bbox()).sized(1) - outline
+    pieces = slabs(points)
+    box = bounding_box(points)
+
+    spill = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes = db.RecursiveShapeIterator(layout, cell, index, frame, True)
+        while not shapes.at_end():
+            shape = shapes.shape()
+            if not shape.is_text():
+                polygon = shape.polygon.transformed(shapes.trans())
+                path_to = shapes.path()
+                child = layout.cell(path_to[0].cell_inst().cell_index).name if path_to else None
+                source = "wires and pins" if child is None else "cells" if child in masters else "vias"
+                for part in (db.Region(polygon) - outline).each():
+                    corners = part.bbox()
+                    rect = tuple(v * unit for v in (corners.left, corners.bottom, corners.right, corners.top))
+                    found = spill.setdefault(((info.layer, info.datatype), source, side(rect, box)), [0, 0.0, set()])
+                    found[0] += 1
+                    found[1] = max(found[1], distance_outside(rect, pieces))
+                    if source == "cells":
+                        found[2].add(child)
+            shapes.next()
+
+    for (layer, source, edge), (count, reach, cells) in sorted(spill.items()):
+        name = " ".join(filter(None, (layer_names.get(layer), f"{layer[0]}/{layer[1]}")))
+        where = "into the notch" if edge == "notch" else f"past the {edge} edge"
+        listed = f" ({', '.join(sorted(cells))})" if cells else ""
+        failures.append(f"gds: {name}, {source}{listed}: {count} shapes reach up to {reach:.3f} um {where}")
+
+
+def def_masters(path):
+    return {entry.split()[2] for entry in def_statements(path, "COMPONENTS") if entry.startswith("-")}
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold the block's hand-off views to its DEF and netlist")
+    parser = argparse.ArgumentParser(description="Hold the block's hand-off views to its DEF, netlist and outline")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF that the views were written from")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--limits", help="limits file whose [power] sources are the chip's taps")
+    parser.add_argument("--gds", help="the block's layout, every shape of which must lie inside the outline")
+    parser.add_argument("--layer-names", help="KLayout layer properties that name the GDS layers")
     args = parser.parse_args()
 
     failures = []
-    notes = []
     top, units, points = read_die(args.def_file)
     macros = read_lef(args.lef)
     if top not in macros:
@@ -372,20 +450,21 @@ def main():
     ports = read_netlist_ports(args.netlist, top)
     def_pins = read_def_pins(args.def_file, units)
 
-    check_outline(macro, points, failures, notes)
+    check_outline(macro, points, failures)
     check_pins(macro, ports, def_pins, failures)
     if args.limits:
         check_taps(macro, args.limits, failures)
     for path in args.liberty:
         check_liberty(path, top, macro, failures)
+    if args.gds:
+        names = read_layer_names(args.layer_names) if args.layer_names else {}
+        check_gds(args.gds, top, points, def_masters(args.def_file), names, failures)
 
     box = bounding_box(points)
     signals = sum(1 for pin in macro["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
     print(f"outline {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um, {len(points)} corners; "
           f"{len(ports)} port bits, {signals} signal pins, {len(macro['pins']) - signals} supply pins; "
-          f"{len(args.liberty)} Liberty files")
-    for note in notes:
-        print(f"NOTE {note}")
+          f"{len(args.liberty)} Liberty files{', the GDS' if args.gds else ''}")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"views check: {'FAIL' if failures else 'PASS'} ({len(failures)} faults)")

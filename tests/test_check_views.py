@@ -86,6 +86,92 @@ def test_moved_pin_and_size_fail(abstract, tmp_path):
     assert "FAIL lef: pin ready is drawn" in result.stdout
 
 
+def test_supply_pin_outside_fails(abstract, tmp_path):
+    broken = tmp_path / "strap.lef"
+    broken.write_text(abstract.read_text().replace("RECT  16 0 24 40", "RECT  16 -0.63 24 40"))
+    result = check(broken, CASES / "block.lib")
+    assert result.returncode == 1
+    assert "FAIL lef: 1 of 2 shapes of pin VDD reach up to 0.63 um outside the outline" in result.stdout
+
+
+# LAYOUT AGAINST THE OUTLINE
+# A GDS of the small block: two TopMetal1 straps, one placed cell whose well reaches past its own
+# boundary, a via and a label. The cell is named in the DEF's components, the via is not.
+LAYER_NAMES = """<?xml version="1.0" encoding="utf-8"?>
+<layer-properties>
+ <properties><name>Metal1.drawing</name><source>8/0@1</source></properties>
+ <properties><name>NWell.drawing</name><source>31/0@1</source></properties>
+ <properties><name>TopMetal1.drawing</name><source>126/0@1</source></properties>
+</layer-properties>
+"""
+
+
+def write_layout(path, strap_top=40.0, cell_at=(10.0, 10.0), via_at=(50.0, 10.0)):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("block")
+    metal1, nwell, topmetal1 = (layout.layer(number, 0) for number in (8, 31, 126))
+    top.shapes(topmetal1).insert(db.DBox(16, 0, 24, strap_top))
+    top.shapes(topmetal1).insert(db.DBox(76, 0, 84, 40))
+    top.shapes(metal1).insert(db.DBox(0, 0, 2, 0.44))
+    top.shapes(metal1).insert(db.DText("VDD", db.DTrans(db.DVector(-5, -5))))
+    cell = layout.create_cell("sg13g2_inv_1")
+    cell.shapes(nwell).insert(db.DBox(-0.24, 1.5, 2.16, 4.02))
+    cell.shapes(metal1).insert(db.DBox(0, -0.22, 1.92, 0.22))
+    via = layout.create_cell("via_stack")
+    via.shapes(metal1).insert(db.DBox(-4, -0.22, 4, 0.22))
+    top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(db.DVector(*cell_at))))
+    top.insert(db.DCellInstArray(via.cell_index(), db.DTrans(db.DVector(*via_at))))
+    layout.write(str(path))
+    return path
+
+
+@pytest.fixture
+def placed_def(tmp_path):
+    text = (CASES / "block.def").read_text().replace(
+        "END DESIGN", "COMPONENTS 1 ;\n    - u1 sg13g2_inv_1 + PLACED ( 10000 10000 ) N ;\nEND COMPONENTS\nEND DESIGN")
+    path = tmp_path / "placed.def"
+    path.write_text(text)
+    names = tmp_path / "layers.lyp"
+    names.write_text(LAYER_NAMES)
+    return path, names
+
+
+def check_layout(abstract, placed_def, gds):
+    return run("check_views.py", "--lef", abstract, "--def", placed_def[0], "--netlist", CASES / "block.v",
+               "--liberty", CASES / "block.lib", "--gds", gds, "--layer-names", placed_def[1])
+
+
+def test_layout_inside_passes(abstract, placed_def, tmp_path):
+    result = check_layout(abstract, placed_def, write_layout(tmp_path / "block.gds"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "views check: PASS (0 faults)" in result.stdout
+
+
+def test_layout_outside_fails(abstract, placed_def, tmp_path):
+    gds = write_layout(tmp_path / "block.gds", strap_top=60.63, cell_at=(68.16, 44.0), via_at=(50.0, 0.0))
+    result = check_layout(abstract, placed_def, gds)
+    assert result.returncode == 1
+    assert ("FAIL gds: TopMetal1.drawing 126/0, wires and pins: 1 shapes reach up to 0.630 um past the north edge"
+            in result.stdout)
+    assert ("FAIL gds: NWell.drawing 31/0, cells (sg13g2_inv_1): 1 shapes reach up to 0.240 um into the notch"
+            in result.stdout)
+    assert "FAIL gds: Metal1.drawing 8/0, vias: 1 shapes reach up to 0.220 um past the south edge" in result.stdout
+    assert "views check: FAIL (3 faults)" in result.stdout
+
+
+def test_layout_without_top_cell_fails(abstract, placed_def, tmp_path):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.create_cell("other")
+    layout.write(str(tmp_path / "other.gds"))
+    result = check_layout(abstract, placed_def, tmp_path / "other.gds")
+    assert result.returncode == 1
+    assert "FAIL gds other.gds: no cell block" in result.stdout
+
 
 # SLACK AGAINST SIGN-OFF
 # Logs of one mode at one corner as the two sessions print them, and sign-off's figures.
