@@ -200,7 +200,7 @@ To leave BIST, the chip lowers `mbist_en`. The reference, band and history are t
 Views
 -----
 
-`make views` builds the views into `build/views` from the ECO database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The IR maps and the activity come from the sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF and the netlist.
+`make views` builds the views into `build/views` from the ECO database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +217,12 @@ Views
    * - `gingham_trk.v`
      - netlist, flat, with fill and without supply connections
      - copy of the netlist written with the database
-   * - `gingham_trk_slow.lib`, `_typical.lib`, `_fast.lib`
-     - timing model of mode `func` at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (SRAMs -55 C)
-     - one session of the layout tool for each corner, with only that corner's libraries, its SPEF and the `func` SDC
-   * - `gingham_trk_slow.spef`, `_typical.spef`, `_fast.spef`
+   * - `gingham_trk_MODE_CORNER.lib`, nine files
+     - timing model of mode `func`, `shift` or `mbist` at corner `slow_1p08V_125C`, `typ_1p20V_25C` or `fast_1p32V_m40C`, as library `gingham_trk_MODE_CORNER` with cell `gingham_trk`
+     - one session of the layout tool for each mode and corner, with only that corner's libraries, its SPEF and the mode's constraints as sign-off read them at that corner
+   * - `gingham_trk_CORNER.spef`, three files
      - parasitics
-     - one extraction with the platform's rules, written with 1.12, 1 and 0.88 times its capacitance for the slow, typical and fast corners as sign-off takes them
+     - copies of sign-off's own extraction at each corner
    * - `gingham_trk_func.sdc`, `_shift.sdc`, `_mbist.sdc`
      - constraints of each mode
      - the mode's constraints read on the routed block with all three corners loaded, written out flat, without the port drivers
@@ -232,21 +232,96 @@ Views
    * - `power_virus_activity.tcl`
      - activity of the power virus, toggles a second and the probability of a one for each port and pin
      - copy of the sign-off's own activity from its gate-level run of the virus, which its power check annotated
+   * - `slack.txt`
+     - worst slack of every mode and corner against sign-off's
+     - `make views`
    * - `manifest.txt`
      - database, sign-off run and a checksum of each file
      - `make views`
 
-The timing models and the SDC leave the port drivers out, so that the chip's own drivers take their place. Each model is written in a session with only its own corner loaded, because with several corners the fast model takes the slow clock-to-output and hides hold misses at the top. The SDC names the register whose clock arrival is the reference of each budget, so it serves flat timing with the netlist and SPEF, not the Liberty model.
+Timing
+~~~~~~
 
-On the views of the ECO database (run 16), the block's own worst slack is +0.684 ns setup at the slow corner and +0.099 ns hold at the fast corner, against +0.608 and +0.056 ns at sign-off. The views are thus 0.08 ns optimistic in setup and 0.04 ns in hold against the sign-off, and the chip should keep that much margin on paths that end in the block, or time the block flat.
+The models are timed as sign-off times the block, one mode and corner in each session:
+
+- Parasitics are sign-off's own SPEF of the corner, which it extracts once with the platform's rules and scales by 1.12 in capacitance at the slow corner and 0.88 at the fast one. Resistance is the same at every corner.
+- Each corner loads the platform's cell library and the kit's SRAM libraries of that corner alone: 1.08 V and 125 C, 1.20 V and 25 C, or 1.32 V and -40 C (SRAMs -55 C).
+- The mode's SDC is read behind the built tree, so each port budget counts from the register nearest the mean clock arrival at that corner. It brings the 5% early and late derates on cells and nets, the clock uncertainties, the `sg13g2_buf_4` port drivers and the 20 fF loads.
+- Every clock is propagated, and the analysis is on-chip variation with recovery, removal and clock-gating checks.
+
+We first time each mode and corner in sign-off's own timer on the views' parasitics, and its worst setup and hold slack must equal sign-off's figures within 10 ps. The layout tool then writes the model from the constraints as that session held them, without the port drivers, so that the chip's own drivers take their place. Each model is written in a session with only its own corner loaded, because with several corners the fast model takes the slow clock-to-output and hides hold misses at the top. With the drivers put back, the model's session must read the same slack at the registers within 10 ps and no better slack anywhere. `make views` fails otherwise and prints the table in `slack.txt`.
+
+On the ECO database of run 16 the views match sign-off to 0.1 ps in every mode and corner, and the model's sessions match at the registers to 1.2 ps. The layout tool takes the clock arrival at an output budget's reference register early and derated, where sign-off takes it late, so its own reading of the output ports is up to 0.185 ns worse. The models hold no port budgets. Written from the SDC of the views instead, the typical `func` model differed in one value by 0.00001 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, sign-off / views / model's session (ns)
+     - hold, sign-off / views / model's session (ns)
+   * - `func`, `mbist`
+     - slow
+     - +0.6075 / +0.6075 / +0.6070
+     - +0.3516 / +0.3516 / +0.3513
+   * - `func`, `mbist`
+     - typical
+     - +2.4000 / +2.4000 / +2.3510
+     - +0.1700 / +0.1700 / +0.1704
+   * - `func`, `mbist`
+     - fast
+     - +3.1471 / +3.1471 / +3.0788
+     - +0.0562 / +0.0562 / +0.0564
+   * - `shift`
+     - slow
+     - +3.8330 / +3.8330 / +3.6478
+     - +0.3516 / +0.3516 / +0.3513
+   * - `shift`
+     - typical
+     - +5.3810 / +5.3810 / +5.2662
+     - +0.1700 / +0.1700 / +0.1704
+   * - `shift`
+     - fast
+     - +6.2532 / +6.2532 / +6.1765
+     - +0.0563 / +0.0563 / +0.0564
+
+The views of release 1.0 were made from the layout tool's own extraction, and read +0.684 ns of setup and +0.099 ns of hold, 0.08 and 0.04 ns better than sign-off. Given that extraction in place of sign-off's, `make views` now fails with 24 faults, the views reading up to 0.079 ns more setup slack and 0.044 ns more hold slack than sign-off.
+
+The SDC of each mode names one reference register for all three corners. Timed flat with it in sign-off's timer, the block reads up to 4 ps more setup slack than sign-off, which picks the register at each corner, and the same hold slack.
+
+Outline
+~~~~~~~
+
+`make views-check` fails on any shape of the layout or the abstract outside the L that the DEF's `DIEAREA` gives. Every shape counts, on every layer, and only text is left out. The abstract shows the chip nothing beyond the outline, so a metal shape there can short to or crowd the chip's wiring, and a well, implant or active shape there breaks the spacing rules against the chip's own cells, in the notch against the planner's. The check searches only the frame between the outline and the layout's bounding box, and descends only into the cells and SRAMs that reach it, which takes 3 s on the whole GDS.
+
+On the ECO database of run 16 nothing of the SRAMs lies outside. What does is listed below, largest reach first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - shapes
+     - reach
+   * - TopMetal1
+     - supply straps, drawn and as pins of the abstract
+     - 0.63 um past the north edge, 0.22 um past the south edge
+   * - TopVia1, Metal1 to Metal5, Via1 to Via4
+     - the grid's via stacks from the eleven straps at x = 1,760 to 2,360 um down to the rail of the top row
+     - 0.31 um on Metal5, 0.21 um on TopVia1 and 0.10 to 0.22 um on the layers below, past the north edge
+   * - Metal1, Activ, Cont, NWell
+     - the top row beside the notch, from x = 1,729.44 to 2,366.88 um, whose boundary is the north edge: its rail and the fill cells' rails, ties and wells
+     - Metal1 0.22 um, Activ 0.15 um, Cont 0.08 um and NWell 0.39 um past the north edge
+   * - NWell, pSD
+     - wells and implants of the cells at the ends of the rows, fill cells at the west and east edges, fill cells and ten logic cells (six `sg13g2_buf_1`, two `sg13g2_sdfrbpq_1` and two delay cells) against the notch
+     - NWell 0.24 um and pSD 0.07 um past the west and east edges and into the notch
+
+Each of these is a fault for the chip. The metal must be cut back to the outline. The wells and implants stand within the kit's NWell spacing (0.62 um) of anything the chip places against the block, so the row ends and the top row need their fill removed and the notch's edge cells must step back one site, or the chip must keep that much clear round the block.
 
 Open
 ----
 
 - A timing model leaves out the exceptions that end inside the block, so the models time `rst_core_n`, `axil_rst_n`, `pix_rst_n` and `mbist_en` with plain setup and hold against their clock. The chip should take these inputs from the block's SDC instead.
-- The models cover mode `func` only. Shift and BIST are timed at the chip with the flat views and the SDC of those modes.
 - Capture with `test_mode` high and `scan_en` low is not one of the block's timed modes.
-- The corner SPEF files differ only in their capacitance. Resistance is the same at every corner.
-- The TopMetal1 supply straps end up to 0.63 um beyond the north and south edges of the outline. No signal shape leaves the outline.
+- The shapes outside the outline listed above fail `make views-check` on the release 1.0 database.
 - The BIST run's drop is the router's own estimate, because the sign-off's drop analysis runs only the virus.
 - `pix_tready` may stay high up to 6.3 `clk_core` cycles after `mbist_en` rises (R39), and a `STATUS` read in the cycle after a BIST exit can show the history still valid (R35). Both are open in the RTL.
