@@ -194,7 +194,7 @@ CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-sk
 # imports before any long step. Their own tests run in CI and need pytest besides.
 SIGNOFF_SCRIPTS := scripts/stamp.py scripts/design_files.py scripts/merge_gds.py scripts/ir_hotspots.py \
                    scripts/ir_map.py scripts/clock_report.py scripts/scan_chains.py scripts/netlist_faults.py \
-                   scripts/check_views.py scripts/abstract_outline.py
+                   scripts/check_views.py scripts/abstract_outline.py scripts/view_slack.py
 
 .PHONY: python-needs
 python-needs:
@@ -629,20 +629,20 @@ gate-faults: gate-netlist
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
 
 # HAND-OFF VIEWS
-# The block's views for the chip, from the ECO database or from VIEWS_ODB=..., whose DEF and netlist
+# The block's views for the chip, from release 1.1's database or from VIEWS_ODB=..., whose DEF and netlist
 # lie beside it. The GDS is the merged one. The parasitics, the IR maps and the power virus's
 # activity come from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps`
 # drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
 # its worst slack must equal sign-off's within VIEWS_SLACK_NS. The layout tool then writes each
 # timing model from the constraints as that session held them, loading its corner alone, and its
 # slack at the registers must agree too. Nothing in build/views is committed.
-VIEWS_ODB        ?= build/eco/$(TOP)_eco.odb
+VIEWS_ODB        ?= $(ECO11_OUT).odb
 VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
 VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
 VIEWS_GDS        ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
-VIEWS_SIGNOFF    ?= build/signoff/eco
+VIEWS_SIGNOFF    ?= $(ECO11_SIGNOFF)
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
-VIEWS_IR_MAPS    ?= $(ECO_REPORTS)/ir_VDD.png $(ECO_REPORTS)/ir_VSS.png $(ECO_REPORTS)/ir_maps.txt
+VIEWS_IR_MAPS    ?= $(ECO11_REPORTS)/ir_VDD.png $(ECO11_REPORTS)/ir_VSS.png $(ECO11_REPORTS)/ir_maps.txt
 VIEWS            ?= build/views
 VIEWS_MODES      := func shift mbist
 VIEWS_SLACK_NS   := 0.010
@@ -665,7 +665,7 @@ views_timer = VIEWS_DEF=$(VIEWS_DEF) VIEWS_OUT=$(VIEWS) $(views_libs) \
     > $(VIEWS)/work/$(2).log 2>&1 || { tail -20 $(VIEWS)/work/$(2).log; exit 1; }
 
 .PHONY: views views-check
-views:
+views: python-needs
 	@for file in $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS) $(VIEWS_IR_MAPS) \
 	        $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF)/activity/activity.tcl $(VIEWS_CORNERS:%=$(VIEWS_PARASITICS)/%.spef); do \
 	    test -f $$file || { echo "views: no $$file"; exit 1; }; \
@@ -734,7 +734,6 @@ views-check:
 	    --gds $(VIEWS)/$(TOP).gds --layer-names $(PLATFORM_DIR)/sg13g2.lyp || status=1; \
 	$(PYTHON) scripts/view_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS)/work --modes $(VIEWS_MODES) \
 	    --corners $(VIEWS_CORNERS) --tolerance $(VIEWS_SLACK_NS) || status=1; \
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_views.py || status=1; \
 	exit $$status
 
 # IR ECO

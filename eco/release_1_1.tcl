@@ -252,52 +252,70 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# SUPPLY SHAPES AT THE OUTLINE
-# The grid's TopMetal1 straps ran 0.22 um past the south and north edges, because they were drawn
-# to the outer edge of the rails' and vias' extents, and 0.63 um past the north edge where they
-# landed the stacks of the top row's rail, which lies on the edge. The straps and their pins are
-# cut back to the outline. Each stack on that rail ends on Metal5 now: its Metal5 landing is carried
-# down to the VDD Metal5 strap below it, which the grid feeds from TopMetal1 elsewhere.
+# SHAPES AT THE OUTLINE
+# Nothing of the block may lie outside its outline. Three kinds did:
+# - The grid's TopMetal1 straps ran 0.22 um past the south and north edges, because they were drawn
+#   to the outer edge of the rails' extents, and 0.63 um past the north edge where they landed the
+#   stacks of the top row's rail, which lies on the edge. The straps and their pins are cut back to
+#   the outline.
+# - The top row of the upper band (x 1,729 to 2,367 um) holds only fill. Its outer rail, centred on
+#   the north edge, and that rail's stacks serve no cell, so they go with the row's fill.
+# - Fill cells at the ends of rows reach the outline, and a cell's wells and implants reach 0.24 um
+#   past its sides. Fill that touches the outline is taken out.
+# Logic cells that touch the outline stay where they are, as the frozen placement has them.
 proc die_top {x0 x1} {
     if {$x1 <= $::notch_x} { return [[$::block getDieArea] yMax] }
     return $::notch_y
 }
 
+proc on_outline {box} {
+    set die [$::block getDieArea]
+    expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax] || [$box yMin] <= [$die yMin]
+          || [$box yMax] >= [die_top [$box xMin] [$box xMax]]
+          || ([$box xMax] >= $::notch_x && [$box yMax] > $::notch_y)}
+}
+
+set edge_fill 0
+set edge_cells {}
+set top_row_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" || ![on_outline [$inst getBBox]]} continue
+    if {[[$inst getBBox] yMax] >= [die_top [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        incr top_row_cells
+    }
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr edge_fill
+    } else {
+        lappend edge_cells [$inst getName]
+    }
+}
+if {$top_row_cells} { error "$top_row_cells cells other than fill lie in a row on the north edge, whose rail must stay" }
+note "took out $edge_fill fill cells at the outline; [llength $edge_cells] logic cells touch it: [join $edge_cells {, }]"
+
 set cut_straps 0
-set cut_stacks 0
+set cut_shapes 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
-    set metal5 [supply_boxes $net_name Metal5 STRIPE]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia]} continue
-            set via [$box getTechVia]
-            if {$via eq "NULL"} { set via [$box getBlockVia] }
-            if {[[$via getTopLayer] getName] ne "TopMetal1" || [$box yMax] <= [die_top [$box xMin] [$box xMax]]} continue
-            lassign [$box getViaXY] via_x via_y
-            set below [lmap strap $metal5 {
-                lassign $strap m_x0 m_y0 m_x1 m_y1
-                expr {$m_x0 <= $via_x && $m_x1 >= $via_x && $m_y1 < $via_y ? $strap : [continue]}
-            }]
-            if {![llength $below]} { error "no Metal5 strap of $net_name below the stack at ([microns $via_x], [microns $via_y])" }
-            set strap [lindex [lsort -integer -index 3 $below] end]
-            set half [um 0.35]
-            odb::dbSBox_create $swire [$tech findLayer Metal5] [expr {$via_x - $half}] [lindex $strap 1] \
-                [expr {$via_x + $half}] $via_y STRIPE
-            puts $edits "stack $net_name at ([microns $via_x], [microns $via_y]) ends on Metal5, joined to the strap at y [microns [lindex $strap 1]]"
-            odb::dbSBox_destroy $box
-            incr cut_stacks
-        }
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
             set top [die_top [$box xMin] [$box xMax]]
             if {[$box yMin] >= 0 && [$box yMax] <= $top} continue
-            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {max(0, [$box yMin])}] [$box xMax] \
-                [expr {min($top, [$box yMax])}] [$box getWireShapeType]
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {max(0, [$box yMin])}] [$box xMax] \
+                    [expr {min($top, [$box yMax])}] [$box getWireShapeType]
+                incr cut_straps
+            } else {
+                if {[$box isVia]} {
+                    set what "via [[expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}] getName]"
+                } else {
+                    set what "[[$box getTechLayer] getName] [$box getWireShapeType]"
+                }
+                puts $edits "remove $net_name $what at ([microns [$box xMin]], [microns [$box yMin]]) to ([microns [$box xMax]], [microns [$box yMax]])"
+                incr cut_shapes
+            }
             odb::dbSBox_destroy $box
-            incr cut_straps
         }
     }
     set bterm [$block findBTerm $net_name]
@@ -319,7 +337,7 @@ foreach net_name {VDD VSS} {
         $bpin setPlacementStatus $placement
     }
 }
-note "cut $cut_straps straps and their pins back to the outline, and ended $cut_stacks stacks on Metal5"
+note "cut $cut_straps straps and their pins back to the outline, and took out $cut_shapes shapes of the top row's rail and stacks"
 
 # ROUTING
 # The new nets and the patched D are routed again, as the flow routes.
