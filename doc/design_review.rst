@@ -185,8 +185,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R35
      - In the core cycle after a BIST exit ends, `STATUS` read `0x0000_0100`: `MBIST_ACTIVE` was already clear while the history's valid bits were still set, although the history is invalid on exit.
      - minor
-     - Open. Clearing the history one cycle earlier in the BIST exit makes the run pass, but the resynthesis of that change merged the register port's reset bypass into its counters' logic, which the sign-off's crossing check rejects (run 16), so the frozen RTL keeps the fault until the bypass is a kept cell.
-     - `mbist_status` (`STATUS` read back to back over four exits, one core cycle apart), outside the sign-off list in `make bench-extra`, failing
+     - Release 1.1 clears the history on the exit's last edge, with `MBIST_ACTIVE` (R40 for the crossing check), as a functional ECO on the release 1.0 database (R41).
+     - `mbist_status` (`STATUS` read back to back over four exits, one core cycle apart): failing on release 1.0, passing at RTL in CI (`make bench-status`) and on the release 1.1 netlist (`make gate-bench-extra`, run 17)
    * - R36
      - The bench's planner monitor failed a legal handshake: an offset offered before BIST entry and still waiting 5.5 cycles after `mbist_en` rose.
      - minor
@@ -200,10 +200,45 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R38
      - The mutants 15, 16, 96 and 106 survive the bench. 16 and 96 change no port in any run, and 15 and 106 move only cycle counts that the interface leaves free.
      - minor
-     - The equivalence checker gave no answer on 16 and 96, so both stay survivors. Every cycle count of the interface is tested, and none bears on 15 or 106.
-     - `make mutant-proofs`, `workload` (latency), the planner monitor (five cycles at BIST entry)
+     - 16 holds the window's clock gate open: a checker bound into `trk_window` fails a run whose gated clock rises while the window is idle, which the plan forbids, and catches it. 96 enables B1's bank-0 SRAM as well whenever the product pass reads bank 1, at the same address; the word is never selected and a read changes nothing, so no port differs. A checker bound into `trk_xbar` holds every SRAM enable to a request of the crossbar and catches it. Both checkers reach inside the design, which the sign-off's bench may not, and the sign-off's mutant runs use the flat netlist, where the modules no longer exist, so the sign-off still counts both as survivors. 15 and 106 stay as before: every cycle count of the interface is tested, and none bears on them.
+     - `make bench-checkers` (the twelve runs with both checkers) and `make mutant-benches` (each mutant caught), in CI; `make mutant-proofs` (no answer on 16 and 96)
    * - R39
      - `pix_tready` stayed high up to 6.3 `clk_core` cycles after `mbist_en` rose, and a beat was accepted 5.5 cycles after the rise, although the interface closes the data ports within five.
      - minor
-     - Open: the interface's rule for the pixel port, whose hold passes a synchronizer on `pix_clk`, or the RTL.
-     - `mbist_pulse +pixel_close_exact`, outside the sign-off list in `make bench-extra`, failing
+     - The pixel port's rule is stated in `pix_clk` edges, from the two synchronizers' depth: the hold rises at most three `clk_core` cycles after `mbist_en`, the third `pix_clk` edge catches it at the latest, so a beat may be taken at the first four edges and never from the fifth. The RTL meets that and is unchanged.
+     - Every run judges the pixel port at that bound; `mbist_pulse` reaches it exactly, and `make bench-faults` fails with the bound one edge tighter. `make gate-bench-extra` runs `mbist_pulse` on the release 1.1 netlist (run 17)
+   * - R40
+     - The resynthesis of the R35 change (run 16) merged the register port's reset bypass into its counters' logic, so the crossing check saw `axil_rst_n` reach `u_regs.reject_count_q[10]` as a synchronizer's first stage.
+     - serious
+     - The bypass in `trk_reset_sync` is the kit's `sg13g2_mux2_1`, kept through synthesis like the clock gates, so a reset port reaches the logic only through it.
+     - The release 1.1 RTL synthesized and laid out by the flow passes the crossing check (run 17); the synthesis of the 1.0 RTL is unchanged, byte for byte
+   * - R41
+     - A fix to a released block must not become a new implementation: placement, clock tree and routing of release 1.0 stay, and only the logic that the fix needs changes.
+     - serious
+     - `eco/release_1_1.tcl` patches the release 1.0 IR ECO database: three cells make `u_ctrl.history_clear_q`'s D equal to the new RTL, placed beside the register, with the touched nets routed again and hold and setup repaired with every other cell locked. `rtl/` holds the 1.1 RTL, and the 1.0 RTL is `rtl/` less `eco/rtl_1_1.patch`, checked against `eco/rtl_1_0.sha256`.
+     - `signoff/gingham_trk_1_1.toml`: `equiv` against the resynthesized RTL, `rtl`, `frozen` (ports, pins, pin order, outline, placement, clock tree), the goals (run 17)
+   * - R42
+     - The next fix to the released block could not be metal-only, since the layout had no free gates or flip-flops.
+     - minor
+     - Sixteen clusters of eleven spare cells (ten gates and a scan flip-flop, inputs and clock tied low) over the engine channel, the window's band, the reference channel, the notch side, the register port and the pixel edge.
+     - `frozen` (the spare flops' clock pins under `except`), `make scan-sim` (spare flops off the chains with every input tied, failing on an untied one) (run 17)
+   * - R43
+     - `make signoff` from a clean checkout ran the clock report's pytest, which only CI installs, and failed twice with "No module named pytest".
+     - minor
+     - The sign-off and view targets name and import every Python package that their scripts use before any long step (`make python-needs`), and the scripts' own tests run only in CI.
+     - `make python-needs` in CI, and its tests on scripts that import a missing package
+   * - R44
+     - The timing models of release 1.0 read 0.08 ns more setup slack and 0.04 ns more hold slack than the sign-off, because they were written on the layout tool's own extraction.
+     - serious
+     - The SPEF views are the sign-off's own parasitics, and each mode and corner is timed on them with the sign-off's libraries and constraints. `make views` fails unless each worst setup and hold slack equals the sign-off's within 10 ps and the models read none better.
+     - `make views` and `make views-check` (`scripts/view_slack.py`), failing on the layout tool's own extraction (run 17)
+   * - R45
+     - Release 1.0 had timing models of `func` only, so the chip could not time `shift` or `mbist` from a view.
+     - minor
+     - Nine models, one for each mode and corner, each written in a session that loads its corner alone.
+     - `make views-check` (every model's pins against the LEF) (run 17)
+   * - R46
+     - The TopMetal1 supply straps and their pins reached 0.22 um past the south edge and up to 0.63 um past the north edge. The top row's rail and its stacks lay on the north edge, and fill at the row ends put wells and implants 0.24 um past the outline.
+     - serious
+     - The release 1.1 ECO cuts the straps and pins back to the outline, takes out the fill-only top row's rail and stacks, and takes out the fill that touches the outline. Open: 15 logic cells of the frozen placement touch the notch's west edge, and their wells (0.24 um) and implants (0.07 um) reach into it.
+     - `make views-check` (every shape of the GDS against the L, failing on a broken layout), failing on release 1.1 with the 15 cells (run 17)

@@ -193,7 +193,7 @@ The chains hold 5,160 flops in all, and the ECO changes none of them. The longes
 Memory BIST
 ~~~~~~~~~~~
 
-BIST is requested by raising `mbist_en` and holding it high. The request is synchronized into `clk_core`, the data ports close within five `clk_core` cycles, and the test starts once the pass in progress has ended and no fit or strip report is waiting. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` rises with it if any SRAM failed. Both hold until `mbist_en` falls, and the `MBIST` register names the failing SRAMs. In the bench's `mbist` run on the routed netlist the test ended 51,841 `clk_core` cycles after `mbist_en` rose (run 16).
+BIST is requested by raising `mbist_en` and holding it high. The request is synchronized into `clk_core`. The planner ports close within five `clk_core` cycles, and the pixel port takes no beat from the fifth rising `pix_clk` edge after the rise, because its hold passes a second synchronizer on `pix_clk`. The test starts once the pass in progress has ended and no fit or strip report is waiting. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` rises with it if any SRAM failed. Both hold until `mbist_en` falls, and the `MBIST` register names the failing SRAMs. In the bench's `mbist` run on the routed netlist the test ended 51,841 `clk_core` cycles after `mbist_en` rose (run 16).
 
 To leave BIST, the chip lowers `mbist_en`. The reference, band and history are then invalid, so tracking restarts with a new reference capture, while the correction and its base are kept. A request that returns before the exit has ended re-enters BIST with the ports still closed. BIST runs with the functional clocks and constraints (mode `mbist`), and the full rules are in the interface document (gingham-trk interface, Test port).
 

@@ -451,6 +451,53 @@ The limit is 2% of drop at 1.25 times the virus's load, and static drop is linea
 
 The routed block of run 10 draws 43.6 mW under the virus at sign-off. The worst drop is 0.40% on VSS, at a spot beside the inner corner, and 0.34% on VDD in the engine's channel under the north spectrum row. The east end of the lower band stays at 0.12%. At the counted 59 mW the worst drop scales to about 0.54%. Our own estimate from the routed netlist puts the BIST run at 70.7 mW against 36.6 mW for the virus by the same method, since BIST keeps four SRAMs busy in every cycle. Static drop scales with current, so BIST's drop is estimated at about 0.76%, still within the 1.6% limit. It rests on scaling, because the sign-off's drop analysis runs only the virus.
 
+Releases
+--------
+
+Release 1.0 is the frozen database and its IR ECO. Release 1.1 is a functional ECO on the IR ECO database of 1.0, which keeps its placement, clock tree and routing and changes only the logic that its fixes need: the history's clear on the BIST exit's last edge (R35) and the kept reset bypass (R40).
+
+RTL of each release
+~~~~~~~~~~~~~~~~~~~
+
+`rtl/` holds the release 1.1 RTL. The 1.0 RTL is kept as the difference: `eco/rtl_1_1.patch` is the change since the 1.0 commit (96c7372, written by `make rtl-patch`), and `make frozen-rtl` takes it back on a copy in `build/rtl_1_0`, whose files must match the hashes of `eco/rtl_1_0.sha256`. The frozen database is synthesized from that copy, so `make` rebuilds both 1.0 databases exactly (their DEFs are byte for byte those of release 1.0), and the 1.1 database from them and `eco/release_1_1.tcl`. The 1.1 RTL is also synthesized alone (`make synth-1.1`), as the reference for the patched netlist. The release 1.0 sign-off configurations stay in `signoff/`, but only the frozen database's power and drop checks run in this tree, for the IR ECO's hot spots: their bench and `rtl` checks would judge the 1.0 netlists against the 1.1 RTL.
+
+Functional patch
+~~~~~~~~~~~~~~~~
+
+The 1.1 RTL changes one term of `u_ctrl.history_clear_q`'s next state, from `exit_count_q == 0` to `exit_count_q == 1` in `CTRL_BIST_EXIT`. No other term is live in that state, and out of reset the two conditions are complements while `exit_count_q[1]` is low, so the new D is the old D inverted when the state is `3'b101`, `exit_count_q[1]` is low and the core is out of reset. Three cells do that (`sg13g2_nor3_1`, `sg13g2_and3_1`, `sg13g2_xor2_1`), placed beside the register. The reset bypass of release 1.0 is built of gates, which pass the crossing check in that netlist, so the ECO leaves it alone; the kept mux matters only to a new synthesis.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO adds sixteen clusters of spare cells so that the next fix can be metal-only. A cluster holds two `sg13g2_nand2_1`, two `sg13g2_nor2_1`, two `sg13g2_inv_1`, an `sg13g2_a21oi_1`, an `sg13g2_mux2_1`, an `sg13g2_xor2_1`, an `sg13g2_buf_2` and one scan flip-flop `sg13g2_sdfrbpq_1`, 176 cells in all, with every input and the flip-flop's clock tied low by three `sg13g2_tielo` of at most eight loads each. The clusters are placed from the SRAMs' positions and the port pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - spacing
+   * - engine channel, halfway between the spectrum rows
+     - 6
+     - one sixth of the width, 592 um
+   * - window's band, between the north spectrum row and the reference SRAMs
+     - 2
+     - half the reference group's width, 845 um
+   * - reference channel, between the reference pairs
+     - 3
+     - one third of the group's width, 550 um
+   * - between the reference SRAMs and the notch, beside the planner pins
+     - 2
+     - a quarter of the notch's height apart, 423 um
+   * - register port, north of the south row's gap
+     - 2
+     - 300 um
+   * - pixel pins on the west edge
+     - 1
+     -
+
+Every point of the channels is then within about 300 um of a cluster. The cells are dont_touch, and their outputs are left open.
+
 Sizes and margins
 -----------------
 
