@@ -30,8 +30,15 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
 
 # BUILD
-synthesize -stages $out/stages
+# SYNTH_LIKE names the operator choices of an earlier run, so that a small change of the RTL is built
+# as that run built the rest, and the new netlist can be proved against the old one's layout.
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $out/stages -like $env(SYNTH_LIKE)
+} else {
+    synthesize -stages $out/stages
+}
 write_netlist $out/$top.v
+report_choices > $out/choices.txt
 report_results
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 -format end > $out/ends.txt
