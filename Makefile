@@ -97,14 +97,17 @@ $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 
 synth: $(BUILD)/synth/$(TOP).v
 
-# The RTL of rtl/, synthesized alone: release 1.1's reference for the functional ECO's netlist.
+# The RTL of rtl/, synthesized again: release 1.1's reference for the functional ECO's netlist. Its
+# operators are built as the frozen database's synthesis built them, from that run's choices, so that
+# the sign-off can prove the patched netlist against it.
 SYNTH_1_1 := build/synth_1_1
 
-$(SYNTH_1_1)/stamp: FORCE
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+$(SYNTH_1_1)/stamp: $(BUILD)/synth/$(TOP).v FORCE
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) $(BUILD)/synth/choices.txt \
+	    -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(SYNTH_1_1)/$(TOP).v: $(SYNTH_1_1)/stamp
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_1_1) \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_1_1) SYNTH_LIKE=$(BUILD)/synth/choices.txt \
 	    $(SYNTHESIZE) > $(SYNTH_1_1)/synth.log 2>&1 || { tail -20 $(SYNTH_1_1)/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(SYNTH_1_1)/synth.log
 
@@ -875,3 +878,10 @@ $(ECO11_OUT).gds: $(ECO11_OUT).odb scripts/merge_gds.py
 	    > $(ECO11_DIR)/gds.log 2>&1 || { tail -20 $(ECO11_DIR)/gds.log; exit 1; }
 
 eco-1.1-gds: $(ECO11_OUT).gds
+
+# The patched netlist against the RTL of rtl/, by the equivalence checker, guided by the inner
+# stages of the frozen database's synthesis, from which every cell but the patch and the spares comes.
+.PHONY: equivalence-1.1
+equivalence-1.1:
+	@test -f $(ECO11_OUT).v || { echo "no release 1.1 netlist $(ECO11_OUT).v: make eco-1.1 first"; exit 1; }
+	$(EQUIVALENCE) $(ECO11_OUT).v $(BUILD)/synth/stages build/equivalence_1_1 $(RTL_FILES)
