@@ -197,6 +197,11 @@ BIST is requested by raising `mbist_en` and holding it high. The request is sync
 
 To leave BIST, the chip lowers `mbist_en`. The reference, band and history are then invalid, so tracking restarts with a new reference capture, while the correction and its base are kept. A request that returns before the exit has ended re-enters BIST with the ports still closed. BIST runs with the functional clocks and constraints (mode `mbist`), and the full rules are in the interface document (gingham-trk interface, Test port).
 
+Spare cells
+-----------
+
+Release 1.1 carries 176 spare cells for a metal-only fix: sixteen clusters of ten gates (`nand2`, `nor2`, `inv`, `a21oi`, `mux2`, `xor2`, `buf_2`) and one scan flip-flop, named `spare_NN_*`, with every input and the flip-flop's clock tied low by their own `sg13g2_tielo` cells. They lie in the engine channel, the window's band, the reference channel, beside the planner pins, north of the register port's gap and at the pixel pins (the specification gives the places). They are dont_touch, their outputs are open, and the spare flip-flops are on no scan chain. The chip's flow must keep them.
+
 Views
 -----
 
@@ -294,7 +299,7 @@ Outline
 
 `make views-check` fails on any shape of the layout or the abstract outside the L that the DEF's `DIEAREA` gives. Every shape counts, on every layer, and only text is left out. The abstract shows the chip nothing beyond the outline, so a metal shape there can short to or crowd the chip's wiring, and a well, implant or active shape there breaks the spacing rules against the chip's own cells, in the notch against the planner's. The check searches only the frame between the outline and the layout's bounding box, and descends only into the cells and SRAMs that reach it, which takes 3 s on the whole GDS.
 
-On the ECO database of run 16 nothing of the SRAMs lies outside. What does is listed below, largest reach first.
+On the release 1.0 IR ECO database (run 16) nothing of the SRAMs lay outside, but the TopMetal1 supply straps and their pins reached 0.63 um past the north edge and 0.22 um past the south edge, the rail of the top row beside the notch (x = 1,729.44 to 2,366.88 um) and its via stacks lay on the north edge, and the fill at the row ends put wells and implants up to 0.24 um past the west and east edges. The release 1.1 ECO cuts the straps and their pins back to the outline, takes out that top row's fill, rail and stacks, since the row holds only fill, and takes out every fill cell that touches the outline (run 17). What is left is fifteen logic cells of the frozen placement that touch the notch's west edge between y = 1,273.86 and 1,410 um: the planner port's input buffers (eleven `sg13g2_buf_1`), two `sg13g2_sdfrbpq_1` and two delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -302,26 +307,19 @@ On the ECO database of run 16 nothing of the SRAMs lies outside. What does is li
    * - layers
      - shapes
      - reach
-   * - TopMetal1
-     - supply straps, drawn and as pins of the abstract
-     - 0.63 um past the north edge, 0.22 um past the south edge
-   * - TopVia1, Metal1 to Metal5, Via1 to Via4
-     - the grid's via stacks from the eleven straps at x = 1,760 to 2,360 um down to the rail of the top row
-     - 0.31 um on Metal5, 0.21 um on TopVia1 and 0.10 to 0.22 um on the layers below, past the north edge
-   * - Metal1, Activ, Cont, NWell
-     - the top row beside the notch, from x = 1,729.44 to 2,366.88 um, whose boundary is the north edge: its rail and the fill cells' rails, ties and wells
-     - Metal1 0.22 um, Activ 0.15 um, Cont 0.08 um and NWell 0.39 um past the north edge
-   * - NWell, pSD
-     - wells and implants of the cells at the ends of the rows, fill cells at the west and east edges, fill cells and ten logic cells (six `sg13g2_buf_1`, two `sg13g2_sdfrbpq_1` and two delay cells) against the notch
-     - NWell 0.24 um and pSD 0.07 um past the west and east edges and into the notch
+   * - NWell
+     - wells of the fifteen cells at the notch's west edge
+     - 0.24 um into the notch
+   * - pSD
+     - implants of the same cells
+     - 0.07 um into the notch
 
-Each of these is a fault for the chip. The metal must be cut back to the outline. The wells and implants stand within the kit's NWell spacing (0.62 um) of anything the chip places against the block, so the row ends and the top row need their fill removed and the notch's edge cells must step back one site, or the chip must keep that much clear round the block.
+`make views-check` therefore fails on release 1.1 with these two items. Until a new floorplan steps the notch's edge cells back, the chip must keep its own wells 0.62 um (the kit's NWell spacing) from the notch's west edge over that stretch, or abut a well of the same potential there.
 
 Open
 ----
 
 - A timing model leaves out the exceptions that end inside the block, so the models time `rst_core_n`, `axil_rst_n`, `pix_rst_n` and `mbist_en` with plain setup and hold against their clock. The chip should take these inputs from the block's SDC instead.
 - Capture with `test_mode` high and `scan_en` low is not one of the block's timed modes.
-- The shapes outside the outline listed above fail `make views-check` on the release 1.0 database.
+- Fifteen logic cells at the notch's west edge reach 0.24 um into the notch with their wells, and `make views-check` fails on them (see Outline).
 - The BIST run's drop is the router's own estimate, because the sign-off's drop analysis runs only the virus.
-- `pix_tready` may stay high up to 6.3 `clk_core` cycles after `mbist_en` rises (R39), and a `STATUS` read in the cycle after a BIST exit can show the history still valid (R35). Both are open in the RTL.
