@@ -179,7 +179,9 @@ routed-picture: $(BUILD)/10_routed.odb
 # frozen database's drop, so the sign-off's power and drop checks of the frozen database run first.
 # The whole sign-off of release 1.1 then runs while the project's own checks run on its netlist:
 # skew and insertion delay per clock, the gate-level scan, reset and BIST runs and their broken
-# copies, and the bench runs that failed on release 1.0; the IR maps come last. Every part runs even
+# copies, the bench runs that failed on release 1.0, and the equivalence checker's proof of the
+# patched netlist against the RTL, which stands in for the sign-off's equiv (signoff/pending); the
+# IR maps come last. Every part runs even
 # after one has failed, and the whole run's log lies beside its folder. The release 1.0
 # configurations are not run whole here: their bench and rtl checks would judge the 1.0 netlists
 # against the RTL of rtl/, which is release 1.1's.
@@ -220,6 +222,7 @@ signoff: python-needs
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO11_OUT).v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(ECO11_OUT).v || status=1; \
 	$(MAKE) --no-print-directory gate-bench-extra NETLIST=$(ECO11_OUT).v || status=1; \
+	$(MAKE) --no-print-directory equivalence-1.1 THREADS=4 || status=1; \
 	wait; \
 	tail -1 $(ECO11_SIGNOFF).log; \
 	test "$$(cat $(ECO11_SIGNOFF).status 2>/dev/null)" = 0 || status=1; \
