@@ -233,21 +233,67 @@ foreach point $points {
 }
 note "spares: [llength $spares] cells in $cluster clusters"
 
+proc die_top {x0 x1} {
+    if {$x1 <= $::notch_x} { return [[$::block getDieArea] yMax] }
+    return $::notch_y
+}
+
+proc on_outline {box} {
+    set die [$::block getDieArea]
+    expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax] || [$box yMin] <= [$die yMin]
+          || [$box yMax] >= [die_top [$box xMin] [$box xMax]]
+          || ([$box xMax] >= $::notch_x && [$box yMax] > $::notch_y)}
+}
+
 # PLACEMENT
 # The new cells go to the nearest free sites, with every other cell locked; the fill is taken out
-# first and laid again after.
+# first and laid again after. A logic cell whose side lies on the outline has its wells and implants
+# 0.24 um past it, so it steps one site inward, away from that edge, and the legalizer finds it the
+# nearest free place there.
 remove_fillers
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set stepped {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" || $inst in $added || ![on_outline [$inst getBBox]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+        set step $site_width
+    } elseif {[$box xMax] >= [$die xMax] || ([$box xMax] >= $notch_x && [$box yMax] > $notch_y)} {
+        set step [expr {-$site_width}]
+    } else {
+        error "[$inst getName] lies on the outline's north or south edge, where no step within its row clears it"
+    }
+    lassign [$inst getLocation] x y
+    lappend stepped [list $inst $x $y]
+    $inst setLocation [expr {$x + $step}] $y
+}
+set free [concat $added [lmap entry $stepped { lindex $entry 0 }]]
 set status {}
 foreach inst [$block getInsts] { dict set status $inst [$inst getPlacementStatus] }
 foreach inst [$block getInsts] {
-    if {[dict get $status $inst] eq "PLACED" && $inst ni $added} { $inst setPlacementStatus LOCKED }
+    if {[dict get $status $inst] eq "PLACED" && $inst ni $free} { $inst setPlacementStatus LOCKED }
 }
+foreach entry $stepped { [lindex $entry 0] setPlacementStatus PLACED }
+# A strip of one site along the west, east and notch edges keeps the legalizer from putting a
+# stepped cell back
+set strips [list \
+    [odb::dbBlockage_create $block [$die xMin] [$die yMin] [expr {[$die xMin] + $site_width}] [$die yMax]] \
+    [odb::dbBlockage_create $block [expr {[$die xMax] - $site_width}] [$die yMin] [$die xMax] $notch_y] \
+    [odb::dbBlockage_create $block [expr {$notch_x - $site_width}] $notch_y $notch_x [$die yMax]]]
 detailed_placement
+foreach strip $strips { odb::dbBlockage_destroy $strip }
 dict for {inst state} $status { if {$inst ni $added} { $inst setPlacementStatus $state } }
 foreach inst $added {
     set box [$inst getBBox]
     puts $edits "place [$inst getName] [[$inst getMaster] getName] at ([microns [$box xMin]], [microns [$box yMin]])"
 }
+foreach entry $stepped {
+    lassign $entry inst x y
+    lassign [$inst getLocation] new_x new_y
+    if {[on_outline [$inst getBBox]]} { error "[$inst getName] still lies on the outline after legalization" }
+    puts $edits "step [$inst getName] from ([microns $x], [microns $y]) to ([microns $new_x], [microns $new_y])"
+}
+note "stepped [llength $stepped] logic cells off the outline"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
@@ -262,19 +308,7 @@ check_placement
 #   the north edge, and that rail's stacks serve no cell, so they go with the row's fill.
 # - Fill cells at the ends of rows reach the outline, and a cell's wells and implants reach 0.24 um
 #   past its sides. Fill that touches the outline is taken out.
-# Logic cells that touch the outline stay where they are, as the frozen placement has them.
-proc die_top {x0 x1} {
-    if {$x1 <= $::notch_x} { return [[$::block getDieArea] yMax] }
-    return $::notch_y
-}
-
-proc on_outline {box} {
-    set die [$::block getDieArea]
-    expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax] || [$box yMin] <= [$die yMin]
-          || [$box yMax] >= [die_top [$box xMin] [$box xMax]]
-          || ([$box xMax] >= $::notch_x && [$box yMax] > $::notch_y)}
-}
-
+# The logic cells that touched the outline have stepped off it in the placement above.
 set edge_fill 0
 set edge_cells {}
 set top_row_cells 0
@@ -292,7 +326,8 @@ foreach inst [$block getInsts] {
     }
 }
 if {$top_row_cells} { error "$top_row_cells cells other than fill lie in a row on the north edge, whose rail must stay" }
-note "took out $edge_fill fill cells at the outline; [llength $edge_cells] logic cells touch it: [join $edge_cells {, }]"
+if {[llength $edge_cells]} { error "logic cells still on the outline: [join $edge_cells {, }]" }
+note "took out $edge_fill fill cells at the outline"
 
 set cut_straps 0
 set cut_shapes 0
@@ -347,7 +382,7 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental -allow_congestion
 set touched [list $clear_d]
-foreach inst $added {
+foreach inst $free {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} { lappend touched $net }

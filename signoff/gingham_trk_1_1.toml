@@ -17,12 +17,15 @@ gds = "build/eco_1_1/gingham_trk_1_1.gds"
 
 # FROZEN DATABASE
 # The ECO changes the logic of one register's D (R35) with three new cells, adds the spare cells
-# and their ties, and reroutes the nets that these touch. Logic and the netlist change by design.
+# and their ties, steps the cells on the notch's edge off it, and reroutes the nets that these
+# touch. Logic and the netlist change by design.
 [frozen]
 start = "build/eco/gingham_trk_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*"]
-reason = "the spare flip-flops (spare_*) are new register cells, with their clock pins tied low"
+except = ["spare_*", "input6750", "input6756", "input6757", "input6759", "input6761", "input6767", "input6770",
+          "input6771", "input6772", "input6773", "input6774", "output6861", "output6870",
+          "u_fit.out_data_q[27]$_DFFE_PP_", "u_fit.out_data_q[42]$_DFFE_PP_"]
+reason = "the spare flip-flops (spare_*) are new register cells, with their clock pins tied low; the fifteen cells that touched the notch's west edge (the planner port's buffers and two of its registers) step one site or more off it, so that their wells stay inside the outline"
 
 # MODES
 [[mode]]
