@@ -200,7 +200,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R38
      - The mutants 15, 16, 96 and 106 survive the bench. 16 and 96 change no port in any run, and 15 and 106 move only cycle counts that the interface leaves free.
      - minor
-     - 16 holds the window's clock gate open: a checker bound into `trk_window` fails a run whose gated clock rises while the window is idle, which the plan forbids, and catches it. 96 enables B1's bank-0 SRAM as well whenever the product pass reads bank 1, at the same address; the word is never selected and a read changes nothing, so no port differs. A checker bound into `trk_xbar` holds every SRAM enable to a request of the crossbar and catches it. Both checkers reach inside the design, which the sign-off's bench may not, and the sign-off's mutant runs use the flat netlist, where the modules no longer exist, so the sign-off still counts both as survivors. 15 and 106 stay as before: every cycle count of the interface is tested, and none bears on them.
+     - 16 holds the window's clock gate open: a checker bound into `trk_window` fails a run whose gated clock rises while the window is idle, which the plan forbids, and catches it. 96 enables B1's bank-0 SRAM as well whenever the product pass reads bank 1, at the same address; the word is never selected and a read changes nothing, so no port differs. A checker bound into `trk_xbar` holds every SRAM enable to a request of the crossbar and catches it. Both checkers reach inside the design, which the sign-off's bench may not, and the sign-off's mutant runs use the flat netlist, where the modules no longer exist, so the sign-off still counts both as survivors. 15 and 106 stay as before: every cycle count of the interface is tested, and none bears on them. The release 1.1 RTL draws the mutants again: 15 and 16 are now 14 and 15, and 20 is new, the pixel reset's bypass input inverted, which shows only with `test_mode` high, which no functional run drives (the gate-level scan run shifts through that bypass). The sign-off counts 27 of 30 and 18 of 20 in control caught (run 17).
      - `make bench-checkers` (the twelve runs with both checkers) and `make mutant-benches` (each mutant caught), in CI; `make mutant-proofs` (no answer on 16 and 96)
    * - R39
      - `pix_tready` stayed high up to 6.3 `clk_core` cycles after `mbist_en` rose, and a beat was accepted 5.5 cycles after the rise, although the interface closes the data ports within five.
@@ -240,5 +240,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R46
      - The TopMetal1 supply straps and their pins reached 0.22 um past the south edge and up to 0.63 um past the north edge. The top row's rail and its stacks lay on the north edge, and fill at the row ends put wells and implants 0.24 um past the outline.
      - serious
-     - The release 1.1 ECO cuts the straps and pins back to the outline, takes out the fill-only top row's rail and stacks, and takes out the fill that touches the outline. Open: 15 logic cells of the frozen placement touch the notch's west edge, and their wells (0.24 um) and implants (0.07 um) reach into it.
-     - `make views-check` (every shape of the GDS against the L, failing on a broken layout), failing on release 1.1 with the 15 cells (run 17)
+     - The release 1.1 ECO cuts the straps and pins back to the outline, takes out the fill-only top row's rail and stacks and the fill that touches the outline, and steps the fifteen logic cells on the notch's west edge one site or more off it.
+     - `make views-check` (every shape of the GDS against the L, failing on a broken layout and on release 1.0), passing on release 1.1 (run 17)

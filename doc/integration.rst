@@ -299,27 +299,11 @@ Outline
 
 `make views-check` fails on any shape of the layout or the abstract outside the L that the DEF's `DIEAREA` gives. Every shape counts, on every layer, and only text is left out. The abstract shows the chip nothing beyond the outline, so a metal shape there can short to or crowd the chip's wiring, and a well, implant or active shape there breaks the spacing rules against the chip's own cells, in the notch against the planner's. The check searches only the frame between the outline and the layout's bounding box, and descends only into the cells and SRAMs that reach it, which takes 3 s on the whole GDS.
 
-On the release 1.0 IR ECO database (run 16) nothing of the SRAMs lay outside, but the TopMetal1 supply straps and their pins reached 0.63 um past the north edge and 0.22 um past the south edge, the rail of the top row beside the notch (x = 1,729.44 to 2,366.88 um) and its via stacks lay on the north edge, and the fill at the row ends put wells and implants up to 0.24 um past the west and east edges. The release 1.1 ECO cuts the straps and their pins back to the outline, takes out that top row's fill, rail and stacks, since the row holds only fill, and takes out every fill cell that touches the outline (run 17). What is left is fifteen logic cells of the frozen placement that touch the notch's west edge between y = 1,273.86 and 1,410 um: the planner port's input buffers (eleven `sg13g2_buf_1`), two `sg13g2_sdfrbpq_1` and two delay cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - shapes
-     - reach
-   * - NWell
-     - wells of the fifteen cells at the notch's west edge
-     - 0.24 um into the notch
-   * - pSD
-     - implants of the same cells
-     - 0.07 um into the notch
-
-`make views-check` therefore fails on release 1.1 with these two items. Until a new floorplan steps the notch's edge cells back, the chip must keep its own wells 0.62 um (the kit's NWell spacing) from the notch's west edge over that stretch, or abut a well of the same potential there.
+On the release 1.0 IR ECO database (run 16) nothing of the SRAMs lay outside, but the TopMetal1 supply straps and their pins reached 0.63 um past the north edge and 0.22 um past the south edge, the rail of the top row beside the notch (x = 1,729.44 to 2,366.88 um) and its via stacks lay on the north edge, and the cells at the row ends put wells and implants up to 0.24 um past the west and east edges and into the notch. The release 1.1 ECO cuts the straps and their pins back to the outline, takes out that top row's fill, rail and stacks, since the row holds only fill, takes out every fill cell that touches the outline, and steps the fifteen logic cells that touched the notch's west edge (the planner port's input buffers, two of its output registers and two delay cells) one site or more off it. `make views-check` finds no shape outside the outline on release 1.1 (run 17).
 
 Open
 ----
 
 - A timing model leaves out the exceptions that end inside the block, so the models time `rst_core_n`, `axil_rst_n`, `pix_rst_n` and `mbist_en` with plain setup and hold against their clock. The chip should take these inputs from the block's SDC instead.
 - Capture with `test_mode` high and `scan_en` low is not one of the block's timed modes.
-- Fifteen logic cells at the notch's west edge reach 0.24 um into the notch with their wells, and `make views-check` fails on them (see Outline).
 - The BIST run's drop is the router's own estimate, because the sign-off's drop analysis runs only the virus.

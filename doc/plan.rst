@@ -498,6 +498,11 @@ The ECO adds sixteen clusters of spare cells so that the next fix can be metal-o
 
 Every point of the channels is then within about 300 um of a cluster. The cells are dont_touch, and their outputs are left open.
 
+Shapes at the outline
+~~~~~~~~~~~~~~~~~~~~~
+
+Nothing of the block may lie outside the L, since the abstract shows the chip nothing there. The grid drew its TopMetal1 straps to the outer edge of the rails' extents, 0.22 um past the south and north edges, and to 0.63 um past the north edge where they landed the stacks of the top row's rail, which is centred on that edge. A cell's wells and implants reach 0.24 um past its sides, so a cell whose side lies on the outline puts them outside. Release 1.1 cuts the straps and their pins back to the outline, takes out the top row beside the notch (fill only) with its rail and stacks, takes out the fill on the outline, and steps the logic cells on the notch's west edge one site inward. A new floorplan would keep the rows one site inside the west, east and notch edges and half a rail below the north edge.
+
 Sizes and margins
 -----------------
 
