@@ -169,9 +169,12 @@ $(BUILD)/$(TOP).gds: $(STAMPS)/gds
 
 gds: $(BUILD)/$(TOP).gds
 
-routed-picture: $(BUILD)/10_routed.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/10_routed.def PICTURE_PNG=$(BUILD)/reports/routed.png \
-	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
+# ROUTED=... and ROUTED_REPORTS=... (below) draw another routed database, as release 1.1's.
+routed-picture:
+	@test -f $(ROUTED).def || { echo "no routed DEF $(ROUTED).def"; exit 1; }
+	@mkdir -p $(ROUTED_REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED).def PICTURE_PNG=$(ROUTED_REPORTS)/routed.png \
+	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(ROUTED_REPORTS)/routed_picture.log 2>&1
 
 # SIGN-OFF
 # make signoff builds release 1.0's frozen database and IR ECO from this checkout, the functional
