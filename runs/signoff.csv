@@ -19,6 +19,26 @@ gingham_trk,strip_unit_cycles,66859
 gingham_trk,synth_cells,37895
 gingham_trk,timed_endpoints,36999
 gingham_trk,wire_length_um,5.02125e+06
+gingham_trk_1_1,bench_bfly_units,1
+gingham_trk_1_1,bench_latency_cycles,40911
+gingham_trk_1_1,bench_strip_cycles,66859
+gingham_trk_1_1,bench_virus_from_ns,85675
+gingham_trk_1_1,bench_virus_to_ns,1.97444e+06
+gingham_trk_1_1,cell_area_um2,736233
+gingham_trk_1_1,core_area_um2,6.03869e+06
+gingham_trk_1_1,die_area_um2,7.52823e+06
+gingham_trk_1_1,excepted_endpoints,308
+gingham_trk_1_1,exceptions,16
+gingham_trk_1_1,hold_slack_ns,0.056249
+gingham_trk_1_1,latency_unit_cycles,40911
+gingham_trk_1_1,max_delays_ns,97.732
+gingham_trk_1_1,period_ns,9.433
+gingham_trk_1_1,power_mw,44.8507
+gingham_trk_1_1,setup_slack_ns,0.607178
+gingham_trk_1_1,strip_unit_cycles,66859
+gingham_trk_1_1,synth_cells,37687
+gingham_trk_1_1,timed_endpoints,36999
+gingham_trk_1_1,wire_length_um,5.01413e+06
 gingham_trk_eco,bench_bfly_units,1
 gingham_trk_eco,bench_latency_cycles,40911
 gingham_trk_eco,bench_strip_cycles,66859
