@@ -3,7 +3,7 @@ gingham-trk integration
 
 gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
 
-Figures that depend on the layout are marked with the run they come from. Run 16 is the release: the frozen database and its IR ECO, from which the views are made. Run 10 is the last block in the starting box and is kept for comparison.
+Figures that depend on the layout are marked with the run they come from. Run 17 is release 1.1, a functional ECO on release 1.0's IR ECO database, from which the views are made; it keeps release 1.0's pins, placement, clock tree and routing but for the cells that the ECO adds or steps. Run 16 is release 1.0, the frozen database and its IR ECO. Run 10 is the last block in the starting box and is kept for comparison.
 
 Outline and pins
 ----------------
@@ -73,7 +73,7 @@ The block runs from one 1.2 V supply (`VDD`, `VSS`) and has no power domains. It
 
 The taps lie at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) of the frozen box, each on the nearest strap of its net. Straps keep their x positions in the frozen outline, because the width does not change.
 
-Under the power virus the ECO database draws 44.9 mW at sign-off and drops 0.304% on `VDD` and 0.316% on `VSS` at worst, both at the inner corner, against the specification's 1.6% (run 16). The ECO added TopMetal1 straps and stacks at the inner corner and at the pin edges of u_spec[3] and u_spec[6], where the frozen database dropped 0.413% at worst. Memory BIST keeps four SRAMs busy in every cycle and draws about twice the virus's power by our estimate (71.0 against 37.9 mW). The router's own grid analysis under the BIST run's activity gives 0.64% on `VDD` and 0.65% on `VSS` after the ECO, an estimate. The chip's supply must be sized for the BIST run, and the sign-off costs SRAM accesses at about a quarter of their counted energy (gingham-trk specification, Power grid), so the counted virus is about 59 mW.
+Under the power virus release 1.1 draws 44.9 mW at sign-off and drops 0.302% on `VDD` and 0.306% on `VSS` at worst, both at the inner corner, against the specification's 1.6% (run 17; release 1.0's ECO database 0.304% and 0.316%, run 16). The ECO added TopMetal1 straps and stacks at the inner corner and at the pin edges of u_spec[3] and u_spec[6], where the frozen database dropped 0.413% at worst. Memory BIST keeps four SRAMs busy in every cycle and draws about twice the virus's power by our estimate (71.0 against 37.9 mW). The router's own grid analysis under the BIST run's activity gives 0.64% on `VDD` and 0.65% on `VSS` after the ECO, an estimate. The chip's supply must be sized for the BIST run, and the sign-off costs SRAM accesses at about a quarter of their counted energy (gingham-trk specification, Power grid), so the counted virus is about 59 mW.
 
 Clocks
 ------
@@ -205,7 +205,7 @@ Release 1.1 carries 176 spare cells for a metal-only fix: sixteen clusters of te
 Views
 -----
 
-`make views` builds the views into `build/views` from the ECO database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline.
+`make views` builds the views into `build/views` from release 1.1's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ The models are timed as sign-off times the block, one mode and corner in each se
 
 We first time each mode and corner in sign-off's own timer on the views' parasitics, and its worst setup and hold slack must equal sign-off's figures within 10 ps. The layout tool then writes the model from the constraints as that session held them, without the port drivers, so that the chip's own drivers take their place. Each model is written in a session with only its own corner loaded, because with several corners the fast model takes the slow clock-to-output and hides hold misses at the top. With the drivers put back, the model's session must read the same slack at the registers within 10 ps and no better slack anywhere. `make views` fails otherwise and prints the table in `slack.txt`.
 
-On the ECO database of run 16 the views match sign-off to 0.1 ps in every mode and corner, and the model's sessions match at the registers to 1.2 ps. The layout tool takes the clock arrival at an output budget's reference register early and derated, where sign-off takes it late, so its own reading of the output ports is up to 0.185 ns worse. The models hold no port budgets. Written from the SDC of the views instead, the typical `func` model differed in one value by 0.00001 ns.
+On release 1.1 (run 17) the views match sign-off to 0.1 ps in every mode and corner, and the model's sessions match at the registers to 1.1 ps. The layout tool takes the clock arrival at an output budget's reference register early and derated, where sign-off takes it late, so its own reading of the output ports is up to 0.185 ns worse. The models hold no port budgets. Written from the SDC of the views instead, the typical `func` model differed in one value by 0.00001 ns.
 
 .. list-table::
    :header-rows: 1
@@ -267,20 +267,20 @@ On the ECO database of run 16 the views match sign-off to 0.1 ps in every mode a
      - hold, sign-off / views / model's session (ns)
    * - `func`, `mbist`
      - slow
-     - +0.6075 / +0.6075 / +0.6070
-     - +0.3516 / +0.3516 / +0.3513
+     - +0.6072 / +0.6072 / +0.6066
+     - +0.3516 / +0.3516 / +0.3512
    * - `func`, `mbist`
      - typical
-     - +2.4000 / +2.4000 / +2.3510
+     - +2.2998 / +2.2998 / +2.1982
      - +0.1700 / +0.1700 / +0.1704
    * - `func`, `mbist`
      - fast
-     - +3.1471 / +3.1471 / +3.0788
+     - +3.0842 / +3.0842 / +3.0157
      - +0.0562 / +0.0562 / +0.0564
    * - `shift`
      - slow
      - +3.8330 / +3.8330 / +3.6478
-     - +0.3516 / +0.3516 / +0.3513
+     - +0.3515 / +0.3515 / +0.3512
    * - `shift`
      - typical
      - +5.3810 / +5.3810 / +5.2662
