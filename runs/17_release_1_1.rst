@@ -133,7 +133,15 @@ The release 1.0 models read 0.08 ns more setup and 0.04 ns more hold than the si
 Release bars
 ------------
 
-RELEASE_RESULT
+``make release`` on the same build, comparing the figures with the record of this run:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF FAIL gingham_trk_1_1 (not signed off): 29 passed; failed: equiv; not applicable: lock, rebuilt, levels, faults
+
+The release bars take no open item, so the one pending row fails there. Release 1.1 is not signed
+off.
 
 Findings on the way
 -------------------
