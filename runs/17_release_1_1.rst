@@ -24,6 +24,9 @@ What the ECO does
 - The touched nets routed again, and the hold repair on extracted wires with every other cell
   locked, as in the IR ECO.
 
+The layout is ``17_release_routed.png`` and the drop maps of the sign-off's pin voltages are
+``17_ir_VDD.png`` and ``17_ir_VSS.png``.
+
 Sign-off
 --------
 
