@@ -84,6 +84,12 @@ frozen-rtl:
 rtl-patch:
 	git diff 96c7372 -- rtl > eco/rtl_1_1.patch
 
+# The kept reset bypass of R40 waits for the next release that is synthesized anew: its patch must
+# still apply to rtl/.
+.PHONY: bypass-patch
+bypass-patch:
+	@patch -s --dry-run -p1 < eco/next_release_bypass.patch && echo "eco/next_release_bypass.patch applies to rtl/"
+
 # SYNTHESIS
 # The frozen database's netlist comes from the 1.0 RTL.
 $(STAMPS)/synth: frozen-rtl FORCE
@@ -97,17 +103,14 @@ $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 
 synth: $(BUILD)/synth/$(TOP).v
 
-# The RTL of rtl/, synthesized again: release 1.1's reference for the functional ECO's netlist. Its
-# operators are built as the frozen database's synthesis built them, from that run's choices, so that
-# the sign-off can prove the patched netlist against it.
+# The RTL of rtl/, synthesized again: release 1.1's reference for the functional ECO's netlist.
 SYNTH_1_1 := build/synth_1_1
 
-$(SYNTH_1_1)/stamp: $(BUILD)/synth/$(TOP).v FORCE
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) $(BUILD)/synth/choices.txt \
-	    -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+$(SYNTH_1_1)/stamp: FORCE
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(SYNTH_1_1)/$(TOP).v: $(SYNTH_1_1)/stamp
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_1_1) SYNTH_LIKE=$(BUILD)/synth/choices.txt \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_1_1) \
 	    $(SYNTHESIZE) > $(SYNTH_1_1)/synth.log 2>&1 || { tail -20 $(SYNTH_1_1)/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(SYNTH_1_1)/synth.log
 
