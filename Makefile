@@ -6,9 +6,35 @@ SHELL := /bin/bash
 DESIGN  ?= design.json
 TOP     := gingham_trk
 THREADS ?= 8
-BUILD   := build/layout
-STAMPS  := $(BUILD)/stamps
 PYTHON  ?= python3
+
+# BUILD FOLDERS
+# build/layout holds release 1.0's frozen database, which the IR ECO, release 1.1's ECO and its
+# reference synthesis read into folders of their own. BUILD=FOLDER on make's command line lays the
+# block out elsewhere, and the targets that write those folders then refuse to run. BUILD from the
+# environment is refused, since the assignment below would silently replace it.
+RELEASE_BUILD := build/layout
+ifeq ($(origin BUILD),environment)
+ifneq ($(BUILD),$(RELEASE_BUILD))
+$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(RELEASE_BUILD): give it on make's command line)
+endif
+endif
+BUILD   := $(RELEASE_BUILD)
+STAMPS  := $(BUILD)/stamps
+
+RELEASE_GOALS := signoff release synth-1.1 eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds \
+                 equivalence-1.1 views views-check notch-access
+release_only = $(if $(filter-out $(RELEASE_BUILD),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(RELEASE_BUILD), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
+ifneq ($(BUILD),$(RELEASE_BUILD))
+ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
+$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(RELEASE_BUILD): BUILD=$(BUILD) takes the layout targets alone)
+endif
+endif
+
+# Release 1.0's database is built only from the RTL of eco/rtl_1_0.sha256: its synthesis checks the
+# files that it reads and records their hashes, and each later stage checks that record.
+RELEASE_RTL := eco/rtl_1_0.sha256
+release_rtl_check = $(if $(filter $(RELEASE_BUILD),$(BUILD)),$(PYTHON) scripts/release_rtl.py same $(RELEASE_RTL) $(RELEASE_BUILD)/synth/rtl.sha256 --what "release 1.0's database $(RELEASE_BUILD)",true)
 
 # Cell views are the flow platform's, as sign-off reads them; the SRAM views are the kit's own,
 # whose Liberty gives A_DOUT its real capacitance limit.
@@ -93,12 +119,17 @@ bypass-patch:
 # SYNTHESIS
 # The frozen database's netlist comes from the 1.0 RTL.
 $(STAMPS)/synth: frozen-rtl FORCE
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(FROZEN_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+	@$(if $(filter $(RELEASE_BUILD),$(BUILD)),$(PYTHON) scripts/release_rtl.py check $(RELEASE_RTL) $(FROZEN_RTL) \
+	    $(FROZEN_RTL_FILES) --what "release 1.0's database $(RELEASE_BUILD)",true)
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(FROZEN_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) scripts/release_rtl.py \
+	    -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(BUILD)/logs $(BUILD)/synth
+	@rm -f $(BUILD)/synth/rtl.sha256
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(FROZEN_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
 	    $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@$(PYTHON) scripts/release_rtl.py write $(FROZEN_RTL) $(FROZEN_RTL_FILES) > $(BUILD)/synth/rtl.sha256
 	@grep -h "^cells\|^area\|^worst" $(BUILD)/logs/synth.log
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -107,6 +138,7 @@ synth: $(BUILD)/synth/$(TOP).v
 SYNTH_1_1 := build/synth_1_1
 
 $(SYNTH_1_1)/stamp: FORCE
+	@$(call release_only,synth-1.1)
 	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(SYNTH_1_1)/$(TOP).v: $(SYNTH_1_1)/stamp
@@ -137,6 +169,7 @@ $(STAMPS)/$(1): $(BUILD)/$(3) FORCE
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(BUILD)/logs
+	@$(release_rtl_check)
 	PLACE_STEP=$(if $(filter 4_global,$(1)),global,final) ROUTE_STEP=global ROUTE_INPUT=$(basename $(3)) \
 	    NETLIST=$(BUILD)/synth/$(TOP).v $(call LAYOUT,flow/$(2).tcl) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 endef
@@ -166,6 +199,7 @@ $(STAMPS)/gds: $(BUILD)/10_routed.odb FORCE
 	    $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)
 
 $(BUILD)/$(TOP).gds: $(STAMPS)/gds
+	@$(release_rtl_check)
 	$(PYTHON) scripts/merge_gds.py $(BUILD)/10_routed.def $@ --top $(TOP) --map $(LAYER_MAP) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --layouts $(CELL_GDS) $(SRAM_GDS) \
 	    > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
@@ -753,7 +787,7 @@ views-check:
 # writes its own database, DEF, netlist and GDS under build/eco. Its edits come from the frozen
 # database's own IR maps in the whole sign-off's output: make signoff, then make eco. Any RTL or test
 # change would be a patch in eco/, applied to a copy; there is none.
-ECO_START   ?= $(BUILD)/10_routed.odb
+ECO_START   := $(BUILD)/10_routed.odb
 ECO_BEFORE  ?= build/signoff/full
 ECO_DIR     := build/eco
 ECO_OUT     := $(ECO_DIR)/$(TOP)_eco
@@ -774,7 +808,9 @@ eco-spots: $(ECO_SPOTS)
 
 # The frozen database is held by its content, so a copy or a rebuild with the same result redoes nothing.
 $(STAMPS)/eco: $(ECO_SPOTS) FORCE
+	@$(call release_only,the IR ECO)
 	@test -f $(ECO_START) || { echo "no frozen database $(ECO_START): make route first"; exit 1; }
+	@$(release_rtl_check)
 	@$(STAMP) $@ $(ECO_START) $(ECO_SPOTS) flow/setup.tcl eco/eco.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
 	    -- "$(TOOL_VERSIONS)" "$(ECO_HOLD_MARGIN)"
 
@@ -860,7 +896,7 @@ signoff-eco: $(ECO_OUT).gds
 # as a few cells (R35), the spare cells, and the supply straps cut back to the outline. Its output
 # lies in build/eco_1_1, and its sign-off (make signoff-1.1) proves the patched netlist against the
 # RTL of rtl/ synthesized alone (make synth-1.1).
-ECO11_START   ?= $(ECO_OUT).odb
+ECO11_START   := $(ECO_OUT).odb
 ECO11_DIR     := build/eco_1_1
 ECO11_OUT     := $(ECO11_DIR)/$(TOP)_1_1
 ECO11_REPORTS := $(ECO11_DIR)/reports
@@ -868,6 +904,8 @@ ECO11_SIGNOFF ?= build/signoff/release_1_1
 
 .PHONY: eco-1.1 eco-1.1-gds signoff-1.1
 $(STAMPS)/eco_1_1: FORCE
+	@$(call release_only,release 1.1's ECO)
+	@$(release_rtl_check)
 	@test -f $(ECO11_START) || { echo "no release 1.0 database $(ECO11_START): make eco-gds first"; exit 1; }
 	@$(STAMP) $@ $(ECO11_START) flow/setup.tcl eco/release_1_1.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
 	    -- "$(TOOL_VERSIONS)" "$(ECO_HOLD_MARGIN)"
