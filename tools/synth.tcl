@@ -26,19 +26,13 @@ read_sdc -read_dir /opt/signoff -read_dir constraints $env(SYNTH_SDC)
 # The clock gates are instantiated in the wrappers; an always-open one would otherwise go.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-# So are the reset synchronizers' test bypass muxes, which must stay the only path from a reset port.
+# Instantiated reset bypass muxes must stay the only path from a reset port. Release 1.1's RTL has
+# none; the next release's reset synchronizers instantiate them.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
 
 # BUILD
-# SYNTH_LIKE names the operator choices of an earlier run, so that a small change of the RTL is built
-# as that run built the rest, and the new netlist can be proved against the old one's layout.
-if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
-    synthesize -stages $out/stages -like $env(SYNTH_LIKE)
-} else {
-    synthesize -stages $out/stages
-}
+synthesize -stages $out/stages
 write_netlist $out/$top.v
-report_choices > $out/choices.txt
 report_results
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 -format end > $out/ends.txt
