@@ -210,8 +210,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R40
      - The resynthesis of the R35 change (run 16) merged the register port's reset bypass into its counters' logic, so the crossing check saw `axil_rst_n` reach `u_regs.reject_count_q[10]` as a synchronizer's first stage.
      - serious
-     - The bypass in `trk_reset_sync` is the kit's `sg13g2_mux2_1`, kept through synthesis like the clock gates, so a reset port reaches the logic only through it.
-     - The release 1.1 RTL synthesized and laid out by the flow passes the crossing check (run 17); the synthesis of the 1.0 RTL is unchanged, byte for byte
+     - The bypass in `trk_reset_sync` becomes the kit's `sg13g2_mux2_1`, kept through synthesis like the clock gates, so a reset port reaches the logic only through it. It goes into the next release that is synthesized anew (`eco/next_release_bypass.patch`), since release 1.1 is an ECO whose netlist keeps release 1.0's bypass (R47).
+     - A scratch layout of the RTL with the kept cell passes the crossing check (run 17); `make bypass-patch` in CI (the patch still applies); release 1.1's ECO netlist passes the crossing check with release 1.0's bypass (run 18)
    * - R41
      - A fix to a released block must not become a new implementation: placement, clock tree and routing of release 1.0 stay, and only the logic that the fix needs changes.
      - serious
@@ -242,3 +242,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The release 1.1 ECO cuts the straps and pins back to the outline, takes out the fill-only top row's rail and stacks and the fill that touches the outline, and steps the fifteen logic cells on the notch's west edge one site or more off it.
      - `make views-check` (every shape of the GDS against the L, failing on a broken layout and on release 1.0), passing on release 1.1 (run 17)
+   * - R47
+     - The sign-off's `equiv` left 79 of 5,160 registers undecided between release 1.1's ECO netlist and the 1.1 RTL synthesized again (`u_bfly.p_ii[5..31]`, `u_peak.magnitude[108..]`), with every other check passing (run 17). The reference synthesis of an RTL with the kept bypass cell built the 13 operators behind the reset differently from release 1.0, while the ECO netlist keeps release 1.0's bypass and operators.
+     - serious
+     - The RTL of a functional ECO carries only what its netlist changes: release 1.1 keeps release 1.0's bypass, and the kept cell waits for the next release (R40). The reference is a plain synthesis of `rtl/`.
+     - `equiv`, 6 of 6 items (run 18), with the `tool:` row gone from `signoff/pending`; `rtl` and `crossings` on the same netlist
+   * - R48
+     - A scratch layout could rebuild release 1.0's frozen database from other RTL without a word. With the Makefile of 96c7372, which synthesized `rtl/` into `build/layout`, an edited `rtl/` and a plain `make place` rebuilt stages 1 to 6 of `build/layout` from it: the same stages that were found rebuilt from the 1.1 RTL during run 17's work, while a scratch layout ran elsewhere. With the Makefile of 86d9d17, synthesis could still be pointed at `rtl/` from make's command line, and `BUILD=FOLDER` sent `make eco`, `eco-1.1` and `synth-1.1` to the release folders from the other layout. `BUILD` alone never wrote `build/layout`.
+     - serious
+     - Release targets refuse another `BUILD` or start, `BUILD` from the environment is refused, and the frozen database's synthesis and every later stage refuse RTL whose hashes are not those of `eco/rtl_1_0.sha256`.
+     - `tests/build_isolation.sh` in CI, which fails with 10 faults on the Makefiles of 96c7372 and 86d9d17 and passes on this one (run 18); `tests/test_release_rtl.py`

@@ -454,17 +454,19 @@ The routed block of run 10 draws 43.6 mW under the virus at sign-off. The worst 
 Releases
 --------
 
-Release 1.0 is the frozen database and its IR ECO. Release 1.1 is a functional ECO on the IR ECO database of 1.0, which keeps its placement, clock tree and routing and changes only the logic that its fixes need: the history's clear on the BIST exit's last edge (R35) and the kept reset bypass (R40).
+Release 1.0 is the frozen database and its IR ECO. Release 1.1 is a functional ECO on the IR ECO database of 1.0, which keeps its placement, clock tree and routing and changes only the logic that its fix needs: the history's clear on the BIST exit's last edge (R35). The RTL of a functional ECO carries only what its netlist changes, so release 1.1 keeps release 1.0's reset bypass. The kept bypass cell (R40) waits in `eco/next_release_bypass.patch` for the next release that is synthesized anew, where the crossing check judges that synthesis; `make bypass-patch` checks in CI that the patch still applies.
 
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
-`rtl/` holds the release 1.1 RTL. The 1.0 RTL is kept as the difference: `eco/rtl_1_1.patch` is the change since the 1.0 commit (96c7372, written by `make rtl-patch`), and `make frozen-rtl` takes it back on a copy in `build/rtl_1_0`, whose files must match the hashes of `eco/rtl_1_0.sha256`. The frozen database is synthesized from that copy, so `make` rebuilds both 1.0 databases exactly (their DEFs are byte for byte those of release 1.0), and the 1.1 database from them and `eco/release_1_1.tcl`. The 1.1 RTL is also synthesized alone (`make synth-1.1`), as the reference for the patched netlist. The release 1.0 sign-off configurations stay in `signoff/`, but only the frozen database's power and drop checks run in this tree, for the IR ECO's hot spots: their bench and `rtl` checks would judge the 1.0 netlists against the 1.1 RTL.
+`rtl/` holds the release 1.1 RTL. The 1.0 RTL is kept as the difference: `eco/rtl_1_1.patch` is the change since the 1.0 commit (96c7372, written by `make rtl-patch`), and `make frozen-rtl` takes it back on a copy in `build/rtl_1_0`, whose files must match the hashes of `eco/rtl_1_0.sha256`. The frozen database is synthesized from that copy, so `make` rebuilds both 1.0 databases exactly (their DEFs are byte for byte those of release 1.0), and the 1.1 database from them and `eco/release_1_1.tcl`. The 1.1 RTL is also synthesized alone (`make synth-1.1`), as the reference for the patched netlist.
+
+`build/layout` holds release 1.0's frozen database, and the IR ECO, the release 1.1 ECO and its reference synthesis are made from it in `build/eco`, `build/eco_1_1` and `build/synth_1_1`. A scratch layout goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write those folders then refuse to run, as they do when `ECO_START`, `ECO11_START` or the frozen RTL's names are given there. `BUILD` from the environment is refused, because make would silently replace it with `build/layout`. The frozen database's synthesis checks every file that it reads against `eco/rtl_1_0.sha256` and records their hashes beside the netlist, and each later stage of `build/layout`, its GDS and both ECOs check that record before they run. CI lays the block out in another folder beside a placed `build/layout` and checks that nothing in it changes (`tests/build_isolation.sh`). The release 1.0 sign-off configurations stay in `signoff/`, but only the frozen database's power and drop checks run in this tree, for the IR ECO's hot spots: their bench and `rtl` checks would judge the 1.0 netlists against the 1.1 RTL.
 
 Functional patch
 ~~~~~~~~~~~~~~~~
 
-The 1.1 RTL changes one term of `u_ctrl.history_clear_q`'s next state, from `exit_count_q == 0` to `exit_count_q == 1` in `CTRL_BIST_EXIT`. No other term is live in that state, and out of reset the two conditions are complements while `exit_count_q[1]` is low, so the new D is the old D inverted when the state is `3'b101`, `exit_count_q[1]` is low and the core is out of reset. Three cells do that (`sg13g2_nor3_1`, `sg13g2_and3_1`, `sg13g2_xor2_1`), placed beside the register. The reset bypass of release 1.0 is built of gates, which pass the crossing check in that netlist, so the ECO leaves it alone; the kept mux matters only to a new synthesis.
+The 1.1 RTL changes one term of `u_ctrl.history_clear_q`'s next state, from `exit_count_q == 0` to `exit_count_q == 1` in `CTRL_BIST_EXIT`. No other term is live in that state, and out of reset the two conditions are complements while `exit_count_q[1]` is low, so the new D is the old D inverted when the state is `3'b101`, `exit_count_q[1]` is low and the core is out of reset. Three cells do that (`sg13g2_nor3_1`, `sg13g2_and3_1`, `sg13g2_xor2_1`), placed beside the register. The reset bypass is release 1.0's in both the RTL and the netlist, and passes the crossing check there, so the ECO leaves it alone.
 
 Spare cells
 ~~~~~~~~~~~

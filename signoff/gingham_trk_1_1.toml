@@ -9,7 +9,7 @@ related_clocks = [["clk_core", "axil_clk"]]
 # Release 1.1: the functional ECO on the IR ECO's database of release 1.0. make eco-1.1 and
 # make eco-1.1-gds write the layout, and make signoff runs this file. Everything but the layout, the
 # [frozen] table and the goals is the block's own configuration.
-# files.synth is the RTL of rtl/ synthesized again, with the frozen database's operator choices.
+# files.synth is the RTL of rtl/ synthesized again (make synth-1.1).
 [files]
 synth = "build/synth_1_1/gingham_trk.v"
 def = "build/eco_1_1/gingham_trk_1_1.def"
