@@ -647,7 +647,8 @@ gate-faults: gate-netlist
 # drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
 # its worst slack must equal sign-off's within VIEWS_SLACK_NS. The layout tool then writes each
 # timing model from the constraints as that session held them, loading its corner alone, and its
-# slack at the registers must agree too. Nothing in build/views is committed.
+# slack at the registers must agree too. Those constraints, without the port drivers, are the
+# shipped SDC of that mode and corner. Nothing in build/views is committed.
 VIEWS_ODB        ?= $(ECO11_OUT).odb
 VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
 VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
@@ -692,11 +693,6 @@ views: python-needs
 	    --layers $(VIEWS_LAYERS) | tee $(VIEWS)/work/abstract.log
 	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_PARASITICS)/$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; done
 	for mode in $(VIEWS_MODES); do \
-	    VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode.sdc VIEWS_CORNERS="$(VIEWS_CORNERS)" \
-	        $(call views_session,views_constraints,sdc_$$mode); \
-	    grep "port drivers left out" $(VIEWS)/work/sdc_$$mode.log; \
-	done
-	for mode in $(VIEWS_MODES); do \
 	    sessions=""; \
 	    for corner in $(VIEWS_CORNERS); do \
 	        ( VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner VIEWS_SDC=constraints/$$mode.sdc \
@@ -705,6 +701,7 @@ views: python-needs
 	    for session in $$sessions; do wait $$session || exit 1; done; \
 	    for corner in $(VIEWS_CORNERS); do \
 	        VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner $(call views_session,views_timing,timing_$${mode}_$$corner); \
+	        grep "port drivers left out" $(VIEWS)/work/timing_$${mode}_$$corner.log; \
 	    done; \
 	done
 	$(PYTHON) scripts/view_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS)/work --modes $(VIEWS_MODES) \

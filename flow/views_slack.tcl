@@ -26,7 +26,7 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
 puts [format "slack with the port drivers: setup %.4f hold %.4f" [worst_slack -max] [worst_slack -min]]
-write_sdc -digits 6 $work/${mode}_$corner.sdc
+write_sdc -no_timestamp -digits 6 $work/${mode}_$corner.sdc
 
 # REGISTER ENDS
 set_false_path -to [all_outputs]

@@ -9,11 +9,12 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # CONSTRAINTS
-# The mode's constraints as the sign-off session of this corner read them, without the port drivers
-set count [split_drivers $work/${mode}_$corners.sdc $work/${mode}_${corners}_model.sdc \
-    $work/${mode}_${corners}_drivers.sdc]
-puts "$mode at $corners: $count port drivers left out of the model"
-read_sdc $work/${mode}_${corners}_model.sdc
+# The mode's constraints as the sign-off session of this corner read them, without the port
+# drivers, are the shipped SDC of this mode and corner
+set sdc $views/$::env(TOP)_${mode}_$corners.sdc
+set count [split_drivers $work/${mode}_$corners.sdc $sdc $work/${mode}_${corners}_drivers.sdc]
+puts "$mode at $corners: $count port drivers left out of the model and the SDC"
+read_sdc $sdc
 read_spef $spef
 
 # TIMING MODEL
