@@ -735,7 +735,8 @@ notch-access:
 	@echo "fails as expected on the abstract as written: $(NOTCH_BLOCKED)"
 
 # The views against the DEF's outline and pins, the netlist and the chip's taps, every shape of the
-# GDS against the outline, and the timing sessions' slack against sign-off's once more.
+# GDS against the outline, the timing sessions' slack against sign-off's once more, and the shipped
+# SDC timed flat.
 views-check:
 	status=0; \
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/$(TOP).lef --def $(VIEWS_DEF) --netlist $(VIEWS)/$(TOP).v \
@@ -743,6 +744,33 @@ views-check:
 	    --gds $(VIEWS)/$(TOP).gds --layer-names $(PLATFORM_DIR)/sg13g2.lyp || status=1; \
 	$(PYTHON) scripts/view_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS)/work --modes $(VIEWS_MODES) \
 	    --corners $(VIEWS_CORNERS) --tolerance $(VIEWS_SLACK_NS) || status=1; \
+	$(MAKE) --no-print-directory views-sdc-check || status=1; \
+	exit $$status
+
+# Each shipped SDC, with its port drivers put back, is timed flat on the shipped SPEF in sign-off's
+# timer, one corner to a session, and may read no better than sign-off's worst slack of that mode
+# and corner. Sign-off's reports give slack to 0.1 ps, so that much is allowed.
+VIEWS_SDC_BOUND_NS := 0.0001
+VIEWS_SDC_CHECK    := $(VIEWS)/sdc_check
+
+.PHONY: views-sdc-check
+views-sdc-check:
+	rm -rf $(VIEWS_SDC_CHECK)
+	mkdir -p $(VIEWS_SDC_CHECK)
+	status=0; \
+	for mode in $(VIEWS_MODES); do \
+	    sessions=""; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        ( VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner VIEWS_DEF=$(VIEWS_DEF) VIEWS_OUT=$(VIEWS) $(views_libs) \
+	            openroad -no_splash -no_init -threads 1 -exit flow/views_sdc.tcl \
+	            > $(VIEWS_SDC_CHECK)/sdc_$${mode}_$$corner.log 2>&1 \
+	            || { echo "views-sdc-check: the session of $$mode at $$corner failed"; exit 1; } ) & sessions="$$sessions $$!"; \
+	    done; \
+	    for session in $$sessions; do wait $$session || status=1; done; \
+	done; \
+	$(PYTHON) scripts/sdc_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS) $(VIEWS_SDC_CHECK) --top $(TOP) \
+	    --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) --bound $(VIEWS_SDC_BOUND_NS) \
+	    | tee $(VIEWS_SDC_CHECK)/sdc_slack.txt || status=1; \
 	exit $$status
 
 # IR ECO
