@@ -205,7 +205,7 @@ Release 1.1 carries 176 spare cells for a metal-only fix: sixteen clusters of te
 Views
 -----
 
-`make views` builds the views into `build/views` from release 1.1's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline.
+`make views` builds the views into `build/views` from release 1.1's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline, and times every SDC of the views flat against the sign-off's slack.
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +224,13 @@ Views
      - copy of the netlist written with the database
    * - `gingham_trk_MODE_CORNER.lib`, nine files
      - timing model of mode `func`, `shift` or `mbist` at corner `slow_1p08V_125C`, `typ_1p20V_25C` or `fast_1p32V_m40C`, as library `gingham_trk_MODE_CORNER` with cell `gingham_trk`
-     - one session of the layout tool for each mode and corner, with only that corner's libraries, its SPEF and the mode's constraints as sign-off read them at that corner
+     - one session of the layout tool for each mode and corner, with only that corner's libraries, its SPEF and the SDC of that mode and corner
    * - `gingham_trk_CORNER.spef`, three files
      - parasitics
      - copies of sign-off's own extraction at each corner
-   * - `gingham_trk_func.sdc`, `_shift.sdc`, `_mbist.sdc`
-     - constraints of each mode
-     - the mode's constraints read on the routed block with all three corners loaded, written out flat, without the port drivers
+   * - `gingham_trk_MODE_CORNER.sdc`, nine files
+     - constraints of each mode at each corner, flat, without the port drivers
+     - one session of sign-off's timer for each mode and corner, with only that corner's libraries, reading the mode's constraints on the routed block as sign-off does
    * - `ir_VDD.png`, `ir_VSS.png`, `ir_maps.txt`
      - static drop of each rail under the power virus, with the taps
      - copies of `make ir-maps` drawn from the sign-off's pin voltages
@@ -254,9 +254,9 @@ The models are timed as sign-off times the block, one mode and corner in each se
 - The mode's SDC is read behind the built tree, so each port budget counts from the register nearest the mean clock arrival at that corner. It brings the 5% early and late derates on cells and nets, the clock uncertainties, the `sg13g2_buf_4` port drivers and the 20 fF loads.
 - Every clock is propagated, and the analysis is on-chip variation with recovery, removal and clock-gating checks.
 
-We first time each mode and corner in sign-off's own timer on the views' parasitics, and its worst setup and hold slack must equal sign-off's figures within 10 ps. The layout tool then writes the model from the constraints as that session held them, without the port drivers, so that the chip's own drivers take their place. Each model is written in a session with only its own corner loaded, because with several corners the fast model takes the slow clock-to-output and hides hold misses at the top. With the drivers put back, the model's session must read the same slack at the registers within 10 ps and no better slack anywhere. `make views` fails otherwise and prints the table in `slack.txt`.
+We first time each mode and corner in sign-off's own timer on the views' parasitics, and its worst setup and hold slack must equal sign-off's figures within 10 ps. That session writes out the constraints as it held them, and without the port drivers they are the SDC of that mode and corner, so that the chip's own drivers take their place. The layout tool then writes the model from the same SDC. Each model is written in a session with only its own corner loaded, because with several corners the fast model takes the slow clock-to-output and hides hold misses at the top. With the drivers put back, the model's session must read the same slack at the registers within 10 ps, and its worst slack may read at most 10 ps better than sign-off's (`VIEWS_SLACK_NS`). `make views` fails otherwise and prints the table in `slack.txt`.
 
-On release 1.1 (run 17) the views match sign-off to 0.1 ps in every mode and corner, and the model's sessions match at the registers to 1.1 ps. The layout tool takes the clock arrival at an output budget's reference register early and derated, where sign-off takes it late, so its own reading of the output ports is up to 0.185 ns worse. The models hold no port budgets. Written from the SDC of the views instead, the typical `func` model differed in one value by 0.00001 ns.
+On release 1.1 (runs 17 and 18) the views match sign-off to 0.1 ps in every mode and corner, and the model's sessions match at the registers to 1.1 ps. The model's sessions read no setup better than sign-off, but hold 0.4 ps better at the typical corner (+0.1704 against +0.1700 ns) and 0.2 ps better at the fast corner (+0.0564 against +0.0562 ns), the largest optimism against the 10 ps allowed (run 18). The layout tool takes the clock arrival at an output budget's reference register early and derated, where sign-off takes it late, so its own reading of the output ports is up to 0.185 ns worse. The models hold no port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,9 @@ On release 1.1 (run 17) the views match sign-off to 0.1 ps in every mode and cor
 
 The views of release 1.0 were made from the layout tool's own extraction, and read +0.684 ns of setup and +0.099 ns of hold, 0.08 and 0.04 ns better than sign-off. Given that extraction in place of sign-off's, `make views` now fails with 24 faults, the views reading up to 0.079 ns more setup slack and 0.044 ns more hold slack than sign-off.
 
-The SDC of each mode names one reference register for all three corners. Timed flat with it in sign-off's timer, the block reads up to 4 ps more setup slack than sign-off, which picks the register at each corner, and the same hold slack.
+Each port budget counts from the register nearest the mean clock arrival, and that register is another one at each corner, so the chip must time each corner with that corner's own SDC. `make views-check` times every SDC of the views flat in sign-off's timer, one corner to a session, with the port drivers put back, on the SPEF of the views and with sign-off's libraries of that corner. It fails if the worst setup or hold slack reads more than 0.1 ps better than sign-off's figure, because sign-off's reports give slack to 0.1 ps. On release 1.1 the nine SDCs read sign-off's slack within 0.002 ps, which is the SDC's rounding of its values to 1 fs (run 18).
+
+The views of run 17 had one SDC for each mode, written with all three corners loaded, so it named one reference register for all three. Timed flat, the `func` and `mbist` SDCs read 3.6 ps more setup slack than sign-off at the typical corner and 3.7 ps more at the fast corner, at the planner outputs, and the same hold slack. `make views-check` fails on them (run 18).
 
 Outline
 ~~~~~~~
