@@ -201,4 +201,4 @@ worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS
 their overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
 2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 17 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14 and 52.8% in runs 15 to 17.
 Runs 11 and 12 change only the bench and build no layout; run 13 is the ECO on a copy of run 10's
-database.
+database. Run 18 makes only the hand-off views again, from run 17's database and sign-off.
