@@ -681,7 +681,8 @@ gate-faults: gate-netlist
 # drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
 # its worst slack must equal sign-off's within VIEWS_SLACK_NS. The layout tool then writes each
 # timing model from the constraints as that session held them, loading its corner alone, and its
-# slack at the registers must agree too. Nothing in build/views is committed.
+# slack at the registers must agree too. Those constraints, without the port drivers, are the
+# shipped SDC of that mode and corner. Nothing in build/views is committed.
 VIEWS_ODB        ?= $(ECO11_OUT).odb
 VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
 VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
@@ -726,11 +727,6 @@ views: python-needs
 	    --layers $(VIEWS_LAYERS) | tee $(VIEWS)/work/abstract.log
 	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_PARASITICS)/$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; done
 	for mode in $(VIEWS_MODES); do \
-	    VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode.sdc VIEWS_CORNERS="$(VIEWS_CORNERS)" \
-	        $(call views_session,views_constraints,sdc_$$mode); \
-	    grep "port drivers left out" $(VIEWS)/work/sdc_$$mode.log; \
-	done
-	for mode in $(VIEWS_MODES); do \
 	    sessions=""; \
 	    for corner in $(VIEWS_CORNERS); do \
 	        ( VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner VIEWS_SDC=constraints/$$mode.sdc \
@@ -739,6 +735,7 @@ views: python-needs
 	    for session in $$sessions; do wait $$session || exit 1; done; \
 	    for corner in $(VIEWS_CORNERS); do \
 	        VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner $(call views_session,views_timing,timing_$${mode}_$$corner); \
+	        grep "port drivers left out" $(VIEWS)/work/timing_$${mode}_$$corner.log; \
 	    done; \
 	done
 	$(PYTHON) scripts/view_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS)/work --modes $(VIEWS_MODES) \
@@ -772,7 +769,8 @@ notch-access:
 	@echo "fails as expected on the abstract as written: $(NOTCH_BLOCKED)"
 
 # The views against the DEF's outline and pins, the netlist and the chip's taps, every shape of the
-# GDS against the outline, and the timing sessions' slack against sign-off's once more.
+# GDS against the outline, the timing sessions' slack against sign-off's once more, and the shipped
+# SDC timed flat.
 views-check:
 	status=0; \
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/$(TOP).lef --def $(VIEWS_DEF) --netlist $(VIEWS)/$(TOP).v \
@@ -780,6 +778,33 @@ views-check:
 	    --gds $(VIEWS)/$(TOP).gds --layer-names $(PLATFORM_DIR)/sg13g2.lyp || status=1; \
 	$(PYTHON) scripts/view_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS)/work --modes $(VIEWS_MODES) \
 	    --corners $(VIEWS_CORNERS) --tolerance $(VIEWS_SLACK_NS) || status=1; \
+	$(MAKE) --no-print-directory views-sdc-check || status=1; \
+	exit $$status
+
+# Each shipped SDC, with its port drivers put back, is timed flat on the shipped SPEF in sign-off's
+# timer, one corner to a session, and may read no better than sign-off's worst slack of that mode
+# and corner. Sign-off's reports give slack to 0.1 ps, so that much is allowed.
+VIEWS_SDC_BOUND_NS := 0.0001
+VIEWS_SDC_CHECK    := $(VIEWS)/sdc_check
+
+.PHONY: views-sdc-check
+views-sdc-check:
+	rm -rf $(VIEWS_SDC_CHECK)
+	mkdir -p $(VIEWS_SDC_CHECK)
+	status=0; \
+	for mode in $(VIEWS_MODES); do \
+	    sessions=""; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        ( VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner VIEWS_DEF=$(VIEWS_DEF) VIEWS_OUT=$(VIEWS) $(views_libs) \
+	            openroad -no_splash -no_init -threads 1 -exit flow/views_sdc.tcl \
+	            > $(VIEWS_SDC_CHECK)/sdc_$${mode}_$$corner.log 2>&1 \
+	            || { echo "views-sdc-check: the session of $$mode at $$corner failed"; exit 1; } ) & sessions="$$sessions $$!"; \
+	    done; \
+	    for session in $$sessions; do wait $$session || status=1; done; \
+	done; \
+	$(PYTHON) scripts/sdc_slack.py $(VIEWS_SIGNOFF)/report.json $(VIEWS) $(VIEWS_SDC_CHECK) --top $(TOP) \
+	    --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) --bound $(VIEWS_SDC_BOUND_NS) \
+	    | tee $(VIEWS_SDC_CHECK)/sdc_slack.txt || status=1; \
 	exit $$status
 
 # IR ECO
