@@ -239,7 +239,8 @@ CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-sk
 # imports before any long step. Their own tests run in CI and need pytest besides.
 SIGNOFF_SCRIPTS := scripts/stamp.py scripts/design_files.py scripts/merge_gds.py scripts/ir_hotspots.py \
                    scripts/ir_map.py scripts/clock_report.py scripts/scan_chains.py scripts/netlist_faults.py \
-                   scripts/check_views.py scripts/abstract_outline.py scripts/view_slack.py
+                   scripts/check_views.py scripts/abstract_outline.py scripts/view_slack.py scripts/sdc_slack.py \
+                   scripts/release_rtl.py
 
 .PHONY: python-needs
 python-needs:
