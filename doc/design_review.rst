@@ -201,7 +201,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The mutants 15, 16, 96 and 106 survive the bench. 16 and 96 change no port in any run, and 15 and 106 move only cycle counts that the interface leaves free.
      - minor
      - 16 holds the window's clock gate open: a checker bound into `trk_window` fails a run whose gated clock rises while the window is idle, which the plan forbids, and catches it. 96 enables B1's bank-0 SRAM as well whenever the product pass reads bank 1, at the same address; the word is never selected and a read changes nothing, so no port differs. A checker bound into `trk_xbar` holds every SRAM enable to a request of the crossbar and catches it. Both checkers reach inside the design, which the sign-off's bench may not, and the sign-off's mutant runs use the flat netlist, where the modules no longer exist, so the sign-off still counts both as survivors. 15 and 106 stay as before: every cycle count of the interface is tested, and none bears on them. The release 1.1 RTL draws the mutants again: 15 and 16 are now 14 and 15, and 20 is new, the pixel reset's bypass input inverted, which shows only with `test_mode` high, which no functional run drives (the gate-level scan run shifts through that bypass). The sign-off counts 27 of 30 and 18 of 20 in control caught (run 17).
-     - `make bench-checkers` (the twelve runs with both checkers) and `make mutant-benches` (each mutant caught), in CI; `make mutant-proofs` (no answer on 16 and 96)
+     - `make bench-checkers` (the twelve runs with both checkers) and `make mutant-benches` (each mutant caught), in CI; `make mutant-proofs` (no answer on 16 and 96; `make mutant-proof-96` run again on the corrected patch and the 1.1 RTL of run 18 gave no answer either: the equivalence checker found no relation between the registers within its 1,500 s budget, stopping at 1,042 s, and no trace to a port, so 96 is neither proved equal nor shown different)
    * - R39
      - `pix_tready` stayed high up to 6.3 `clk_core` cycles after `mbist_en` rose, and a beat was accepted 5.5 cycles after the rise, although the interface closes the data ports within five.
      - minor
@@ -257,3 +257,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - One SDC for each mode and corner, written by the sign-off's timer with that corner alone loaded, so that each budget counts from the sign-off's own register. Each is timed flat again with its port drivers and may read at most 0.1 ps better than the sign-off.
      - `make views-check` (`scripts/sdc_slack.py`), failing on the three-corner SDCs and passing on the nine (run 18)
+   * - R50
+     - Both ECOs' incremental global routes warned that the routes in memory overflow their gcell edges by 7,665 tracks (release 1.1) and 7,441 (the IR ECO), while detailed routing and the sign-off's routing check were clean, and no record said what the figure counted or whether a rerouted net followed a guide through an overflowed edge.
+     - minor
+     - The figure is the repair's count of every stored global route after the detailed route, most of it carried in by the IR ECO, and that repair writes its report under the ECO route's name. 32 of release 1.1's 94 rerouted nets (973 of the IR ECO's 1,132) follow guides through marked edges, and their detailed routes end clean. The ECO scripts are unchanged in release 1.1; the next release gives the ECO's own route a report and a guide file of its own.
+     - `scripts/guide_overflow.py` and its tests, both ECOs rerun byte for byte the release's with the extra reports, the sign-off's `routing` check (run 18)
