@@ -262,3 +262,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The figure is the repair's count of every stored global route after the detailed route, most of it carried in by the IR ECO, and that repair writes its report under the ECO route's name. 32 of release 1.1's 94 rerouted nets (973 of the IR ECO's 1,132) follow guides through marked edges, and their detailed routes end clean. The ECO scripts are unchanged in release 1.1; the next release gives the ECO's own route a report and a guide file of its own.
      - `scripts/guide_overflow.py` and its tests, both ECOs rerun byte for byte the release's with the extra reports, the sign-off's `routing` check (run 18)
+   * - R51
+     - The closing note of release 1.1 and the integration notes said that the models' sessions read no better slack than the sign-off anywhere, while run 17's table had them 0.2 ps better in hold at the fast corner (+0.0564 against +0.0562 ns) and 0.4 ps at the typical corner.
+     - minor
+     - The documents state the bound that the check holds, 10 ps, and the largest optimism seen, 0.4 ps of hold at the typical corner (run 18). The shipped SDCs are held to 0.1 ps (R49).
+     - `scripts/view_slack.py` in `make views` and `make views-check` (run 18)
+   * - R52
+     - `make mutant-proof-96` had not been run again after the mutant's patch was corrected, so the design review's verdict on mutant 96 rested on the old patch.
+     - minor
+     - Run again on the corrected patch and the release 1.1 RTL: no answer (the checker's budget ran out at 1,042 s with no relation found and no trace to a port). An undecided proof counts as a failure, so mutant 96 stays a survivor of the sign-off, caught only by the checker bound into `trk_xbar` (R38).
+     - `make mutant-proof-96` (run 18), `make mutant-benches` in CI
