@@ -3,7 +3,7 @@ gingham-trk integration
 
 gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
 
-Figures that depend on the layout are marked with the run they come from. Run 17 is release 1.1, a functional ECO on release 1.0's IR ECO database, from which the views are made; it keeps release 1.0's pins, placement, clock tree and routing but for the cells that the ECO adds or steps. Run 16 is release 1.0, the frozen database and its IR ECO. Run 10 is the last block in the starting box and is kept for comparison.
+Figures that depend on the layout are marked with the run they come from. Runs 17 and 18 are release 1.1, a functional ECO on release 1.0's IR ECO database, signed off in run 18 on the database of run 17, which it rebuilt byte for byte; the views are made from it. It keeps release 1.0's pins, placement, clock tree and routing but for the cells that the ECO adds or steps. Run 16 is release 1.0, the frozen database and its IR ECO. Run 10 is the last block in the starting box and is kept for comparison.
 
 Outline and pins
 ----------------
@@ -73,7 +73,7 @@ The block runs from one 1.2 V supply (`VDD`, `VSS`) and has no power domains. It
 
 The taps lie at (W/6, 0.25H), (W/2, 0.25H), (5W/6, 0.25H), (W/6, 0.8H) and (W/2, 0.8H) of the frozen box, each on the nearest strap of its net. Straps keep their x positions in the frozen outline, because the width does not change.
 
-Under the power virus release 1.1 draws 44.9 mW at sign-off and drops 0.302% on `VDD` and 0.306% on `VSS` at worst, both at the inner corner, against the specification's 1.6% (run 17; release 1.0's ECO database 0.304% and 0.316%, run 16). The ECO added TopMetal1 straps and stacks at the inner corner and at the pin edges of u_spec[3] and u_spec[6], where the frozen database dropped 0.413% at worst. Memory BIST keeps four SRAMs busy in every cycle and draws about twice the virus's power by our estimate (71.0 against 37.9 mW). The router's own grid analysis under the BIST run's activity gives 0.64% on `VDD` and 0.65% on `VSS` after the ECO, an estimate. The chip's supply must be sized for the BIST run, and the sign-off costs SRAM accesses at about a quarter of their counted energy (gingham-trk specification, Power grid), so the counted virus is about 59 mW.
+Under the power virus release 1.1 draws 44.9 mW at sign-off and drops 0.302% on `VDD` and 0.306% on `VSS` at worst, both at the inner corner, against the specification's 1.6% (runs 17 and 18; release 1.0's ECO database 0.304% and 0.316%, run 16). The ECO added TopMetal1 straps and stacks at the inner corner and at the pin edges of u_spec[3] and u_spec[6], where the frozen database dropped 0.413% at worst. Memory BIST keeps four SRAMs busy in every cycle and draws about twice the virus's power by our estimate (71.0 against 37.9 mW). The router's own grid analysis under the BIST run's activity gives 0.64% on `VDD` and 0.65% on `VSS` after the ECO, an estimate. The chip's supply must be sized for the BIST run, and the sign-off costs SRAM accesses at about a quarter of their counted energy (gingham-trk specification, Power grid), so the counted virus is about 59 mW.
 
 Clocks
 ------

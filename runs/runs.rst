@@ -191,14 +191,24 @@ extracted wires, and the sign-off's DRC count.
      - 0.000
      - incremental route of 428 nets
      - +0.056 (fast)
-     - none reported (incremental)
+     - 7,665 tracks in the repair's count of all stored routes (see run 18's note on the overflow)
+     - 0
+     - 736,233
+     - 48,764
+   * - 18 release 1.1 again: RTL as the ECO netlist, the same database
+     - ECO, whole sign-off (SIGNOFF PASS), release bars, views
+     - +0.607
+     - 0.000
+     - incremental route of 428 nets, the DEF byte for byte run 17's
+     - +0.056 (fast)
+     - as run 17
      - 0
      - 736,233
      - 48,764
 
-For runs 08 to 10 and 13 to 17 the WNS column holds the sign-off's worst setup slack, the hold column its
+For runs 08 to 10 and 13 to 18 the WNS column holds the sign-off's worst setup slack, the hold column its
 worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and
 their overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
-2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 17 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14 and 52.8% in runs 15 to 17.
+2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 18 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14 and 52.8% in runs 15 to 18.
 Runs 11 and 12 change only the bench and build no layout; run 13 is the ECO on a copy of run 10's
 database.

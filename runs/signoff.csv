@@ -36,7 +36,7 @@ gingham_trk_1_1,period_ns,9.433
 gingham_trk_1_1,power_mw,44.8507
 gingham_trk_1_1,setup_slack_ns,0.607178
 gingham_trk_1_1,strip_unit_cycles,66859
-gingham_trk_1_1,synth_cells,37687
+gingham_trk_1_1,synth_cells,37936
 gingham_trk_1_1,timed_endpoints,36999
 gingham_trk_1_1,wire_length_um,5.01413e+06
 gingham_trk_eco,bench_bfly_units,1
