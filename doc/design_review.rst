@@ -216,7 +216,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A fix to a released block must not become a new implementation: placement, clock tree and routing of release 1.0 stay, and only the logic that the fix needs changes.
      - serious
      - `eco/release_1_1.tcl` patches the release 1.0 IR ECO database: three cells make `u_ctrl.history_clear_q`'s D equal to the new RTL, placed beside the register, with the touched nets routed again and hold and setup repaired with every other cell locked. `rtl/` holds the 1.1 RTL, and the 1.0 RTL is `rtl/` less `eco/rtl_1_1.patch`, checked against `eco/rtl_1_0.sha256`.
-     - `signoff/gingham_trk_1_1.toml`: `equiv` against the resynthesized RTL, `rtl`, `frozen` (ports, pins, pin order, outline, placement, clock tree), the goals (run 17)
+     - `signoff/gingham_trk_1_1.toml`: `equiv` against the resynthesized RTL, `rtl`, `frozen` (ports, pins, pin order, outline, placement, clock tree), the goals, all passing in run 18 (`equiv` was open in run 17, R47)
    * - R42
      - The next fix to the released block could not be metal-only, since the layout had no free gates or flip-flops.
      - minor
