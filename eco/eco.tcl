@@ -1,4 +1,4 @@
-source flow/setup.tcl
+source flow/release_1_0/setup.tcl
 set ::clock_tree_built 1
 read_db $::env(ECO_START)
 read_constraints

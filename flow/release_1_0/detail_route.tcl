@@ -1,0 +1,49 @@
+source flow/release_1_0/setup.tcl
+set ::clock_tree_built 1
+open_stage 9_groute
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PLACEMENT GUIDES
+# The regions that held the SRAM read registers at the pin edges served placement and repair,
+# which are over: no cell moves from here on. The routed database carries none of them, so its
+# placement is judged as plain rows (the sign-off's placement check stops on them, reading past the
+# end of its own row table).
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# FILL
+# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells. They
+# go in before the detailed route, which then routes around them.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+# Signals stay on Metal1 to Metal5, TopMetal1 carries only the grid. The planner pins lie on the
+# notch's edges, where the router may mark them against the notch; the tool's own clean-up after
+# the route (a hook of the stage, where the tool has one) mends what it can.
+file mkdir $::env(BUILD)/reports
+detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -droute_end_iter 64 \
+    -bottom_routing_layer Metal1 -top_routing_layer Metal5
+if {[llength [info procs after_detailed_route]]} {
+    after_detailed_route
+}
+check_antennas
+
+# The database and its DEF are written before any extraction, which drops the router's patches.
+save_stage 10_routed
+write_verilog $::env(BUILD)/10_routed.v
+
+# REPORTS
+# Timing on extracted wires, both corners.
+set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_latency
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+    > $::env(BUILD)/reports/routed_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(BUILD)/reports/routed_hold.rpt
+report_design_area
