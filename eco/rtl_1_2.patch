@@ -1,8 +1,6 @@
-# Release 1.2's reset bypass (R40): each reset synchronizer's test bypass as an instantiated kit
-# mux, kept through synthesis, for the next release that is synthesized anew. Release 1.1 is a
-# functional ECO on release 1.0's netlist, whose bypass is the synthesized mux of the 1.0 RTL, so
-# its RTL keeps that form. Apply with patch -p1 on top of rtl/; make bypass-patch checks that it
-# still applies.
+# Release 1.2's RTL change since release 1.1 (R40): each reset synchronizer's test bypass becomes an
+# instantiated kit mux, kept through synthesis. rtl/ holds release 1.2's RTL, and make rtl-1.1 takes
+# this patch back from a copy to give release 1.1's, which eco/rtl_1_1.sha256 holds.
 diff --git a/rtl/trk_reset_sync.sv b/rtl/trk_reset_sync.sv
 index 33d44ca..594c4c3 100644
 --- a/rtl/trk_reset_sync.sv

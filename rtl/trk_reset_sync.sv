@@ -31,6 +31,14 @@ module trk_reset_sync #(
         end
     end
 
-    assign rst_out_n = test_mode ? rst_in_n : stage2_q;
+    // TEST BYPASS
+    // The bypass is a kit cell, kept through synthesis, so that the reset port reaches the
+    // domain's logic only through this mux and never merges into the logic behind it.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2_q),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
 
 endmodule
