@@ -9,32 +9,41 @@ THREADS ?= 8
 PYTHON  ?= python3
 
 # BUILD FOLDERS
-# build/layout holds release 1.0's frozen database, which the IR ECO, release 1.1's ECO and its
-# reference synthesis read into folders of their own. BUILD=FOLDER on make's command line lays the
-# block out elsewhere, and the targets that write those folders then refuse to run. BUILD from the
+# build/layout holds release 1.0's frozen database, laid out by the frozen scripts of
+# flow/release_1_0 from release 1.0's RTL. The IR ECO, release 1.1's ECO and its reference
+# synthesis read it into folders of their own. Release 1.2 is synthesized anew from rtl/ and laid
+# out by flow/ in build/layout_1_2. BUILD=FOLDER on make's command line lays release 1.2's flow
+# out elsewhere, and the targets that write release folders then refuse to run. BUILD from the
 # environment is refused, since the assignment below would silently replace it.
-RELEASE_BUILD := build/layout
+LAYOUT_1_0 := build/layout
+LAYOUT_1_2 := build/layout_1_2
+STAMPS_1_0 := $(LAYOUT_1_0)/stamps
 ifeq ($(origin BUILD),environment)
-ifneq ($(BUILD),$(RELEASE_BUILD))
-$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(RELEASE_BUILD): give it on make's command line)
+ifneq ($(BUILD),$(LAYOUT_1_2))
+$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(LAYOUT_1_2): give it on make's command line)
 endif
 endif
-BUILD   := $(RELEASE_BUILD)
+BUILD   := $(LAYOUT_1_2)
 STAMPS  := $(BUILD)/stamps
+RELEASE_FOLDERS := $(LAYOUT_1_0) build/eco build/eco_1_1 build/synth_1_1 build/rtl_1_0 build/rtl_1_1 build/signoff build/views
+ifneq ($(filter $(RELEASE_FOLDERS) $(RELEASE_FOLDERS:%=%/),$(BUILD)),)
+$(error BUILD=$(BUILD) is a release folder: release 1.2's flow lays out in $(LAYOUT_1_2) or in a folder of its own)
+endif
 
-RELEASE_GOALS := signoff release synth-1.1 eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds \
-                 equivalence-1.1 views views-check notch-access
-release_only = $(if $(filter-out $(RELEASE_BUILD),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(RELEASE_BUILD), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
-ifneq ($(BUILD),$(RELEASE_BUILD))
+RELEASE_GOALS := signoff release release-1.0 release-1.1 route-1.0 gds-1.0 synth-1.1 eco eco-gds \
+                 eco-spots eco-bist-drop eco-1.1 eco-1.1-gds equivalence-1.1 equivalence-1.2 views views-check \
+                 notch-access
+release_only = $(if $(filter-out $(LAYOUT_1_2),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_1_2), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
+ifneq ($(BUILD),$(LAYOUT_1_2))
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
-$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(RELEASE_BUILD): BUILD=$(BUILD) takes the layout targets alone)
+$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(LAYOUT_1_2): BUILD=$(BUILD) takes the layout targets alone)
 endif
 endif
 
 # Release 1.0's database is built only from the RTL of eco/rtl_1_0.sha256: its synthesis checks the
 # files that it reads and records their hashes, and each later stage checks that record.
 RELEASE_RTL := eco/rtl_1_0.sha256
-release_rtl_check = $(if $(filter $(RELEASE_BUILD),$(BUILD)),$(PYTHON) scripts/release_rtl.py same $(RELEASE_RTL) $(RELEASE_BUILD)/synth/rtl.sha256 --what "release 1.0's database $(RELEASE_BUILD)",true)
+release_rtl_check = $(PYTHON) scripts/release_rtl.py same $(RELEASE_RTL) $(LAYOUT_1_0)/synth/rtl.sha256 --what "release 1.0's database $(LAYOUT_1_0)"
 
 # Cell views are the flow platform's, as sign-off reads them; the SRAM views are the kit's own,
 # whose Liberty gives A_DOUT its real capacitance limit.
@@ -56,10 +65,13 @@ DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* s
 
 RTL_FILES  ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN) files)
 
-# Release 1.0's frozen database is built from the 1.0 RTL: rtl/ with eco/rtl_1_1.patch taken back,
-# in a copy whose every file must match eco/rtl_1_0.sha256.
+# rtl/ is release 1.2's RTL. Release 1.1's is rtl/ with eco/rtl_1_2.patch taken back, and release
+# 1.0's frozen database is built from the 1.0 RTL, which is that with eco/rtl_1_1.patch taken back
+# too. Each lies in a copy whose every file must match its release's hashes.
 FROZEN_RTL       := build/rtl_1_0
 FROZEN_RTL_FILES := $(RTL_FILES:%=$(FROZEN_RTL)/%)
+RTL_1_1          := build/rtl_1_1
+RTL_1_1_FILES    := $(RTL_FILES:%=$(RTL_1_1)/%)
 FLOW_SDC   := constraints/func.sdc
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
@@ -88,61 +100,75 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 signoff-ci:
-	signoff run signoff/$(TOP)_1_1.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP)_1_2.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-# RELEASE 1.0 RTL
-# The copy is rewritten only where its content changes, so the synthesis stamp sees no new date.
-.PHONY: frozen-rtl rtl-patch
+# RELEASE RTL
+# Each copy is rewritten only where its content changes, so the synthesis stamps see no new date.
+# $(1): copy, $(2): patches taken back in order, $(3): hashes, $(4): release
+define release_copy
+	@rm -rf $(1).new
+	@mkdir -p $(1).new
+	@cp --parents $(RTL_FILES) $(1).new
+	@$(foreach patch,$(2),patch -s -R -p1 -d $(1).new < $(patch) &&) true
+	@cd $(1).new && sha256sum --quiet --strict -c $(CURDIR)/$(3) \
+	    || { echo "$(4): rtl/ less $(2) is not the RTL of $(3)"; exit 1; }
+	@mkdir -p $(1)
+	@rsync -rc --delete $(1).new/ $(1)/
+	@rm -rf $(1).new
+endef
+
+.PHONY: frozen-rtl rtl-1.1 rtl-patch
 frozen-rtl:
-	@rm -rf $(FROZEN_RTL).new
-	@mkdir -p $(FROZEN_RTL).new
-	@cp --parents $(RTL_FILES) $(FROZEN_RTL).new
-	@patch -s -R -p1 -d $(FROZEN_RTL).new < eco/rtl_1_1.patch
-	@cd $(FROZEN_RTL).new && sha256sum --quiet --strict -c $(CURDIR)/eco/rtl_1_0.sha256 \
-	    || { echo "frozen-rtl: rtl/ less eco/rtl_1_1.patch is not the 1.0 RTL of eco/rtl_1_0.sha256"; exit 1; }
-	@mkdir -p $(FROZEN_RTL)
-	@rsync -rc --delete $(FROZEN_RTL).new/ $(FROZEN_RTL)/
-	@rm -rf $(FROZEN_RTL).new
+	$(call release_copy,$(FROZEN_RTL),eco/rtl_1_2.patch eco/rtl_1_1.patch,eco/rtl_1_0.sha256,frozen-rtl)
 
-# The patch is the RTL change since release 1.0, whose commit is 96c7372.
+rtl-1.1:
+	$(call release_copy,$(RTL_1_1),eco/rtl_1_2.patch,eco/rtl_1_1.sha256,rtl-1.1)
+
+# Release 1.2's RTL change since release 1.1, whose commit is acae1a3. The patch's own header is
+# kept above the diff.
 rtl-patch:
-	git diff 96c7372 -- rtl > eco/rtl_1_1.patch
-
-# The kept reset bypass of R40 waits for the next release that is synthesized anew: its patch must
-# still apply to rtl/.
-.PHONY: bypass-patch
-bypass-patch:
-	@patch -s --dry-run -p1 < eco/next_release_bypass.patch && echo "eco/next_release_bypass.patch applies to rtl/"
+	{ sed '/^diff --git/,$$d' eco/rtl_1_2.patch; git diff acae1a3 -- rtl; } > eco/rtl_1_2.patch.new
+	mv eco/rtl_1_2.patch.new eco/rtl_1_2.patch
 
 # SYNTHESIS
-# The frozen database's netlist comes from the 1.0 RTL.
-$(STAMPS)/synth: frozen-rtl FORCE
-	@$(if $(filter $(RELEASE_BUILD),$(BUILD)),$(PYTHON) scripts/release_rtl.py check $(RELEASE_RTL) $(FROZEN_RTL) \
-	    $(FROZEN_RTL_FILES) --what "release 1.0's database $(RELEASE_BUILD)",true)
+# Release 1.0's frozen netlist comes from the 1.0 RTL.
+$(STAMPS_1_0)/synth: frozen-rtl FORCE
+	@$(PYTHON) scripts/release_rtl.py check $(RELEASE_RTL) $(FROZEN_RTL) $(FROZEN_RTL_FILES) \
+	    --what "release 1.0's database $(LAYOUT_1_0)"
 	@$(STAMP) $@ $(wildcard $(DESIGN)) $(FROZEN_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) scripts/release_rtl.py \
 	    -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
+$(LAYOUT_1_0)/synth/$(TOP).v: $(STAMPS_1_0)/synth
+	@mkdir -p $(LAYOUT_1_0)/logs $(LAYOUT_1_0)/synth
+	@rm -f $(LAYOUT_1_0)/synth/rtl.sha256
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(FROZEN_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(LAYOUT_1_0)/synth \
+	    $(SYNTHESIZE) > $(LAYOUT_1_0)/logs/synth.log 2>&1 || { tail -20 $(LAYOUT_1_0)/logs/synth.log; exit 1; }
+	@$(PYTHON) scripts/release_rtl.py write $(FROZEN_RTL) $(FROZEN_RTL_FILES) > $(LAYOUT_1_0)/synth/rtl.sha256
+	@grep -h "^cells\|^area\|^worst" $(LAYOUT_1_0)/logs/synth.log
+
+# Release 1.2's netlist comes from rtl/.
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/logs $(BUILD)/synth
-	@rm -f $(BUILD)/synth/rtl.sha256
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(FROZEN_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
 	    $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
-	@$(PYTHON) scripts/release_rtl.py write $(FROZEN_RTL) $(FROZEN_RTL_FILES) > $(BUILD)/synth/rtl.sha256
 	@grep -h "^cells\|^area\|^worst" $(BUILD)/logs/synth.log
 
 synth: $(BUILD)/synth/$(TOP).v
 
-# The RTL of rtl/, synthesized again: release 1.1's reference for the functional ECO's netlist.
+# Release 1.1's RTL, synthesized again: release 1.1's reference for the functional ECO's netlist.
 SYNTH_1_1 := build/synth_1_1
 
-$(SYNTH_1_1)/stamp: FORCE
+$(SYNTH_1_1)/stamp: rtl-1.1 FORCE
 	@$(call release_only,synth-1.1)
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_1_1_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(SYNTH_1_1)/$(TOP).v: $(SYNTH_1_1)/stamp
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_1_1) \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_1_1_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_1_1) \
 	    $(SYNTHESIZE) > $(SYNTH_1_1)/synth.log 2>&1 || { tail -20 $(SYNTH_1_1)/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(SYNTH_1_1)/synth.log
 
@@ -162,20 +188,28 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
                  8_clock_tree,clock_tree,6_placed.odb \
                  9_groute,route,8_clock_tree.odb \
                  10_routed,detail_route,9_groute.odb
+LAYOUT_STAGES_1_2 := $(LAYOUT_STAGES)
 
+# $(1): stage, $(2): script, $(3): input, $(4): folder, $(5): scripts' folder, $(6): check before the run
 define layout_stage
-$(STAMPS)/$(1): $(BUILD)/$(3) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(3) flow/setup.tcl flow/$(2).tcl $(SDC_FILES) $(KIT) tools/stage.tcl -- "$(TOOL_VERSIONS)"
+$(4)/stamps/$(1): $(4)/$(3) FORCE
+	@$(STAMP) $$@ $(4)/$(3) $(5)/setup.tcl $(5)/$(2).tcl $(SDC_FILES) $(KIT) tools/stage.tcl -- "$(TOOL_VERSIONS)"
 
-$(BUILD)/$(1).odb: $(STAMPS)/$(1)
-	@mkdir -p $(BUILD)/logs
-	@$(release_rtl_check)
-	PLACE_STEP=$(if $(filter 4_global,$(1)),global,final) ROUTE_STEP=global ROUTE_INPUT=$(basename $(3)) \
-	    NETLIST=$(BUILD)/synth/$(TOP).v $(call LAYOUT,flow/$(2).tcl) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+$(4)/$(1).odb: $(4)/stamps/$(1)
+	@mkdir -p $(4)/logs
+	@$(6)
+	BUILD=$(4) PLACE_STEP=$(if $(filter 4_global,$(1)),global,final) ROUTE_STEP=global ROUTE_INPUT=$(basename $(3)) \
+	    NETLIST=$(4)/synth/$(TOP).v $(call LAYOUT,$(5)/$(2).tcl) > $(4)/logs/$(1).log 2>&1 || { tail -30 $(4)/logs/$(1).log; exit 1; }
 endef
 
 field = $(word $(1),$(subst $(comma), ,$(2)))
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)))))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_1_0),flow/release_1_0,$(release_rtl_check))))
+$(foreach stage,$(LAYOUT_STAGES_1_2),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(BUILD),flow,true)))
+
+.PHONY: route-1.0 gds-1.0
+route-1.0: $(LAYOUT_1_0)/10_routed.odb
+	@$(call release_only,route-1.0)
+	@grep -h "^router violations\|^worst\|^tns" $(LAYOUT_1_0)/logs/10_routed.log
 
 floorplan: $(BUILD)/3_grid.odb
 
@@ -194,15 +228,23 @@ CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
-$(STAMPS)/gds: $(BUILD)/10_routed.odb FORCE
-	@$(STAMP) $@ $(BUILD)/10_routed.def scripts/merge_gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+# $(1): folder, $(2): check before the run
+define layout_gds
+$(1)/stamps/gds: $(1)/10_routed.odb FORCE
+	@$(STAMP) $$@ $(1)/10_routed.def scripts/merge_gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 	    $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)
 
-$(BUILD)/$(TOP).gds: $(STAMPS)/gds
-	@$(release_rtl_check)
-	$(PYTHON) scripts/merge_gds.py $(BUILD)/10_routed.def $@ --top $(TOP) --map $(LAYER_MAP) \
+$(1)/$(TOP).gds: $(1)/stamps/gds
+	@$(2)
+	$(PYTHON) scripts/merge_gds.py $(1)/10_routed.def $$@ --top $(TOP) --map $(LAYER_MAP) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --layouts $(CELL_GDS) $(SRAM_GDS) \
-	    > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	    > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
+$(eval $(call layout_gds,$(LAYOUT_1_0),$(release_rtl_check)))
+$(eval $(call layout_gds,$(BUILD),true))
+
+gds-1.0: $(LAYOUT_1_0)/$(TOP).gds
+	@$(call release_only,gds-1.0)
 
 gds: $(BUILD)/$(TOP).gds
 
@@ -214,19 +256,18 @@ routed-picture:
 	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(ROUTED_REPORTS)/routed_picture.log 2>&1
 
 # SIGN-OFF
-# make signoff builds release 1.0's frozen database and IR ECO from this checkout, the functional
-# ECO of release 1.1 on them, and signs off release 1.1. The IR ECO takes its hot spots from the
-# frozen database's drop, so the sign-off's power and drop checks of the frozen database run first.
-# The whole sign-off of release 1.1 then runs while the project's own checks run on its netlist:
-# skew and insertion delay per clock, the gate-level scan, reset and BIST runs and their broken
-# copies, the bench runs that failed on release 1.0, and the equivalence checker's proof of the
-# patched netlist against the RTL, which stands in for the sign-off's equiv (signoff/pending); the
-# IR maps come last. Every part runs even
-# after one has failed, and the whole run's log lies beside its folder. The release 1.0
-# configurations are not run whole here: their bench and rtl checks would judge the 1.0 netlists
-# against the RTL of rtl/, which is release 1.1's.
-SIGNOFF_OUT ?= build/signoff/full
-IR_BEFORE   := build/signoff/ir_before
+# make signoff rebuilds release 1.1 from this checkout, since release 1.2's frozen ports, pins and
+# outline are release 1.1's: release 1.0's frozen database, the sign-off's power and drop checks of
+# it, from which the IR ECO takes its hot spots, the IR ECO and release 1.1's functional ECO. It
+# then lays out release 1.2 and signs it off whole, while the project's own checks run on its
+# netlist: skew and insertion delay per clock, the gate-level scan, reset and BIST runs and their
+# broken copies, the bench runs beyond the sign-off's list, and the equivalence checker's proof of
+# the routed netlist against the RTL. The IR maps and the flow's timing against the sign-off's
+# come last. Every part runs even after one has failed, and the whole run's log lies beside its
+# folder. The configurations of releases 1.0 and 1.1 are not run whole here: their bench and rtl
+# checks would judge their netlists against the RTL of rtl/, which is release 1.2's.
+SIGNOFF_1_2 := build/signoff/release_1_2
+SIGNOFF_OUT ?= $(SIGNOFF_1_2)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed with its record.
 # The release bars compare the figures with that record, so make release runs after it, on the
 # same build, and may not be combined with --record.
@@ -252,31 +293,49 @@ whole_signoff = if signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $
 
 signoff: python-needs
 	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory gds
 	status=0; \
-	signoff run signoff/$(TOP).toml --only power,ir --out $(IR_BEFORE) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-gds ECO_BEFORE=$(IR_BEFORE) || exit 1; \
-	$(MAKE) --no-print-directory synth-1.1 eco-1.1-gds || exit 1; \
-	rm -f $(ECO11_SIGNOFF).status; \
-	$(call whole_signoff,$(TOP)_1_1,$(ECO11_SIGNOFF),$(SIGNOFF_ARGS)) & \
-	$(MAKE) --no-print-directory clock-report ROUTED=$(ECO11_OUT) ROUTED_REPORTS=$(ECO11_REPORTS) || status=1; \
-	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO11_OUT).v || status=1; \
-	$(MAKE) --no-print-directory gate-faults NETLIST=$(ECO11_OUT).v || status=1; \
-	$(MAKE) --no-print-directory gate-bench-extra NETLIST=$(ECO11_OUT).v || status=1; \
-	$(MAKE) --no-print-directory equivalence-1.1 THREADS=4 || status=1; \
+	rm -f $(SIGNOFF_1_2).status; \
+	$(call whole_signoff,$(TOP)_1_2,$(SIGNOFF_1_2),$(SIGNOFF_ARGS)) & \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
+	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
+	$(MAKE) --no-print-directory gate-bench-extra NETLIST=$(BUILD)/10_routed.v || status=1; \
+	$(MAKE) --no-print-directory equivalence-1.2 THREADS=4 || status=1; \
 	wait; \
-	tail -1 $(ECO11_SIGNOFF).log; \
-	test "$$(cat $(ECO11_SIGNOFF).status 2>/dev/null)" = 0 || status=1; \
-	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(ECO11_SIGNOFF) ROUTED=$(ECO11_OUT) ROUTED_REPORTS=$(ECO11_REPORTS) || status=1; \
+	tail -1 $(SIGNOFF_1_2).log; \
+	test "$$(cat $(SIGNOFF_1_2).status 2>/dev/null)" = 0 || status=1; \
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_1_2) || status=1; \
 	exit $$status
 
+# RELEASES 1.0 AND 1.1
+# Each rebuilds from this checkout, and its databases must equal the released ones byte for byte
+# (eco/release_1_0.databases.sha256, eco/release_1_1.databases.sha256, taken from run 18).
+IR_BEFORE := build/signoff/ir_before
+
+.PHONY: release-1.0 release-1.1
+release-1.0:
+	@$(call release_only,release-1.0)
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory gds-1.0
+	signoff run signoff/$(TOP).toml --only power,ir --out $(IR_BEFORE) -j $(THREADS) > $(IR_BEFORE).log 2>&1 \
+	    || { tail -5 $(IR_BEFORE).log; exit 1; }
+	$(MAKE) --no-print-directory eco-gds ECO_BEFORE=$(IR_BEFORE)
+	sha256sum --strict -c eco/release_1_0.databases.sha256
+
+release-1.1: release-1.0
+	@$(call release_only,release-1.1)
+	$(MAKE) --no-print-directory eco-1.1-gds
+	sha256sum --strict -c eco/release_1_1.databases.sha256
+
 # RELEASE
-# Release 1.1 under the release bars, in a folder of its own, on the build of make signoff.
+# Release 1.2 under the release bars, in a folder of its own, on the build of make signoff.
 release: python-needs
 	@mkdir -p build/signoff
-	signoff run signoff/$(TOP)_1_1.toml --out build/signoff/release_1_1_bars -j $(THREADS) --release \
-	    > build/signoff/release_1_1_bars.log 2>&1 || { tail -5 build/signoff/release_1_1_bars.log; exit 1; }
-	tail -1 build/signoff/release_1_1_bars.log
+	signoff run signoff/$(TOP)_1_2.toml --out build/signoff/release_1_2_bars -j $(THREADS) --release \
+	    > build/signoff/release_1_2_bars.log 2>&1 || { tail -5 build/signoff/release_1_2_bars.log; exit 1; }
+	tail -1 build/signoff/release_1_2_bars.log
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
 # the worst pin, the L's inner corner and the lower band's east end.
@@ -322,14 +381,14 @@ check-floorplan: $(BUILD)/6_placed.odb
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
 
 early: $(BUILD)/6_placed.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
+	signoff run signoff/$(TOP)_1_2.toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
 
 $(STAMPS)/equivalence: $(BUILD)/6_placed.odb FORCE
-	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(FROZEN_RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
 
 $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 	@rm -f $@
-	$(EQUIVALENCE) $(BUILD)/6_placed.v $(BUILD)/synth/stages $(BUILD)/equivalence $(FROZEN_RTL_FILES)
+	$(EQUIVALENCE) $(BUILD)/6_placed.v $(BUILD)/synth/stages $(BUILD)/equivalence $(RTL_FILES)
 	@touch $@
 
 equivalence: $(BUILD)/equivalence/passed
@@ -676,7 +735,7 @@ gate-faults: gate-netlist
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
 
 # HAND-OFF VIEWS
-# The block's views for the chip, from release 1.1's database or from VIEWS_ODB=..., whose DEF and netlist
+# The block's views for the chip, from release 1.2's database or from VIEWS_ODB=..., whose DEF and netlist
 # lie beside it. The GDS is the merged one. The parasitics, the IR maps and the power virus's
 # activity come from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps`
 # drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
@@ -684,13 +743,13 @@ gate-faults: gate-netlist
 # timing model from the constraints as that session held them, loading its corner alone, and its
 # slack at the registers must agree too. Those constraints, without the port drivers, are the
 # shipped SDC of that mode and corner. Nothing in build/views is committed.
-VIEWS_ODB        ?= $(ECO11_OUT).odb
+VIEWS_ODB        ?= $(BUILD)/10_routed.odb
 VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
 VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
 VIEWS_GDS        ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
-VIEWS_SIGNOFF    ?= $(ECO11_SIGNOFF)
+VIEWS_SIGNOFF    ?= $(SIGNOFF_1_2)
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
-VIEWS_IR_MAPS    ?= $(ECO11_REPORTS)/ir_VDD.png $(ECO11_REPORTS)/ir_VSS.png $(ECO11_REPORTS)/ir_maps.txt
+VIEWS_IR_MAPS    ?= $(BUILD)/reports/ir_VDD.png $(BUILD)/reports/ir_VSS.png $(BUILD)/reports/ir_maps.txt
 VIEWS            ?= build/views
 VIEWS_MODES      := func shift mbist
 VIEWS_SLACK_NS   := 0.010
@@ -813,7 +872,7 @@ views-sdc-check:
 # writes its own database, DEF, netlist and GDS under build/eco. Its edits come from the frozen
 # database's own IR maps in the whole sign-off's output: make signoff, then make eco. Any RTL or test
 # change would be a patch in eco/, applied to a copy; there is none.
-ECO_START   := $(BUILD)/10_routed.odb
+ECO_START   := $(LAYOUT_1_0)/10_routed.odb
 ECO_BEFORE  ?= build/signoff/full
 ECO_DIR     := build/eco
 ECO_OUT     := $(ECO_DIR)/$(TOP)_eco
@@ -833,11 +892,11 @@ eco-spots: $(ECO_SPOTS)
 	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_ir_hotspots.py
 
 # The frozen database is held by its content, so a copy or a rebuild with the same result redoes nothing.
-$(STAMPS)/eco: $(ECO_SPOTS) FORCE
+$(STAMPS_1_0)/eco: $(ECO_SPOTS) FORCE
 	@$(call release_only,the IR ECO)
 	@test -f $(ECO_START) || { echo "no frozen database $(ECO_START): make route first"; exit 1; }
 	@$(release_rtl_check)
-	@$(STAMP) $@ $(ECO_START) $(ECO_SPOTS) flow/setup.tcl eco/eco.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
+	@$(STAMP) $@ $(ECO_START) $(ECO_SPOTS) flow/release_1_0/setup.tcl eco/eco.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
 	    -- "$(TOOL_VERSIONS)" "$(ECO_HOLD_MARGIN)"
 
 # The reroute moves long SRAM data nets, and on one of them in run 13 sign-off read hold 43 ps below
@@ -845,9 +904,9 @@ $(STAMPS)/eco: $(ECO_SPOTS) FORCE
 # routed stage does.
 ECO_HOLD_MARGIN := 0.15
 
-$(ECO_OUT).odb: $(STAMPS)/eco
-	@mkdir -p $(ECO_DIR)/reports $(BUILD)/logs
-	ECO_START=$(ECO_START) ECO_SPOTS=$(ECO_SPOTS) ECO_OUT=$(ECO_OUT) ECO_REPORTS=$(ECO_DIR)/reports PLACE_STEP=final \
+$(ECO_OUT).odb: $(STAMPS_1_0)/eco
+	@mkdir -p $(ECO_DIR)/reports
+	BUILD=$(LAYOUT_1_0) ECO_START=$(ECO_START) ECO_SPOTS=$(ECO_SPOTS) ECO_OUT=$(ECO_OUT) ECO_REPORTS=$(ECO_DIR)/reports PLACE_STEP=final \
 	HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(call LAYOUT,eco/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 
@@ -920,25 +979,25 @@ signoff-eco: $(ECO_OUT).gds
 # RELEASE 1.1
 # The functional ECO on the IR ECO's database of release 1.0: the RTL change of eco/rtl_1_1.patch
 # as a few cells (R35), the spare cells, and the supply straps cut back to the outline. Its output
-# lies in build/eco_1_1, and its sign-off (make signoff-1.1) proves the patched netlist against the
-# RTL of rtl/ synthesized alone (make synth-1.1).
+# lies in build/eco_1_1. Its configuration, signoff/gingham_trk_1_1.toml, proves the patched netlist
+# against release 1.1's RTL synthesized alone (make synth-1.1).
 ECO11_START   := $(ECO_OUT).odb
 ECO11_DIR     := build/eco_1_1
 ECO11_OUT     := $(ECO11_DIR)/$(TOP)_1_1
 ECO11_REPORTS := $(ECO11_DIR)/reports
 ECO11_SIGNOFF ?= build/signoff/release_1_1
 
-.PHONY: eco-1.1 eco-1.1-gds signoff-1.1
-$(STAMPS)/eco_1_1: FORCE
+.PHONY: eco-1.1 eco-1.1-gds
+$(STAMPS_1_0)/eco_1_1: FORCE
 	@$(call release_only,release 1.1's ECO)
 	@$(release_rtl_check)
 	@test -f $(ECO11_START) || { echo "no release 1.0 database $(ECO11_START): make eco-gds first"; exit 1; }
-	@$(STAMP) $@ $(ECO11_START) flow/setup.tcl eco/release_1_1.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
+	@$(STAMP) $@ $(ECO11_START) flow/release_1_0/setup.tcl eco/release_1_1.tcl $(SDC_FILES) $(KIT) tools/stage.tcl \
 	    -- "$(TOOL_VERSIONS)" "$(ECO_HOLD_MARGIN)"
 
-$(ECO11_OUT).odb: $(STAMPS)/eco_1_1
+$(ECO11_OUT).odb: $(STAMPS_1_0)/eco_1_1
 	@mkdir -p $(ECO11_REPORTS)
-	ECO_START=$(ECO11_START) ECO_OUT=$(ECO11_OUT) ECO_REPORTS=$(ECO11_REPORTS) PLACE_STEP=final \
+	BUILD=$(LAYOUT_1_0) ECO_START=$(ECO11_START) ECO_OUT=$(ECO11_OUT) ECO_REPORTS=$(ECO11_REPORTS) PLACE_STEP=final \
 	HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(call LAYOUT,eco/release_1_1.tcl) > $(ECO11_DIR)/eco.log 2>&1 || { tail -30 $(ECO11_DIR)/eco.log; exit 1; }
 
@@ -955,6 +1014,6 @@ eco-1.1-gds: $(ECO11_OUT).gds
 # The patched netlist against the RTL of rtl/, by the equivalence checker, guided by the inner
 # stages of the frozen database's synthesis, from which every cell but the patch and the spares comes.
 .PHONY: equivalence-1.1
-equivalence-1.1:
+equivalence-1.1: rtl-1.1
 	@test -f $(ECO11_OUT).v || { echo "no release 1.1 netlist $(ECO11_OUT).v: make eco-1.1 first"; exit 1; }
-	$(EQUIVALENCE) $(ECO11_OUT).v $(BUILD)/synth/stages build/equivalence_1_1 $(RTL_FILES)
+	$(EQUIVALENCE) $(ECO11_OUT).v $(LAYOUT_1_0)/synth/stages build/equivalence_1_1 $(RTL_1_1_FILES)

@@ -50,7 +50,10 @@ def main():
     for index in list(layout.each_top_cell()):
         if index != top.cell_index():
             layout.delete_cell_rec(index)
-    layout.write(args.gds)
+    # No time stamps, so that the same layout always gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds, options)
     print(f"{args.gds}: {top.name}, {len(list(top.called_cells()))} cells below the top")
 
 
