@@ -35,17 +35,29 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "views_timing.tcl"} {
     check_run -allow {LPN-0006}
 }
 
+# RELEASE 1.2 PLACEMENT
+# Release 1.2's flow (flow/, not the frozen scripts of release 1.0) gives the placement's and later
+# repairs' spare slack to area and power, and leaves out the tool's buffering against switching
+# neighbours, which no limit of the sign-off asks for. Both settings are kept in the database.
+if {[file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
+    proc placement_settings {} {
+        set_opt_config -spend_slack 1
+        set_signoff_parts -noise_cures 0
+    }
+}
+
 # Hold is repaired once more on extracted wires, where the port paths of axil_clk lose the credit
 # for the common source latency that estimates give them; the tool reroutes what it changes.
 # Sign-off times the slow corner on 1.12 times the extracted capacitance and the fast one on 0.88.
 # The first run in the frozen outline met setup by 0.84 ns here and by 0.01 ns at sign-off, on a
 # butterfly path of slow edges, and missed hold into an SRAM by 0.056 ns that met here by 0.073 ns.
 # The repair therefore aims at 1.0 ns of setup slack and 0.15 ns of hold on its own extraction.
-# HOLD_MARGIN replaces the hold margin where a stage needs another.
+# HOLD_MARGIN replaces the hold margin where a stage needs another, and SETUP_MARGIN the setup margin.
 proc after_detailed_route {} {
     puts "router violations left: [finish_route]"
     set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.15}]
-    repair_routed_timing -skip_design -setup_margin 1.0 -hold_margin $margin \
+    set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 1.0}]
+    repair_routed_timing -skip_design -setup_margin $setup_margin -hold_margin $margin \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
     puts "router violations left after repair: [finish_route]"
     check_wiring
