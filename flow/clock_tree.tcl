@@ -28,32 +28,21 @@ estimate_parasitics -placement
 
 # SRAM LEAVES
 # The builder gives each SRAM clock pin a leaf buffer of its own and ends it up to 0.2 ns ahead of
-# the registers. The SRAMs are meant to be ordinary leaves, so each SRAM leaf gets buffers until
-# its pin arrives no earlier than the mean of its own read registers, less half a buffer.
-set padding 0
+# the SRAM's read registers. That is kept: the read path gains it, the SRAM's inputs, whose hold
+# time reaches 1.05 ns at the slow corner, need that much less delay, and their setup has about
+# 5 ns to spare. Release 1.1 padded each SRAM leaf up to its registers, and 437 of its 1,709 hold
+# cells drove SRAM inputs directly.
+set early {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set macro [$inst getName]
     set wrapper [string range $macro 0 end-[string length ".u_macro"]]
     set readers [get_pins -of_objects [get_cells "$wrapper.dout*"] -filter "is_register_clock==1"]
     set target [expr {[tcl::mathop::+ {*}[lmap pin $readers { get_property $pin arrival_max_rise }]] / [llength $readers]}]
-    foreach clock_pin {A_CLK A_BIST_CLK} {
-        set name "$macro/$clock_pin"
-        for {set step 0} {$step < 4 && [pin_arrival $name] < $target - 0.05} {incr step} {
-            set net [[$inst findITerm $clock_pin] getNet]
-            set loads [lmap iterm [$inst getITerms] {
-                expr {[$iterm getNet] eq $net ? "$macro/[[$iterm getMTerm] getName]" : [continue]}
-            }]
-            set pin_box [[$inst findITerm $clock_pin] getBBox]
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name sram_leaf \
-                -net_name sram_leaf -location [list [expr {[$pin_box xMin] / 1000.0}] \
-                [expr {[$pin_box yMin] / 1000.0 + ([$inst getOrient] eq "MX" ? 45.0 : -45.0)}]]
-            incr padding
-            estimate_parasitics -placement
-        }
-    }
+    lappend early [expr {$target - [pin_arrival $macro/A_CLK]}]
 }
-puts "SRAM leaf buffers added: $padding"
+puts [format "SRAM clocks ahead of their read registers: %.3f to %.3f ns" \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
 
 # AXIL_CLK BALANCE
 # axil_clk is timed as related to clk_core, so its short tree is delayed at the root until its
@@ -87,6 +76,77 @@ foreach name {test_mode scan_en mbist_en} {
         $buffer setDoNotTouch 1
     }
 }
+detailed_placement
+
+# SPREAD CLOCK BUFFERS
+# In front of the north spectrum row's pin edges the leaf buffers of the read registers bunch, and
+# with the macros' 64-bit buses they made the worst drop of the first routed layouts (run 16). Clock
+# buffers whose centres lie within 12 um of another there are bunches. Each bunch is laid out again
+# at that pitch about its own centre, every second buffer two rows further into the channel, and
+# the legalizer finds each its nearest free site.
+set pitch [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set windows {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_1024x64* [[$inst getMaster] getName]] || [$inst getOrient] ne "R0"} continue
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    lappend windows [list [$box xMin] [expr {[$box yMin] - 100 * $dbu}] [$box xMax] [expr {[$box yMin] - 30 * $dbu}]]
+}
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            lappend clock_buffers [list $inst $x $y $y0]
+            break
+        }
+    }
+}
+set bunches {}
+set left $clock_buffers
+while {[llength $left]} {
+    set bunch [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    for {set grown 1} {$grown} {} {
+        set grown 0
+        foreach other $left {
+            foreach member $bunch {
+                if {hypot([lindex $other 1] - [lindex $member 1], [lindex $other 2] - [lindex $member 2]) < $pitch} {
+                    lappend bunch $other
+                    set left [lsearch -all -inline -not -exact $left $other]
+                    set grown 1
+                    break
+                }
+            }
+        }
+    }
+    if {[llength $bunch] > 1} { lappend bunches [lsort -real -index 1 $bunch] }
+}
+set spread 0
+foreach bunch $bunches {
+    set count [llength $bunch]
+    set centre [expr {[tcl::mathop::+ {*}[lmap member $bunch { lindex $member 1 }]] / double($count)}]
+    foreach member $bunch index [lsearch -all $bunch *] {
+        lassign $member inst x y floor
+        set box [$inst getBBox]
+        set target_x [expr {round($centre + ($index - ($count - 1) / 2.0) * $pitch)}]
+        set target_y [expr {max($floor, $y - ($index % 2) * 2 * $row_height)}]
+        $inst setLocation [expr {$target_x - [$box getDX] / 2}] [expr {$target_y - [$box getDY] / 2}]
+        incr spread
+    }
+}
+puts "spread $spread clock buffers in [llength $bunches] bunches at the north spectrum row's pin edges"
+
+# SPARES
+# The tree is built, so the spare flip-flops, whose clock pins are tied low, stay out of it.
+source flow/spares.tcl
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only now: the constraints are read

@@ -26,6 +26,11 @@ check_placement
 file mkdir $::env(BUILD)/reports
 detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -droute_end_iter 64 \
     -bottom_routing_layer Metal1 -top_routing_layer Metal5
+# The repair after the route aims at the sign-off's targets of +0.15 ns of setup and +0.030 ns of
+# hold, plus the gap by which the layout's own extraction read better than the sign-off on release
+# 1.1's database: 0.24 ns of setup at the slow corner and 0.09 ns of hold at the fast one (run 18).
+set ::env(SETUP_MARGIN) 0.45
+set ::env(HOLD_MARGIN) 0.13
 if {[llength [info procs after_detailed_route]]} {
     after_detailed_route
 }

@@ -75,6 +75,9 @@ if {$::env(PLACE_STEP) eq "global"} {
 # PLACEMENT
 open_stage 5_stitched
 set block [ord::get_db_block]
+if {[llength [info procs placement_settings]]} {
+    placement_settings
+}
 
 # Each tie gets a load of its own for the placement, and every port that switches a buffer of its
 # own. The inputs under case analysis (scan_en, test_mode, mbist_en) get theirs from repair below.
@@ -90,8 +93,9 @@ global_placement -timing_driven -density $density
 
 # SHARED TIE CELLS
 # Every register without a reset holds its RESET_B high through a tie cell. Once the loads are
-# placed, the loads of each 30 um square share one tie for every eight of them, placed at their
-# pins' middle. The shared ties and their nets are kept from later repairs, which would otherwise merge
+# placed, the loads of each 60 um square share one tie for every eight of them, the kit's fanout
+# limit, placed at their pins' middle. A 30 um square left most ties with fewer than four loads
+# (1,715 ties for 6,629 loads in release 1.1), and 60 um keeps each tie's wire under 120 um. The shared ties and their nets are kept from later repairs, which would otherwise merge
 # ties over any distance or split them again.
 proc share_ties {master port fanout square} {
     set block [ord::get_db_block]
@@ -145,7 +149,7 @@ proc share_ties {master port fanout square} {
     }
     puts "tie cells: $count $master for [llength $loads] loads, at most $fanout loads in a $square um square"
 }
-share_ties sg13g2_tiehi L_HI 8 30.0
+share_ties sg13g2_tiehi L_HI 8 60.0
 
 # REPAIR
 # scan_en is held by case analysis in the functional constraints but still needs its own buffer
