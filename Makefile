@@ -30,7 +30,7 @@ ifneq ($(filter $(RELEASE_FOLDERS) $(RELEASE_FOLDERS:%=%/),$(BUILD)),)
 $(error BUILD=$(BUILD) is a release folder: release 1.2's flow lays out in $(LAYOUT_1_2) or in a folder of its own)
 endif
 
-RELEASE_GOALS := signoff release release-1.0 release-1.1 route-1.0 gds-1.0 synth-1.1 eco eco-gds \
+RELEASE_GOALS := signoff release release-1.0 release-1.1 place-1.0 route-1.0 gds-1.0 synth-1.1 eco eco-gds \
                  eco-spots eco-bist-drop eco-1.1 eco-1.1-gds equivalence-1.1 equivalence-1.2 views views-check \
                  notch-access
 release_only = $(if $(filter-out $(LAYOUT_1_2),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_1_2), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
@@ -206,7 +206,10 @@ field = $(word $(1),$(subst $(comma), ,$(2)))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_1_0),flow/release_1_0,$(release_rtl_check))))
 $(foreach stage,$(LAYOUT_STAGES_1_2),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(BUILD),flow,true)))
 
-.PHONY: route-1.0 gds-1.0
+.PHONY: place-1.0 route-1.0 gds-1.0
+place-1.0: $(LAYOUT_1_0)/6_placed.odb
+	@$(call release_only,place-1.0)
+
 route-1.0: $(LAYOUT_1_0)/10_routed.odb
 	@$(call release_only,route-1.0)
 	@grep -h "^router violations\|^worst\|^tns" $(LAYOUT_1_0)/logs/10_routed.log
@@ -326,7 +329,7 @@ release-1.0:
 
 release-1.1: release-1.0
 	@$(call release_only,release-1.1)
-	$(MAKE) --no-print-directory eco-1.1-gds
+	$(MAKE) --no-print-directory eco-1.1-gds synth-1.1
 	sha256sum --strict -c eco/release_1_1.databases.sha256
 
 # RELEASE
@@ -392,6 +395,12 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 	@touch $@
 
 equivalence: $(BUILD)/equivalence/passed
+
+# Release 1.2's routed netlist against the RTL, guided by its own synthesis's inner stages.
+.PHONY: equivalence-1.2
+equivalence-1.2:
+	@test -f $(BUILD)/10_routed.v || { echo "no release 1.2 netlist $(BUILD)/10_routed.v: make route first"; exit 1; }
+	$(EQUIVALENCE) $(BUILD)/10_routed.v $(BUILD)/synth/stages build/equivalence_1_2 $(RTL_FILES)
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # Each run's log is in build/bench; a run passes when its last line is BENCH PASS. The simulator

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Release 1.0's database in build/layout must never be rebuilt by a layout elsewhere, by a release
-# target run against another folder, or from RTL that is not release 1.0's. Run from a checkout
-# whose build/layout holds at least the placed stages (make place), as CI's does.
+# Release 1.0's database in build/layout and release 1.2's in build/layout_1_2 must never be
+# rebuilt by a layout elsewhere or by a release target run against another folder, and release
+# 1.0's never from RTL that is not release 1.0's. Run from a checkout whose build/layout and
+# build/layout_1_2 hold at least the placed stages (make place-1.0 place), as CI's do.
 set -u
-project=$(pwd)
 work=build/isolation
 threads=${THREADS:-4}
 faults=0
@@ -31,10 +31,18 @@ refused() {
     fi
 }
 
-test -f build/layout/6_placed.odb || { echo "FAIL no build/layout/6_placed.odb: make place first"; exit 1; }
+for folder in build/layout build/layout_1_2; do
+    test -f $folder/6_placed.odb || { echo "FAIL no $folder/6_placed.odb: make place-1.0 place first"; exit 1; }
+done
 rm -rf "$work"
 mkdir -p "$work"
-before=$(tree_hash build/layout)
+before_1_0=$(tree_hash build/layout)
+before_1_2=$(tree_hash build/layout_1_2)
+
+unchanged() {
+    [ "$(tree_hash build/layout)" = "$before_1_0" ] || fault "$1 changed build/layout"
+    [ "$(tree_hash build/layout_1_2)" = "$before_1_2" ] || fault "$1 changed build/layout_1_2"
+}
 
 # LAYOUT ELSEWHERE
 if make --no-print-directory place THREADS="$threads" BUILD=$work/layout > $work/place.log 2>&1; then
@@ -42,21 +50,28 @@ if make --no-print-directory place THREADS="$threads" BUILD=$work/layout > $work
 else
     fault "make place BUILD=$work/layout failed (see $work/place.log)"
 fi
-[ "$(tree_hash build/layout)" = "$before" ] || fault "make place BUILD=$work/layout changed build/layout"
+unchanged "make place BUILD=$work/layout"
+
+# RELEASE FOLDERS AS A LAYOUT FOLDER
+for folder in build/layout build/eco_1_1; do
+    refused $work/release_folder.log "is a release folder" make --no-print-directory -n place BUILD=$folder
+done
 
 # RELEASE TARGETS AGAINST ANOTHER FOLDER
-for goal in eco eco-1.1 synth-1.1 release views; do
-    refused $work/$goal.log "runs only with BUILD=build/layout" \
+for goal in place-1.0 release-1.0 release-1.1 eco eco-1.1 synth-1.1 signoff release views; do
+    refused $work/$goal.log "runs only with BUILD=build/layout_1_2" \
         make --no-print-directory -n $goal BUILD=$work/layout
 done
 refused $work/environment.log "comes from the environment" env BUILD=$work/layout make --no-print-directory -n place
 refused $work/start.log "may not be set on make's command line" \
     make --no-print-directory -n eco-1.1 ECO_START=$work/layout/6_placed.odb
-[ "$(tree_hash build/layout)" = "$before" ] || fault "a refused release target changed build/layout"
+refused $work/rtl_1_1.log "may not be set on make's command line" \
+    make --no-print-directory -n synth-1.1 RTL_1_1_FILES=rtl/trk_sync.sv
+unchanged "a refused release target"
 
 # OTHER RTL
-# A copy of the checkout with its own build/layout: synthesis may not read the RTL of rtl/ in place
-# of release 1.0's, and an edited rtl/ must stop the release database's stages.
+# A copy of the checkout with its own build/layout: release 1.0's synthesis may not read the RTL of
+# rtl/ in place of release 1.0's, and an edited rtl/ must stop release 1.0's stages.
 copy=$work/copy
 mkdir -p $copy/build
 git ls-files -z | rsync -a --from0 --files-from=- ./ $copy/
@@ -66,10 +81,10 @@ test -d build/rtl_1_0 && cp -a build/rtl_1_0 $copy/build/rtl_1_0
     cd $copy || exit 1
     start=$(tree_hash build/layout)
     rtl=$(python3 scripts/design_files.py design.json files)
-    refused ../synth_rtl.log "is not it" make --no-print-directory place THREADS="$threads" FROZEN_RTL_FILES="$rtl"
+    refused ../synth_rtl.log "is not it" make --no-print-directory place-1.0 THREADS="$threads" FROZEN_RTL_FILES="$rtl"
     [ "$(tree_hash build/layout)" = "$start" ] || echo "FAIL synthesis of rtl/ changed the copy's build/layout"
-    patch -s -p1 < eco/next_release_bypass.patch
-    refused ../edited_rtl.log "is not the 1.0 RTL" make --no-print-directory place THREADS="$threads"
+    sed -i 's/^endmodule$/endmodule /' rtl/trk_sync.sv
+    refused ../edited_rtl.log "is not the RTL of eco/rtl_1_0.sha256" make --no-print-directory place-1.0 THREADS="$threads"
     [ "$(tree_hash build/layout)" = "$start" ] || echo "FAIL an edited rtl/ changed the copy's build/layout"
 ) > $work/copy.log 2>&1
 cat $work/copy.log
