@@ -163,9 +163,8 @@ def index_of(name):
     return int(match.group(1)) if match else None
 
 
-def compare(before, after, macros):
-    """Rows of (group, change) -> [count, area] for one stage against the one before."""
-    rows = defaultdict(lambda: [0, 0.0])
+def added_groups(before, after):
+    """The group of each cell that a stage adds."""
     added = [name for name in after if name not in before]
     groups = {name: group_of(name, after[name][0]) for name in added}
 
@@ -174,9 +173,15 @@ def compare(before, after, macros):
     repair_indices = [index_of(name) for name in added if groups[name] == DESIGN_REPAIR]
     first_repair = min(repair_indices) if repair_indices else None
     for name in added:
-        group = groups[name]
-        if group == "setup repair (rebuffer)" and first_repair is not None and index_of(name) < first_repair:
-            group = EARLY_REBUFFER
+        if groups[name] == "setup repair (rebuffer)" and first_repair is not None and index_of(name) < first_repair:
+            groups[name] = EARLY_REBUFFER
+    return groups
+
+
+def compare(before, after, macros):
+    """Rows of (group, change) -> [count, area] for one stage against the one before."""
+    rows = defaultdict(lambda: [0, 0.0])
+    for name, group in added_groups(before, after).items():
         row = rows[(group, "added")]
         row[0] += 1
         row[1] += macros[after[name][0]]["area"]
