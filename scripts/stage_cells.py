@@ -251,6 +251,10 @@ def main():
     rank = {group: k for k, group in enumerate(GROUP_ORDER + [FILL])}
     for (_, before), (label, after) in zip(stages, stages[1:]):
         rows = compare(before, after, macros)
+        change = sum(area for (group, _), (_, area) in rows.items() if group != FILL)
+        delta = totals(after, macros)["cell area"] - totals(before, macros)["cell area"]
+        if abs(change - delta) > 1e-3:
+            sys.exit(f"stage_cells: {label}: the rows change the cell area by {change:.3f} um2, the totals by {delta:.3f}")
         for (group, change), (count, area) in sorted(rows.items(), key=lambda item: (rank[item[0][0]], item[0][1])):
             print(f"{label:<14} {group:<56} {change:<8} {count:>7} {area:>+11.1f}")
             out.append((label, group, change, str(count), f"{area:.3f}"))
