@@ -14,8 +14,36 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # FILL
 # Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells. They
-# go in before the detailed route, which then routes around them.
+# go in before the detailed route, which then routes around them. The blockages at the outline's
+# edges hold through the repair after the route, and any fill that touches the outline is taken
+# out, since a cell's wells and implants reach past its sides.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+proc remove_edge_fill {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lassign $point x y
+        if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+            set notch_x $x
+            set notch_y $y
+        }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set top [expr {[$box xMax] > $notch_x ? $notch_y : [$die yMax]}]
+        set on_edge [expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax] || [$box yMax] >= $top
+            || ([$box xMax] >= $notch_x && [$box yMax] > $notch_y)}]
+        if {!$on_edge || [[$inst getMaster] getType] eq "BLOCK"} continue
+        if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            error "[$inst getName] touches the outline"
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    puts "fill cells at the outline taken out: $removed"
+}
+remove_edge_fill
 global_connect
 check_placement
 
@@ -34,6 +62,8 @@ set ::env(HOLD_MARGIN) 0.13
 if {[llength [info procs after_detailed_route]]} {
     after_detailed_route
 }
+remove_edge_fill
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 check_antennas
 
 # The database and its DEF are written before any extraction, which drops the router's patches.

@@ -119,37 +119,21 @@ foreach inst $macros {
 }
 
 # OUTLINE EDGES
-# A cell's wells and implants reach 0.24 um past its sides, so no row touches the west, east or
-# notch edge: each row there gives up its outermost site. The rows whose top rail would lie on the
-# north edge go too, since half of that rail and its stacks would lie outside the outline.
-set site [expr {round(0.48 * 1000)}]
-set die_width [expr {round($width * 1000)}]
-set die_height [expr {round($height * 1000)}]
-set notch_left [expr {round($notch_x * 1000)}]
-set notch_bottom [expr {round($notch_y * 1000)}]
-set trimmed 0
-set dropped 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] >= $die_height} {
-        odb::dbRow_destroy $row
-        incr dropped
-        continue
-    }
-    set x0 [$box xMin]
-    set x1 [$box xMax]
-    if {$x0 <= 0} { set x0 $site }
-    if {$x1 >= $die_width || ($x1 >= $notch_left && [$box yMax] > $notch_bottom)} { set x1 [expr {$x1 - $site}] }
-    if {$x0 == [$box xMin] && $x1 == [$box xMax]} continue
-    set name [$row getName]
-    set row_site [$row getSite]
-    set orient [$row getOrient]
-    set y [$box yMin]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $row_site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $site}] $site
-    incr trimmed
+# A cell's wells and implants reach 0.24 um past its sides, so no cell may stand in the outermost
+# site of a row at the west, east or notch edge. The top row of the upper band lies on the north
+# edge, where half of its outer rail would lie outside the outline: it holds no cell, and the grid
+# leaves out that rail. The rows themselves stay, since the chip has integrated their extent as the
+# block's core. The blockages hold through every placement.
+set site 0.48
+set row 3.78
+foreach box [list \
+    [list 0 0 $site $height] \
+    [list [expr {$width - $site}] 0 $width $notch_y] \
+    [list [expr {$notch_x - $site}] $notch_y $notch_x $height] \
+    [list 0 [expr {$height - $row}] $notch_x $height]] {
+    lassign [lmap value $box { expr {round($value * 1000)} }] x0 y0 x1 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
-puts "rows trimmed at the west, east and notch edges: $trimmed, rows dropped at the north edge: $dropped"
 
 # PINS
 # Pixel stream on the west edge at the height of the reference channel, planner ports on the two

@@ -89,7 +89,10 @@ lassign [utilization] cells macros used
 set density [expr {$used + 0.10}]
 puts [format "utilization over the L %.3f (cells %.0f um2, macros %.0f um2, L %.0f um2), density %.3f" \
     $used $cells $macros [l_area] $density]
-global_placement -timing_driven -density $density
+# The placement goes by wire length alone. Placed by timing, the layout tool buffers and sizes every
+# net twice ahead of the repairs below, and release 1.1 carried 49,000 um2 of that (run 19); the
+# repairs reach the same slack from here with 17,000 um2 less.
+global_placement -density $density
 
 # SHARED TIE CELLS
 # Every register without a reset holds its RESET_B high through a tie cell. Once the loads are

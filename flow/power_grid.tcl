@@ -197,7 +197,9 @@ puts "hot spot straps: $added_straps TopMetal1 straps and $added_stacks rail sta
 
 # SHAPES AT THE OUTLINE
 # pdngen draws the TopMetal1 straps to the rails' outer edges, 0.22 um past the south and north
-# edges. Straps and their pins are cut back to the outline, which must then hold every shape.
+# edges, and the top row of the upper band has its outer rail, with that rail's stacks, centred on
+# the north edge. The straps and their pins are cut back to the outline. The rail and its stacks
+# serve no cell, since the floorplan keeps that row empty, and they go.
 set die [$block getDieArea]
 set notch_point {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
@@ -210,13 +212,19 @@ proc die_top {x0 x1} {
     return $::notch_y
 }
 set cut_straps 0
+set top_row_shapes 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             set top [die_top [$box xMin] [$box xMax]]
             if {[$box yMin] >= 0 && [$box yMax] <= $top} continue
             if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
-                error "$net_name: a shape on [expr {[$box isVia] ? "a via" : [[$box getTechLayer] getName]}] at ([$box xMin], [$box yMin]) lies past the outline"
+                if {[$box yMax] <= [$die yMax] || [$box xMax] > $notch_x} {
+                    error "$net_name: a shape at ([$box xMin], [$box yMin]) lies past the outline away from the north edge's top row"
+                }
+                odb::dbSBox_destroy $box
+                incr top_row_shapes
+                continue
             }
             odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {max(0, [$box yMin])}] [$box xMax] \
                 [expr {min($top, [$box yMax])}] [$box getWireShapeType]
@@ -243,7 +251,7 @@ foreach net_name {VDD VSS} {
         $bpin setPlacementStatus $placement
     }
 }
-puts "straps cut back to the outline: $cut_straps"
+puts "straps cut back to the outline: $cut_straps, shapes of the top row's rail and stacks taken out: $top_row_shapes"
 
 # Every shape of both nets, the macros' pins among them, must join the grid.
 check_power_grid -net VDD -floorplanning
