@@ -189,11 +189,15 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
                  9_groute,route,8_clock_tree.odb \
                  10_routed,detail_route,9_groute.odb
 LAYOUT_STAGES_1_2 := $(LAYOUT_STAGES)
+# Scripts that release 1.2's stages source besides their own
+stage_sources_clock_tree   := flow/spares.tcl
+stage_sources_detail_route := flow/antenna_check.tcl
 
 # $(1): stage, $(2): script, $(3): input, $(4): folder, $(5): scripts' folder, $(6): check before the run
 define layout_stage
 $(4)/stamps/$(1): $(4)/$(3) FORCE
-	@$(STAMP) $$@ $(4)/$(3) $(5)/setup.tcl $(5)/$(2).tcl $(SDC_FILES) $(KIT) tools/stage.tcl -- "$(TOOL_VERSIONS)"
+	@$(STAMP) $$@ $(4)/$(3) $(5)/setup.tcl $(5)/$(2).tcl $(if $(filter flow,$(5)),$(stage_sources_$(2))) $(SDC_FILES) $(KIT) \
+	    tools/stage.tcl -- "$(TOOL_VERSIONS)"
 
 $(4)/$(1).odb: $(4)/stamps/$(1)
 	@mkdir -p $(4)/logs

@@ -159,7 +159,7 @@ set_propagated_clock [all_clocks]
 # Both corners are repaired. Setup keeps 0.3 ns in hand for the routes to come. Hold into the SRAMs needs about 0.1 ns of margin, and the margin is
 # kept everywhere so that the fast corner's hold at sign-off does not rest on estimates.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -cap_margin 11
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -63,10 +63,73 @@ if {[llength [info procs after_detailed_route]]} {
     after_detailed_route
 }
 remove_edge_fill
-foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 check_antennas
 
 # The database and its DEF are written before any extraction, which drops the router's patches.
+save_stage 10_routed
+
+# ANTENNAS ON THE DEF
+# The layout tool's own antenna check passed two nets into SRAM address pins whose ratios the
+# sign-off's check read at 222 and 305 against 200 (run 20), and the open timer's own check on the
+# DEF found the same two. That check therefore reads the written DEF, and each net
+# that it names gets a diode beside every pin that it lists, placed among the fill, and is routed
+# again. Three rounds at most.
+proc antenna_pins {report} {
+    set pins {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)\s} $line -> pin]} { lappend pins [list $net $pin] }
+    }
+    close $handle
+    return $pins
+}
+set report $::env(BUILD)/reports/antenna_def.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    set ::env(ANTENNA_DEF) $::env(BUILD)/10_routed.def
+    set ::env(ANTENNA_REPORT) $report
+    exec openroad -no_splash -no_init -threads 1 -exit flow/antenna_check.tcl > $::env(BUILD)/logs/antenna_def_$round.log 2>@1
+    set pins [antenna_pins $report]
+    puts "antenna round $round: [llength $pins] pins on nets that break a rule in the DEF"
+    if {![llength $pins]} break
+    if {$round == 3} { error "antenna violations left in the DEF after two rounds of diodes: $pins" }
+    remove_fillers
+    set touched {}
+    foreach entry $pins {
+        lassign $entry net_name pin_name
+        set net [$block findNet $net_name]
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]] }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+        if {$net eq "NULL" || $iterm eq "NULL"} { error "antenna report names $net_name $pin_name, which the database lacks" }
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "antenna_def_${round}_[llength $touched]"]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend touched $net
+    }
+    # The repair's extracted parasitics lack the new pins, so the nets are estimated until routed
+    estimate_parasitics -placement
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    remove_edge_fill
+    global_connect
+    global_route -start_incremental -allow_congestion
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_antenna_$round.rpt
+    detailed_route -output_drc $::env(BUILD)/reports/route_drc_antenna_$round.rpt -droute_end_iter 64 \
+        -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    if {[llength [info procs after_detailed_route]]} {
+        after_detailed_route
+    }
+    check_antennas
+    save_stage 10_routed
+}
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 save_stage 10_routed
 write_verilog $::env(BUILD)/10_routed.v
 

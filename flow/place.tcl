@@ -157,8 +157,11 @@ share_ties sg13g2_tiehi L_HI 8 60.0
 # REPAIR
 # scan_en is held by case analysis in the functional constraints but still needs its own buffer
 # tree to every scan cell, so ports under case analysis are repaired too.
+# The sign-off times the slow corner on 1.12 times the extracted capacitance, so every repair of
+# the limits keeps 11% of each capacitance limit in hand (1 - 1 / 1.12). Without it one buffer of
+# run 20 drove 311.5 fF at sign-off against the limit of 300 fF.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -cap_margin 11
 repair_tie_fanout sg13g2_tielo/L_LO
 detailed_placement
 

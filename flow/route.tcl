@@ -59,7 +59,7 @@ if {$::env(ROUTE_INPUT) eq "6_placed"} {
 # Setup reads worse on global routes than on the placement's estimates, and hold cells from the
 # tree stage may need resizing on real wire lengths. The routes are updated for what changes.
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -cap_margin 11
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
