@@ -53,11 +53,13 @@ if {[file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
 # butterfly path of slow edges, and missed hold into an SRAM by 0.056 ns that met here by 0.073 ns.
 # The repair therefore aims at 1.0 ns of setup slack and 0.15 ns of hold on its own extraction.
 # HOLD_MARGIN replaces the hold margin where a stage needs another, and SETUP_MARGIN the setup margin.
+# RECOVER_AREA gives setup slack beyond the margin back to area in the repair's first round.
 proc after_detailed_route {} {
     puts "router violations left: [finish_route]"
     set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.15}]
     set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 1.0}]
-    repair_routed_timing -skip_design -setup_margin $setup_margin -hold_margin $margin \
+    set recover [expr {[info exists ::env(RECOVER_AREA)] ? {-recover} : {}}]
+    repair_routed_timing -skip_design -setup_margin $setup_margin -hold_margin $margin {*}$recover \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
     puts "router violations left after repair: [finish_route]"
     check_wiring
