@@ -54,11 +54,17 @@ check_placement
 file mkdir $::env(BUILD)/reports
 detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -droute_end_iter 64 \
     -bottom_routing_layer Metal1 -top_routing_layer Metal5
-# The repair after the route aims at the sign-off's targets of +0.15 ns of setup and +0.030 ns of
-# hold, plus the gap by which the layout's own extraction read better than the sign-off on release
-# 1.1's database: 0.24 ns of setup at the slow corner and 0.09 ns of hold at the fast one (run 18).
-set ::env(SETUP_MARGIN) 0.45
-set ::env(HOLD_MARGIN) 0.13
+# The repair after the route times its own extraction, with the LEF's vias but without the
+# sign-off's scaling of capacitance by corner. It aims at the sign-off's targets of +0.15 ns of
+# setup and +0.030 ns of hold, plus what the scaling and the extraction gave away on release 1.1's
+# database: 164 and 34 ps of setup at the slow corner, and 50 ps of hold at the fast corner (run
+# 19), and 10 ps of each in hand.
+set ::env(SETUP_MARGIN) 0.36
+set ::env(HOLD_MARGIN) 0.09
+
+# Setup slack beyond that margin goes back to area: the repair sizes down and takes out buffers on
+# paths that keep it, which took 10,700 um2 off run 20's layout.
+set ::env(RECOVER_AREA) 1
 if {[llength [info procs after_detailed_route]]} {
     after_detailed_route
 }

@@ -23,8 +23,19 @@ proc open_stage {database} {
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    lef_via_values
     if {[info exists ::clock_tree_built]} {
         widen_register_port_hold
+    }
+}
+
+# VIA RESISTANCE
+# The sign-off extracts with the technology LEF's via resistances. The platform's wire script puts
+# a tenth of them on each via, which read fast hold 43 ps better than the sign-off on release
+# 1.1's database (run 19), so the vias get the LEF's values, which the extraction reads too.
+proc lef_via_values {} {
+    foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
     }
 }
 
