@@ -28,3 +28,9 @@ UNIT_SIM := poppy sim
 # VERSIONS
 # Part of every stamp, so a new tool redoes the steps that it runs.
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# ROUTED TIMING
+# The routed timing session reads every corner's libraries without defining corners, since its
+# scenes name them, and its modes have three scenes each: the messages on both pass.
+ROUTED_TIMING_SESSION = STAGE_SCRIPT=flow/routed_timing.tcl laypnr -exit -threads $(THREADS) --no-guess \
+                        --allow STA-9719 --allow STA-1556 tools/stage.tcl
