@@ -958,3 +958,21 @@ eco-1.1-gds: $(ECO11_OUT).gds
 equivalence-1.1:
 	@test -f $(ECO11_OUT).v || { echo "no release 1.1 netlist $(ECO11_OUT).v: make eco-1.1 first"; exit 1; }
 	$(EQUIVALENCE) $(ECO11_OUT).v $(BUILD)/synth/stages build/equivalence_1_1 $(RTL_FILES)
+
+# ROUTED TIMING
+# Every mode at every corner on a routed database (ROUTED, without its extension), on the flow's
+# own extraction scaled per corner as sign-off scales it, against the sign-off run of that
+# database (TIMING_SIGNOFF). Setup must agree within 50 ps and hold within 20 ps.
+ROUTED         ?= $(ECO11_OUT)
+TIMING_SIGNOFF ?= $(ECO11_SIGNOFF)
+REPORTS        ?= build/routed_timing
+
+.PHONY: routed-timing
+routed-timing:
+	@test -f $(ROUTED).odb || { echo "routed-timing: no $(ROUTED).odb"; exit 1; }
+	@test -f $(TIMING_SIGNOFF)/report.json || { echo "routed-timing: no $(TIMING_SIGNOFF)/report.json"; exit 1; }
+	@mkdir -p $(REPORTS)
+	ROUTED_DB=$(ROUTED).odb ROUTED_TIMING=$(REPORTS)/slack.txt ROUTED_TIMING_WORK=$(REPORTS) \
+	    TYPICAL_LIBS="$(TYPICAL_LIBS)" PLACE_STEP=final $(ROUTED_TIMING_SESSION) \
+	    > $(REPORTS)/routed_timing.log 2>&1 || { tail -20 $(REPORTS)/routed_timing.log; exit 1; }
+	$(PYTHON) scripts/timing_gap.py $(REPORTS)/slack.txt $(TIMING_SIGNOFF)/report.json | tee $(REPORTS)/gap.txt
