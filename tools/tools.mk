@@ -30,7 +30,5 @@ UNIT_SIM := poppy sim
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
 
 # ROUTED TIMING
-# The routed timing session reads every corner's libraries without defining corners, since its
-# scenes name them, and its modes have three scenes each: the messages on both pass.
-ROUTED_TIMING_SESSION = STAGE_SCRIPT=flow/routed_timing.tcl laypnr -exit -threads $(THREADS) --no-guess \
-                        --allow STA-9719 --allow STA-1556 tools/stage.tcl
+# One mode at one corner on a routed database, on $(1) threads
+ROUTED_TIMING_SESSION = STAGE_SCRIPT=flow/routed_timing.tcl laypnr -exit -threads $(1) --no-guess tools/stage.tcl
