@@ -962,17 +962,30 @@ equivalence-1.1:
 # ROUTED TIMING
 # Every mode at every corner on a routed database (ROUTED, without its extension), on the flow's
 # own extraction scaled per corner as sign-off scales it, against the sign-off run of that
-# database (TIMING_SIGNOFF). Setup must agree within 50 ps and hold within 20 ps.
+# database (TIMING_SIGNOFF). Setup must agree within 50 ps and hold within 20 ps. As at sign-off,
+# each mode and corner is a session of its own on one thread, and a mode's corners run side by side.
 ROUTED         ?= $(ECO11_OUT)
 TIMING_SIGNOFF ?= $(ECO11_SIGNOFF)
 REPORTS        ?= build/routed_timing
+TIMING_MODES   := func shift mbist
 
 .PHONY: routed-timing
 routed-timing:
 	@test -f $(ROUTED).odb || { echo "routed-timing: no $(ROUTED).odb"; exit 1; }
 	@test -f $(TIMING_SIGNOFF)/report.json || { echo "routed-timing: no $(TIMING_SIGNOFF)/report.json"; exit 1; }
-	@mkdir -p $(REPORTS)
-	ROUTED_DB=$(ROUTED).odb ROUTED_TIMING=$(REPORTS)/slack.txt ROUTED_TIMING_WORK=$(REPORTS) \
-	    TYPICAL_LIBS="$(TYPICAL_LIBS)" PLACE_STEP=final $(ROUTED_TIMING_SESSION) \
-	    > $(REPORTS)/routed_timing.log 2>&1 || { tail -20 $(REPORTS)/routed_timing.log; exit 1; }
+	rm -rf $(REPORTS)
+	for mode in $(TIMING_MODES); do \
+	    sessions=""; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        pair=$${mode}_$$corner; mkdir -p $(REPORTS)/$$pair; \
+	        ( TIMING_PAIRS=$$pair ROUTED_DB=$(ROUTED).odb ROUTED_TIMING=$(REPORTS)/$$pair/slack.txt \
+	            ROUTED_TIMING_WORK=$(REPORTS)/$$pair TYPICAL_LIBS="$(TYPICAL_LIBS)" THREADS=1 PLACE_STEP=final \
+	            $(call ROUTED_TIMING_SESSION,1) > $(REPORTS)/$$pair/routed_timing.log 2>&1 \
+	            || { echo "routed-timing: the session of $$mode at $$corner failed"; tail -5 $(REPORTS)/$$pair/routed_timing.log; exit 1; } \
+	        ) & sessions="$$sessions $$!"; \
+	    done; \
+	    for session in $$sessions; do wait $$session || exit 1; done; \
+	done
+	for mode in $(TIMING_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    cat $(REPORTS)/$${mode}_$$corner/slack.txt; done; done > $(REPORTS)/slack.txt
 	$(PYTHON) scripts/timing_gap.py $(REPORTS)/slack.txt $(TIMING_SIGNOFF)/report.json | tee $(REPORTS)/gap.txt

@@ -1,8 +1,10 @@
 # MODES AND CORNERS
-# Sign-off times each mode at each corner on the extracted capacitance scaled by the corner's
-# factor, with the resistance left as extracted. The typical corner is timed where TYPICAL_LIBS is
-# given. Every mode and corner is a scene of its own, named MODE_CORNER. A stage may name fewer
-# modes in timing_modes before it sources this file.
+# Sign-off times each mode at each corner in a session of its own, on the extracted capacitance
+# scaled by the corner's factor, with the resistance left as extracted. Here each mode and corner
+# is a mode of its own with one scene, both named MODE_CORNER, so that the constraints' clock
+# arrivals are those of that corner alone. The typical corner is timed where TYPICAL_LIBS is
+# given. A stage may name fewer modes in timing_modes, or fewer pairs as MODE_CORNER in
+# TIMING_PAIRS, before it sources this file.
 if {![info exists timing_modes]} {
     set timing_modes {func shift mbist}
 }
@@ -16,32 +18,97 @@ foreach {corner libraries factor} {
         dict set timing_corners $corner [dict create libraries $::env($libraries) factor $factor]
     }
 }
+set timing_pairs {}
+foreach mode $timing_modes {
+    foreach corner [dict keys $timing_corners] {
+        if {![info exists ::env(TIMING_PAIRS)] || "${mode}_$corner" in $::env(TIMING_PAIRS)} {
+            lappend timing_pairs $mode $corner
+        }
+    }
+}
 
 proc timing_scene_names {} {
-    set names {}
-    foreach mode $::timing_modes {
-        foreach corner [dict keys $::timing_corners] { lappend names ${mode}_$corner }
-    }
-    return $names
+    lmap {mode corner} $::timing_pairs { string cat ${mode}_$corner }
 }
 
 # The parasitics of a routed database are named by corner (read_spef -name) before the scenes are
 # made; before the route the scenes get estimates.
 proc define_timing_scenes {} {
-    foreach mode $::timing_modes {
-        set_mode $mode
-        dict for {corner view} $::timing_corners {
-            set spef [expr {$corner in $::timing_spefs ? [list -spef $corner] : {}}]
-            define_scene ${mode}_$corner -mode $mode -liberty [dict get $view libraries] {*}$spef
+    set ::referenced_outputs {}
+    rename ::set_output_delay ::scenes_set_output_delay
+    proc ::set_output_delay {args} {
+        if {[lsearch -exact $args -reference_pin] >= 0} {
+            dict lappend ::referenced_outputs $::timing_scene $args
         }
-        read_sdc -mode $mode constraints/$mode.sdc
+        uplevel 1 [list ::scenes_set_output_delay {*}$args]
+    }
+    foreach {mode corner} $::timing_pairs {
+        set ::timing_scene ${mode}_$corner
+        set_mode $::timing_scene
+        set spef [expr {$corner in $::timing_spefs ? [list -spef $corner] : {}}]
+        define_scene $::timing_scene -mode $::timing_scene \
+            -liberty [dict get $::timing_corners $corner libraries] {*}$spef
+        read_sdc -mode $::timing_scene constraints/$mode.sdc
         if {[info exists ::clock_tree_built]} {
             set_propagated_clock [all_clocks]
         }
     }
-    set_mode [lindex $::timing_modes 0]
+    rename ::set_output_delay {}
+    rename ::scenes_set_output_delay ::set_output_delay
+    set_mode [lindex [timing_scene_names] 0]
 }
 set timing_spefs {}
+
+# PORT DELAYS
+# Each port delay counts from a register's clock pin (-reference_pin). At an output the layout's
+# timer takes that pin's early arrival for setup, derated and less the common path, and its late
+# one for hold. Sign-off takes the late arrival for setup and the early one for hold, and gives no
+# credit, which on release 1.1 read up to 185 ps more setup slack at the ports. Each such output
+# delay is therefore set again from the clock's edge, less the arrival that sign-off takes, with
+# the latencies counted in. The arrivals are those of the wires at hand and stay as they are set.
+proc clock_arrival {scene clock pin} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no arrival of $clock at $pin in $scene"
+    }
+    return [list $early $late]
+}
+
+proc count_outputs_from_edges {} {
+    dict for {scene calls} $::referenced_outputs {
+        set_mode $scene
+        foreach call $calls {
+            set sides {}
+            set words {}
+            for {set at 0} {$at < [llength $call]} {incr at} {
+                set word [lindex $call $at]
+                switch -- $word {
+                    -max - -min { lappend sides [string range $word 1 end] }
+                    -clock { set clock [get_full_name [get_clocks [lindex $call [incr at]]]] }
+                    -reference_pin { set pin [get_full_name [get_pins [lindex $call [incr at]]]] }
+                    -add_delay {}
+                    default {
+                        if {[string match -* $word]} {
+                            error "$scene: set_output_delay $word is not counted from the edge"
+                        }
+                        lappend words $word
+                    }
+                }
+            }
+            lassign $words value ports
+            lassign [clock_arrival $scene $clock $pin] early late
+            foreach side [expr {[llength $sides] ? $sides : {min max}}] {
+                set arrival [expr {$side eq "max" ? $late : $early}]
+                unset_output_delay -clock [get_clocks $clock] -$side $ports
+                set_output_delay [expr {$value - $arrival}] -clock [get_clocks $clock] -$side -add_delay \
+                    -source_latency_included -network_latency_included $ports
+            }
+        }
+    }
+    set_mode [lindex [timing_scene_names] 0]
+}
 
 # ESTIMATES
 # The platform's wire values hold for the typical corner. Each scene gets them with the capacitance
@@ -63,15 +130,13 @@ proc set_scaled_estimates {} {
     set ::scaled_rc::layers {}
     set ::scaled_rc::wires {}
     namespace eval scaled_rc [list source $::env(PLATFORM_DIR)/setRC.tcl]
-    foreach mode $::timing_modes {
-        dict for {corner view} $::timing_corners {
-            set factor [dict get $view factor]
-            foreach arguments $::scaled_rc::layers {
-                ::set_layer_rc {*}[scale_capacitance $arguments $factor] -corner ${mode}_$corner
-            }
-            foreach arguments $::scaled_rc::wires {
-                ::set_wire_rc {*}[scale_capacitance $arguments $factor] -corner ${mode}_$corner
-            }
+    foreach {mode corner} $::timing_pairs {
+        set factor [dict get $::timing_corners $corner factor]
+        foreach arguments $::scaled_rc::layers {
+            ::set_layer_rc {*}[scale_capacitance $arguments $factor] -corner ${mode}_$corner
+        }
+        foreach arguments $::scaled_rc::wires {
+            ::set_wire_rc {*}[scale_capacitance $arguments $factor] -corner ${mode}_$corner
         }
     }
 }
@@ -136,7 +201,8 @@ proc read_routed_parasitics {folder} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $folder/extracted.spef
     set ::timing_spefs {}
-    dict for {corner view} $::timing_corners {
+    foreach corner [lsort -unique [lmap {mode corner} $::timing_pairs { set corner }]] {
+        set view [dict get $::timing_corners $corner]
         scale_spef $folder/extracted.spef $folder/$corner.spef [dict get $view factor]
         read_spef -name $corner $folder/$corner.spef
         lappend ::timing_spefs $corner
