@@ -65,7 +65,8 @@ set timing_spefs {}
 # one for hold. Sign-off takes the late arrival for setup and the early one for hold, and gives no
 # credit, which on release 1.1 read up to 185 ps more setup slack at the ports. Each such output
 # delay is therefore set again from the clock's edge, less the arrival that sign-off takes, with
-# the latencies counted in. The arrivals are those of the wires at hand and stay as they are set.
+# the latencies counted in. The arrivals are those of the wires at hand when this is called, after
+# the first estimate or extraction, and stay as they are set.
 proc clock_arrival {scene clock pin} {
     with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
     set head "($clock ^) r "
@@ -111,8 +112,8 @@ proc count_outputs_from_edges {} {
 }
 
 # ESTIMATES
-# The platform's wire values hold for the typical corner. Each scene gets them with the capacitance
-# scaled by its corner's factor, as sign-off scales the extracted wires.
+# The platform's wire values are fitted to the unscaled extraction. Each scene gets them with the
+# capacitance scaled by its corner's factor, as sign-off scales the extracted wires.
 namespace eval scaled_rc {
     proc set_layer_rc {args} { lappend ::scaled_rc::layers $args }
     proc set_wire_rc {args} { lappend ::scaled_rc::wires $args }
@@ -144,8 +145,8 @@ proc set_scaled_estimates {} {
 # ROUTED PARASITICS
 # The platform's wire values put 2 ohms on each of Via1 to Via4 and a tenth of the technology LEF's
 # value on the top vias, and they stay in the database. Sign-off extracts with the LEF's values,
-# which hold fast hold 43 ps lower and slow setup 43 ps lower on release 1.1, so the cut layers
-# get these back before the extraction.
+# which read fast hold and slow setup 43 ps lower on release 1.1, so the cut layers get these
+# back before the extraction.
 proc lef_cut_resistances {lef} {
     set file [open $lef]
     set layer ""
