@@ -202,9 +202,22 @@ These ran on a copy of release 1.0's ``9_groute`` and ``6_placed`` databases, an
   working parasitics (RCX-0916). So the routed repair does not see the corner scaling, and reads
   slow setup 172 ps better than the scaled extraction does.
 
+- With `func` and `shift` at slow and fast on release 1.1 and the register port widening given to
+  `shift` (hold -0.137 ns at `shift` fast on the scaled SPEF), one round of
+  ``repair_routed_timing`` reported -0.105 ns on its own extraction and kept the round at
+  +0.026 ns, so it too repairs a miss of the second mode.
+- On ``6_placed`` with `func` at slow and fast and a slew limit of 0.25 ns given to the fast scene
+  alone, ``repair_design`` took that scene from 8,247 violations to none (and the slow scene's 10
+  to none).
+- The flow's extraction handed straight to the timer (``extract_parasitics -for_timing``, LEF
+  vias) reads +0.813 ns setup at slow and +0.035 ns hold at fast, against +0.641 and +0.056 ns on
+  the scaled SPEF. Its ``-roughly`` option, which raises every late capacitance and lowers every
+  early one, gave +0.248 and -0.095 ns at 0.12, so it can't stand in for the corners' factors.
+
 So the repairs honour every scene that the session holds, and the per-corner estimates take
 effect at placement and global route. The routed repair keeps its own extraction, which can't be
-scaled by corner. ``repair_design`` was not tried with scenes.
+scaled by corner; on release 1.1 it reads slow setup 172 ps better and fast hold 21 ps worse than
+the scaled extraction, which its margins of 1.0 and 0.15 ns cover.
 
 What the flow now has
 ---------------------
