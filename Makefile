@@ -1030,3 +1030,33 @@ eco-1.1-gds: $(ECO11_OUT).gds
 equivalence-1.1: rtl-1.1
 	@test -f $(ECO11_OUT).v || { echo "no release 1.1 netlist $(ECO11_OUT).v: make eco-1.1 first"; exit 1; }
 	$(EQUIVALENCE) $(ECO11_OUT).v $(LAYOUT_1_0)/synth/stages build/equivalence_1_1 $(RTL_1_1_FILES)
+
+# ROUTED TIMING
+# Every mode at every corner on a routed database (ROUTED, without its extension), on the flow's
+# own extraction scaled per corner as sign-off scales it, against the sign-off run of that
+# database (TIMING_SIGNOFF), by default release 1.2's. Setup must agree within 50 ps and hold within 20 ps. As at sign-off,
+# each mode and corner is a session of its own on one thread, and a mode's corners run side by side.
+TIMING_SIGNOFF ?= $(SIGNOFF_1_2)
+TIMING_REPORTS ?= $(ROUTED_REPORTS)/routed_timing
+TIMING_MODES   := func shift mbist
+
+.PHONY: routed-timing
+routed-timing:
+	@test -f $(ROUTED).odb || { echo "routed-timing: no $(ROUTED).odb"; exit 1; }
+	@test -f $(TIMING_SIGNOFF)/report.json || { echo "routed-timing: no $(TIMING_SIGNOFF)/report.json"; exit 1; }
+	rm -rf $(TIMING_REPORTS)
+	for mode in $(TIMING_MODES); do \
+	    sessions=""; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        pair=$${mode}_$$corner; mkdir -p $(TIMING_REPORTS)/$$pair; \
+	        ( TIMING_PAIRS=$$pair ROUTED_DB=$(ROUTED).odb ROUTED_TIMING=$(TIMING_REPORTS)/$$pair/slack.txt \
+	            ROUTED_TIMING_WORK=$(TIMING_REPORTS)/$$pair TYPICAL_LIBS="$(TYPICAL_LIBS)" THREADS=1 PLACE_STEP=final \
+	            $(call ROUTED_TIMING_SESSION,1) > $(TIMING_REPORTS)/$$pair/routed_timing.log 2>&1 \
+	            || { echo "routed-timing: the session of $$mode at $$corner failed"; tail -5 $(TIMING_REPORTS)/$$pair/routed_timing.log; exit 1; } \
+	        ) & sessions="$$sessions $$!"; \
+	    done; \
+	    for session in $$sessions; do wait $$session || exit 1; done; \
+	done
+	for mode in $(TIMING_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    cat $(TIMING_REPORTS)/$${mode}_$$corner/slack.txt; done; done > $(TIMING_REPORTS)/slack.txt
+	$(PYTHON) scripts/timing_gap.py $(TIMING_REPORTS)/slack.txt $(TIMING_SIGNOFF)/report.json | tee $(TIMING_REPORTS)/gap.txt

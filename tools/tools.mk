@@ -28,3 +28,7 @@ UNIT_SIM := poppy sim
 # VERSIONS
 # Part of every stamp, so a new tool redoes the steps that it runs.
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# ROUTED TIMING
+# One mode at one corner on a routed database, on $(1) threads
+ROUTED_TIMING_SESSION = STAGE_SCRIPT=flow/routed_timing.tcl laypnr -exit -threads $(1) --no-guess tools/stage.tcl
