@@ -314,6 +314,7 @@ signoff: python-needs
 	tail -1 $(SIGNOFF_1_2).log; \
 	test "$$(cat $(SIGNOFF_1_2).status 2>/dev/null)" = 0 || status=1; \
 	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_1_2) || status=1; \
+	$(MAKE) --no-print-directory routed-timing THREADS=4 || status=1; \
 	exit $$status
 
 # RELEASES 1.0 AND 1.1
