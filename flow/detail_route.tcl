@@ -56,10 +56,10 @@ detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -droute_end_iter 
     -bottom_routing_layer Metal1 -top_routing_layer Metal5
 # The repair after the route times its own extraction, with the LEF's vias but without the
 # sign-off's scaling of capacitance by corner. It aims at the sign-off's targets of +0.15 ns of
-# setup and +0.030 ns of hold, plus what the scaling and the extraction gave away on release 1.1's
-# database: 164 and 34 ps of setup at the slow corner, and 50 ps of hold at the fast corner (run
-# 19), and 10 ps of each in hand.
-set ::env(SETUP_MARGIN) 0.36
+# setup and +0.030 ns of hold, plus the gap between its own last figures and the sign-off's on the
+# first layout of this flow, 93 ps of setup at the slow corner and 42 ps of hold at the fast one
+# (run 20), with about 50 and 15 ps in hand.
+set ::env(SETUP_MARGIN) 0.30
 set ::env(HOLD_MARGIN) 0.09
 
 # Setup slack beyond that margin goes back to area: the repair sizes down and takes out buffers on
