@@ -231,6 +231,40 @@ for each corner, each read by name. ``make routed-timing`` runs ``flow/routed_ti
 for each mode and corner, a mode's three corners side by side on one thread each, and
 ``scripts/timing_gap.py`` on the nine lines. On release 1.1 it took 40 s.
 
+Two more routed databases
+-------------------------
+
+Release 1.0's ``9_groute`` was routed again by ``flow/detail_route.tcl`` in two copies, once with
+the stage hook as it is (its ``10_routed.odb`` is byte for byte release 1.0's, with the same
+0.844 and 0.145 ns), and once with the technology LEF's via resistances set in the hook before
+``repair_routed_timing``. Each was given to sign-off's slack check alone (``signoff run --only
+slack`` with the block's configuration pointing at its DEF, about 225 s each) and then to
+``make routed-timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed repair
+     - sign-off setup, slow (ns)
+     - sign-off hold, fast (ns)
+     - largest gap, setup (ps)
+     - largest gap, hold (ps)
+   * - as the hook is
+     - +0.597
+     - +0.039
+     - +14 (`func` slow)
+     - -7 (fast)
+   * - with the LEF's vias
+     - +0.497
+     - +0.100
+     - +15 (`func` slow)
+     - -4 (fast)
+
+``make routed-timing`` passes on both. With the LEF's vias the routed repair saw hold at
+-0.154 ns before its first round instead of -0.064 ns, and padded more, which gave 61 ps of hold
+at sign-off and cost 100 ps of setup at slow. The hook is not changed, because release 1.0's
+database is rebuilt with it and must stay as it is.
+
 Session times
 -------------
 
@@ -272,8 +306,9 @@ Not done or not checked
 - No stage script sources ``flow/timing_scenes.tcl`` yet, and no stage was run again.
   ``flow/setup.tcl`` defines corners, which gives a mode's first scenes twice, so a stage that
   uses the file must read its libraries without corners (and let STA-9719 pass).
-- The routed repair still extracts with the platform's via values and without scaling, and no
-  replacement for it was tried.
+- The routed repair still extracts with the platform's via values and without scaling. The LEF's
+  vias in it were tried once (above) and not committed, and no replacement for it was tried.
+- The two databases above were checked by sign-off's slack check alone, not by a whole sign-off.
 - The output delays set from the clock's edge keep the arrivals of the wires at the time they
   are set, so a repair that moves the reference register's clock leaves them behind.
 - a was not repeated without the register port widening, and its slow hold (-64 ps, into
