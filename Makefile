@@ -960,18 +960,18 @@ equivalence-1.1:
 	$(EQUIVALENCE) $(ECO11_OUT).v $(BUILD)/synth/stages build/equivalence_1_1 $(RTL_FILES)
 
 # ROUTED TIMING
-# Every mode at every corner on a routed database (ROUTED, without its extension), on the flow's
-# own extraction scaled per corner as sign-off scales it, against the sign-off run of that
-# database (TIMING_SIGNOFF). Setup must agree within 50 ps and hold within 20 ps. As at sign-off,
-# each mode and corner is a session of its own on one thread, and a mode's corners run side by side.
-ROUTED         ?= $(ECO11_OUT)
-TIMING_SIGNOFF ?= $(ECO11_SIGNOFF)
+# Every mode at every corner on a routed database (ROUTED, without its extension, the layout's own
+# by default), on the flow's own extraction scaled per corner as sign-off scales it, against the
+# sign-off run of that same database (TIMING_SIGNOFF, which must be given). Setup must agree within
+# 50 ps and hold within 20 ps. As at sign-off, each mode and corner is a session of its own on one
+# thread, and a mode's corners run side by side.
 REPORTS        ?= build/routed_timing
 TIMING_MODES   := func shift mbist
 
 .PHONY: routed-timing
 routed-timing:
 	@test -f $(ROUTED).odb || { echo "routed-timing: no $(ROUTED).odb"; exit 1; }
+	@test -n "$(TIMING_SIGNOFF)" || { echo "routed-timing: TIMING_SIGNOFF=FOLDER names the sign-off run of $(ROUTED)"; exit 1; }
 	@test -f $(TIMING_SIGNOFF)/report.json || { echo "routed-timing: no $(TIMING_SIGNOFF)/report.json"; exit 1; }
 	rm -rf $(REPORTS)
 	for mode in $(TIMING_MODES); do \
