@@ -1033,10 +1033,11 @@ equivalence-1.1: rtl-1.1
 	$(EQUIVALENCE) $(ECO11_OUT).v $(LAYOUT_1_0)/synth/stages build/equivalence_1_1 $(RTL_1_1_FILES)
 
 # ROUTED TIMING
-# Every mode at every corner on a routed database (ROUTED, without its extension), on the flow's
-# own extraction scaled per corner as sign-off scales it, against the sign-off run of that
-# database (TIMING_SIGNOFF), by default release 1.2's. Setup must agree within 50 ps and hold within 20 ps. As at sign-off,
-# each mode and corner is a session of its own on one thread, and a mode's corners run side by side.
+# Every mode at every corner on a routed database (ROUTED, without its extension, the layout's own
+# by default), on the flow's own extraction scaled per corner as sign-off scales it, against the
+# sign-off run of that same database (TIMING_SIGNOFF, release 1.2's by default). Setup must agree
+# within 50 ps and hold within 20 ps. As at sign-off, each mode and corner is a session of its own
+# on one thread, and a mode's corners run side by side.
 TIMING_SIGNOFF ?= $(SIGNOFF_1_2)
 TIMING_REPORTS ?= $(ROUTED_REPORTS)/routed_timing
 TIMING_MODES   := func shift mbist
@@ -1044,6 +1045,7 @@ TIMING_MODES   := func shift mbist
 .PHONY: routed-timing
 routed-timing:
 	@test -f $(ROUTED).odb || { echo "routed-timing: no $(ROUTED).odb"; exit 1; }
+	@test -n "$(TIMING_SIGNOFF)" || { echo "routed-timing: TIMING_SIGNOFF=FOLDER names the sign-off run of $(ROUTED)"; exit 1; }
 	@test -f $(TIMING_SIGNOFF)/report.json || { echo "routed-timing: no $(TIMING_SIGNOFF)/report.json"; exit 1; }
 	rm -rf $(TIMING_REPORTS)
 	for mode in $(TIMING_MODES); do \
