@@ -18,6 +18,12 @@ if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl release_1_1.tc
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 
+# A diode that the routed stage adds for the antenna check on the DEF joins a net whose extracted
+# parasitics lack it (STA-3192); the net is estimated until it is routed again and extracted.
+if {[file tail $::env(STAGE_SCRIPT)] eq "detail_route.tcl" && [file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
+    check_run -allow {STA-3192}
+}
+
 # The stand-in chip of the notch route connects only the planner ports of the block, which has no
 # timing view there, and it has no extraction rules: these messages pass, as does the one on the
 # LEF rules that the router leaves to the decks. On the abstract as written the notch is blocked,
