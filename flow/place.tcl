@@ -95,11 +95,12 @@ puts [format "utilization over the L %.3f (cells %.0f um2, macros %.0f um2, L %.
 global_placement -density $density
 
 # SHARED TIE CELLS
-# Every register without a reset holds its RESET_B high through a tie cell. Once the loads are
-# placed, the loads of each 60 um square share one tie for every eight of them, the kit's fanout
-# limit, placed at their pins' middle. A 30 um square left most ties with fewer than four loads
-# (1,715 ties for 6,629 loads in release 1.1), and 60 um keeps each tie's wire under 120 um. The shared ties and their nets are kept from later repairs, which would otherwise merge
-# ties over any distance or split them again.
+# Every register without a reset holds its RESET_B high through a tie cell. Once the repairs have
+# placed the loads, the loads of each 50 um square share one tie for every eight of them, the
+# kit's fanout limit, placed at their pins' middle, so no load lies more than 71 um from its tie.
+# Squares of 30 um left most ties with fewer than four loads (1,715 ties for 6,629 loads in
+# release 1.1). The shared ties and their nets are kept from later repairs, which would otherwise
+# merge ties over any distance or split them again.
 proc share_ties {master port fanout square} {
     set block [ord::get_db_block]
     set loads {}
@@ -152,7 +153,6 @@ proc share_ties {master port fanout square} {
     }
     puts "tie cells: $count $master for [llength $loads] loads, at most $fanout loads in a $square um square"
 }
-share_ties sg13g2_tiehi L_HI 8 60.0
 
 # REPAIR
 # scan_en is held by case analysis in the functional constraints but still needs its own buffer
@@ -168,6 +168,11 @@ detailed_placement
 # Long wires that legalization stretched are sized and buffered again against setup.
 estimate_parasitics -placement
 repair_timing -setup
+detailed_placement
+
+# The loads are shared out among the ties once the repairs have moved them, and the ties find
+# their sites among the placed cells.
+share_ties sg13g2_tiehi L_HI 8 50.0
 detailed_placement
 check_placement
 global_connect
