@@ -737,8 +737,11 @@ gate-faults: gate-netlist
 	@grep -m1 "ERROR chain 3" $(FAULT_DIR)/skip_flop/scan_sim.log
 	$(PYTHON) scripts/netlist_faults.py end-on-sync $(NETLIST) $(SCAN_CHAINS) $(FAULT_DIR)/end_on_sync.v --chain 7
 	@$(call expect_failure,scan-sim NETLIST=$(FAULT_DIR)/end_on_sync.v SCAN_CHAINS=$(FAULT_DIR)/end_on_sync.chains.txt,$(FAULT_DIR)/end_on_sync,scan_chains.log,chain 7 ends on a synchronizer)
+	@irq="$$(grep -o 'u_regs\.irq_q\$$_[A-Za-z0-9_]*' $(NETLIST) | head -1)"; \
+	test -n "$$irq" || { echo "no register u_regs.irq_q in $(NETLIST)"; exit 1; }; \
+	echo "interrupt register $$irq"; \
 	$(PYTHON) scripts/netlist_faults.py open-input $(NETLIST) $(SCAN_CHAINS) $(FAULT_DIR)/open_irq.v \
-	    --instance 'u_regs.irq_q$$_DFF_P_' --pin D
+	    --instance "$$irq" --pin D
 	@$(call expect_failure,x-check NETLIST=$(FAULT_DIR)/open_irq.v,$(FAULT_DIR)/open_irq,x_check.log,irq is unknown after reset)
 	@if grep -q "spare_00_10 " $(NETLIST); then \
 	    $(PYTHON) scripts/netlist_faults.py open-input $(NETLIST) $(SCAN_CHAINS) $(FAULT_DIR)/open_spare.v \

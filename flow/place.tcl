@@ -165,9 +165,11 @@ repair_design -case_ports -cap_margin 11
 repair_tie_fanout sg13g2_tielo/L_LO
 detailed_placement
 
-# Long wires that legalization stretched are sized and buffered again against setup.
+# Long wires that legalization stretched are sized and buffered again against setup, and the
+# slack left above that goes back to area.
 estimate_parasitics -placement
 repair_timing -setup
+repair_timing -recover_power 100
 detailed_placement
 
 # The loads are shared out among the ties once the repairs have moved them, and the ties find

@@ -62,6 +62,11 @@ global_route -start_incremental
 repair_design -case_ports -cap_margin 11
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+
+# Setup read on global routes is still below what the extracted routes give, so the slack above the
+# margin here goes back to area: the repair sizes down and takes out buffers on paths that keep
+# it, which took 11,000 um2 off run 20's layout at this stage.
+repair_timing -recover_power 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repaired.rpt
 
