@@ -210,8 +210,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R40
      - The resynthesis of the R35 change (run 16) merged the register port's reset bypass into its counters' logic, so the crossing check saw `axil_rst_n` reach `u_regs.reject_count_q[10]` as a synchronizer's first stage.
      - serious
-     - The bypass in `trk_reset_sync` becomes the kit's `sg13g2_mux2_1`, kept through synthesis like the clock gates, so a reset port reaches the logic only through it. It goes into the next release that is synthesized anew (`eco/next_release_bypass.patch`), since release 1.1 is an ECO whose netlist keeps release 1.0's bypass (R47).
-     - A scratch layout of the RTL with the kept cell passes the crossing check (run 17); `make bypass-patch` in CI (the patch still applies); release 1.1's ECO netlist passes the crossing check with release 1.0's bypass (run 18)
+     - The bypass in `trk_reset_sync` becomes the kit's `sg13g2_mux2_1`, kept through synthesis like the clock gates, so a reset port reaches the logic only through it. It entered release 1.2, the next release synthesized anew (`eco/rtl_1_2.patch`), since release 1.1 is an ECO whose netlist keeps release 1.0's bypass (R47).
+     - A scratch layout of the RTL with the kept cell passes the crossing check (run 17); release 1.1's ECO netlist passes the crossing check with release 1.0's bypass (run 18); release 1.2's netlist passes it with the kept cell (run 21)
    * - R41
      - A fix to a released block must not become a new implementation: placement, clock tree and routing of release 1.0 stay, and only the logic that the fix needs changes.
      - serious
@@ -272,3 +272,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Run again on the corrected patch and the release 1.1 RTL: no answer (the checker's budget ran out at 1,042 s with no relation found and no trace to a port). An undecided proof counts as a failure, so mutant 96 stays a survivor of the sign-off, caught only by the checker bound into `trk_xbar` (R38).
      - `make mutant-proof-96` (run 18), `make mutant-benches` in CI
+   * - R53
+     - The repair after the detailed route aimed at 1.0 ns of setup and 0.15 ns of hold on the layout tool's own extraction, margins chosen to cover a gap that was never taken apart, and release 1.1 kept +0.607 ns of setup at the sign-off. Timed as the flow timed it, release 1.1's database read 241 ps more setup slack at the slow corner and 94 ps more hold slack at the fast corner than the sign-off.
+     - minor
+     - The gap's causes were measured (run 19): the platform's via resistances, a tenth of the LEF's (43 ps of each), no scaling of capacitance by corner (164 ps of setup, about 50 of hold), the extraction itself (34 ps of setup), and output delays that count from a register's clock pin (68 to 185 ps at the ports in typical, fast and `shift`). Release 1.2's flow gives the vias the LEF's values, and the routed repair's margins are the sign-off's targets plus the gap measured on the first layout of that flow (93 and 42 ps) with some in hand, 0.30 and 0.09 ns. `make routed-timing` times every mode and corner as the sign-off does, within 50 ps of setup and 20 ps of hold.
+     - `make routed-timing` on release 1.1 (run 19) and release 1.2 (run 21), `tests/test_timing_gap.py` in CI, the sign-off's `slack` check and goals (run 21)
+   * - R54
+     - The SRAM leaves were padded until each SRAM's clock arrived with its read registers, which took the tree builder's lead of up to 0.2 ns away from the SRAM inputs, whose hold time reaches 1.05 ns at the slow corner. In release 1.1, 437 of the 1,709 hold cells drove an SRAM input directly (run 19).
+     - minor
+     - Release 1.2 keeps the builder's lead. The read path gains it and the SRAM inputs' setup, with about 5 ns to spare, gives it. The lead is not counted as skew at the registers.
+     - `make clock-report` (SRAM pins' arrival against the registers), `scripts/buffer_trees.py` on release 1.2's DEF, the sign-off's `slack` and `clocks` checks (run 21)
+   * - R55
+     - Release 1.0's grid dropped most at the north spectrum row's pin edges and at the L's inner corner, and only the IR ECO on the frozen database cleared them (runs 13 and 16). A new layout from the same scripts would bring the hot spots back.
+     - minor
+     - Release 1.2's grid script adds the IR ECO's straps and stacks in the same windows, found from the macros and the outline, and its clock tree stage spreads the bunched clock buffers at the pin edges.
+     - the sign-off's `grid` and `ir` checks and the drop maps of release 1.2 (run 21)
+   * - R56
+     - Trimming the rows one site inside the outline's edges, to keep every cell's wells inside the L, moved the core's extent that the chip has integrated, and the frozen outline check failed (core 0.48 to 3,549.60 um across and up to 2,116.80 um, run 20).
+     - minor
+     - The rows stay as in release 1.1, and placement blockages keep the outermost sites and the north edge's top row empty through every placement. The grid leaves out that row's outer rail.
+     - the sign-off's `frozen` check (run 21), `make views-check` (every shape inside the outline)
+   * - R57
+     - The layout tool's antenna check passed two nets into SRAM address pins that the sign-off's check failed, at ratios of 222 and 305 against 200 (run 20).
+     - minor
+     - The routed stage runs the open timer's antenna check on the written DEF, and each net that it names gets a diode beside the listed pins and is routed again, at most twice. A layout of run 20 had two such pins, and the second round found none.
+     - the sign-off's `antenna` check (run 21)
+   * - R58
+     - A repair buffer drove 311.5 fF at the sign-off's slow corner, against the limit of 300 fF, while the layout tool read it under the limit on unscaled capacitance (run 20).
+     - minor
+     - Every repair of the limits keeps 11% of each capacitance limit in hand, for the sign-off's 1.12 times capacitance at the slow corner.
+     - the sign-off's `electrical` check (run 21)

@@ -449,29 +449,33 @@ The sign-off reports 43.6 mW for the virus (run 10) because it costs the SRAM ac
 
 The limit is 2% of drop at 1.25 times the virus's load, and static drop is linear in current, so the limit at the virus's own load is 1.6%. The inner corner is fed from one side only, because the straps end at the notch, and the east end of the lower band is far from every tap, so both are expected hot spots.
 
+Release 1.2's grid carries what release 1.0's IR ECO added where its drop was worst. In front of each of the north spectrum row's four pin edges (from 30 to 100 um below the macros) and at the inner corner (from 150 um west to 35 um east of it, and from 25 um below to 50 um above the notch's edge), every gap between two TopMetal1 straps gets a strap of its own, on the net of the strap west of it. Each new strap runs between the Metal5 straps of its net just outside the window, joins every Metal5 strap that it crosses, and gives every Metal1 rail of its net below it a second stack. That adds 104 straps and 1,248 stacks (`flow/power_grid.tcl`). The clock tree stage spreads the bunched clock buffers in the pin-edge windows at a 12 um pitch before the repairs, as the IR ECO did on the routed database. The drop of release 1.2 is in the runs table (run 21).
+
 The routed block of run 10 draws 43.6 mW under the virus at sign-off. The worst drop is 0.40% on VSS, at a spot beside the inner corner, and 0.34% on VDD in the engine's channel under the north spectrum row. The east end of the lower band stays at 0.12%. At the counted 59 mW the worst drop scales to about 0.54%. Our own estimate from the routed netlist puts the BIST run at 70.7 mW against 36.6 mW for the virus by the same method, since BIST keeps four SRAMs busy in every cycle. Static drop scales with current, so BIST's drop is estimated at about 0.76%, still within the 1.6% limit. It rests on scaling, because the sign-off's drop analysis runs only the virus.
 
 Releases
 --------
 
-Release 1.0 is the frozen database and its IR ECO. Release 1.1 is a functional ECO on the IR ECO database of 1.0, which keeps its placement, clock tree and routing and changes only the logic that its fix needs: the history's clear on the BIST exit's last edge (R35). The RTL of a functional ECO carries only what its netlist changes, so release 1.1 keeps release 1.0's reset bypass. The kept bypass cell (R40) waits in `eco/next_release_bypass.patch` for the next release that is synthesized anew, where the crossing check judges that synthesis; `make bypass-patch` checks in CI that the patch still applies.
+Release 1.0 is the frozen database and its IR ECO. Release 1.1 is a functional ECO on the IR ECO database of 1.0, which keeps its placement, clock tree and routing and changes only the logic that its fix needs: the history's clear on the BIST exit's last edge (R35). Release 1.2 is a new layout, synthesized anew from release 1.2's RTL, in the same outline with the ports, pins and taps that the chip has integrated from release 1.1. Its RTL differs from release 1.1's only in the reset bypass, which becomes the kit's `sg13g2_mux2_1`, kept through synthesis (R40), and its flow designs in what the IR ECO and release 1.1's ECO added: the straps at the hot spots, the spread clock buffers, the spare cells and the clearance at the outline.
 
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
-`rtl/` holds the release 1.1 RTL. The 1.0 RTL is kept as the difference: `eco/rtl_1_1.patch` is the change since the 1.0 commit (96c7372, written by `make rtl-patch`), and `make frozen-rtl` takes it back on a copy in `build/rtl_1_0`, whose files must match the hashes of `eco/rtl_1_0.sha256`. The frozen database is synthesized from that copy, so `make` rebuilds both 1.0 databases exactly (their DEFs are byte for byte those of release 1.0), and the 1.1 database from them and `eco/release_1_1.tcl`. The 1.1 RTL is also synthesized alone (`make synth-1.1`), as the reference for the patched netlist.
+`rtl/` holds the release 1.2 RTL. The earlier RTL is kept as differences. `eco/rtl_1_2.patch` is the change since release 1.1 (commit acae1a3, written by `make rtl-patch`), and `make rtl-1.1` takes it back on a copy in `build/rtl_1_1`, whose files must match `eco/rtl_1_1.sha256`. `eco/rtl_1_1.patch` is the change from release 1.0 to 1.1, and `make frozen-rtl` takes both patches back on a copy in `build/rtl_1_0`, which must match `eco/rtl_1_0.sha256`.
 
-`build/layout` holds release 1.0's frozen database, and the IR ECO, the release 1.1 ECO and its reference synthesis are made from it in `build/eco`, `build/eco_1_1` and `build/synth_1_1`. A scratch layout goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write those folders then refuse to run, as they do when `ECO_START`, `ECO11_START` or the frozen RTL's names are given there. `BUILD` from the environment is refused, because make would silently replace it with `build/layout`. The frozen database's synthesis checks every file that it reads against `eco/rtl_1_0.sha256` and records their hashes beside the netlist, and each later stage of `build/layout`, its GDS and both ECOs check that record before they run. CI lays the block out in another folder beside a placed `build/layout` and checks that nothing in it changes (`tests/build_isolation.sh`). The release 1.0 sign-off configurations stay in `signoff/`, but only the frozen database's power and drop checks run in this tree, for the IR ECO's hot spots: their bench and `rtl` checks would judge the 1.0 netlists against the 1.1 RTL.
+Release 1.0's layout scripts are frozen in `flow/release_1_0`, and `flow/` holds release 1.2's. `make release-1.0` builds the frozen database in `build/layout`, the sign-off's power and drop checks of it and the IR ECO in `build/eco`, and `make release-1.1` builds release 1.1's ECO in `build/eco_1_1` and its reference synthesis in `build/synth_1_1`. Both targets hold their DEFs, netlists and GDS to the hashes of the released databases (`eco/release_1_0.databases.sha256`, `eco/release_1_1.databases.sha256`), which they met byte for byte from a clean checkout (run 20). The merged GDS carries no time stamps, so it repeats byte for byte too. `make signoff` builds release 1.1 first, since release 1.2's frozen ports, pins and outline are read from release 1.1's DEF.
+
+Release 1.2 is laid out in `build/layout_1_2`. A scratch layout of release 1.2's flow goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write release folders then refuse to run, as they do when a release folder is named as `BUILD` or when `ECO_START`, `ECO11_START` or the frozen RTL's names are given there. `BUILD` from the environment is refused, because make would silently replace it. Release 1.0's synthesis checks every file that it reads against `eco/rtl_1_0.sha256` and records their hashes beside the netlist, and each later stage of `build/layout`, its GDS and both ECOs check that record before they run. CI lays release 1.2 out in another folder beside placed `build/layout` and `build/layout_1_2` and checks that nothing in either changes (`tests/build_isolation.sh`). The sign-off configurations of releases 1.0 and 1.1 stay in `signoff/`, but they are not run whole in this tree: their bench and `rtl` checks would judge their netlists against the release 1.2 RTL.
 
 Functional patch
 ~~~~~~~~~~~~~~~~
 
-The 1.1 RTL changes one term of `u_ctrl.history_clear_q`'s next state, from `exit_count_q == 0` to `exit_count_q == 1` in `CTRL_BIST_EXIT`. No other term is live in that state, and out of reset the two conditions are complements while `exit_count_q[1]` is low, so the new D is the old D inverted when the state is `3'b101`, `exit_count_q[1]` is low and the core is out of reset. Three cells do that (`sg13g2_nor3_1`, `sg13g2_and3_1`, `sg13g2_xor2_1`), placed beside the register. The reset bypass is release 1.0's in both the RTL and the netlist, and passes the crossing check there, so the ECO leaves it alone.
+The 1.1 RTL changes one term of `u_ctrl.history_clear_q`'s next state, from `exit_count_q == 0` to `exit_count_q == 1` in `CTRL_BIST_EXIT`. No other term is live in that state, and out of reset the two conditions are complements while `exit_count_q[1]` is low, so the new D is the old D inverted when the state is `3'b101`, `exit_count_q[1]` is low and the core is out of reset. Three cells do that (`sg13g2_nor3_1`, `sg13g2_and3_1`, `sg13g2_xor2_1`), placed beside the register. The reset bypass is release 1.0's in both the RTL and the netlist of release 1.1, and passes the crossing check there, so that ECO leaves it alone. Release 1.2's synthesis keeps the bypass cell, and the crossing check judges it there (run 21).
 
 Spare cells
 ~~~~~~~~~~~
 
-The ECO adds sixteen clusters of spare cells so that the next fix can be metal-only. A cluster holds two `sg13g2_nand2_1`, two `sg13g2_nor2_1`, two `sg13g2_inv_1`, an `sg13g2_a21oi_1`, an `sg13g2_mux2_1`, an `sg13g2_xor2_1`, an `sg13g2_buf_2` and one scan flip-flop `sg13g2_sdfrbpq_1`, 176 cells in all, with every input and the flip-flop's clock tied low by three `sg13g2_tielo` of at most eight loads each. The clusters are placed from the SRAMs' positions and the port pins:
+Release 1.1's ECO added sixteen clusters of spare cells so that the next fix can be metal-only, and release 1.2's flow builds the same clusters once the clock tree is built (`flow/spares.tcl`), so the spare flip-flops, whose clocks are tied low, stay out of the tree. A cluster holds two `sg13g2_nand2_1`, two `sg13g2_nor2_1`, two `sg13g2_inv_1`, an `sg13g2_a21oi_1`, an `sg13g2_mux2_1`, an `sg13g2_xor2_1`, an `sg13g2_buf_2` and one scan flip-flop `sg13g2_sdfrbpq_1`, 176 cells in all, with every input and the flip-flop's clock tied low by three `sg13g2_tielo` of at most eight loads each. The clusters are placed from the SRAMs' positions and the port pins:
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +507,7 @@ Every point of the channels is then within about 300 um of a cluster. The cells 
 Shapes at the outline
 ~~~~~~~~~~~~~~~~~~~~~
 
-Nothing of the block may lie outside the L, since the abstract shows the chip nothing there. The grid drew its TopMetal1 straps to the outer edge of the rails' extents, 0.22 um past the south and north edges, and to 0.63 um past the north edge where they landed the stacks of the top row's rail, which is centred on that edge. A cell's wells and implants reach 0.24 um past its sides, so a cell whose side lies on the outline puts them outside. Release 1.1 cuts the straps and their pins back to the outline, takes out the top row beside the notch (fill only) with its rail and stacks, takes out the fill on the outline, and steps the logic cells on the notch's west edge one site inward. A new floorplan would keep the rows one site inside the west, east and notch edges and half a rail below the north edge.
+Nothing of the block may lie outside the L, since the abstract shows the chip nothing there. The grid drew its TopMetal1 straps to the outer edge of the rails' extents, 0.22 um past the south and north edges, and to 0.63 um past the north edge where they landed the stacks of the top row's rail, which is centred on that edge. A cell's wells and implants reach 0.24 um past its sides, so a cell whose side lies on the outline puts them outside. Release 1.1 cuts the straps and their pins back to the outline, takes out the top row beside the notch (fill only) with its rail and stacks, takes out the fill on the outline, and steps the logic cells on the notch's west edge one site inward. Release 1.2's floorplan keeps release 1.1's rows, whose extent the chip has integrated as the core, and blocks the outermost site of every row at the west, east and notch edges and the whole top row of the upper band for every placement. The grid leaves out that row's outer rail and its stacks, the straps are cut back to the outline, and the routed stage checks that no fill or other cell touches the outline. A first try that trimmed the rows instead moved the core's extent by one site and one row, which the frozen outline check failed (run 20).
 
 Sizes and margins
 -----------------
@@ -511,12 +515,47 @@ Sizes and margins
 SRAM read path
 ~~~~~~~~~~~~~~
 
-At the slow corner the 1024x64 macro's clock to DOUT is 7.3 ns (6.4 ns for the 512x64). With 5% late derate that is 7.67 ns of the 9.433 ns period, and the setup uncertainty takes 0.3 ns, which leaves about 1.2 ns for the register's setup, the wire from the pin and the clock's own derate. About 0.9 ns remains with the SRAM clock balanced to the registers, so DOUT goes straight into a register in the wrapper, placed at the pin edge, with no logic before it, and no useful skew is planned.
+At the slow corner the 1024x64 macro's clock to DOUT is 7.3 ns (6.4 ns for the 512x64). With 5% late derate that is 7.67 ns of the 9.433 ns period, and the setup uncertainty takes 0.3 ns, which leaves about 1.2 ns for the register's setup, the wire from the pin and the clock's own derate. About 0.9 ns remains with the SRAM clock balanced to the registers, so DOUT goes straight into a register in the wrapper, placed at the pin edge, with no logic before it.
+
+Releases 1.0 and 1.1 padded each SRAM's clock leaf until it arrived with the SRAM's own read registers. The tree builder ends the SRAM leaves up to 0.2 ns ahead of those registers, and release 1.2 keeps that lead. The read path gains it, the SRAM inputs need that much less delay for their hold time, and their setup, from the crossbar's registers, has about 5 ns to spare. The lead is small against the 0.6 ns skew target and is not counted as skew at the registers.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
-The macros' input hold time is up to 1.05 ns, which no register meets directly at the fast corner. A 1024x64 macro has 283 input pins and a 512x64 macro 281 (functional and BIST), about 3,400 in all, but the byte masks are tied and the BIST inputs are broadcast. Delay cells therefore go once per driving net: about 77 functional nets a macro and about 140 broadcast BIST nets, some 1,100 delay cells, a few percent of the block's cells.
+The macros' input hold time is up to 1.05 ns, which no register meets directly at the fast corner. A 1024x64 macro has 283 input pins and a 512x64 macro 281 (functional and BIST), about 3,400 in all, but the byte masks are tied and the BIST inputs are broadcast. Delay cells therefore go once per driving net: about 77 functional nets a macro and about 140 broadcast BIST nets, some 1,100 delay cells, a few percent of the block's cells. In release 1.1, 437 of the 1,709 hold cells drove an SRAM input directly and 844 lay within two cells of one (run 19).
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The sign-off extracts the routed wires with the technology LEF's via resistances and times the slow corner on 1.12 times the extracted capacitance and the fast corner on 0.88 times. On release 1.1's database the layout tool, timed as the flow timed it, read 241 ps more setup slack at the slow corner and 94 ps more hold slack at the fast corner than the sign-off (run 19). The causes add up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - setup, slow (ps)
+     - hold, fast (ps)
+   * - the platform's wire script puts a tenth of the LEF's resistance on each via
+     - 43
+     - 43
+   * - no scaling of the extracted capacitance by corner
+     - 164
+     - about 50
+   * - the layout tool's extraction gives large nets 2 to 4% less capacitance
+     - 34
+     - under 4
+   * - output delays that count from a register's clock pin take its early arrival and common-path credit
+     - at the ports only, 68 to 185 in typical, fast and `shift`
+     - under 1
+
+Release 1.2's flow gives the vias the LEF's values at every stage. Its repairs time `func` at the slow and fast corners with the SRAMs' views, on the SDC's derates and uncertainty. Estimates scaled by corner were tried, but global routes then read 0.9 ns worse in setup than the extracted routes of the same layout and the repairs spent 9,000 um2 on it (run 20), so the estimates are not scaled, and each stage's margin is taken from what the next stage reads:
+
+- At the end of placement the setup slack above the repair's own aim goes back to area.
+- After the clock tree, setup keeps 0.3 ns and hold 0.1 ns in hand, which covers the global route: on the committed flow's layout of run 20, setup read 0.38 ns after the tree and 0.35 ns on the global routes.
+- On the global routes, setup and hold keep 0.1 ns, and the setup slack above that goes back to area (`repair_timing -recover_power`), down to 0.13 ns on that layout. The extracted routes then read 0.04 ns worse, 0.09 ns, and the routed repair takes the few late paths back to its margin, which costs far less than keeping the slack everywhere.
+- After the detailed route the repair works on the layout tool's own extraction, unscaled. On the first whole layout of this flow it read 93 ps more setup slack than the sign-off at the slow corner and 42 ps more hold slack at the fast corner (run 20). Its margins are the sign-off's targets plus those gaps and about 50 and 15 ps in hand: 0.30 ns of setup and 0.09 ns of hold. Setup slack above that goes back to area in its first round.
+
+`make routed-timing` times every mode at every corner of the routed database in sessions of its own, with the LEF's vias, the capacitance scaled as the sign-off scales it, and the output delays counted from their clock's edge less the arrival that the sign-off takes. Its figures must lie within 50 ps of the sign-off's in setup and 20 ps in hold (`scripts/timing_gap.py`).
 
 Port budgets
 ~~~~~~~~~~~~
