@@ -557,6 +557,26 @@ $(MUTANT_BENCHES:%=mutant-bench-%): mutant-bench-%: tests/mutants/%.patch
 	    echo "mutant $*: $(mutant_bench_run_$*) failed without '$(mutant_bench_message_$*)'"; grep -m3 ERROR $$log; exit 1; \
 	else echo "mutant $* caught: $$(grep -m1 "ERROR $(mutant_bench_message_$*)" $$log)"; fi
 
+# Release 1.2's draw leaves mutant 20 alive, which inverts the reset at the scan bypass: the bench
+# never runs with test_mode high. The reset synchronizer's unit bench drives the bypass and must
+# fail on the mutant's copy.
+mutant_unit_message_20 := ERROR bypass step
+
+.PHONY: mutant-unit-20
+mutant-unit-20: tests/mutants/20.patch
+	rm -rf $(MUTANT_DIR)/20/unit
+	mkdir -p $(MUTANT_DIR)/20/unit
+	cp --parents rtl/trk_reset_sync.sv $(MUTANT_DIR)/20/unit
+	patch -s -d $(MUTANT_DIR)/20/unit -p1 < tests/mutants/20.patch
+	sed 's|^rtl/trk_reset_sync.sv$$|$(MUTANT_DIR)/20/unit/rtl/trk_reset_sync.sv|' tests/unit/trk_reset_sync.f > $(MUTANT_DIR)/20/unit/bench.f
+	@log=$(MUTANT_DIR)/20/unit/bench.log; \
+	$(UNIT_SIM) -f $(MUTANT_DIR)/20/unit/bench.f --top trk_reset_sync_tb > $$log 2>&1 || true; \
+	if [ "$$(tail -1 $$log)" = "BENCH PASS" ] || ! grep -q "BENCH FAIL" $$log; then \
+	    echo "mutant 20: the reset synchronizer's unit bench passed"; exit 1; \
+	elif ! grep -q "$(mutant_unit_message_20)" $$log; then \
+	    echo "mutant 20: the unit bench failed without '$(mutant_unit_message_20)'"; tail -3 $$log; exit 1; \
+	else echo "mutant 20 caught: $$(grep -m1 "$(mutant_unit_message_20)" $$log)"; fi
+
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early
 

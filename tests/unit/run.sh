@@ -4,7 +4,7 @@ set -e
 : "${SIM:?SIM is not set: run the unit benches through make unit}"
 
 $SIM -f tests/unit/trk_bfly.f --top trk_bfly_tb
-for unit in regs pix_if fit mbist ctrl; do
+for unit in regs pix_if fit mbist ctrl reset_sync; do
     $SIM -f tests/unit/trk_$unit.f --top trk_${unit}_tb
 done
 
