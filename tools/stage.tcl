@@ -18,6 +18,22 @@ if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl release_1_1.tc
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 
+# Release 1.2's stages read the slow and fast libraries without corners and give each scene its
+# own, so the fast libraries hold the slow ones' cells again (STA-9719).
+if {[file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
+    check_run -allow {STA-9719}
+}
+
+# EXTRACTION
+# On release 1.2's first whole layout the layout tool's present extraction read nets under 5 fF
+# about 6% above the sign-off's extraction of the same DEF (2.9% at the median), and the routed
+# timing 119 ps worse in setup at the slow corner on a butterfly path of small nets (run 20). Its
+# extraction of commit e6c046fa reads them 0.4% above at the median, and the flow's stages, the
+# routed timing among them, extract and estimate with it.
+if {[file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
+    set_extraction_version e6c046fa
+}
+
 # A diode that the routed stage adds for the antenna check on the DEF joins a net whose extracted
 # parasitics lack it (STA-3192); the net is estimated until it is routed again and extracted.
 if {[file tail $::env(STAGE_SCRIPT)] eq "detail_route.tcl" && [file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
