@@ -11,9 +11,10 @@ extract_parasitics -for_timing
 # (register, sram or gate), its name and its early and late arrival. The source latency is in
 # both, so a window that is symmetric about the edge drops out of their middle.
 set out [open $::env(ARRIVALS) w]
-foreach scene {slow fast} {
+foreach corner {slow fast} {
+    set scene func_$corner
     foreach clock {clk_core axil_clk pix_clk} {
-        puts $out "CLOCK $clock $scene"
+        puts $out "CLOCK $clock $corner"
         set head "($clock ^) r "
         set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
         if {$clock eq "clk_core"} {

@@ -156,7 +156,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # REPAIR
-# Both corners are repaired. Setup keeps 0.3 ns in hand for the routes to come. Hold into the SRAMs needs about 0.1 ns of margin, and the margin is
+# Every mode is repaired at both corners. Setup keeps 0.3 ns in hand for the routes to come. Hold into the SRAMs needs about 0.1 ns of margin, and the margin is
 # kept everywhere so that the fast corner's hold at sign-off does not rest on estimates.
 estimate_parasitics -placement
 repair_design -case_ports -cap_margin 11

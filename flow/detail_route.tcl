@@ -54,11 +54,12 @@ check_placement
 file mkdir $::env(BUILD)/reports
 detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -droute_end_iter 64 \
     -bottom_routing_layer Metal1 -top_routing_layer Metal5
-# The repair after the route times its own extraction, with the LEF's vias but without the
-# sign-off's scaling of capacitance by corner. It aims at the sign-off's targets of +0.15 ns of
-# setup and +0.030 ns of hold, plus the gap between its own last figures and the sign-off's on the
-# first layout of this flow, 93 ps of setup at the slow corner and 42 ps of hold at the fast one
-# (run 20), with about 50 and 15 ps in hand.
+# The repair after the route times its own extraction of every mode at both corners, with the
+# LEF's vias but without the sign-off's scaling of capacitance by corner. It aims at the sign-off's
+# targets of +0.15 ns of setup and +0.030 ns of hold, plus the gap between its own last figures and
+# the sign-off's. That gap was 93 ps of setup at the slow corner and 42 ps of hold at the fast one
+# on the first layout of this flow, and 128 and 30 ps on the last layout of run 20, whose repairs
+# time all three modes with the extraction nearest the sign-off's; 0.30 and 0.09 ns cover both.
 set ::env(SETUP_MARGIN) 0.30
 set ::env(HOLD_MARGIN) 0.09
 

@@ -1,9 +1,7 @@
 # LIBRARIES
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEF) $::env(SRAM_LEFS)] { read_lef $lef }
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] { read_liberty $lib }
 set_thread_count $::env(THREADS)
 
 # Cells kept out of the layout's own repairs: clock gates and latches come only from the RTL,
@@ -20,13 +18,32 @@ proc open_stage {database} {
     read_constraints
 }
 
+# MODES AND CORNERS
+# Every repair times the three modes that the sign-off times, each at the slow and the fast corner
+# with its own libraries, the SRAMs' among them: one scene for each mode and corner, named
+# MODE_CORNER, with the mode's own constraints. Commands that name no scene work in func_slow.
+# Behind the tree the constraints are read again into the same scenes.
 proc read_constraints {} {
-    read_sdc $::env(FLOW_SDC)
+    foreach mode {func shift mbist} {
+        foreach {corner libraries} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] {
+            set scene ${mode}_$corner
+            set_mode $scene
+            if {![info exists ::scenes_made]} {
+                define_scene $scene -mode $scene -liberty $libraries
+            }
+            read_sdc -mode $scene constraints/$mode.sdc
+            if {[info exists ::clock_tree_built]} {
+                set_propagated_clock [all_clocks]
+                if {$mode eq "func"} {
+                    widen_register_port_hold
+                }
+            }
+        }
+    }
+    set ::scenes_made 1
+    set_mode func_slow
     source $::env(PLATFORM_DIR)/setRC.tcl
     lef_via_values
-    if {[info exists ::clock_tree_built]} {
-        widen_register_port_hold
-    }
 }
 
 # VIA RESISTANCE
