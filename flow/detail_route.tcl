@@ -127,7 +127,8 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach net [lsort -unique $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_antenna_$round.rpt
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_antenna_$round.rpt \
+        -guide_file $::env(BUILD)/reports/antenna_$round.guide
     detailed_route -output_drc $::env(BUILD)/reports/route_drc_antenna_$round.rpt -droute_end_iter 64 \
         -bottom_routing_layer Metal1 -top_routing_layer Metal5
     if {[llength [info procs after_detailed_route]]} {

@@ -68,7 +68,10 @@ repair_timing -hold -hold_margin 0.1
 # it, which took 11,000 um2 off run 20's layout at this stage.
 repair_timing -recover_power 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repaired.rpt
+# The incremental route writes a congestion report and a guide file of its own, so that its overflow
+# can be read apart from the first route's (as run 18 asked of release 1.1's ECO route).
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repaired.rpt \
+    -guide_file $::env(BUILD)/9_groute.guide
 
 # ANTENNAS
 # Diodes go on the nets whose global routes break the ratios, with 30% in hand for the detailed
