@@ -458,6 +458,44 @@ Releases
 
 Release 1.0 is the frozen database and its IR ECO. Release 1.1 is a functional ECO on the IR ECO database of 1.0, which keeps its placement, clock tree and routing and changes only the logic that its fix needs: the history's clear on the BIST exit's last edge (R35). Release 1.2 is a new layout, synthesized anew from release 1.2's RTL, in the same outline with the ports, pins and taps that the chip has integrated from release 1.1. Its RTL differs from release 1.1's only in the reset bypass, which becomes the kit's `sg13g2_mux2_1`, kept through synthesis (R40), and its flow designs in what the IR ECO and release 1.1's ECO added: the straps at the hot spots, the spread clock buffers, the spare cells and the clearance at the outline.
 
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps every limit of the specification and adds targets taken from release 1.1 as signed off (run 18): 736,233 um2 of cells, 48,764 placed cells and 44.85 mW under the power virus. They are goals of the sign-off's configuration (`signoff/gingham_trk_1_2.toml`) and rows of the README's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - derivation
+   * - cell area
+     - at most 699,000 um2
+     - 5% below release 1.1's 736,233 um2
+   * - power under the virus
+     - at most 43.9 mW
+     - 2% below release 1.1's 44.85 mW, on the same virus test and window
+   * - placed cells
+     - at most 45,000
+     - release 1.1 placed 48,764 for 37,936 cells of synthesis, of which 6,630 were ties later shared
+   * - setup slack in `func` and `mbist`, slow corner
+     - at least +0.15 ns
+     - enough for the gap between the flow's timer and the sign-off's that the flow's margins must cover, without the +0.607 ns that release 1.1 kept
+   * - hold slack at every corner
+     - at least +0.030 ns
+     - release 1.1's worst was +0.039 ns at the fast corner
+   * - skew and insertion delay of each clock (`make clock-report`)
+     - at most 0.6 ns and 3.0 ns
+     - release 1.1: 0.309 and 2.122 ns for `clk_core`
+   * - drop of each rail, DRC, LVS, antennas
+     - the specification's limits, 0 and clean
+     - as every release
+   * - strip and latency cycles of the bench
+     - 66,859 and 40,911
+     - release 1.1's, since function does not change
+
+A target that three different, well-founded attempts miss stays on the sign-off's pending list with its best figure and its cause. The cell area and the placed cells stand there (run 20).
+
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
@@ -548,12 +586,12 @@ The sign-off extracts the routed wires with the technology LEF's via resistances
      - at the ports only, 68 to 185 in typical, fast and `shift`
      - under 1
 
-Release 1.2's flow gives the vias the LEF's values at every stage. Its repairs time `func` at the slow and fast corners with the SRAMs' views, on the SDC's derates and uncertainty. Estimates scaled by corner were tried, but global routes then read 0.9 ns worse in setup than the extracted routes of the same layout and the repairs spent 9,000 um2 on it (run 20), so the estimates are not scaled, and each stage's margin is taken from what the next stage reads:
+Release 1.2's flow gives the vias the LEF's values at every stage. Each of its repairs times the three modes, `func`, `shift` and `mbist`, at the slow and fast corners with the SRAMs' views, one scene for each with the mode's own constraints, derates and uncertainty. The typical corner is not repaired, since it lies between the two. Repairing all three modes in place of `func` alone cost 6,900 um2 and 900 cells, and gave 51 ps more setup at sign-off (run 20). The layout tool's present extraction read the capacitance of nets under 5 fF about 6% above the sign-off's extraction of the same DEF, 2.9% at the median, and the routed timing 119 ps below the sign-off's setup at the slow corner on a butterfly path of such nets. Its extraction of an earlier commit, which the flow's stages and the routed timing now use, reads 0.4% above at the median (run 20). Estimates scaled by corner were tried, but global routes then read 0.9 ns worse in setup than the extracted routes of the same layout and the repairs spent 9,000 um2 on it (run 20), so the estimates are not scaled, and each stage's margin is taken from what the next stage reads:
 
 - At the end of placement the setup slack above the repair's own aim goes back to area.
 - After the clock tree, setup keeps 0.3 ns and hold 0.1 ns in hand, which covers the global route: on the committed flow's layout of run 20, setup read 0.38 ns after the tree and 0.35 ns on the global routes.
 - On the global routes, setup and hold keep 0.1 ns, and the setup slack above that goes back to area (`repair_timing -recover_power`), down to 0.13 ns on that layout. The extracted routes then read 0.04 ns worse, 0.09 ns, and the routed repair takes the few late paths back to its margin, which costs far less than keeping the slack everywhere.
-- After the detailed route the repair works on the layout tool's own extraction, unscaled. On the first whole layout of this flow it read 93 ps more setup slack than the sign-off at the slow corner and 42 ps more hold slack at the fast corner (run 20). Its margins are the sign-off's targets plus those gaps and about 50 and 15 ps in hand: 0.30 ns of setup and 0.09 ns of hold. Setup slack above that goes back to area in its first round.
+- After the detailed route the repair works on the layout tool's own extraction, unscaled, since the tool's routed repair takes no scaling by corner. On the first whole layout of this flow it read 93 ps more setup slack than the sign-off at the slow corner and 42 ps more hold slack at the fast corner; on the last layout of run 20, with every mode repaired and the earlier extraction, 128 ps and 30 ps. Its margins are the sign-off's targets plus the larger of those gaps and some in hand: 0.30 ns of setup (0.15 + 0.128 + 0.022) and 0.09 ns of hold (0.030 + 0.042 + 0.018). Setup slack above that goes back to area in its first round.
 
 `make routed-timing` times every mode at every corner of the routed database in sessions of its own, with the LEF's vias, the capacitance scaled as the sign-off scales it, and the output delays counted from their clock's edge less the arrival that the sign-off takes. Its figures must lie within 50 ps of the sign-off's in setup and 20 ps in hold (`scripts/timing_gap.py`).
 
