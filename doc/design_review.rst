@@ -275,7 +275,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R53
      - The repair after the detailed route aimed at 1.0 ns of setup and 0.15 ns of hold on the layout tool's own extraction, margins chosen to cover a gap that was never taken apart, and release 1.1 kept +0.607 ns of setup at the sign-off. Timed as the flow timed it, release 1.1's database read 241 ps more setup slack at the slow corner and 94 ps more hold slack at the fast corner than the sign-off.
      - minor
-     - The gap's causes were measured (run 19): the platform's via resistances, a tenth of the LEF's (43 ps of each), no scaling of capacitance by corner (164 ps of setup, about 50 of hold), the extraction itself (34 ps of setup), and output delays that count from a register's clock pin (68 to 185 ps at the ports in typical, fast and `shift`). Release 1.2's flow gives the vias the LEF's values, and the routed repair's margins are the sign-off's targets plus the gap measured on the first layout of that flow (93 and 42 ps) with some in hand, 0.30 and 0.09 ns. `make routed-timing` times every mode and corner as the sign-off does, within 50 ps of setup and 20 ps of hold.
+     - The gap's causes were measured (run 19): the platform's via resistances, a tenth of the LEF's (43 ps of each), no scaling of capacitance by corner (164 ps of setup, about 50 of hold), the extraction itself (34 ps of setup), and output delays that count from a register's clock pin (68 to 185 ps at the ports in typical, fast and `shift`). Release 1.2's flow gives the vias the LEF's values, and the routed repair's margins are the sign-off's targets plus the larger gap measured on the layouts of that flow (93 and 42 ps on the first, 128 and 30 ps on the last, run 20) with some in hand, 0.30 and 0.09 ns (plan, Repair margins). `make routed-timing` times every mode and corner as the sign-off does, within 50 ps of setup and 20 ps of hold.
      - `make routed-timing` on release 1.1 (run 19) and release 1.2 (run 21), `tests/test_timing_gap.py` in CI, the sign-off's `slack` check and goals (run 21)
    * - R54
      - The SRAM leaves were padded until each SRAM's clock arrived with its read registers, which took the tree builder's lead of up to 0.2 ns away from the SRAM inputs, whose hold time reaches 1.05 ns at the slow corner. In release 1.1, 437 of the 1,709 hold cells drove an SRAM input directly (run 19).
@@ -302,3 +302,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Every repair of the limits keeps 11% of each capacitance limit in hand, for the sign-off's 1.12 times capacitance at the slow corner.
      - the sign-off's `electrical` check (run 21)
+   * - R59
+     - Release 1.2's routed timing read `func` and `mbist` setup at the slow corner 119 ps below the sign-off's, on a butterfly path of 35 small nets, while every other mode and corner agreed within 7 ps (run 20). The layout tool's present extraction gives nets of 2 to 5 fF about 6% more capacitance than the sign-off's extraction of the same DEF, and 2.9% more at the median.
+     - minor
+     - The flow's stages and the routed timing extract with the layout tool's extraction of an earlier commit, which reads 0.4% above the sign-off's at the median. The routed timing then read 44 ps below the sign-off's slow setup and within 6 ps of its hold (run 20). The remaining gap is on the pessimistic side and lies in small nets, which still read 3% above.
+     - `make routed-timing` within 50 ps of setup and 20 ps of hold at every mode and corner (run 21)
+   * - R60
+     - Release 1.2's first flow repaired `func` alone at the slow and fast corners, while the sign-off times `shift` and `mbist` too. No stage repaired the scan shift paths, which `func`'s constraints turn off by case analysis, for hold; they met it at sign-off without repair.
+     - minor
+     - Every repair times six scenes, the three modes at the slow and fast corners, each with its mode's own constraints and libraries. It cost 6,859 um2 and 895 cells (run 20).
+     - the sign-off's `slack` check at every mode and corner, `make routed-timing` (run 21)

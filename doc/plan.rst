@@ -586,7 +586,7 @@ The sign-off extracts the routed wires with the technology LEF's via resistances
      - at the ports only, 68 to 185 in typical, fast and `shift`
      - under 1
 
-Release 1.2's flow gives the vias the LEF's values at every stage. Each of its repairs times the three modes, `func`, `shift` and `mbist`, at the slow and fast corners with the SRAMs' views, one scene for each with the mode's own constraints, derates and uncertainty. The typical corner is not repaired, since it lies between the two. Repairing all three modes in place of `func` alone cost 6,900 um2 and 900 cells, and gave 51 ps more setup at sign-off (run 20). The layout tool's present extraction read the capacitance of nets under 5 fF about 6% above the sign-off's extraction of the same DEF, 2.9% at the median, and the routed timing 119 ps below the sign-off's setup at the slow corner on a butterfly path of such nets. Its extraction of an earlier commit, which the flow's stages and the routed timing now use, reads 0.4% above at the median (run 20). Estimates scaled by corner were tried, but global routes then read 0.9 ns worse in setup than the extracted routes of the same layout and the repairs spent 9,000 um2 on it (run 20), so the estimates are not scaled, and each stage's margin is taken from what the next stage reads:
+Release 1.2's flow gives the vias the LEF's values at every stage. Each of its repairs times the three modes, `func`, `shift` and `mbist`, at the slow and fast corners with the SRAMs' views, one scene for each with the mode's own constraints, derates and uncertainty. The typical corner is not repaired, since it lies between the two. Repairing all three modes in place of `func` alone cost 6,859 um2 and 895 cells, and gave 51 ps more setup at sign-off, with the extraction below (run 20). The layout tool's present extraction read the capacitance of nets under 5 fF about 6% above the sign-off's extraction of the same DEF, 2.9% at the median, and the routed timing 119 ps below the sign-off's setup at the slow corner on a butterfly path of such nets. Its extraction of an earlier commit, which the flow's stages and the routed timing now use, reads 0.4% above at the median (run 20). Estimates scaled by corner were tried, but global routes then read 0.9 ns worse in setup than the extracted routes of the same layout and the repairs spent 9,000 um2 on it (run 20), so the estimates are not scaled, and each stage's margin is taken from what the next stage reads:
 
 - At the end of placement the setup slack above the repair's own aim goes back to area.
 - After the clock tree, setup keeps 0.3 ns and hold 0.1 ns in hand, which covers the global route: on the committed flow's layout of run 20, setup read 0.38 ns after the tree and 0.35 ns on the global routes.
