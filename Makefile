@@ -191,7 +191,8 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
 LAYOUT_STAGES_1_2 := $(LAYOUT_STAGES)
 # Scripts that release 1.2's stages source besides their own
 stage_sources_clock_tree   := flow/spares.tcl
-stage_sources_detail_route := flow/antenna_check.tcl
+stage_sources_route        := flow/port_diodes.tcl
+stage_sources_detail_route := flow/antenna_check.tcl flow/port_diodes.tcl
 
 # $(1): stage, $(2): script, $(3): input, $(4): folder, $(5): scripts' folder, $(6): check before the run
 define layout_stage

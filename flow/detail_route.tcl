@@ -69,6 +69,50 @@ set ::env(RECOVER_AREA) 1
 if {[llength [info procs after_detailed_route]]} {
     after_detailed_route
 }
+
+source flow/port_diodes.tcl
+
+# RINGS
+# A ring of wire on one net gives the extraction a loop of resistors, which the views' timing
+# sessions refuse (STA-3290). The tool's clean-up after the route opens rings where it can. In
+# layouts of run 21 one port diode's net kept a ring through the diode's pin, whose Metal1 has an
+# upper and a lower part joined by a bar, and the same route came back when the net alone was
+# routed again. A net that keeps a ring has its port diode mirrored in place, so that the router
+# meets the pin from the other side, loses its wires and is routed again, at most twice.
+proc ring_nets {} {
+    tee -variable ::ring_text -quiet {check_wiring -verbose}
+    set names {}
+    foreach line [split $::ring_text \n] {
+        if {[regexp {^Loop\s+(\S+)\s} $line -> name]} { lappend names $name }
+    }
+    return [lsort -unique $names]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set names [ring_nets]
+    puts "ring round $round: [llength $names] nets with a ring of wire"
+    if {![llength $names]} break
+    if {$round == 3} { error "rings of wire left after two routes: $names" }
+    global_route -start_incremental -allow_congestion
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "check_wiring names $name, which the database lacks" }
+        set diode [$block findInst [port_diode_name $name]]
+        if {$diode ne "NULL"} {
+            set box [$diode getBBox]
+            set corner [list [$box xMin] [$box yMin]]
+            $diode setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$diode getOrient]]
+            $diode setLocation {*}$corner
+            set box [$diode getBBox]
+            if {[list [$box xMin] [$box yMin]] ne $corner} { error "[$diode getName] moved when mirrored" }
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_rings_$round.rpt \
+        -guide_file $::env(BUILD)/reports/rings_$round.guide
+    detailed_route -output_drc $::env(BUILD)/reports/route_drc_rings_$round.rpt -droute_end_iter 64 \
+        -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    puts "router violations left: [finish_route]"
+}
 remove_edge_fill
 check_antennas
 
@@ -138,6 +182,8 @@ for {set round 1} {$round <= 3} {incr round} {
     save_stage 10_routed
 }
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+# The routed repairs kept every input port's diode on its net (flow/port_diodes.tcl).
+check_port_diodes
 save_stage 10_routed
 write_verilog $::env(BUILD)/10_routed.v
 

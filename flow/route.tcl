@@ -67,6 +67,10 @@ repair_timing -hold -hold_margin 0.1
 # margin here goes back to area: the repair sizes down and takes out buffers on paths that keep
 # it, which took 11,000 um2 off run 20's layout at this stage.
 repair_timing -recover_power 100
+
+# Every input port gets its diode once the repairs have placed its first cell (flow/port_diodes.tcl).
+source flow/port_diodes.tcl
+add_port_diodes
 detailed_placement
 # The incremental route writes a congestion report and a guide file of its own, so that its overflow
 # can be read apart from the first route's (as run 18 asked of release 1.1's ECO route).
@@ -88,5 +92,6 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
     > $::env(BUILD)/reports/groute_tree_paths.rpt
 report_design_area
+check_port_diodes
 
 save_stage 9_groute
