@@ -312,3 +312,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Every repair times six scenes, the three modes at the slow and fast corners, each with its mode's own constraints and libraries. It cost 6,859 um2 and 895 cells (run 20).
      - the sign-off's `slack` check at every mode and corner, `make routed-timing` (run 21)
+   * - R61
+     - On release 1.2's first whole layout `make notch-access` failed: the stand-in top could not route to `plan_in_data[9]` within the antenna rule, since the block's own Metal3 from that pin to its first cell, 166 um away, already gave a ratio of 198 against 200 (run 21). The chip's route to any input pin could meet the same.
+     - serious
+     - Every input port gets an `sg13g2_antennanp` beside its first cell, kept through the repairs and checked at the global and detailed route, so the abstract gives each input pin 2.02 um2 of diffusion. A diode's pin once took a ring of wire that the router's clean-up did not open and the views' timing refused; such a diode is mirrored in place and its net routed again.
+     - `make notch-access` (100 of 100 planner nets, and the route on the abstract as written still fails) and `make views` on release 1.2 (run 21); the stage check fails on the layout without diodes (0 of 167 ports)
+

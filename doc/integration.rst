@@ -3,6 +3,8 @@ gingham-trk integration
 
 gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
 
+Release 1.2 (run 21) is a new layout in the same outline with the same ports, pins, pin order and taps, but it is not signed off (its cell area and cell count goals miss), so the chip keeps release 1.1 and the views of run 18 (commit acae1a3). `make views` in this tree builds release 1.2's views. For the chip, release 1.2 differs in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.06 ns for `clk_core` at the slow corner (mean), 1.91 ns for `axil_clk` and 1.06 ns for `pix_clk`, 42.27 mW under the virus with 0.281% and 0.300% of drop, and setup slack of +0.241 ns at the slow corner.
+
 Figures that depend on the layout are marked with the run they come from. Runs 17 and 18 are release 1.1, a functional ECO on release 1.0's IR ECO database, signed off in run 18 on the database of run 17, which it rebuilt byte for byte; the views are made from it. It keeps release 1.0's pins, placement, clock tree and routing but for the cells that the ECO adds or steps. Run 16 is release 1.0, the frozen database and its IR ECO. Run 10 is the last block in the starting box and is kept for comparison.
 
 Outline and pins

@@ -542,6 +542,11 @@ Release 1.1's ECO added sixteen clusters of spare cells so that the next fix can
 
 Every point of the channels is then within about 300 um of a cluster. The cells are dont_touch, and their outputs are left open.
 
+Port diodes
+~~~~~~~~~~~
+
+The chip routes to every input pin, and its antenna check sees only what the abstract gives: the metal inside the block and the gate behind the pin. In release 1.2's first whole layout the planner input `plan_in_data[9]` reached its first cell over 166 um of Metal3, since the pin lies on the notch's south edge above the north spectrum row, at a ratio of 198 against the limit of 200, and the stand-in top of `make notch-access` could not route to it within the rule (run 21). Release 1.2 therefore puts an `sg13g2_antennanp` (2.02 um2 of diffusion, which raises the limit from 200 to over 3,200) beside the first cell of each of the 167 input ports, once the repairs on the global routes have placed those cells (`flow/port_diodes.tcl`). Each is named `port_diode_PORT`, kept from later repairs, and keeps a free site on either side. The global and the detailed route stages stop if an input port's net has lost its diode. The abstract then gives each input pin a diffusion area of 2.02 um2. The diodes add 909 um2 and 167 cells.
+
 Shapes at the outline
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -591,7 +596,7 @@ Release 1.2's flow gives the vias the LEF's values at every stage. Each of its r
 - At the end of placement the setup slack above the repair's own aim goes back to area.
 - After the clock tree, setup keeps 0.3 ns and hold 0.1 ns in hand, which covers the global route: on the committed flow's layout of run 20, setup read 0.38 ns after the tree and 0.35 ns on the global routes.
 - On the global routes, setup and hold keep 0.1 ns, and the setup slack above that goes back to area (`repair_timing -recover_power`), down to 0.13 ns on that layout. The extracted routes then read 0.04 ns worse, 0.09 ns, and the routed repair takes the few late paths back to its margin, which costs far less than keeping the slack everywhere.
-- After the detailed route the repair works on the layout tool's own extraction, unscaled, since the tool's routed repair takes no scaling by corner. On the first whole layout of this flow it read 93 ps more setup slack than the sign-off at the slow corner and 42 ps more hold slack at the fast corner; on the last layout of run 20, with every mode repaired and the earlier extraction, 128 ps and 30 ps. Its margins are the sign-off's targets plus the larger of those gaps and some in hand: 0.30 ns of setup (0.15 + 0.128 + 0.022) and 0.09 ns of hold (0.030 + 0.042 + 0.018). Setup slack above that goes back to area in its first round.
+- After the detailed route the repair works on the layout tool's own extraction, unscaled, since the tool's routed repair takes no scaling by corner. On the first whole layout of this flow it read 93 ps more setup slack than the sign-off at the slow corner and 42 ps more hold slack at the fast corner; on the last layout of run 20, with every mode repaired and the earlier extraction, 128 ps and 30 ps. Its margins are the sign-off's targets plus the larger of those gaps and some in hand: 0.30 ns of setup (0.15 + 0.128 + 0.022) and 0.09 ns of hold (0.030 + 0.042 + 0.018). Setup slack above that goes back to area in its first round. The repair prices exactly only the nets near the worst slack and reads the rest quickly, so its setup gap moves from layout to layout: on release 1.2 (run 21) it ended at +0.460 ns against the sign-off's +0.241 ns, 219 ps apart, which the margin does not cover. Its own reading stayed above the margin, and the sign-off kept 91 ps above the target. The routed timing of every mode and corner, on the extraction scaled as the sign-off scales it, agreed within 15 ps.
 
 `make routed-timing` times every mode at every corner of the routed database in sessions of its own, with the LEF's vias, the capacitance scaled as the sign-off scales it, and the output delays counted from their clock's edge less the arrival that the sign-off takes. Its figures must lie within 50 ps of the sign-off's in setup and 20 ps in hold (`scripts/timing_gap.py`).
 

@@ -205,10 +205,40 @@ extracted wires, and the sign-off's DRC count.
      - 0
      - 736,233
      - 48,764
+   * - 19 measures of release 1.1 and the flow's timer against sign-off
+     - no layout (release 1.1's database read)
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - 736,233
+     - 48,764
+   * - 20 release 1.2's flow, layouts a to g (last: g)
+     - partial sign-off of 11 checks
+     - +0.294
+     - 0.000
+     - new layout, global route of the whole block
+     - +0.061 (fast)
+     - 157 tracks on 147 edges above the adjusted capacity, all with free tracks
+     - not run
+     - 721,170
+     - 47,034
+   * - 21 release 1.2
+     - whole sign-off (SIGNOFF OPEN: the area and cell goals), release bars, views
+     - +0.241
+     - 0.000
+     - new layout, global route of the whole block
+     - +0.067 (fast)
+     - 158 tracks on 150 edges above the adjusted capacity, all with free tracks
+     - 0
+     - 721,826
+     - 47,156
 
 For runs 08 to 10 and 13 to 18 the WNS column holds the sign-off's worst setup slack, the hold column its
 worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and
 their overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
-2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 18 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14 and 52.8% in runs 15 to 18.
+2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 21 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14, 52.8% in runs 15 to 19, 52.6% in run 20's last layout and 52.6% in run 21. From run 20 on, the WNS and hold columns hold the sign-off's worst setup and hold slack over every mode and corner.
 Runs 11 and 12 change only the bench and build no layout; run 13 is the ECO on a copy of run 10's
 database.

@@ -39,6 +39,26 @@ gingham_trk_1_1,strip_unit_cycles,66859
 gingham_trk_1_1,synth_cells,37936
 gingham_trk_1_1,timed_endpoints,36999
 gingham_trk_1_1,wire_length_um,5.01413e+06
+gingham_trk_1_2,bench_bfly_units,1
+gingham_trk_1_2,bench_latency_cycles,40911
+gingham_trk_1_2,bench_strip_cycles,66859
+gingham_trk_1_2,bench_virus_from_ns,85675
+gingham_trk_1_2,bench_virus_to_ns,1.97444e+06
+gingham_trk_1_2,cell_area_um2,721826
+gingham_trk_1_2,core_area_um2,6.03869e+06
+gingham_trk_1_2,die_area_um2,7.52823e+06
+gingham_trk_1_2,excepted_endpoints,308
+gingham_trk_1_2,exceptions,16
+gingham_trk_1_2,hold_slack_ns,0.06718
+gingham_trk_1_2,latency_unit_cycles,40911
+gingham_trk_1_2,max_delays_ns,97.732
+gingham_trk_1_2,period_ns,9.433
+gingham_trk_1_2,power_mw,42.2679
+gingham_trk_1_2,setup_slack_ns,0.240997
+gingham_trk_1_2,strip_unit_cycles,66859
+gingham_trk_1_2,synth_cells,37619
+gingham_trk_1_2,timed_endpoints,36999
+gingham_trk_1_2,wire_length_um,4.59141e+06
 gingham_trk_eco,bench_bfly_units,1
 gingham_trk_eco,bench_latency_cycles,40911
 gingham_trk_eco,bench_strip_cycles,66859
