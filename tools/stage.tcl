@@ -18,9 +18,13 @@ if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl release_1_1.tc
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 
+# The flow of releases 1.2 and 2.0 (flow/, and release 1.2's frozen copy in flow/release_1_2)
+# is told apart from release 1.0's frozen scripts by its folder.
+set new_flow [expr {[file dirname $::env(STAGE_SCRIPT)] in {flow flow/release_1_2}}]
+
 # Release 1.2's stages read the slow and fast libraries without corners and give each scene its
 # own, so the fast libraries hold the slow ones' cells again (STA-9719).
-if {[file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
+if {$new_flow} {
     check_run -allow {STA-9719}
 }
 
@@ -30,13 +34,13 @@ if {[file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
 # timing 119 ps worse in setup at the slow corner on a butterfly path of small nets (run 20). Its
 # extraction of commit e6c046fa reads them 0.4% above at the median, and the flow's stages, the
 # routed timing among them, extract and estimate with it.
-if {[file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
+if {$new_flow} {
     set_extraction_version e6c046fa
 }
 
 # A diode that the routed stage adds for the antenna check on the DEF joins a net whose extracted
 # parasitics lack it (STA-3192); the net is estimated until it is routed again and extracted.
-if {[file tail $::env(STAGE_SCRIPT)] eq "detail_route.tcl" && [file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
+if {[file tail $::env(STAGE_SCRIPT)] eq "detail_route.tcl" && $new_flow} {
     check_run -allow {STA-3192}
 }
 
@@ -61,7 +65,7 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "views_timing.tcl"} {
 # Release 1.2's flow (flow/, not the frozen scripts of release 1.0) gives the placement's and later
 # repairs' spare slack to area and power, and leaves out the tool's buffering against switching
 # neighbours, which no limit of the sign-off asks for. Both settings are kept in the database.
-if {[file dirname $::env(STAGE_SCRIPT)] eq "flow"} {
+if {$new_flow} {
     proc placement_settings {} {
         set_opt_config -spend_slack 1
         set_signoff_parts -noise_cures 0
