@@ -11,39 +11,45 @@ PYTHON  ?= python3
 # BUILD FOLDERS
 # build/layout holds release 1.0's frozen database, laid out by the frozen scripts of
 # flow/release_1_0 from release 1.0's RTL. The IR ECO, release 1.1's ECO and its reference
-# synthesis read it into folders of their own. Release 1.2 is synthesized anew from rtl/ and laid
-# out by flow/ in build/layout_1_2. BUILD=FOLDER on make's command line lays release 1.2's flow
+# synthesis read it into folders of their own. Release 1.2 is laid out in build/layout_1_2 from its
+# own RTL by the frozen scripts of flow/release_1_2. Release 2.0 is synthesized from rtl/ and laid
+# out by flow/ in build/layout_2_0. BUILD=FOLDER on make's command line lays release 2.0's flow
 # out elsewhere, and the targets that write release folders then refuse to run. BUILD from the
 # environment is refused, since the assignment below would silently replace it.
 LAYOUT_1_0 := build/layout
 LAYOUT_1_2 := build/layout_1_2
+LAYOUT_2_0 := build/layout_2_0
 STAMPS_1_0 := $(LAYOUT_1_0)/stamps
 ifeq ($(origin BUILD),environment)
-ifneq ($(BUILD),$(LAYOUT_1_2))
-$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(LAYOUT_1_2): give it on make's command line)
+ifneq ($(BUILD),$(LAYOUT_2_0))
+$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(LAYOUT_2_0): give it on make's command line)
 endif
 endif
-BUILD   := $(LAYOUT_1_2)
+BUILD   := $(LAYOUT_2_0)
 STAMPS  := $(BUILD)/stamps
-RELEASE_FOLDERS := $(LAYOUT_1_0) build/eco build/eco_1_1 build/synth_1_1 build/rtl_1_0 build/rtl_1_1 build/signoff build/views
+RELEASE_FOLDERS := $(LAYOUT_1_0) $(LAYOUT_1_2) build/eco build/eco_1_1 build/synth_1_1 build/rtl_1_0 build/rtl_1_1 \
+                   build/rtl_1_2 build/signoff build/views
 ifneq ($(filter $(RELEASE_FOLDERS) $(RELEASE_FOLDERS:%=%/),$(BUILD)),)
-$(error BUILD=$(BUILD) is a release folder: release 1.2's flow lays out in $(LAYOUT_1_2) or in a folder of its own)
+$(error BUILD=$(BUILD) is a release folder: release 2.0's flow lays out in $(LAYOUT_2_0) or in a folder of its own)
 endif
 
-RELEASE_GOALS := signoff release release-1.0 release-1.1 place-1.0 route-1.0 gds-1.0 synth-1.1 eco eco-gds \
-                 eco-spots eco-bist-drop eco-1.1 eco-1.1-gds equivalence-1.1 equivalence-1.2 views views-check \
-                 notch-access
-release_only = $(if $(filter-out $(LAYOUT_1_2),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_1_2), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
-ifneq ($(BUILD),$(LAYOUT_1_2))
+RELEASE_GOALS := signoff release release-1.0 release-1.1 release-1.2 place-1.0 route-1.0 gds-1.0 gds-1.2 synth-1.1 \
+                 eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds equivalence-1.1 equivalence-2.0 views \
+                 views-check notch-access
+release_only = $(if $(filter-out $(LAYOUT_2_0),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_2_0), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
+ifneq ($(BUILD),$(LAYOUT_2_0))
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
-$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(LAYOUT_1_2): BUILD=$(BUILD) takes the layout targets alone)
+$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(LAYOUT_2_0): BUILD=$(BUILD) takes the layout targets alone)
 endif
 endif
 
-# Release 1.0's database is built only from the RTL of eco/rtl_1_0.sha256: its synthesis checks the
-# files that it reads and records their hashes, and each later stage checks that record.
+# Release 1.0's database is built only from the RTL of eco/rtl_1_0.sha256, and release 1.2's only
+# from that of eco/rtl_1_2.sha256: each synthesis checks the files that it reads and records their
+# hashes, and each later stage checks that record.
 RELEASE_RTL := eco/rtl_1_0.sha256
 release_rtl_check = $(PYTHON) scripts/release_rtl.py same $(RELEASE_RTL) $(LAYOUT_1_0)/synth/rtl.sha256 --what "release 1.0's database $(LAYOUT_1_0)"
+RELEASE_RTL_1_2 := eco/rtl_1_2.sha256
+release_rtl_check_1_2 = $(PYTHON) scripts/release_rtl.py same $(RELEASE_RTL_1_2) $(LAYOUT_1_2)/synth/rtl.sha256 --what "release 1.2's database $(LAYOUT_1_2)"
 
 # Cell views are the flow platform's, as sign-off reads them; the SRAM views are the kit's own,
 # whose Liberty gives A_DOUT its real capacitance limit.
@@ -65,13 +71,16 @@ DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* s
 
 RTL_FILES  ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN) files)
 
-# rtl/ is release 1.2's RTL. Release 1.1's is rtl/ with eco/rtl_1_2.patch taken back, and release
-# 1.0's frozen database is built from the 1.0 RTL, which is that with eco/rtl_1_1.patch taken back
-# too. Each lies in a copy whose every file must match its release's hashes.
+# rtl/ is release 2.0's RTL. Release 1.2's is rtl/ with eco/rtl_2_0.patch taken back, release
+# 1.1's that with eco/rtl_1_2.patch taken back too, and release 1.0's frozen database is built from
+# the 1.0 RTL, which is that with eco/rtl_1_1.patch taken back as well. Each lies in a copy whose
+# every file must match its release's hashes.
 FROZEN_RTL       := build/rtl_1_0
 FROZEN_RTL_FILES := $(RTL_FILES:%=$(FROZEN_RTL)/%)
 RTL_1_1          := build/rtl_1_1
 RTL_1_1_FILES    := $(RTL_FILES:%=$(RTL_1_1)/%)
+RTL_1_2          := build/rtl_1_2
+RTL_1_2_FILES    := $(RTL_FILES:%=$(RTL_1_2)/%)
 FLOW_SDC   := constraints/func.sdc
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
@@ -100,7 +109,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 signoff-ci:
-	signoff run signoff/$(TOP)_1_2.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP)_2_0.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -119,18 +128,21 @@ define release_copy
 	@rm -rf $(1).new
 endef
 
-.PHONY: frozen-rtl rtl-1.1 rtl-patch
+.PHONY: frozen-rtl rtl-1.1 rtl-1.2 rtl-patch
 frozen-rtl:
-	$(call release_copy,$(FROZEN_RTL),eco/rtl_1_2.patch eco/rtl_1_1.patch,eco/rtl_1_0.sha256,frozen-rtl)
+	$(call release_copy,$(FROZEN_RTL),eco/rtl_2_0.patch eco/rtl_1_2.patch eco/rtl_1_1.patch,eco/rtl_1_0.sha256,frozen-rtl)
 
 rtl-1.1:
-	$(call release_copy,$(RTL_1_1),eco/rtl_1_2.patch,eco/rtl_1_1.sha256,rtl-1.1)
+	$(call release_copy,$(RTL_1_1),eco/rtl_2_0.patch eco/rtl_1_2.patch,eco/rtl_1_1.sha256,rtl-1.1)
 
-# Release 1.2's RTL change since release 1.1, whose commit is acae1a3. The patch's own header is
+rtl-1.2:
+	$(call release_copy,$(RTL_1_2),eco/rtl_2_0.patch,eco/rtl_1_2.sha256,rtl-1.2)
+
+# Release 2.0's RTL change since release 1.2, whose commit is f042dba. The patch's own header is
 # kept above the diff.
 rtl-patch:
-	{ sed '/^diff --git/,$$d' eco/rtl_1_2.patch; git diff acae1a3 -- rtl; } > eco/rtl_1_2.patch.new
-	mv eco/rtl_1_2.patch.new eco/rtl_1_2.patch
+	{ sed '/^diff --git/,$$d' eco/rtl_2_0.patch; git diff f042dba -- rtl; } > eco/rtl_2_0.patch.new
+	mv eco/rtl_2_0.patch.new eco/rtl_2_0.patch
 
 # SYNTHESIS
 # Release 1.0's frozen netlist comes from the 1.0 RTL.
@@ -148,7 +160,24 @@ $(LAYOUT_1_0)/synth/$(TOP).v: $(STAMPS_1_0)/synth
 	@$(PYTHON) scripts/release_rtl.py write $(FROZEN_RTL) $(FROZEN_RTL_FILES) > $(LAYOUT_1_0)/synth/rtl.sha256
 	@grep -h "^cells\|^area\|^worst" $(LAYOUT_1_0)/logs/synth.log
 
-# Release 1.2's netlist comes from rtl/.
+# Release 1.2's netlist comes from the 1.2 RTL.
+STAMPS_1_2 := $(LAYOUT_1_2)/stamps
+
+$(STAMPS_1_2)/synth: rtl-1.2 FORCE
+	@$(PYTHON) scripts/release_rtl.py check $(RELEASE_RTL_1_2) $(RTL_1_2) $(RTL_1_2_FILES) \
+	    --what "release 1.2's database $(LAYOUT_1_2)"
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_1_2_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) scripts/release_rtl.py \
+	    -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+
+$(LAYOUT_1_2)/synth/$(TOP).v: $(STAMPS_1_2)/synth
+	@mkdir -p $(LAYOUT_1_2)/logs $(LAYOUT_1_2)/synth
+	@rm -f $(LAYOUT_1_2)/synth/rtl.sha256
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_1_2_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(LAYOUT_1_2)/synth \
+	    $(SYNTHESIZE) > $(LAYOUT_1_2)/logs/synth.log 2>&1 || { tail -20 $(LAYOUT_1_2)/logs/synth.log; exit 1; }
+	@$(PYTHON) scripts/release_rtl.py write $(RTL_1_2) $(RTL_1_2_FILES) > $(LAYOUT_1_2)/synth/rtl.sha256
+	@grep -h "^cells\|^area\|^worst" $(LAYOUT_1_2)/logs/synth.log
+
+# Release 2.0's netlist comes from rtl/.
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
@@ -188,16 +217,15 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
                  8_clock_tree,clock_tree,6_placed.odb \
                  9_groute,route,8_clock_tree.odb \
                  10_routed,detail_route,9_groute.odb
-LAYOUT_STAGES_1_2 := $(LAYOUT_STAGES)
-# Scripts that release 1.2's stages source besides their own
-stage_sources_clock_tree   := flow/spares.tcl
-stage_sources_route        := flow/port_diodes.tcl
-stage_sources_detail_route := flow/antenna_check.tcl flow/port_diodes.tcl
+# Scripts that the stages of releases 1.2 and 2.0 source besides their own, in the scripts' folder
+stage_sources_clock_tree   := spares.tcl
+stage_sources_route        := port_diodes.tcl
+stage_sources_detail_route := antenna_check.tcl port_diodes.tcl
 
 # $(1): stage, $(2): script, $(3): input, $(4): folder, $(5): scripts' folder, $(6): check before the run
 define layout_stage
 $(4)/stamps/$(1): $(4)/$(3) FORCE
-	@$(STAMP) $$@ $(4)/$(3) $(5)/setup.tcl $(5)/$(2).tcl $(if $(filter flow,$(5)),$(stage_sources_$(2))) $(SDC_FILES) $(KIT) \
+	@$(STAMP) $$@ $(4)/$(3) $(5)/setup.tcl $(5)/$(2).tcl $(if $(filter-out flow/release_1_0,$(5)),$(addprefix $(5)/,$(stage_sources_$(2)))) $(SDC_FILES) $(KIT) \
 	    tools/stage.tcl -- "$(TOOL_VERSIONS)"
 
 $(4)/$(1).odb: $(4)/stamps/$(1)
@@ -209,7 +237,8 @@ endef
 
 field = $(word $(1),$(subst $(comma), ,$(2)))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_1_0),flow/release_1_0,$(release_rtl_check))))
-$(foreach stage,$(LAYOUT_STAGES_1_2),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(BUILD),flow,true)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_1_2),flow/release_1_2,$(release_rtl_check_1_2))))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(BUILD),flow,true)))
 
 .PHONY: place-1.0 route-1.0 gds-1.0
 place-1.0: $(LAYOUT_1_0)/6_placed.odb
@@ -249,10 +278,15 @@ $(1)/$(TOP).gds: $(1)/stamps/gds
 	    > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
 endef
 $(eval $(call layout_gds,$(LAYOUT_1_0),$(release_rtl_check)))
+$(eval $(call layout_gds,$(LAYOUT_1_2),$(release_rtl_check_1_2)))
 $(eval $(call layout_gds,$(BUILD),true))
 
 gds-1.0: $(LAYOUT_1_0)/$(TOP).gds
 	@$(call release_only,gds-1.0)
+
+.PHONY: gds-1.2
+gds-1.2: $(LAYOUT_1_2)/$(TOP).gds
+	@$(call release_only,gds-1.2)
 
 gds: $(BUILD)/$(TOP).gds
 
@@ -264,18 +298,18 @@ routed-picture:
 	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(ROUTED_REPORTS)/routed_picture.log 2>&1
 
 # SIGN-OFF
-# make signoff rebuilds release 1.1 from this checkout, since release 1.2's frozen ports, pins and
+# make signoff rebuilds release 1.1 from this checkout, since release 2.0's frozen ports, pins and
 # outline are release 1.1's: release 1.0's frozen database, the sign-off's power and drop checks of
 # it, from which the IR ECO takes its hot spots, the IR ECO and release 1.1's functional ECO. It
-# then lays out release 1.2 and signs it off whole, while the project's own checks run on its
+# then lays out release 2.0 and signs it off whole, while the project's own checks run on its
 # netlist: skew and insertion delay per clock, the gate-level scan, reset and BIST runs and their
 # broken copies, the bench runs beyond the sign-off's list, and the equivalence checker's proof of
 # the routed netlist against the RTL. The IR maps and the flow's timing against the sign-off's
 # come last. Every part runs even after one has failed, and the whole run's log lies beside its
-# folder. The configurations of releases 1.0 and 1.1 are not run whole here: their bench and rtl
-# checks would judge their netlists against the RTL of rtl/, which is release 1.2's.
-SIGNOFF_1_2 := build/signoff/release_1_2
-SIGNOFF_OUT ?= $(SIGNOFF_1_2)
+# folder. The configurations of releases 1.0, 1.1 and 1.2 are not run whole here: their bench and
+# rtl checks would judge their netlists against the RTL of rtl/, which is release 2.0's.
+SIGNOFF_2_0 := build/signoff/release_2_0
+SIGNOFF_OUT ?= $(SIGNOFF_2_0)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed with its record.
 # The release bars compare the figures with that record, so make release runs after it, on the
 # same build, and may not be combined with --record.
@@ -304,26 +338,27 @@ signoff: python-needs
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory gds
 	status=0; \
-	rm -f $(SIGNOFF_1_2).status; \
-	$(call whole_signoff,$(TOP)_1_2,$(SIGNOFF_1_2),$(SIGNOFF_ARGS)) & \
+	rm -f $(SIGNOFF_2_0).status; \
+	$(call whole_signoff,$(TOP)_2_0,$(SIGNOFF_2_0),$(SIGNOFF_ARGS)) & \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-bench-extra NETLIST=$(BUILD)/10_routed.v || status=1; \
-	$(MAKE) --no-print-directory equivalence-1.2 THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory equivalence-2.0 THREADS=4 || status=1; \
 	wait; \
-	tail -1 $(SIGNOFF_1_2).log; \
-	test "$$(cat $(SIGNOFF_1_2).status 2>/dev/null)" = 0 || status=1; \
-	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_1_2) || status=1; \
+	tail -1 $(SIGNOFF_2_0).log; \
+	test "$$(cat $(SIGNOFF_2_0).status 2>/dev/null)" = 0 || status=1; \
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_2_0) || status=1; \
 	$(MAKE) --no-print-directory routed-timing THREADS=4 || status=1; \
 	exit $$status
 
-# RELEASES 1.0 AND 1.1
+# RELEASES 1.0, 1.1 AND 1.2
 # Each rebuilds from this checkout, and its databases must equal the released ones byte for byte
-# (eco/release_1_0.databases.sha256, eco/release_1_1.databases.sha256, taken from run 18).
+# (eco/release_1_0.databases.sha256 and eco/release_1_1.databases.sha256, taken from run 18, and
+# eco/release_1_2.databases.sha256).
 IR_BEFORE := build/signoff/ir_before
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-1.2
 release-1.0:
 	@$(call release_only,release-1.0)
 	@mkdir -p build/signoff
@@ -338,13 +373,19 @@ release-1.1: release-1.0
 	$(MAKE) --no-print-directory eco-1.1-gds synth-1.1
 	sha256sum --strict -c eco/release_1_1.databases.sha256
 
+# Release 1.2's layout from its own RTL and the frozen scripts of flow/release_1_2
+release-1.2:
+	@$(call release_only,release-1.2)
+	$(MAKE) --no-print-directory gds-1.2
+	sha256sum --strict -c eco/release_1_2.databases.sha256
+
 # RELEASE
-# Release 1.2 under the release bars, in a folder of its own, on the build of make signoff.
+# Release 2.0 under the release bars, in a folder of its own, on the build of make signoff.
 release: python-needs
 	@mkdir -p build/signoff
-	signoff run signoff/$(TOP)_1_2.toml --out build/signoff/release_1_2_bars -j $(THREADS) --release \
-	    > build/signoff/release_1_2_bars.log 2>&1 || { tail -5 build/signoff/release_1_2_bars.log; exit 1; }
-	tail -1 build/signoff/release_1_2_bars.log
+	signoff run signoff/$(TOP)_2_0.toml --out build/signoff/release_2_0_bars -j $(THREADS) --release \
+	    > build/signoff/release_2_0_bars.log 2>&1 || { tail -5 build/signoff/release_2_0_bars.log; exit 1; }
+	tail -1 build/signoff/release_2_0_bars.log
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
 # the worst pin, the L's inner corner and the lower band's east end.
@@ -383,14 +424,17 @@ pictures: $(BUILD)/7_groute.odb
 
 # CHECKS
 # The floorplan check holds the placed DEF to the floorplan and scan targets, and is seen to fail
-# on a small bad floorplan.
+# on a small bad floorplan. The frozen L was sized for 53% with one unit. Release 2.0 fills it with
+# two, and its ceiling is the plan's: macros and 870,000 um2 of cells, its cell area target.
+RELEASE_UTILIZATION := 0.549
+
 check-floorplan: $(BUILD)/6_placed.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/6_placed.def --lef $(CELL_LEF) $(SRAM_LEFS) \
-	    --log $(BUILD)/logs/6_placed.log
+	    --log $(BUILD)/logs/6_placed.log --utilization $(RELEASE_UTILIZATION)
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
 
 early: $(BUILD)/6_placed.odb
-	signoff run signoff/$(TOP)_1_2.toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
+	signoff run signoff/$(TOP)_2_0.toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
 
 $(STAMPS)/equivalence: $(BUILD)/6_placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
@@ -402,18 +446,18 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 
 equivalence: $(BUILD)/equivalence/passed
 
-# Release 1.2's routed netlist against the RTL, guided by its own synthesis's inner stages.
-.PHONY: equivalence-1.2
-equivalence-1.2:
-	@test -f $(BUILD)/10_routed.v || { echo "no release 1.2 netlist $(BUILD)/10_routed.v: make route first"; exit 1; }
-	$(EQUIVALENCE) $(BUILD)/10_routed.v $(BUILD)/synth/stages build/equivalence_1_2 $(RTL_FILES)
+# Release 2.0's routed netlist against the RTL, guided by its own synthesis's inner stages.
+.PHONY: equivalence-2.0
+equivalence-2.0:
+	@test -f $(BUILD)/10_routed.v || { echo "no release 2.0 netlist $(BUILD)/10_routed.v: make route first"; exit 1; }
+	$(EQUIVALENCE) $(BUILD)/10_routed.v $(BUILD)/synth/stages build/equivalence_2_0 $(RTL_FILES)
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # Each run's log is in build/bench; a run passes when its last line is BENCH PASS. The simulator
 # is named in tools/tools.mk as BENCH_SIM.
 BENCH_DIR   := build/bench
 BENCH_RUNS  := $(shell $(PYTHON) scripts/design_files.py $(DESIGN) bench-runs)
-BENCH_UNITS ?= 2 3
+BENCH_UNITS ?= 1 3
 bench_models = -f tests/gate/kit_models.f $(GATE_SRAM)
 
 # $(1): log, $(2): RTL files, $(3): plusargs
@@ -429,9 +473,9 @@ bench-units:
 
 $(BENCH_UNITS:%=bench-units-%): bench-units-%:
 	@mkdir -p $(BENCH_DIR)/units_$*
-	sed 's/^\(    parameter int N_BFLY = \)1$$/\1$*/' rtl/$(TOP).sv > $(BENCH_DIR)/units_$*/$(TOP).sv
+	sed 's/^\(    parameter int N_BFLY = \)2$$/\1$*/' rtl/$(TOP).sv > $(BENCH_DIR)/units_$*/$(TOP).sv
 	@grep -q "^    parameter int N_BFLY = $*$$" $(BENCH_DIR)/units_$*/$(TOP).sv \
-	    || { echo "rtl/$(TOP).sv has no default N_BFLY of 1 to change"; exit 1; }
+	    || { echo "rtl/$(TOP).sv has no default N_BFLY of 2 to change"; exit 1; }
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/units_$*/$$run.log; \
@@ -773,7 +817,7 @@ gate-faults: gate-netlist
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
 
 # HAND-OFF VIEWS
-# The block's views for the chip, from release 1.2's database or from VIEWS_ODB=..., whose DEF and netlist
+# The block's views for the chip, from release 2.0's database or from VIEWS_ODB=..., whose DEF and netlist
 # lie beside it. The GDS is the merged one. The parasitics, the IR maps and the power virus's
 # activity come from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps`
 # drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
@@ -785,7 +829,7 @@ VIEWS_ODB        ?= $(BUILD)/10_routed.odb
 VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
 VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
 VIEWS_GDS        ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
-VIEWS_SIGNOFF    ?= $(SIGNOFF_1_2)
+VIEWS_SIGNOFF    ?= $(SIGNOFF_2_0)
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
 VIEWS_IR_MAPS    ?= $(BUILD)/reports/ir_VDD.png $(BUILD)/reports/ir_VSS.png $(BUILD)/reports/ir_maps.txt
 VIEWS            ?= build/views
@@ -1059,10 +1103,10 @@ equivalence-1.1: rtl-1.1
 # ROUTED TIMING
 # Every mode at every corner on a routed database (ROUTED, without its extension, the layout's own
 # by default), on the flow's own extraction scaled per corner as sign-off scales it, against the
-# sign-off run of that same database (TIMING_SIGNOFF, release 1.2's by default). Setup must agree
+# sign-off run of that same database (TIMING_SIGNOFF, release 2.0's by default). Setup must agree
 # within 50 ps and hold within 20 ps. As at sign-off, each mode and corner is a session of its own
 # on one thread, and a mode's corners run side by side.
-TIMING_SIGNOFF ?= $(SIGNOFF_1_2)
+TIMING_SIGNOFF ?= $(SIGNOFF_2_0)
 TIMING_REPORTS ?= $(ROUTED_REPORTS)/routed_timing
 TIMING_MODES   := func shift mbist
 

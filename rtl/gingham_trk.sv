@@ -1,6 +1,6 @@
 // Retinal-tracking correlator: pixel input, transform engine, motion fit and registers.
 module gingham_trk #(
-    parameter int N_BFLY = 1
+    parameter int N_BFLY = 2
 ) (
     // CORE CLOCK AND RESET
     input  logic        clk_core,

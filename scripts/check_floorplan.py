@@ -270,7 +270,7 @@ def check_keepouts(design, cells, boxes, failures):
         failures.add(f"keep-outs: {near} cells in all lie in halos or closed gaps")
 
 
-def check_utilization(design, cells, outline, log, failures):
+def check_utilization(design, cells, outline, log, ceiling, failures):
     cell_area = 0.0
     macro_area = 0.0
     for component in design["components"].values():
@@ -280,8 +280,8 @@ def check_utilization(design, cells, outline, log, failures):
         else:
             cell_area += width * height
     used = (cell_area + macro_area) / outline["area"]
-    if used > UTILIZATION:
-        failures.add(f"utilization: {used:.4f} over the L is above {UTILIZATION}")
+    if used > ceiling:
+        failures.add(f"utilization: {used:.4f} over the L is above {ceiling}")
 
     # The outline is the smallest L in whole sites and rows that holds the frozen cell area at 53%,
     # so one row or one site less would take it over.
@@ -496,6 +496,8 @@ def main():
     parser.add_argument("--log", required=True, help="log of the placement stage")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--limits", default="signoff/gingham_trk.limits.toml")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="ceiling of macros and cells over the L for this release's placement")
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
@@ -505,7 +507,7 @@ def main():
     boxes = check_macros(design, cells, outline, failures)
     check_keepouts(design, cells, boxes, failures)
     if outline:
-        cell_area, macro_area, used = check_utilization(design, cells, outline, args.log, failures)
+        cell_area, macro_area, used = check_utilization(design, cells, outline, args.log, args.utilization, failures)
         print(f"L area {outline['area']:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
               f"utilization over the L {used:.3f}")
     check_pins(design, outline, failures)

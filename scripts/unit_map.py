@@ -19,6 +19,8 @@ SPECTRUM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # Name prefixes of the registers and the colour of each unit
 UNITS = [
     ("window", r"^u_engine\.u_window\.", (230, 25, 75)),
+    ("butterfly unit 0", r"^u_engine\.u_fft\.g_lane\[0\]\.", (0, 100, 0)),
+    ("butterfly unit 1", r"^u_engine\.u_fft\.g_lane\[1\]\.", (154, 205, 50)),
     ("fft", r"^u_engine\.u_fft\.", (60, 180, 75)),
     ("peak", r"^u_engine\.u_peak\.", (255, 225, 25)),
     ("crossbar", r"^u_engine\.u_xbar\.", (0, 130, 200)),

@@ -38,3 +38,13 @@ def test_bad_outline_and_ties_fail():
     assert "FAIL utilization: the frozen cell area fills 0.5219 of the L, not 0.53" in result.stdout
     assert "FAIL ties: bad_tie drives 10 loads, more than 8" in result.stdout
     assert "FAIL ties: bad_tie lies 300.0 um from its load bad_flop_9" in result.stdout
+
+
+# A release's ceiling on utilization over the L must fail a placement that fills more.
+def test_utilization_ceiling_fails():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(CASES / "floorplan_bad.def"),
+         "--lef", *lefs(), "--log", str(CASES / "floorplan_bad.log"), "--utilization", "0.01"],
+        cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "over the L is above 0.01" in result.stdout
