@@ -70,6 +70,46 @@ if {[llength [info procs after_detailed_route]]} {
     after_detailed_route
 }
 
+# SETUP AS THE SIGN-OFF SCALES IT
+# The repair's own reading of func's setup at the slow corner was 0.374 ns on the first two-unit
+# layout, where the sign-off read 0.169 ns (run 22), and on release 1.2 the two lay 93 to 219 ps
+# apart, more than the margin above covers. So the stage extracts the routes once more, times func
+# and mbist at the slow corner on that extraction and again on its capacitance scaled by 1.12, as
+# the sign-off scales it, which read within 36 ps of the sign-off on that layout. While the scaled
+# reading is short of the target and 0.03 ns in hand, the repair runs again with its setup margin
+# raised by the gap between the two readings, at most twice. The raised margin holds for the
+# repairs of the antenna rounds below too.
+set ::timing_routed 1
+source flow/timing_scenes.tcl
+set scaled_target 0.18
+set slow_scenes {func_slow shift_slow mbist_slow}
+
+proc slow_setup {} {
+    expr {min([worst_slack -max -scene func_slow], [worst_slack -max -scene mbist_slow])}
+}
+
+# Returns the slow setup on the extraction as it is, and scaled
+proc slow_setup_readings {} {
+    set folder $::env(BUILD)/reports/scaled
+    file mkdir $folder
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $folder/extracted.spef
+    foreach scene $::slow_scenes { read_spef -corner $scene $folder/extracted.spef }
+    set plain [slow_setup]
+    scale_spef $folder/extracted.spef $folder/slow.spef 1.12
+    foreach scene $::slow_scenes { read_spef -corner $scene $folder/slow.spef }
+    return [list $plain [slow_setup]]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [slow_setup_readings] plain scaled
+    puts [format "scaled setup, round %d: func and mbist at the slow corner %.3f ns extracted, %.3f ns scaled, margin %.3f ns" \
+        $round $plain $scaled $::env(SETUP_MARGIN)]
+    if {$scaled >= $scaled_target || $round == 3} break
+    set ::env(SETUP_MARGIN) [format %.3f [expr {max($::env(SETUP_MARGIN), $scaled_target + $plain - $scaled)}]]
+    after_detailed_route
+}
+
 source flow/port_diodes.tcl
 
 # RINGS

@@ -39,6 +39,13 @@ pdngen
 # joins the Metal5 straps that it crosses with the grid's own crossing via and every Metal1 rail of
 # its net with the grid's own narrow stack, so each rail there gets a second stack between two of
 # the old ones.
+#
+# With two butterfly units the first layout dropped most in the channel's upper half below the
+# north row's second macro, where both units and the crossbar sit between the west and middle
+# taps: 0.42% on VDD and 0.44% on VSS at (1,442, 835) and (1,292, 734) um, 0.16 and 0.18 points
+# above the channel's median pin (run 22). A window of its own, from the first north macro's
+# east edge to the third one's west edge and from the channel's middle to the pin edges' windows,
+# takes the gaps there first, so it also serves the second macro's pin edge.
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {round($value * $::dbu)} }
@@ -102,6 +109,23 @@ proc add_via {swire name x y} {
 }
 
 set windows {}
+set north {}
+set south_top 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_1024x64* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        lappend north [list [$box xMin] [$box xMax] [$box yMin]]
+    } else {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    }
+}
+set north [lsort -integer -index 0 $north]
+if {[llength $north] != 4 || !$south_top} { error "the spectrum rows are not two rows of four" }
+lassign [lindex $north 0] - first_east north_bottom
+lassign [lindex $north 2] third_west
+lappend windows [list "engine channel between the units" $first_east \
+    [expr {($south_top + $north_bottom) / 2}] $third_west [expr {$north_bottom - [um 30.0]}]]
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_1P_1024x64* [[$inst getMaster] getName]] || [$inst getOrient] ne "R0"} continue
     set box [$inst getBBox]
@@ -116,8 +140,8 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
             [expr {$x + [um 35.0]}] [expr {$y + [um 50.0]}]]
     }
 }
-if {[llength $windows] != 5} {
-    error "[llength $windows] windows found, not the four pin edges of the north spectrum row and the inner corner"
+if {[llength $windows] != 6} {
+    error "[llength $windows] windows found, not the engine channel, the four pin edges of the north spectrum row and the inner corner"
 }
 
 set spacing [[$tech findLayer TopMetal1] getSpacing]
