@@ -33,7 +33,7 @@ ifneq ($(filter $(RELEASE_FOLDERS) $(RELEASE_FOLDERS:%=%/),$(BUILD)),)
 $(error BUILD=$(BUILD) is a release folder: release 2.0's flow lays out in $(LAYOUT_2_0) or in a folder of its own)
 endif
 
-RELEASE_GOALS := signoff release release-1.0 release-1.1 release-1.2 place-1.0 route-1.0 gds-1.0 gds-1.2 synth-1.1 \
+RELEASE_GOALS := signoff release release-1.0 release-1.1 release-1.2 place-1.0 route-1.0 gds-1.0 place-1.2 gds-1.2 synth-1.1 \
                  eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds equivalence-1.1 equivalence-2.0 views \
                  views-check notch-access
 release_only = $(if $(filter-out $(LAYOUT_2_0),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_2_0), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
@@ -284,7 +284,10 @@ $(eval $(call layout_gds,$(BUILD),true))
 gds-1.0: $(LAYOUT_1_0)/$(TOP).gds
 	@$(call release_only,gds-1.0)
 
-.PHONY: gds-1.2
+.PHONY: place-1.2 gds-1.2
+place-1.2: $(LAYOUT_1_2)/6_placed.odb
+	@$(call release_only,place-1.2)
+
 gds-1.2: $(LAYOUT_1_2)/$(TOP).gds
 	@$(call release_only,gds-1.2)
 
@@ -531,9 +534,10 @@ bench-status:
 # Checkers bound into the block, over the twelve sign-off runs, which all have idle stretches: the
 # window's gated clock must not rise in a cycle where the window is idle, and every SRAM enable must
 # be one that a request to the crossbar names, which also counts the product pass's reads of each
-# bank of B1. A run passes with BENCH PASS last and both reports, idle cycles counted with no edge
-# among them and access cycles counted with no error.
-BENCH_CHECKERS := tests/rtl/window_clock_check.sv tests/rtl/xbar_access_check.sv
+# bank of B1. Pixel beats and job starts must reach the engine only while its pass sequencer is
+# idle. A run passes with BENCH PASS last and the three reports, idle cycles counted with no edge
+# among them and access and engine cycles counted with no error.
+BENCH_CHECKERS := tests/rtl/window_clock_check.sv tests/rtl/xbar_access_check.sv tests/rtl/engine_use_check.sv
 
 .PHONY: bench-checkers
 bench-checkers:
@@ -544,11 +548,13 @@ bench-checkers:
 	    $(call bench_run,$$log,$(RTL_FILES) $(BENCH_CHECKERS),+test=$$run) || true; \
 	    window="$$(grep -h "^WINDOW CLOCK" $$log || true)"; \
 	    access="$$(grep -h "^XBAR ACCESS" $$log || true)"; \
+	    engine="$$(grep -h "^ENGINE USE" $$log || true)"; \
 	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] \
 	       && echo "$$window" | grep -q "^WINDOW CLOCK idle cycles [1-9][0-9]* edges 0," \
-	       && echo "$$access" | grep -q "^XBAR ACCESS cycles [1-9][0-9]* errors 0,"; then \
-	        echo "$$run: pass, $$window; $$access"; \
-	    else echo "$$run: FAIL ($$(grep -m1 ERROR $$log || echo "reports '$$window' '$$access'"))"; status=1; fi; \
+	       && echo "$$access" | grep -q "^XBAR ACCESS cycles [1-9][0-9]* errors 0," \
+	       && echo "$$engine" | grep -q "^ENGINE USE cycles [1-9][0-9]* errors 0,"; then \
+	        echo "$$run: pass, $$window; $$access; $$engine"; \
+	    else echo "$$run: FAIL ($$(grep -m1 ERROR $$log || echo "reports '$$window' '$$access' '$$engine'"))"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -580,11 +586,16 @@ $(MUTANTS_TO_PROVE:%=mutant-proof-%): mutant-proof-%: tests/mutants/%.patch
 
 # The survivors under the bound checkers: the patch is applied to a copy of the RTL, and the run
 # must fail with the checker's message.
-MUTANT_BENCHES          := 16 96
+# Mutant 17 of release 2.0's draw takes the sequencer and the window out of the engine's idle. In
+# the resets run a capture then releases the stop of a band in its mean pass and sends its beats to
+# the reference SRAMs while that band's passes still read them.
+MUTANT_BENCHES          := 16 96 17
 mutant_bench_run_16     := workload
 mutant_bench_message_16 := window clock: the gated clock rose in a cycle where the window is idle
 mutant_bench_run_96     := workload
 mutant_bench_message_96 := xbar access: spectrum SRAMs enabled 11000010
+mutant_bench_run_17     := resets
+mutant_bench_message_17 := engine use: a pixel beat while the pass sequencer runs
 
 .PHONY: mutant-benches $(MUTANT_BENCHES:%=mutant-bench-%)
 mutant-benches: $(MUTANT_BENCHES:%=mutant-bench-%)
@@ -780,7 +791,7 @@ virus-duty:
 	    --top gingham_trk_tb -nospecify +test=power_virus > $(DUTY_RUN)/bench.log 2>&1 || { tail $(DUTY_RUN)/bench.log; exit 1; }
 	@$(call power_verdict,$(DUTY_RUN)/bench.log)
 	$(PYTHON) scripts/virus_duty.py $(DUTY_RUN)/bench.log $(DUTY_LIBS) | tee $(DUTY_RUN)/duty.txt
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_virus_duty.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_virus_duty.py tests/test_virus_duty_units.py
 
 # BROKEN INPUTS
 # Each check runs on a broken copy under build/gate/fault and must fail with the expected message:

@@ -46,13 +46,13 @@ def strip_passes():
     return passes
 
 
-def schedule():
+def schedule(units=1):
     """Accesses and sequencer cycles of one full band (1 to 6) and one strip."""
     reads = dict.fromkeys(SRAMS, 0)
     writes = dict.fromkeys(SRAMS, 0)
     cycles = MEAN_CYCLES
     for groups, source, destination in band_passes() + strip_passes():
-        cycles += 2 * groups + PASS_END
+        cycles += 2 * groups // units + PASS_END
         for sram in BUFFERS[destination]:
             # the product writes one bank a group
             writes[sram] += groups // 2 if source == "product" else groups
@@ -72,7 +72,7 @@ def schedule():
     for sram in BUFFERS["S0"]:
         writes[sram] += STRIP_BEATS // 4
     groups = sum(groups for groups, _, _ in band_passes() + strip_passes())
-    return {"reads": reads, "writes": writes, "sequencer": cycles, "butterflies": 2 * groups,
+    return {"reads": reads, "writes": writes, "sequencer": cycles, "butterflies": 2 * groups, "units": units,
             "feeds": 608}
 
 
@@ -90,10 +90,13 @@ PATTERNS = {
 
 
 def read_log(path):
-    found = {"sram": {}, "figure": {}}
+    found = {"sram": {}, "figure": {}, "units": 1}
     with open(path) as log:
         for number, line in enumerate(log, 1):
             line = line.strip()
+            units = re.search(r"reset values checked, (\d+) butterfly units$", line)
+            if units:
+                found["units"] = int(units.group(1))
             if not line.startswith(("DUTY", "FIGURE virus")):
                 continue
             for kind, pattern in PATTERNS.items():
@@ -138,7 +141,7 @@ def access_energies(path):
 # the six read-backs of the refinement.
 def judge(found, strips):
     failures = []
-    sched = schedule()
+    sched = schedule(found["units"])
     input_idle, refine_idle, fit_idle, other_idle = found["idle"]
     if abs(found["figure"]["from"] - found["window"][0]) > 1 or abs(found["figure"]["to"] - found["window"][1]) > 1:
         failures.append(f"window {found['window'][0]} to {found['window'][1]} ns, the bench's figures "
@@ -163,7 +166,7 @@ def judge(found, strips):
 
 
 def table(found, strips, energies):
-    sched = schedule()
+    sched = schedule(found["units"])
     _, _, cycles = found["window"]
     input_idle, refine_idle, _, _ = found["idle"]
     period = sched["sequencer"] + (refine_idle + input_idle) / strips + JOB_STARTS
@@ -174,7 +177,7 @@ def table(found, strips, energies):
         rows.append((sram, f"{sched['reads'][sram]} r, {sched['writes'][sram]} w", (reads + writes) / cycles,
                      per_strip / period, f"{reads / cycles:.4f} r, {writes / cycles:.4f} w"))
     butterflies = sum(found["butterfly"])
-    rows.append(("butterfly", f"{sched['butterflies']}", butterflies / cycles, sched["butterflies"] / period, ""))
+    rows.append(("butterfly", f"{sched['butterflies']}", butterflies / cycles, sched["butterflies"] / sched["units"] / period, ""))
     feeds, read_backs = found["magnitude"]
     rows.append(("magnitude", f"{sched['feeds']} + 6", (feeds + read_backs) / cycles,
                  (sched["feeds"] + 6) / period, ""))

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Release 1.0's database in build/layout and release 1.2's in build/layout_1_2 must never be
-# rebuilt by a layout elsewhere or by a release target run against another folder, and release
-# 1.0's never from RTL that is not release 1.0's. Run from a checkout whose build/layout and
-# build/layout_1_2 hold at least the placed stages (make place-1.0 place), as CI's do.
+# Release 1.0's database in build/layout, release 1.2's in build/layout_1_2 and release 2.0's in
+# build/layout_2_0 must never be rebuilt by a layout elsewhere or by a release target run against
+# another folder, and releases 1.0 and 1.2 never from RTL that is not their own. Run from a
+# checkout whose three layout folders hold at least the placed stages (make place-1.0 place-1.2
+# place), as CI's do.
 set -u
 work=build/isolation
 threads=${THREADS:-4}
@@ -31,17 +32,19 @@ refused() {
     fi
 }
 
-for folder in build/layout build/layout_1_2; do
-    test -f $folder/6_placed.odb || { echo "FAIL no $folder/6_placed.odb: make place-1.0 place first"; exit 1; }
+folders="build/layout build/layout_1_2 build/layout_2_0"
+for folder in $folders; do
+    test -f $folder/6_placed.odb || { echo "FAIL no $folder/6_placed.odb: make place-1.0 place-1.2 place first"; exit 1; }
 done
 rm -rf "$work"
 mkdir -p "$work"
-before_1_0=$(tree_hash build/layout)
-before_1_2=$(tree_hash build/layout_1_2)
+declare -A before
+for folder in $folders; do before[$folder]=$(tree_hash $folder); done
 
 unchanged() {
-    [ "$(tree_hash build/layout)" = "$before_1_0" ] || fault "$1 changed build/layout"
-    [ "$(tree_hash build/layout_1_2)" = "$before_1_2" ] || fault "$1 changed build/layout_1_2"
+    for folder in $folders; do
+        [ "$(tree_hash $folder)" = "${before[$folder]}" ] || fault "$1 changed $folder"
+    done
 }
 
 # LAYOUT ELSEWHERE
@@ -53,13 +56,13 @@ fi
 unchanged "make place BUILD=$work/layout"
 
 # RELEASE FOLDERS AS A LAYOUT FOLDER
-for folder in build/layout build/eco_1_1; do
+for folder in build/layout build/layout_1_2 build/eco_1_1; do
     refused $work/release_folder.log "is a release folder" make --no-print-directory -n place BUILD=$folder
 done
 
 # RELEASE TARGETS AGAINST ANOTHER FOLDER
-for goal in place-1.0 release-1.0 release-1.1 eco eco-1.1 synth-1.1 signoff release views; do
-    refused $work/$goal.log "runs only with BUILD=build/layout_1_2" \
+for goal in place-1.0 place-1.2 release-1.0 release-1.1 release-1.2 eco eco-1.1 synth-1.1 signoff release views; do
+    refused $work/$goal.log "runs only with BUILD=build/layout_2_0" \
         make --no-print-directory -n $goal BUILD=$work/layout
 done
 refused $work/environment.log "comes from the environment" env BUILD=$work/layout make --no-print-directory -n place
@@ -67,25 +70,34 @@ refused $work/start.log "may not be set on make's command line" \
     make --no-print-directory -n eco-1.1 ECO_START=$work/layout/6_placed.odb
 refused $work/rtl_1_1.log "may not be set on make's command line" \
     make --no-print-directory -n synth-1.1 RTL_1_1_FILES=rtl/trk_sync.sv
+refused $work/rtl_1_2.log "may not be set on make's command line" \
+    make --no-print-directory -n release-1.2 RTL_1_2_FILES=rtl/trk_sync.sv
 unchanged "a refused release target"
 
 # OTHER RTL
-# A copy of the checkout with its own build/layout: release 1.0's synthesis may not read the RTL of
-# rtl/ in place of release 1.0's, and an edited rtl/ must stop release 1.0's stages.
+# A copy of the checkout with its own build/layout and build/layout_1_2: neither release's
+# synthesis may read the RTL of rtl/ in place of its own, and an edited rtl/ must stop both
+# releases' stages.
 copy=$work/copy
 mkdir -p $copy/build
 git ls-files -z | rsync -a --from0 --files-from=- ./ $copy/
-cp -a build/layout $copy/build/layout
-test -d build/rtl_1_0 && cp -a build/rtl_1_0 $copy/build/rtl_1_0
+for folder in layout layout_1_2 rtl_1_0 rtl_1_2; do
+    test -d build/$folder && cp -a build/$folder $copy/build/$folder
+done
 (
     cd $copy || exit 1
     start=$(tree_hash build/layout)
+    start_1_2=$(tree_hash build/layout_1_2)
     rtl=$(python3 scripts/design_files.py design.json files)
     refused ../synth_rtl.log "is not it" make --no-print-directory place-1.0 THREADS="$threads" FROZEN_RTL_FILES="$rtl"
     [ "$(tree_hash build/layout)" = "$start" ] || echo "FAIL synthesis of rtl/ changed the copy's build/layout"
+    refused ../synth_rtl_1_2.log "is not it" make --no-print-directory place-1.2 THREADS="$threads" RTL_1_2_FILES="$rtl"
+    [ "$(tree_hash build/layout_1_2)" = "$start_1_2" ] || echo "FAIL synthesis of rtl/ changed the copy's build/layout_1_2"
     sed -i 's/^endmodule$/endmodule /' rtl/trk_sync.sv
     refused ../edited_rtl.log "is not the RTL of eco/rtl_1_0.sha256" make --no-print-directory place-1.0 THREADS="$threads"
     [ "$(tree_hash build/layout)" = "$start" ] || echo "FAIL an edited rtl/ changed the copy's build/layout"
+    refused ../edited_rtl_1_2.log "is not the RTL of eco/rtl_1_2.sha256" make --no-print-directory place-1.2 THREADS="$threads"
+    [ "$(tree_hash build/layout_1_2)" = "$start_1_2" ] || echo "FAIL an edited rtl/ changed the copy's build/layout_1_2"
 ) > $work/copy.log 2>&1
 cat $work/copy.log
 faults=$((faults + $(grep -c "^FAIL" $work/copy.log)))
