@@ -1,7 +1,7 @@
 gingham-trk design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The plan's section on release 2.0 was reviewed the same way, by a reviewer with only the requirements and the plan, which gave R62 to R68. Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -196,12 +196,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The `mbist_exit` pulses were aimed at the cycle counts of one butterfly unit, so the run failed with two. With three units the engine gives no result at all, because `trk_fft` takes `PHASES = 2 / N_BFLY`.
      - minor
      - The pulses lead the correction's first `plan_out`, whose latency the run measures on its first strip. Three units are open: the RTL supports one and two.
-     - `mbist_exit`, `make bench-units` (all runs pass with two units and fail with three)
+     - `mbist_exit`, `make bench-units` (release 2.0's RTL has two units; all runs pass with one and fail with three, run 22)
    * - R38
-     - The mutants 15, 16, 96 and 106 survive the bench. 16 and 96 change no port in any run, and 15 and 106 move only cycle counts that the interface leaves free.
+     - Mutants survive the bench. In release 2.0's draw (two units, run 22) the survivors are 14, 15, 17, 20, 96 and 106, and the sign-off counts 26 of 30 caught and 18 of 20 in control. 15 and 96 change no port in any run. 17 changes the order of accesses in one run only. 20 shows only with `test_mode` high. 14 and 106 move only cycle counts that the interface leaves free.
      - minor
-     - 16 holds the window's clock gate open: a checker bound into `trk_window` fails a run whose gated clock rises while the window is idle, which the plan forbids, and catches it. 96 enables B1's bank-0 SRAM as well whenever the product pass reads bank 1, at the same address; the word is never selected and a read changes nothing, so no port differs. A checker bound into `trk_xbar` holds every SRAM enable to a request of the crossbar and catches it. Both checkers reach inside the design, which the sign-off's bench may not, and the sign-off's mutant runs use the flat netlist, where the modules no longer exist, so the sign-off still counts both as survivors. 15 and 106 stay as before: every cycle count of the interface is tested, and none bears on them. The release 1.1 RTL draws the mutants again: 15 and 16 are now 14 and 15, and 20 is new, the pixel reset's bypass input inverted, which shows only with `test_mode` high, which no functional run drives (the gate-level scan run shifts through that bypass). The sign-off counts 27 of 30 and 18 of 20 in control caught (run 17).
-     - `make bench-checkers` (the twelve runs with both checkers) and `make mutant-benches` (each mutant caught), in CI; `make mutant-proofs` (no answer on 16 and 96; `make mutant-proof-96` run again on the corrected patch and the 1.1 RTL of run 18 gave no answer either: the equivalence checker found no relation between the registers within its 1,500 s budget, stopping at 1,042 s, and no trace to a port, so 96 is neither proved equal nor shown different)
+     - 15 holds the window's clock gate open: a checker bound into `trk_window` fails a run whose gated clock rises while the window is idle, which the plan forbids. 96 enables B1's bank-0 SRAM as well whenever the product pass reads bank 1, at the same address, so no port differs; a checker bound into `trk_xbar` holds every SRAM enable to a request of the crossbar. 17 leaves the pass sequencer and the window out of the engine's idle, so in the `resets` run a capture's beats reach the reference SRAMs while a band's passes still read them; a checker bound into `trk_engine` allows pixel beats and job starts only while the sequencer is idle. 20 inverts the pixel reset at the kept bypass cell's input, and the reset synchronizer's unit bench drives the bypass. The checkers reach inside the design, which the sign-off's bench may not, and its mutant runs use the flat netlist, so the sign-off still counts these as survivors. 14 (about 80 more cycles a strip in the fit) and 106 (the BIST leave state two cycles shorter) are written cases in `tests/mutants/README.rst`. The patches keep the numbers of the draw in which each first survived (`16.patch` is 15 here).
+     - `make bench-checkers` (the twelve runs with the three checkers) and `make mutant-benches` (16, 96 and 17 caught), `make mutant-unit-20`, in CI; `make mutant-proofs` (no answer on 16 and 96; `make mutant-proof-96` on the 1.1 RTL of run 18 gave no answer within the checker's 1,500 s budget either, so 96 is neither proved equal nor shown different)
    * - R39
      - `pix_tready` stayed high up to 6.3 `clk_core` cycles after `mbist_en` rose, and a beat was accepted 5.5 cycles after the rise, although the interface closes the data ports within five.
      - minor
@@ -317,4 +317,38 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Every input port gets an `sg13g2_antennanp` beside its first cell, kept through the repairs and checked at the global and detailed route, so the abstract gives each input pin 2.02 um2 of diffusion. A diode's pin once took a ring of wire that the router's clean-up did not open and the views' timing refused; such a diode is mirrored in place and its net routed again.
      - `make notch-access` (100 of 100 planner nets, and the route on the abstract as written still fails) and `make views` on release 1.2 (run 21); the stage check fails on the layout without diodes (0 of 167 ports)
-
+   * - R62
+     - Two units in the frozen L fill 54.4% of it at the planned 840,000 um2 of cells and 54.9% at the cell area target, above the 53% that sized the outline at RTL freeze for one unit. The floorplan check held 53% and failed the first two-unit placement at 53.9% (run 22).
+     - serious
+     - The plan states that the outline is the chip's fixed place and the 53% its sizing for one unit. Release 2.0's floorplan check holds the placement to 54.9%, the macros and the cell area target over the L. The outline and every locked limit stand.
+     - `make check-floorplan` in CI, whose test fails a placement above the ceiling
+   * - R63
+     - Setting `N_BFLY` to 2 in `rtl/` without a patch of its own either leaves release 1.1's RTL copy with two units, so its hashes fail and `make signoff` stops at release 1.1, or, with the patch rewritten, leaves release 1.2's one-unit RTL nowhere.
+     - serious
+     - `eco/rtl_2_0.patch` holds the change and `eco/rtl_1_2.sha256` release 1.2's RTL. Every older release's copy takes it back first, and release 1.2 is laid out from its copy by its frozen scripts (`flow/release_1_2`) under `make release-1.2`.
+     - `make frozen-rtl rtl-1.1` in CI; `make release-1.2`, which rebuilt run 21's databases byte for byte (run 22)
+   * - R64
+     - The routed repair's setup margin of 0.30 ns covers a gap of 128 ps to the sign-off, but release 1.2's gap was 219 ps. A repair that stops at its margin would leave the sign-off at +0.081 ns, short of the +0.15 ns target. The first two-unit layout read 0.374 ns in the repair and +0.169 ns at sign-off (run 22).
+     - serious
+     - The routed stage times func and mbist at the slow corner on its extraction scaled as the sign-off scales it. While that reading is below +0.18 ns, the repair runs again with its margin raised by the gap between its own and the scaled reading, at most twice.
+     - the sign-off's `slack` check and goals, `make routed-timing` (run 22)
+   * - R65
+     - The plan doubled the SRAMs' counted access power at two units, but the sign-off counts an access by the product of two pins' duties, and both double, so the counted power quadruples: about 63 mW in place of 55 mW, and about 0.45% of drop.
+     - minor
+     - The plan gives 63 mW and 0.45%. The power is reported by group and bounded through the drop, whose limit is locked; the first two-unit layout drew 66.2 mW and dropped 0.44% (run 22).
+     - the sign-off's `power` and `ir` checks (run 22)
+   * - R66
+     - At two units a pass reads two spectrum SRAMs and writes two in every cycle, 43.0 mW at full access energy, with both units busy as well, so the virus, not BIST, is the block's highest load.
+     - minor
+     - The plan says so, and the drop is judged on the virus, which the sign-off runs.
+     - the sign-off's `ir` check (run 22)
+   * - R67
+     - The channel's horizontal tracks were given as about 1,200 a layer, which needs a 0.43 um pitch and no reserve. At 0.48 um less the global route's 15% reserve the channel holds about 900 a layer, and fewer on Metal5.
+     - minor
+     - The plan gives about 900 and judges the channel by the global route's congestion map.
+     - the congestion map of the global route (run 22)
+   * - R68
+     - The rule for added straps over the channel compared the worst spot with "the rest of the channel", which gives different grids for the same drop map, and named no map as its input.
+     - minor
+     - The rule compares the worst pin with the channel's median pin in the sign-off's drop map of the first two-unit layout. That layout put both rails' worst drop 0.16 and 0.18 points above the median, below the north row's second macro, and the grid script adds a window there, found from the macros' positions.
+     - the drop maps of run 22

@@ -496,14 +496,122 @@ Release 1.2 keeps every limit of the specification and adds targets taken from r
 
 A target that three different, well-founded attempts miss stays on the sign-off's pending list with its best figure and its cause. The cell area and the placed cells stand there (run 20).
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the block with two butterfly units, which the schedule and the power virus were first planned for. It takes release 1.1's place in the chip: the same outline, ports, pins, pin order and taps, so the chip can take either release. Its RTL is release 1.2's with `N_BFLY` = 2, and its flow is release 1.2's, with the grid's straps placed again from its own drop map.
+
+The unit count is the default of `N_BFLY` in `rtl/gingham_trk.sv`, set there once. Synthesis reads it with the RTL, `trk_regs` reports it in the low nibble of the ID register (`0x47540102` at two units), and the sign-off's bench reads the ID register and scales its cycle checks by it, so the bench needs no setting of its own. `trk_fft` drives the two crossbar lanes from one unit each, where one unit filled both in alternate phases and held the first result in a register (`g_one`). The crossbar has two lanes at either count and is registered at both ends, so its paths keep their form: SRAM read data to the wrapper's register, to the crossbar's, to a unit's input register, and a unit's output register through the crossbar's write register to the SRAM. What changes is that both lanes carry data in every cycle of a pass, and that `trk_peak` takes the magnitudes of both lanes.
+
+With two units the strip takes 34,443 cycles and the latency is 20,782 cycles in the bench (run 11), half of the one-unit figures and within the specification's 45,000 and 24,000.
+
+Size
+^^^^
+
+Synthesis of the two-unit RTL gives 46,776 cells and 664,309 um2 of cells, against 37,631 and 558,404 um2 with one unit. Release 1.2's layout added 163,422 um2 to its synthesis (run 21), and at two units the repairs have more paths to mend, so we plan on about 840,000 um2 of cells after scan, trees, hold and repair, about 57,000 placed cells, and utilization over the L of (2,711,979 + 840,000) / 6,526,390 = 54.4%. The outline stays as frozen. The specification's 53% sized it at RTL freeze for one unit, and in the same L two units need 54.4%, or 54.9% at the cell area target below, which the floorplan check holds for release 2.0 in place of 53%. Beside the macros the L leaves 3,814,411 um2, of which the cells would take 22%, so the lower band's channel rather than the outline sets the room.
+
+Placement of the second unit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each unit's butterfly, with its four 16 x 16 multipliers, reads both words of a pass from the crossbar and writes both back, and both units read the same twiddle and exponent state. Both therefore belong in the central channel between the spectrum rows, beside the crossbar's lanes, as the single unit did. The channel is 517.8 um high between the rows (y from 378.04 to 895.86 um) and 3,470 um long, with 437.8 um of rows inside the halos. The data flow runs along it from west to east: the window, north of the channel, feeds the first row pass, the units transform, the peak search takes the last inverse pass, and the fit at the channel's east end sends the correction to the planner pins. The first placement of the two-unit netlist keeps that order, with cells given the unit of their registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - centre (um)
+   * - butterfly unit 0
+     - 9,322
+     - 111,602
+     - (808, 671)
+   * - butterfly unit 1
+     - 9,324
+     - 111,903
+     - (1,443, 593)
+   * - peak search
+     - 4,144
+     - 64,858
+     - (1,817, 600)
+   * - crossbar
+     - 4,165
+     - 68,439
+     - (1,498, 864)
+   * - motion fit
+     - 5,328
+     - 94,868
+     - (2,510, 791)
+
+Unit 1 lies beside the peak search, with which it shares 487 nets (154 for unit 0), since the last inverse pass's magnitudes come from both lanes and unit 1's reach the peak's adders last. The crossbar lies along the north row's pin edge, between the units and the north row's read registers. The units' own nets stay in the channel, whose horizontal tracks on Metal3 and Metal5, at the 0.48 um pitch less the global route's reserve of 15%, number about 900 a layer across its height (fewer on Metal5, which also carries the grid's straps), and the congestion map of the global route shows whether they suffice. What limits it is vertical: only 632 nets cross the north row (787 in run 16), through gaps of 424, 464 and 283 tracks, and the south row is crossed only by the 128 register and test port nets. We keep the placer's choice and judge it by the congestion map of the global route.
+
+Power virus and grid at two units
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With two units a pass reads two spectrum SRAMs and writes two in every cycle, as the first estimate of 110 mW assumed, and both units and their multipliers are busy in every cycle of a pass. The sign-off counts SRAM accesses by the product of the pins' duties (see Power grid), and both the enable's and the read or write pin's duties double, so the counted access power of every spectrum macro about quadruples. From release 1.2's 42.3 mW (run 21: clock 7.9, registers 18.8, combinational logic 8.8, SRAMs 6.8, of which about 4.8 mW counted access) we plan on about 63 mW: the counted access power rises by about 14 mW, the butterflies' share of the logic doubles, and the clock and registers grow with the 1,900 added flops. `make virus-duty` reports each SRAM's duty and the units' issue rate over the virus.
+
+The drop scales with current. Release 1.2 dropped 0.281% on VDD and 0.300% on VSS at 42.3 mW, so 63 mW gives about 0.45%, and the worst spot, beside the inner corner and in the engine's channel under the north row, may rise faster because both units draw there. With every access costed at the Liberty's full energy, two spectrum macros read and two written in every cycle of a pass draw 43.0 mW, and the virus's whole load is then about 80 mW, which scales to about 0.57%. Both lie well within the limit of 1.6%. The grid keeps release 1.2's added straps in front of the north row's pin edges and at the inner corner. The first two-unit layout's drop map, from the sign-off's drop analysis, decides whether the channel needs more: where a rail's worst pin in the channel lies more than 0.1 points above the channel's median pin, each TopMetal1 gap over that spot gets a strap of its own, as at the pin edges. That layout drew 66.2 mW under the virus and put both rails' worst pin below the north row's second macro, between the two units: 0.42% on VDD and 0.44% on VSS, 0.16 and 0.18 points above the channel's medians of 0.26% (run 22). The grid script therefore adds a window from the first north macro's east edge to the third one's west edge, and from the channel's middle to 30 um below the north row, found from the macros' positions.
+
+The BIST run keeps four SRAMs busy in every cycle at either unit count, so its load does not change, but at two units the virus, with as many SRAM accesses and both units busy, becomes the block's highest load in place of BIST.
+
+Targets of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 keeps every limit of the specification. Its own targets are goals of `signoff/gingham_trk_2_0.toml` and rows of the README's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - derivation
+   * - sign-off
+     - SIGNOFF PASS in `func`, `shift` and `mbist` at the slow, typical and fast corners
+     - with the `[frozen]` table that keeps release 1.1's ports, pins, pin order and outline
+   * - butterfly units in the ID register
+     - 2
+     -
+   * - strip period and latency in the bench
+     - at most 34,500 and 20,800 cycles
+     - run 11's two-unit RTL: 34,443 and 20,782 cycles
+   * - setup slack in `func` and `mbist`, slow corner
+     - at least +0.15 ns
+     - as release 1.2
+   * - hold slack at every corner
+     - at least +0.030 ns
+     - as release 1.2
+   * - cell area
+     - at most 870,000 um2
+     - release 1.2's 721,826 um2 (run 21) and the second unit's 118,400 um2 between runs 06 and 07 make about 840,000 um2, with 3.5% in hand
+   * - placed cells
+     - at most 60,000
+     - release 1.2's 47,156 and the second unit's 9,925 make about 57,100, with 5% in hand
+   * - power under the virus, both units and all SRAMs as busy as the design allows
+     - reported by group
+     - `make virus-duty` at two units, and each rail's drop within the locked limit with no IR ECO
+   * - skew and insertion delay of each clock (`make clock-report`)
+     - at most 0.6 ns and 3.0 ns
+     - as every release
+   * - utilization over the L
+     - at most 54.9%, reported
+     - the macros and the cell area target over the frozen L, held by the floorplan check
+   * - DRC, LVS, antennas
+     - 0, clean and clean
+     - as every release
+   * - `make routed-timing` against the sign-off
+     - within 50 ps of setup and 20 ps of hold at every mode and corner
+     - as release 1.2
+
+A target that three different, well-founded attempts miss stays on the sign-off's pending list with its best figure and its cause.
+
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
-`rtl/` holds the release 1.2 RTL. The earlier RTL is kept as differences. `eco/rtl_1_2.patch` is the change since release 1.1 (commit acae1a3, written by `make rtl-patch`), and `make rtl-1.1` takes it back on a copy in `build/rtl_1_1`, whose files must match `eco/rtl_1_1.sha256`. `eco/rtl_1_1.patch` is the change from release 1.0 to 1.1, and `make frozen-rtl` takes both patches back on a copy in `build/rtl_1_0`, which must match `eco/rtl_1_0.sha256`.
+`rtl/` holds the release 2.0 RTL. The earlier RTL is kept as differences. `eco/rtl_2_0.patch` is the change since release 1.2, the default of `N_BFLY` (commit f042dba, written by `make rtl-patch`), and `make rtl-1.2` takes it back on a copy in `build/rtl_1_2`, whose files must match `eco/rtl_1_2.sha256`. `eco/rtl_1_2.patch` is the change from release 1.1 to 1.2, and `make rtl-1.1` takes both back on a copy in `build/rtl_1_1`, which must match `eco/rtl_1_1.sha256`. `eco/rtl_1_1.patch` is the change from release 1.0 to 1.1, and `make frozen-rtl` takes all three back on a copy in `build/rtl_1_0`, which must match `eco/rtl_1_0.sha256`.
 
-Release 1.0's layout scripts are frozen in `flow/release_1_0`, and `flow/` holds release 1.2's. `make release-1.0` builds the frozen database in `build/layout`, the sign-off's power and drop checks of it and the IR ECO in `build/eco`, and `make release-1.1` builds release 1.1's ECO in `build/eco_1_1` and its reference synthesis in `build/synth_1_1`. Both targets hold their DEFs, netlists and GDS to the hashes of the released databases (`eco/release_1_0.databases.sha256`, `eco/release_1_1.databases.sha256`), which they met byte for byte from a clean checkout (run 20). The merged GDS carries no time stamps, so it repeats byte for byte too. `make signoff` builds release 1.1 first, since release 1.2's frozen ports, pins and outline are read from release 1.1's DEF.
+Release 1.0's layout scripts are frozen in `flow/release_1_0`, release 1.2's in `flow/release_1_2`, and `flow/` holds release 2.0's. `make release-1.2` lays release 1.2 out in `build/layout_1_2` from its RTL copy and holds its DEF, netlists and GDS to `eco/release_1_2.databases.sha256`, the hashes of run 21's databases, which a rebuild of run 21's commit and the frozen copy both met byte for byte. `make release-1.0` builds the frozen database in `build/layout`, the sign-off's power and drop checks of it and the IR ECO in `build/eco`, and `make release-1.1` builds release 1.1's ECO in `build/eco_1_1` and its reference synthesis in `build/synth_1_1`. Both targets hold their DEFs, netlists and GDS to the hashes of the released databases (`eco/release_1_0.databases.sha256`, `eco/release_1_1.databases.sha256`), which they met byte for byte from a clean checkout (run 20). The merged GDS carries no time stamps, so it repeats byte for byte too. `make signoff` builds release 1.1 first, since release 2.0's frozen ports, pins and outline are read from release 1.1's DEF.
 
-Release 1.2 is laid out in `build/layout_1_2`. A scratch layout of release 1.2's flow goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write release folders then refuse to run, as they do when a release folder is named as `BUILD` or when `ECO_START`, `ECO11_START` or the frozen RTL's names are given there. `BUILD` from the environment is refused, because make would silently replace it. Release 1.0's synthesis checks every file that it reads against `eco/rtl_1_0.sha256` and records their hashes beside the netlist, and each later stage of `build/layout`, its GDS and both ECOs check that record before they run. CI lays release 1.2 out in another folder beside placed `build/layout` and `build/layout_1_2` and checks that nothing in either changes (`tests/build_isolation.sh`). The sign-off configurations of releases 1.0 and 1.1 stay in `signoff/`, but they are not run whole in this tree: their bench and `rtl` checks would judge their netlists against the release 1.2 RTL.
+Release 2.0 is laid out in `build/layout_2_0`. A scratch layout of release 2.0's flow goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write release folders then refuse to run, as they do when a release folder is named as `BUILD` or when `ECO_START`, `ECO11_START` or the release RTL copies' names are given there. `BUILD` from the environment is refused, because make would silently replace it. Release 1.0's synthesis checks every file that it reads against `eco/rtl_1_0.sha256` and release 1.2's against `eco/rtl_1_2.sha256`, each records their hashes beside the netlist, and each later stage of `build/layout` and `build/layout_1_2`, their GDS and the ECOs check that record before they run. CI lays release 2.0 out in another folder beside placed `build/layout`, `build/layout_1_2` and `build/layout_2_0` and checks that nothing in them changes (`tests/build_isolation.sh`). The sign-off configurations of releases 1.0, 1.1 and 1.2 stay in `signoff/`, but they are not run whole in this tree: their bench and `rtl` checks would judge their netlists against the release 2.0 RTL.
 
 Functional patch
 ~~~~~~~~~~~~~~~~
