@@ -21,8 +21,12 @@ proc pin_arrival {pin} {
 # CLOCK TREE
 # The kit's fanout limit of eight binds the tree too, so leaves are clustered by eight. The skew
 # bound keeps the builder from spending the 0.6 ns skew target on timing.
+# Clock nets keep the default routing rule. With the builder's double spacing on the upper half of
+# the tree, the sign-off's extraction read those nets 3 to 10% above the layout tool's, so a branch
+# to an SRAM arrived 41 ps later at sign-off and the routed timing read hold at the slow corner
+# 26 ps better than the sign-off (run 22).
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-    -sink_clustering_size 8 -max_skew 0.3
+    -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
