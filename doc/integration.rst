@@ -3,7 +3,9 @@ gingham-trk integration
 
 gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
 
-Release 1.2 (run 21) is a new layout in the same outline with the same ports, pins, pin order and taps, but it is not signed off (its cell area and cell count goals miss), so the chip keeps release 1.1 and the views of run 18 (commit acae1a3). `make views` in this tree builds release 1.2's views. For the chip, release 1.2 differs in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.06 ns for `clk_core` at the slow corner (mean), 1.91 ns for `axil_clk` and 1.06 ns for `pix_clk`, 42.27 mW under the virus with 0.281% and 0.300% of drop, and setup slack of +0.241 ns at the slow corner.
+Release 2.0 (run 23) is the block with two butterfly units, signed off in the same outline with the same ports, pins, pin order and taps as release 1.1, so the chip can take either release in the same place. The chip takes release 1.1 for the one-unit block and release 2.0 for twice the tracking rate: a strip every 34,443 cycles and the correction 20,782 cycles after a strip's last pixel, against 66,859 and 40,911 with one unit. Its ID register reads `0x47540102`, and software can tell the two releases apart by its low nibble. `make views` in this tree builds release 2.0's views. For the chip, release 2.0 differs from release 1.1 in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.28 ns for `clk_core` at the slow corner (mean), 2.12 ns for `axil_clk` and 0.93 ns for `pix_clk`, 66.11 mW under the virus with 0.362% and 0.430% of drop, setup slack of +0.228 ns and hold slack of +0.069 ns. The virus, which now keeps two spectrum SRAMs read and two written in every cycle of a pass, is the block's highest load, above the BIST run, and the chip's supply must be sized for it.
+
+Release 1.2 (run 21) is a new layout in the same outline with the same ports, pins, pin order and taps, but it is not signed off (its cell area and cell count goals miss), so it stays as recorded, and `make release-1.2` rebuilds its databases byte for byte. For the chip, release 1.2 differs in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.06 ns for `clk_core` at the slow corner (mean), 1.91 ns for `axil_clk` and 1.06 ns for `pix_clk`, 42.27 mW under the virus with 0.281% and 0.300% of drop, and setup slack of +0.241 ns at the slow corner.
 
 Figures that depend on the layout are marked with the run they come from. Runs 17 and 18 are release 1.1, a functional ECO on release 1.0's IR ECO database, signed off in run 18 on the database of run 17, which it rebuilt byte for byte; the views are made from it. It keeps release 1.0's pins, placement, clock tree and routing but for the cells that the ECO adds or steps. Run 16 is release 1.0, the frozen database and its IR ECO. Run 10 is the last block in the starting box and is kept for comparison.
 
@@ -207,7 +209,7 @@ Release 1.1 carries 176 spare cells for a metal-only fix: sixteen clusters of te
 Views
 -----
 
-`make views` builds the views into `build/views` from release 1.1's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline, and times every SDC of the views flat against the sign-off's slack.
+`make views` builds the views into `build/views` from release 2.0's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline, and times every SDC of the views flat against the sign-off's slack.
 
 .. list-table::
    :header-rows: 1

@@ -235,10 +235,30 @@ extracted wires, and the sign-off's DRC count.
      - 0
      - 721,826
      - 47,156
+   * - 22 release 2.0's flow, two units, layouts a to c (last: c)
+     - partial sign-off of 12 checks
+     - +0.228
+     - 0.000
+     - new layout, global route of the whole block
+     - +0.069 (fast)
+     - 311 tracks on 298 edges above the adjusted capacity, all with free tracks
+     - not run
+     - 839,964
+     - 57,100
+   * - 23 release 2.0
+     - whole sign-off (SIGNOFF PASS), release bars (SIGNOFF PASS), release 1.2 rebuilt, views
+     - +0.228
+     - 0.000
+     - new layout, global route of the whole block
+     - +0.069 (fast)
+     - 311 tracks on 298 edges above the adjusted capacity, all with free tracks
+     - 0
+     - 839,964
+     - 57,100
 
 For runs 08 to 10 and 13 to 18 the WNS column holds the sign-off's worst setup slack, the hold column its
 worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and
 their overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
-2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 21 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14, 52.8% in runs 15 to 19, 52.6% in run 20's last layout and 52.6% in run 21. From run 20 on, the WNS and hold columns hold the sign-off's worst setup and hold slack over every mode and corner.
+2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 21 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14, 52.8% in runs 15 to 19, 52.6% in run 20's last layout and 52.6% in run 21. Release 2.0's two units fill 54.4% in run 22's layout c and run 23. From run 20 on, the WNS and hold columns hold the sign-off's worst setup and hold slack over every mode and corner.
 Runs 11 and 12 change only the bench and build no layout; run 13 is the ECO on a copy of run 10's
 database.

@@ -59,6 +59,26 @@ gingham_trk_1_2,strip_unit_cycles,66859
 gingham_trk_1_2,synth_cells,37619
 gingham_trk_1_2,timed_endpoints,36999
 gingham_trk_1_2,wire_length_um,4.59141e+06
+gingham_trk_2_0,bench_bfly_units,2
+gingham_trk_2_0,bench_latency_cycles,20782
+gingham_trk_2_0,bench_strip_cycles,34443
+gingham_trk_2_0,bench_virus_from_ns,85675
+gingham_trk_2_0,bench_virus_to_ns,1.05726e+06
+gingham_trk_2_0,cell_area_um2,839964
+gingham_trk_2_0,core_area_um2,6.03869e+06
+gingham_trk_2_0,die_area_um2,7.52823e+06
+gingham_trk_2_0,excepted_endpoints,308
+gingham_trk_2_0,exceptions,16
+gingham_trk_2_0,hold_slack_ns,0.069028
+gingham_trk_2_0,latency_unit_cycles,41564
+gingham_trk_2_0,max_delays_ns,97.732
+gingham_trk_2_0,period_ns,9.433
+gingham_trk_2_0,power_mw,66.1104
+gingham_trk_2_0,setup_slack_ns,0.228203
+gingham_trk_2_0,strip_unit_cycles,68886
+gingham_trk_2_0,synth_cells,46764
+gingham_trk_2_0,timed_endpoints,39834
+gingham_trk_2_0,wire_length_um,5.05989e+06
 gingham_trk_eco,bench_bfly_units,1
 gingham_trk_eco,bench_latency_cycles,40911
 gingham_trk_eco,bench_strip_cycles,66859
