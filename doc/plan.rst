@@ -604,6 +604,8 @@ Release 2.0 keeps every limit of the specification. Its own targets are goals of
 
 A target that three different, well-founded attempts miss stays on the sign-off's pending list with its best figure and its cause.
 
+Release 2.0 met every target in run 23: 839,964 um2 and 57,100 cells, +0.228 ns of setup and +0.069 ns of hold, 66.11 mW with 0.362% and 0.430% of drop, 54.4% of the L, and the bench's 34,443 and 20,782 cycles.
+
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
@@ -705,6 +707,8 @@ Release 1.2's flow gives the vias the LEF's values at every stage. Each of its r
 - After the clock tree, setup keeps 0.3 ns and hold 0.1 ns in hand, which covers the global route: on the committed flow's layout of run 20, setup read 0.38 ns after the tree and 0.35 ns on the global routes.
 - On the global routes, setup and hold keep 0.1 ns, and the setup slack above that goes back to area (`repair_timing -recover_power`), down to 0.13 ns on that layout. The extracted routes then read 0.04 ns worse, 0.09 ns, and the routed repair takes the few late paths back to its margin, which costs far less than keeping the slack everywhere.
 - After the detailed route the repair works on the layout tool's own extraction, unscaled, since the tool's routed repair takes no scaling by corner. On the first whole layout of this flow it read 93 ps more setup slack than the sign-off at the slow corner and 42 ps more hold slack at the fast corner; on the last layout of run 20, with every mode repaired and the earlier extraction, 128 ps and 30 ps. Its margins are the sign-off's targets plus the larger of those gaps and some in hand: 0.30 ns of setup (0.15 + 0.128 + 0.022) and 0.09 ns of hold (0.030 + 0.042 + 0.018). Setup slack above that goes back to area in its first round. The repair prices exactly only the nets near the worst slack and reads the rest quickly, so its setup gap moves from layout to layout: on release 1.2 (run 21) it ended at +0.460 ns against the sign-off's +0.241 ns, 219 ps apart, which the margin does not cover. Its own reading stayed above the margin, and the sign-off kept 91 ps above the target. The routed timing of every mode and corner, on the extraction scaled as the sign-off scales it, agreed within 15 ps.
+
+Release 2.0's first layout showed the same fault: the repair read +0.374 ns of setup where the sign-off read +0.169 ns (run 22, R64). Its routed stage therefore reads func and mbist at the slow corner once more after the repair, on its extraction as it is and scaled by 1.12, and while the scaled reading is under +0.18 ns (the target and 0.03 ns in hand) it repairs again with the setup margin raised to +0.18 ns plus the gap between the two readings. On the released layout the margin rose from 0.30 to 0.429 ns, and the scaled reading of +0.212 ns lay 16 ps below the sign-off's +0.228 ns (run 23). The upper clock nets take the default routing rule, since the sign-off's extraction read them 3 to 10% above the layout tool's under the builder's double spacing, which moved hold at the slow corner by 26 ps (run 22).
 
 `make routed-timing` times every mode at every corner of the routed database in sessions of its own, with the LEF's vias, the capacitance scaled as the sign-off scales it, and the output delays counted from their clock's edge less the arrival that the sign-off takes. Its figures must lie within 50 ps of the sign-off's in setup and 20 ps in hold (`scripts/timing_gap.py`).
 

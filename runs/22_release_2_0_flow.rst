@@ -156,5 +156,10 @@ free tracks, and the detailed route ended clean after one net's ring was routed 
 cross the north row (251, 322 and 48 through its gaps of 424, 464 and 283 tracks). Layout c went to
 the release (run 23).
 
+`tests/build_isolation.sh` was run on this machine's build with the three layout folders placed. Its
+first run failed with two faults ("changed build/layout_2_0"), because `make ir-maps` wrote layout
+c's drop maps into `build/layout_2_0/reports` while the check ran; run again with nothing else
+writing there, it passed with 0 faults.
+
 What was not run here: the whole sign-off (DRC, LVS, equivalence, the bench on the netlists) and
 the project's own gate-level checks, which run 23 makes.
