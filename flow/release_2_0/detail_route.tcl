@@ -1,0 +1,241 @@
+source flow/release_2_0/setup.tcl
+set ::clock_tree_built 1
+open_stage 9_groute
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PLACEMENT GUIDES
+# The regions that held the SRAM read registers at the pin edges served placement and repair,
+# which are over: no cell moves from here on. The routed database carries none of them, so its
+# placement is judged as plain rows (the sign-off's placement check stops on them, reading past the
+# end of its own row table).
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# FILL
+# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells. They
+# go in before the detailed route, which then routes around them. The blockages at the outline's
+# edges hold through the repair after the route, and any fill that touches the outline is taken
+# out, since a cell's wells and implants reach past its sides.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+proc remove_edge_fill {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lassign $point x y
+        if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+            set notch_x $x
+            set notch_y $y
+        }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set top [expr {[$box xMax] > $notch_x ? $notch_y : [$die yMax]}]
+        set on_edge [expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax] || [$box yMax] >= $top
+            || ([$box xMax] >= $notch_x && [$box yMax] > $notch_y)}]
+        if {!$on_edge || [[$inst getMaster] getType] eq "BLOCK"} continue
+        if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            error "[$inst getName] touches the outline"
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    puts "fill cells at the outline taken out: $removed"
+}
+remove_edge_fill
+global_connect
+check_placement
+
+# DETAILED ROUTE
+# Signals stay on Metal1 to Metal5, TopMetal1 carries only the grid. The planner pins lie on the
+# notch's edges, where the router may mark them against the notch; the tool's own clean-up after
+# the route (a hook of the stage, where the tool has one) mends what it can.
+file mkdir $::env(BUILD)/reports
+detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -droute_end_iter 64 \
+    -bottom_routing_layer Metal1 -top_routing_layer Metal5
+# The repair after the route times its own extraction of every mode at both corners, with the
+# LEF's vias but without the sign-off's scaling of capacitance by corner. It aims at the sign-off's
+# targets of +0.15 ns of setup and +0.030 ns of hold, plus the gap between its own last figures and
+# the sign-off's. That gap was 93 ps of setup at the slow corner and 42 ps of hold at the fast one
+# on the first layout of this flow, and 128 and 30 ps on the last layout of run 20, whose repairs
+# time all three modes with the extraction nearest the sign-off's; 0.30 and 0.09 ns cover both.
+set ::env(SETUP_MARGIN) 0.30
+set ::env(HOLD_MARGIN) 0.09
+
+# Setup slack beyond that margin goes back to area: the repair sizes down and takes out buffers on
+# paths that keep it, which took 10,700 um2 off run 20's layout.
+set ::env(RECOVER_AREA) 1
+if {[llength [info procs after_detailed_route]]} {
+    after_detailed_route
+}
+
+# SETUP AS THE SIGN-OFF SCALES IT
+# The repair's own reading of func's setup at the slow corner was 0.374 ns on the first two-unit
+# layout, where the sign-off read 0.169 ns (run 22), and on release 1.2 the two lay 93 to 219 ps
+# apart, more than the margin above covers. So the stage extracts the routes once more, times func
+# and mbist at the slow corner on that extraction and again on its capacitance scaled by 1.12, as
+# the sign-off scales it, which read within 36 ps of the sign-off on that layout. While the scaled
+# reading is short of the target and 0.03 ns in hand, the repair runs again with its setup margin
+# raised by the gap between the two readings, at most twice. The raised margin holds for the
+# repairs of the antenna rounds below too.
+set ::timing_routed 1
+source flow/release_2_0/timing_scenes.tcl
+set scaled_target 0.18
+set slow_scenes {func_slow shift_slow mbist_slow}
+
+proc slow_setup {} {
+    expr {min([worst_slack -max -scene func_slow], [worst_slack -max -scene mbist_slow])}
+}
+
+# Returns the slow setup on the extraction as it is, and scaled
+proc slow_setup_readings {} {
+    set folder $::env(BUILD)/reports/scaled
+    file mkdir $folder
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $folder/extracted.spef
+    foreach scene $::slow_scenes { read_spef -corner $scene $folder/extracted.spef }
+    set plain [slow_setup]
+    scale_spef $folder/extracted.spef $folder/slow.spef 1.12
+    foreach scene $::slow_scenes { read_spef -corner $scene $folder/slow.spef }
+    return [list $plain [slow_setup]]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [slow_setup_readings] plain scaled
+    puts [format "scaled setup, round %d: func and mbist at the slow corner %.3f ns extracted, %.3f ns scaled, margin %.3f ns" \
+        $round $plain $scaled $::env(SETUP_MARGIN)]
+    if {$scaled >= $scaled_target || $round == 3} break
+    set ::env(SETUP_MARGIN) [format %.3f [expr {max($::env(SETUP_MARGIN), $scaled_target + $plain - $scaled)}]]
+    after_detailed_route
+}
+
+source flow/release_2_0/port_diodes.tcl
+
+# RINGS
+# A ring of wire on one net gives the extraction a loop of resistors, which the views' timing
+# sessions refuse (STA-3290). The tool's clean-up after the route opens rings where it can. In
+# layouts of run 21 one port diode's net kept a ring through the diode's pin, whose Metal1 has an
+# upper and a lower part joined by a bar, and the same route came back when the net alone was
+# routed again. A net that keeps a ring has its port diode mirrored in place, so that the router
+# meets the pin from the other side, loses its wires and is routed again, at most twice.
+proc ring_nets {} {
+    tee -variable ::ring_text -quiet {check_wiring -verbose}
+    set names {}
+    foreach line [split $::ring_text \n] {
+        if {[regexp {^Loop\s+(\S+)\s} $line -> name]} { lappend names $name }
+    }
+    return [lsort -unique $names]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set names [ring_nets]
+    puts "ring round $round: [llength $names] nets with a ring of wire"
+    if {![llength $names]} break
+    if {$round == 3} { error "rings of wire left after two routes: $names" }
+    global_route -start_incremental -allow_congestion
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "check_wiring names $name, which the database lacks" }
+        set diode [$block findInst [port_diode_name $name]]
+        if {$diode ne "NULL"} {
+            set box [$diode getBBox]
+            set corner [list [$box xMin] [$box yMin]]
+            $diode setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$diode getOrient]]
+            $diode setLocation {*}$corner
+            set box [$diode getBBox]
+            if {[list [$box xMin] [$box yMin]] ne $corner} { error "[$diode getName] moved when mirrored" }
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_rings_$round.rpt \
+        -guide_file $::env(BUILD)/reports/rings_$round.guide
+    detailed_route -output_drc $::env(BUILD)/reports/route_drc_rings_$round.rpt -droute_end_iter 64 \
+        -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    puts "router violations left: [finish_route]"
+}
+remove_edge_fill
+check_antennas
+
+# The database and its DEF are written before any extraction, which drops the router's patches.
+save_stage 10_routed
+
+# ANTENNAS ON THE DEF
+# The layout tool's own antenna check passed two nets into SRAM address pins whose ratios the
+# sign-off's check read at 222 and 305 against 200 (run 20), and the open timer's own check on the
+# DEF found the same two. That check therefore reads the written DEF, and each net
+# that it names gets a diode beside every pin that it lists, placed among the fill, and is routed
+# again. Three rounds at most.
+proc antenna_pins {report} {
+    set pins {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)\s} $line -> pin]} { lappend pins [list $net $pin] }
+    }
+    close $handle
+    return $pins
+}
+set report $::env(BUILD)/reports/antenna_def.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    set ::env(ANTENNA_DEF) $::env(BUILD)/10_routed.def
+    set ::env(ANTENNA_REPORT) $report
+    exec openroad -no_splash -no_init -threads 1 -exit flow/release_2_0/antenna_check.tcl > $::env(BUILD)/logs/antenna_def_$round.log 2>@1
+    set pins [antenna_pins $report]
+    puts "antenna round $round: [llength $pins] pins on nets that break a rule in the DEF"
+    if {![llength $pins]} break
+    if {$round == 3} { error "antenna violations left in the DEF after two rounds of diodes: $pins" }
+    remove_fillers
+    set touched {}
+    foreach entry $pins {
+        lassign $entry net_name pin_name
+        set net [$block findNet $net_name]
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]] }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+        if {$net eq "NULL" || $iterm eq "NULL"} { error "antenna report names $net_name $pin_name, which the database lacks" }
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "antenna_def_${round}_[llength $touched]"]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend touched $net
+    }
+    # The repair's extracted parasitics lack the new pins, so the nets are estimated until routed
+    estimate_parasitics -placement
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    remove_edge_fill
+    global_connect
+    global_route -start_incremental -allow_congestion
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_antenna_$round.rpt \
+        -guide_file $::env(BUILD)/reports/antenna_$round.guide
+    detailed_route -output_drc $::env(BUILD)/reports/route_drc_antenna_$round.rpt -droute_end_iter 64 \
+        -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    if {[llength [info procs after_detailed_route]]} {
+        after_detailed_route
+    }
+    check_antennas
+    save_stage 10_routed
+}
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+# The routed repairs kept every input port's diode on its net (flow/release_2_0/port_diodes.tcl).
+check_port_diodes
+save_stage 10_routed
+write_verilog $::env(BUILD)/10_routed.v
+
+# REPORTS
+# Timing on extracted wires, both corners.
+set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_latency
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+    > $::env(BUILD)/reports/routed_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(BUILD)/reports/routed_hold.rpt
+report_design_area
