@@ -18,9 +18,10 @@ if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl release_1_1.tc
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 
-# The flow of releases 1.2 and 2.0 (flow/, and release 1.2's frozen copy in flow/release_1_2)
-# is told apart from release 1.0's frozen scripts by its folder.
-set new_flow [expr {[file dirname $::env(STAGE_SCRIPT)] in {flow flow/release_1_2}}]
+# The flow of releases 1.2, 2.0 and 3.0 (flow/, and the frozen copies of releases 1.2 and 2.0 in
+# flow/release_1_2 and flow/release_2_0) is told apart from release 1.0's frozen scripts by its
+# folder.
+set new_flow [expr {[file dirname $::env(STAGE_SCRIPT)] in {flow flow/release_1_2 flow/release_2_0}}]
 
 # Release 1.2's stages read the slow and fast libraries without corners and give each scene its
 # own, so the fast libraries hold the slow ones' cells again (STA-9719).
