@@ -1,0 +1,32 @@
+# RESETS AND STATIC INPUTS
+# Each of these inputs changes with no fixed phase to any clock and enters through a two-flop
+# synchronizer on its own clock (pix_rst_n also clears that synchronizer at once). The wire to
+# the synchronizer is held within one period of its clock, so that the synchronizer keeps its
+# settling time; hold has no meaning there.
+foreach {port clock stages} {
+    rst_core_n  clk_core u_rst_core.stage1_q*
+    axil_rst_n  axil_clk u_rst_axil.stage1_q*
+    pix_rst_n   pix_clk  u_rst_pix.stage*
+    mbist_en    clk_core u_mbist_sync.stage1_q*
+} {
+    set_max_delay -ignore_clock_latency [get_property [get_clocks $clock] period] \
+        -from [get_ports $port] -to [get_cells $stages]
+    set_false_path -hold -from [get_ports $port] -to [get_cells $stages]
+}
+
+# PIXEL FIFO
+# The Gray-coded pointers and the flush handshake levels cross between pix_clk and clk_core into
+# synchronizers. The bits of a pointer must arrive within one core period of each other, so every
+# such wire is bounded by that period, and hold is not checked. The period is the mode's own.
+set core_period [get_property [get_clocks clk_core] period]
+set into_core [get_cells {u_pix_if.u_wr_sync.stage1_q* u_pix_if.u_sync_up.stage1_q* u_pix_if.u_sync_ack.stage1_q*}]
+set into_pixel [get_cells {u_pix_if.u_rd_sync.stage1_q* u_pix_if.u_sync_flush.stage1_q* u_pix_if.u_sync_hold.stage1_q*}]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pix_clk] -to $into_core
+set_false_path -hold -from [get_clocks pix_clk] -to $into_core
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $into_pixel
+set_false_path -hold -from [get_clocks clk_core] -to $into_pixel
+
+# A FIFO word is written on pix_clk and read on clk_core only after its write pointer has passed
+# the synchronizer, two core cycles later at least, so the read is bounded by one core period.
+set_max_delay -ignore_clock_latency $core_period -from [get_cells u_pix_if.mem_q*] -to [get_cells u_pix_if.word_q*]
+set_false_path -hold -from [get_cells u_pix_if.mem_q*] -to [get_cells u_pix_if.word_q*]
