@@ -606,6 +606,201 @@ A target that three different, well-founded attempts miss stays on the sign-off'
 
 Release 2.0 met every target in run 23: 839,964 um2 and 57,100 cells, +0.228 ns of setup and +0.069 ns of hold, 66.11 mW with 0.362% and 0.430% of drop, 54.4% of the L, and the bench's 34,443 and 20,782 cycles.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is release 2.0 at 120 MHz, a faster speed grade for the same place in the chip. It has the same function, units, twelve SRAMs, outline, ports, pins, pin order and taps, with `clk_core` at 8.333 ns and `axil_clk` at 16.666 ns, still divided by two from `clk_core` outside the block. The pixel clock, scan shift, the uncertainties, every port budget in ns and the drop limit stay as they are. The sign-off configuration is `signoff/gingham_trk_3_0.toml` with the 120 MHz limits, its own design file (`design_3_0.json`) and its own mode constraints (`constraints/*_3_0.sdc`). Release 2.0 keeps its design file and constraints, so nothing made for release 3.0 moves it.
+
+Release 2.0 at 120 MHz
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0's signed-off database (run 23), timed at the slow corner with the sign-off's parasitics and the 120 MHz constraints, misses by 0.872 ns with 62.4 ns of total negative slack, and 603 endpoints lie short of +0.15 ns, the same in `func` and `mbist` (run 24). Release 2.0 closed at +0.228 ns with the slack above its margins given back to area, so the 1.1 ns shorter period must come mostly from the design. The groups, each with the worst path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst (ns)
+     - cause
+   * - butterfly products (`u_bfly.p_rr`, `p_ii`, `p_ri`, `p_ir`)
+     - 206
+     - -0.872
+     - logic depth: four 16 x 16 products in one stage, 43 cells
+   * - butterfly product sums (`u_bfly.q_re`, `q_im`)
+     - in the above
+     - -0.111
+     - logic depth: a three-input 34-bit sum
+   * - peak magnitudes (`u_peak.magnitude`)
+     - 26
+     - -0.770
+     - logic depth: the read-back select, two 16 x 16 squares and their sum in one stage, 42 cells
+   * - SRAM wrappers (`u_sram.bist_fail`)
+     - 213 with the next row
+     - -0.537
+     - wire and depth: the BIST controller's expected word reaches all eight wrappers and is compared there in the same cycle
+   * - SRAM read registers (`u_sram.dout`)
+     -
+     - -0.491
+     - SRAM timing: 7.7 ns of clock to DOUT with the SRAM clocked with, or after, its read registers
+   * - configuration copy in `trk_ctrl` (`gain_*_q`, `peak_min_q`)
+     - 34
+     - -0.533
+     - logic depth: 14 levels of state decoding into the load enable of 96 registers, and hold delay cells on their inputs from `axil_clk`
+   * - fit sums (`u_fit.sum_ksx_q`)
+     - 5
+     - -0.426
+     - logic depth: a product and a sum, 45 cells
+   * - refinement (`u_peak.fx`, `fy`)
+     - 18
+     - -0.349
+     - logic depth: the parabolic refinement's arithmetic, 41 cells
+   * - window products (`u_window.product_low`, `scaled`)
+     - 8
+     - -0.329
+     - logic depth: the coefficient product, and the mean subtraction and scaling, 38 and 47 cells
+   * - cross-lane maximum (`u_fft.pass_max`)
+     - 17
+     - -0.207
+     - logic depth: the units' output maxima compared and held, 52 cells
+   * - register slave (`u_regs.gain_x_q` from `axil_wvalid`)
+     - 1
+     - -0.832
+     - port budget and hold cells: 3.9 ns of hold delay cells on the write path, from the register port's hold repair, in 16.666 ns less 7.5 ns
+   * - crossbar write data, accumulator, window mean
+     - 67
+     - -0.040 to +0.10
+     - within reach of the repair
+
+The register slave's path has 4.5 ns of logic in the 8.9 ns that its budget leaves, and the layout repairs it by keeping the hold cells off the long branch. Every other group of logic depth gets a pipeline stage, and the SRAM read path gets a clock lead.
+
+Pipeline stages
+^^^^^^^^^^^^^^^
+
+Each stage is placed where it cuts the path in about half, so that no stage needs more than about 6.5 ns of logic at the slow corner. A stage moves every count that assumes its unit's latency, and each moved count is tested at its new depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - stage
+     - hazard and counts that move
+     - cycles
+   * - `trk_bfly`
+     - the four products split over two stages, partial products registered and summed with the product sums
+     - every tap of `trk_fft`'s stage pipeline behind the unit, the write and the drain of a pass, the product pass; the next dependent pass may not start before the last write and its maximum are in
+     - one a pass
+   * - `trk_fft`
+     - the units' output maxima registered before the compare across lanes
+     - the block-floating-point shift of the next pass waits one more cycle for the maximum
+     - one a pass
+   * - `trk_window`
+     - the coefficient product and the mean subtraction split
+     - the window pass's taps in `trk_fft`
+     - one a strip and band
+   * - `trk_peak`
+     - the read-back select registered ahead of the squares, and the refinement's arithmetic split
+     - the read-back word is taken 4 cycles after its request, the search settles in 4 cycles after the pass and loads in 5; each count grows by the added stages
+     - a few a strip
+   * - `trk_ctrl`
+     - the configuration copy's load strobe registered
+     - the copy is taken one cycle after the strip start, before any unit reads it
+     - none
+   * - SRAM wrappers and `trk_mbist`
+     - the expected word registered in each wrapper
+     - the compare, the fail flag and the sequencer's last compare move by one cycle; functional `A_MEN` stays low a cycle before and after `A_BIST_EN` changes
+     - one a BIST step
+   * - `trk_fit`
+     - the sums' products registered
+     - the fit's sequence count
+     - a few a strip
+
+A deeper butterfly lengthens the wait between dependent passes, because each pass of a transform needs the previous pass's scaling decision. The pass sequencer therefore starts a dependent pass only when the previous pass's last word is written and its maximum registered, counted exactly from the unit's depth.
+
+SRAM read path at 120 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 1024x64 SRAM's clock to DOUT at the slow corner is 7.27 to 7.58 ns in its Liberty, 7.70 to 7.75 ns on release 2.0's routes with the late derate. The read register's setup takes 0.33 ns (0.45 ns behind a slow DOUT edge) and the uncertainty 0.3 ns, so with the SRAM clocked with its read registers the path has no slack at 8.333 ns: on release 2.0's database at 120 MHz it read -0.205 ns where the SRAM arrived 0.21 ns after its registers and -0.491 ns where a repeater pair stood on DOUT (run 24). Its slack is about the lead of the SRAM clock over the mean of its read registers, less the clock path's derate, so release 3.0 plans a lead of 0.35 to 0.5 ns at the slow corner, for +0.15 to +0.3 ns, with every read register by its DOUT pin and no cell between.
+
+The clock tree builds the lead. After the tree, each SRAM whose clock pin leads its read registers by less than 0.35 ns at the slow corner is moved up the tree to the lowest branch from which a buffer of its own, beside the pin, reaches it at least 0.42 ns ahead, and its old leaf buffer goes when nothing else hangs on it. `make clock-report` lists the lead of each SRAM at the slow and fast corners beside skew and insertion at the registers and fails when a lead at the slow corner lies outside 0.35 to 0.5 ns. The lead is not skew at the registers.
+
+The lead costs the SRAM inputs as much setup. Their registers are the crossbar's and the wrappers' BIST registers, with about 5 ns to spare at 9.433 ns in release 2.0, so about 3.5 ns remain at 8.333 ns with 0.5 ns of lead against the largest input setup of 0.97 ns at the slow corner (0.69 typical, 0.51 fast). The input hold, up to 1.38 ns at the slow corner and 0.64 ns at the fast corner in the Liberty's tables, needs as much less delay. At the fast corner the lead is about 0.6 of the slow corner's and the SRAM's clock to DOUT 2.67 ns, so neither the read path's setup nor its hold is at risk there. The 512x64 SRAMs' clock to DOUT is 0.9 ns shorter and takes the same lead.
+
+Cycles
+^^^^^^
+
+The locked bench runs at the design file's first period, so at 8.333 ns the pixel input's 512 beats a strip at 50 MHz take 1,229 core cycles where they took 1,086 at 106 MHz. Release 2.0's RTL in the bench at 8.333 ns gives 34,583 cycles a strip, 140 more than at 9.433 ns (34,443), and the same latency of 20,782 cycles (run 24). Each added cycle in a pass's drain costs 37 cycles a strip, since a strip has 37 passes, and 25 cycles of latency, since 25 passes follow the last pixel. The butterfly's and the maximum's stages add two a pass, the peak search and the fit a few cycles each after the last pass, so we plan on about 34,660 cycles a strip and 20,860 of latency, against bounds of 35,000 and 21,200 (292 us and 177 us at 120 MHz, against release 2.0's 325 us and 196 us).
+
+Size
+^^^^
+
+Release 2.0's RTL synthesized at 8.333 ns gives 48,387 cells and 678,165 um2 of cells, against 46,776 and 664,309 um2 at 9.433 ns, and its placement at 120 MHz holds 792,690 um2 of cells before the tree (run 24). The stages add about 1,160 flops at 64 um2 each with scan, about 74,000 um2, and the repair at the shorter period adds more, so we plan on about 930,000 um2 of cells and 64,000 placed cells. The bounds are 960,000 um2 and 67,000 cells, and the floorplan check's ceiling is the macros and the area bound over the L: (2,711,979 + 960,000) / 6,526,390 = 56.3%. The outline is unchanged and the central channel already carries both units, so the congestion map of the global route decides the placement before any detailed route.
+
+Power and drop at 120 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Dynamic power scales with the clock and the added flops. Release 2.0 drew 66.11 mW under the virus (clock 8.46, registers 22.32, logic 14.49, SRAMs 20.84, run 23), so 120 MHz gives about 74.8 mW, and the flops add about 5% to the clock and register groups, about 78 mW. The bench, and so the virus's activity, runs at the grade's period, since the sign-off gives the locked bench `+period_ns` from the first clock of the design file, and `make virus-duty` runs at that period too. The drop scales with current: release 2.0's 0.362% on VDD and 0.430% on VSS give about 0.43% and 0.51%, within the locked 1.6%, so no IR ECO is planned and the grid keeps release 2.0's straps unless the first layout's drop map asks for more.
+
+Crossings
+^^^^^^^^^
+
+The pixel FIFO's pointer and word bounds are one core period, so that no two bits of a Gray pointer are in flight across one core edge. Release 3.0's crossing constraints take that period from the mode's `clk_core` (8.333 ns in `func` and `mbist`, 40 ns in `shift`) in place of the 9.433 ns that release 2.0's constraints type in.
+
+Repair margins of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 keeps release 2.0's margins as its start: 0.3 ns of setup and 0.1 ns of hold after the tree, 0.1 ns on the global routes, and 0.30 ns of setup and 0.09 ns of hold after the detailed route, raised by the routed stage's scaled rounds to 0.18 ns plus the measured gap between its own and the scaled reading. Those gaps are measured again on release 3.0's own layouts and the margins set from them in the run records.
+
+Targets of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 keeps every limit of the 120 MHz grade. Its own targets are goals of `signoff/gingham_trk_3_0.toml` and rows of the README's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - derivation
+   * - sign-off
+     - SIGNOFF PASS in `func`, `shift` and `mbist` at the slow, typical and fast corners
+     - with the `[frozen]` table that keeps release 1.1's ports, pins, pin order and outline
+   * - butterfly units in the ID register
+     - 2
+     -
+   * - strip period and latency in the bench at 8.333 ns
+     - at most 35,000 and 21,200 cycles
+     - release 2.0's RTL at 8.333 ns, 34,583 and 20,782 cycles, and the stages' drain (see Cycles)
+   * - setup slack in `func` and `mbist`, slow corner
+     - at least +0.15 ns
+     - as release 2.0
+   * - hold slack at every corner
+     - at least +0.030 ns
+     - as release 2.0
+   * - cell area
+     - at most 960,000 um2
+     - about 930,000 um2 (see Size), with 3% in hand
+   * - placed cells
+     - at most 67,000
+     - about 64,000, with 5% in hand
+   * - utilization over the L
+     - at most 56.3%, reported
+     - the macros and the cell area bound over the frozen L, held by the floorplan check
+   * - power under the virus at 120 MHz, both units, the magnitude multipliers and all SRAMs as busy as the design allows
+     - reported by group
+     - `make virus-duty` at 8.333 ns, and each rail's drop within the locked limit with no IR ECO
+   * - skew and insertion delay of each clock, SRAM lead (`make clock-report`)
+     - at most 0.6 ns and 3.0 ns; lead 0.35 to 0.5 ns at the slow corner
+     - as every release; the lead from the SRAM read path
+   * - DRC, LVS, antennas
+     - 0, clean and clean
+     - as every release
+   * - `make routed-timing` against the sign-off
+     - within 50 ps of setup and 20 ps of hold at every mode and corner
+     - as release 2.0
+
+A target that three different, well-founded attempts miss stays on the sign-off's pending list with its best figure and its cause.
+
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
