@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # SETTINGS
-DESIGN  ?= design.json
+DESIGN  ?= design_3_0.json
 TOP     := gingham_trk
 THREADS ?= 8
 PYTHON  ?= python3
@@ -12,44 +12,49 @@ PYTHON  ?= python3
 # build/layout holds release 1.0's frozen database, laid out by the frozen scripts of
 # flow/release_1_0 from release 1.0's RTL. The IR ECO, release 1.1's ECO and its reference
 # synthesis read it into folders of their own. Release 1.2 is laid out in build/layout_1_2 from its
-# own RTL by the frozen scripts of flow/release_1_2. Release 2.0 is synthesized from rtl/ and laid
-# out by flow/ in build/layout_2_0. BUILD=FOLDER on make's command line lays release 2.0's flow
+# own RTL by the frozen scripts of flow/release_1_2, and release 2.0 in build/layout_2_0 from its
+# own RTL by the frozen scripts of flow/release_2_0. Release 3.0 is synthesized from rtl/ and laid
+# out by flow/ in build/layout_3_0. BUILD=FOLDER on make's command line lays release 3.0's flow
 # out elsewhere, and the targets that write release folders then refuse to run. BUILD from the
 # environment is refused, since the assignment below would silently replace it.
 LAYOUT_1_0 := build/layout
 LAYOUT_1_2 := build/layout_1_2
 LAYOUT_2_0 := build/layout_2_0
+LAYOUT_3_0 := build/layout_3_0
 STAMPS_1_0 := $(LAYOUT_1_0)/stamps
 ifeq ($(origin BUILD),environment)
-ifneq ($(BUILD),$(LAYOUT_2_0))
-$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(LAYOUT_2_0): give it on make's command line)
+ifneq ($(BUILD),$(LAYOUT_3_0))
+$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(LAYOUT_3_0): give it on make's command line)
 endif
 endif
-BUILD   := $(LAYOUT_2_0)
+BUILD   := $(LAYOUT_3_0)
 STAMPS  := $(BUILD)/stamps
-RELEASE_FOLDERS := $(LAYOUT_1_0) $(LAYOUT_1_2) build/eco build/eco_1_1 build/synth_1_1 build/rtl_1_0 build/rtl_1_1 \
-                   build/rtl_1_2 build/signoff build/views
+RELEASE_FOLDERS := $(LAYOUT_1_0) $(LAYOUT_1_2) $(LAYOUT_2_0) build/eco build/eco_1_1 build/synth_1_1 build/rtl_1_0 \
+                   build/rtl_1_1 build/rtl_1_2 build/rtl_2_0 build/signoff build/views
 ifneq ($(filter $(RELEASE_FOLDERS) $(RELEASE_FOLDERS:%=%/),$(BUILD)),)
-$(error BUILD=$(BUILD) is a release folder: release 2.0's flow lays out in $(LAYOUT_2_0) or in a folder of its own)
+$(error BUILD=$(BUILD) is a release folder: release 3.0's flow lays out in $(LAYOUT_3_0) or in a folder of its own)
 endif
 
-RELEASE_GOALS := signoff release release-1.0 release-1.1 release-1.2 place-1.0 route-1.0 gds-1.0 place-1.2 gds-1.2 synth-1.1 \
-                 eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds equivalence-1.1 equivalence-2.0 views \
-                 views-check notch-access
-release_only = $(if $(filter-out $(LAYOUT_2_0),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_2_0), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
-ifneq ($(BUILD),$(LAYOUT_2_0))
+RELEASE_GOALS := signoff release release-1.0 release-1.1 release-1.2 release-2.0 place-1.0 route-1.0 gds-1.0 \
+                 place-1.2 gds-1.2 place-2.0 gds-2.0 synth-1.1 eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds \
+                 equivalence-1.1 equivalence-3.0 views views-check notch-access
+release_only = $(if $(filter-out $(LAYOUT_3_0),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_3_0), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES RTL_2_0 RTL_2_0_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
+ifneq ($(BUILD),$(LAYOUT_3_0))
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
-$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(LAYOUT_2_0): BUILD=$(BUILD) takes the layout targets alone)
+$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(LAYOUT_3_0): BUILD=$(BUILD) takes the layout targets alone)
 endif
 endif
 
-# Release 1.0's database is built only from the RTL of eco/rtl_1_0.sha256, and release 1.2's only
-# from that of eco/rtl_1_2.sha256: each synthesis checks the files that it reads and records their
-# hashes, and each later stage checks that record.
+# Release 1.0's database is built only from the RTL of eco/rtl_1_0.sha256, release 1.2's only
+# from that of eco/rtl_1_2.sha256 and release 2.0's only from that of eco/rtl_2_0.sha256: each
+# synthesis checks the files that it reads and records their hashes, and each later stage checks
+# that record.
 RELEASE_RTL := eco/rtl_1_0.sha256
 release_rtl_check = $(PYTHON) scripts/release_rtl.py same $(RELEASE_RTL) $(LAYOUT_1_0)/synth/rtl.sha256 --what "release 1.0's database $(LAYOUT_1_0)"
 RELEASE_RTL_1_2 := eco/rtl_1_2.sha256
 release_rtl_check_1_2 = $(PYTHON) scripts/release_rtl.py same $(RELEASE_RTL_1_2) $(LAYOUT_1_2)/synth/rtl.sha256 --what "release 1.2's database $(LAYOUT_1_2)"
+RELEASE_RTL_2_0 := eco/rtl_2_0.sha256
+release_rtl_check_2_0 = $(PYTHON) scripts/release_rtl.py same $(RELEASE_RTL_2_0) $(LAYOUT_2_0)/synth/rtl.sha256 --what "release 2.0's database $(LAYOUT_2_0)"
 
 # Cell views are the flow platform's, as sign-off reads them; the SRAM views are the kit's own,
 # whose Liberty gives A_DOUT its real capacitance limit.
@@ -71,18 +76,27 @@ DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* s
 
 RTL_FILES  ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN) files)
 
-# rtl/ is release 2.0's RTL. Release 1.2's is rtl/ with eco/rtl_2_0.patch taken back, release
-# 1.1's that with eco/rtl_1_2.patch taken back too, and release 1.0's frozen database is built from
-# the 1.0 RTL, which is that with eco/rtl_1_1.patch taken back as well. Each lies in a copy whose
-# every file must match its release's hashes.
+# rtl/ is release 3.0's RTL. Release 2.0's is rtl/ with eco/rtl_3_0.patch taken back, release
+# 1.2's that with eco/rtl_2_0.patch taken back too, release 1.1's that with eco/rtl_1_2.patch
+# taken back as well, and release 1.0's frozen database is built from the 1.0 RTL, which is that
+# with eco/rtl_1_1.patch taken back too. Each lies in a copy whose every file must match its
+# release's hashes.
 FROZEN_RTL       := build/rtl_1_0
 FROZEN_RTL_FILES := $(RTL_FILES:%=$(FROZEN_RTL)/%)
 RTL_1_1          := build/rtl_1_1
 RTL_1_1_FILES    := $(RTL_FILES:%=$(RTL_1_1)/%)
 RTL_1_2          := build/rtl_1_2
 RTL_1_2_FILES    := $(RTL_FILES:%=$(RTL_1_2)/%)
-FLOW_SDC   := constraints/func.sdc
-SDC_FILES  := $(wildcard constraints/*.sdc)
+RTL_2_0          := build/rtl_2_0
+RTL_2_0_FILES    := $(RTL_FILES:%=$(RTL_2_0)/%)
+
+# Releases 1.0 to 2.0 run at 106 MHz from the design file design.json and the constraints without
+# a release in their name. Release 3.0 has its own design file and mode constraints (*_3_0.sdc).
+DESIGN_2_0   := design.json
+FLOW_SDC     := constraints/func.sdc
+FLOW_SDC_3_0 := constraints/func_3_0.sdc
+SDC_FILES    := $(filter-out %_3_0.sdc,$(wildcard constraints/*.sdc))
+SDC_FILES_3_0 := $(wildcard constraints/*.sdc)
 
 export THREADS TOP BUILD PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS DONT_USE FLOW_SDC
 
@@ -109,7 +123,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 signoff-ci:
-	signoff run signoff/$(TOP)_2_0.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP)_3_0.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -120,7 +134,7 @@ define release_copy
 	@rm -rf $(1).new
 	@mkdir -p $(1).new
 	@cp --parents $(RTL_FILES) $(1).new
-	@$(foreach patch,$(2),patch -s -R -p1 -d $(1).new < $(patch) &&) true
+	@$(foreach patch,$(2),{ ! grep -q '^diff --git' $(patch) || patch -s -R -p1 -d $(1).new < $(patch); } &&) true
 	@cd $(1).new && sha256sum --quiet --strict -c $(CURDIR)/$(3) \
 	    || { echo "$(4): rtl/ less $(2) is not the RTL of $(3)"; exit 1; }
 	@mkdir -p $(1)
@@ -128,28 +142,31 @@ define release_copy
 	@rm -rf $(1).new
 endef
 
-.PHONY: frozen-rtl rtl-1.1 rtl-1.2 rtl-patch
+.PHONY: frozen-rtl rtl-1.1 rtl-1.2 rtl-2.0 rtl-patch
 frozen-rtl:
-	$(call release_copy,$(FROZEN_RTL),eco/rtl_2_0.patch eco/rtl_1_2.patch eco/rtl_1_1.patch,eco/rtl_1_0.sha256,frozen-rtl)
+	$(call release_copy,$(FROZEN_RTL),eco/rtl_3_0.patch eco/rtl_2_0.patch eco/rtl_1_2.patch eco/rtl_1_1.patch,eco/rtl_1_0.sha256,frozen-rtl)
 
 rtl-1.1:
-	$(call release_copy,$(RTL_1_1),eco/rtl_2_0.patch eco/rtl_1_2.patch,eco/rtl_1_1.sha256,rtl-1.1)
+	$(call release_copy,$(RTL_1_1),eco/rtl_3_0.patch eco/rtl_2_0.patch eco/rtl_1_2.patch,eco/rtl_1_1.sha256,rtl-1.1)
 
 rtl-1.2:
-	$(call release_copy,$(RTL_1_2),eco/rtl_2_0.patch,eco/rtl_1_2.sha256,rtl-1.2)
+	$(call release_copy,$(RTL_1_2),eco/rtl_3_0.patch eco/rtl_2_0.patch,eco/rtl_1_2.sha256,rtl-1.2)
 
-# Release 2.0's RTL change since release 1.2, whose commit is f042dba. The patch's own header is
+rtl-2.0:
+	$(call release_copy,$(RTL_2_0),eco/rtl_3_0.patch,eco/rtl_2_0.sha256,rtl-2.0)
+
+# Release 3.0's RTL change since release 2.0, whose commit is 43d4c4a. The patch's own header is
 # kept above the diff.
 rtl-patch:
-	{ sed '/^diff --git/,$$d' eco/rtl_2_0.patch; git diff f042dba -- rtl; } > eco/rtl_2_0.patch.new
-	mv eco/rtl_2_0.patch.new eco/rtl_2_0.patch
+	{ sed '/^diff --git/,$$d' eco/rtl_3_0.patch; git diff 43d4c4a -- rtl; } > eco/rtl_3_0.patch.new
+	mv eco/rtl_3_0.patch.new eco/rtl_3_0.patch
 
 # SYNTHESIS
 # Release 1.0's frozen netlist comes from the 1.0 RTL.
 $(STAMPS_1_0)/synth: frozen-rtl FORCE
 	@$(PYTHON) scripts/release_rtl.py check $(RELEASE_RTL) $(FROZEN_RTL) $(FROZEN_RTL_FILES) \
 	    --what "release 1.0's database $(LAYOUT_1_0)"
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(FROZEN_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) scripts/release_rtl.py \
+	@$(STAMP) $@ $(DESIGN_2_0) $(FROZEN_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) scripts/release_rtl.py \
 	    -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(LAYOUT_1_0)/synth/$(TOP).v: $(STAMPS_1_0)/synth
@@ -166,7 +183,7 @@ STAMPS_1_2 := $(LAYOUT_1_2)/stamps
 $(STAMPS_1_2)/synth: rtl-1.2 FORCE
 	@$(PYTHON) scripts/release_rtl.py check $(RELEASE_RTL_1_2) $(RTL_1_2) $(RTL_1_2_FILES) \
 	    --what "release 1.2's database $(LAYOUT_1_2)"
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_1_2_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) scripts/release_rtl.py \
+	@$(STAMP) $@ $(DESIGN_2_0) $(RTL_1_2_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) scripts/release_rtl.py \
 	    -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(LAYOUT_1_2)/synth/$(TOP).v: $(STAMPS_1_2)/synth
@@ -177,13 +194,30 @@ $(LAYOUT_1_2)/synth/$(TOP).v: $(STAMPS_1_2)/synth
 	@$(PYTHON) scripts/release_rtl.py write $(RTL_1_2) $(RTL_1_2_FILES) > $(LAYOUT_1_2)/synth/rtl.sha256
 	@grep -h "^cells\|^area\|^worst" $(LAYOUT_1_2)/logs/synth.log
 
-# Release 2.0's netlist comes from rtl/.
+# Release 2.0's netlist comes from the 2.0 RTL.
+STAMPS_2_0 := $(LAYOUT_2_0)/stamps
+
+$(STAMPS_2_0)/synth: rtl-2.0 FORCE
+	@$(PYTHON) scripts/release_rtl.py check $(RELEASE_RTL_2_0) $(RTL_2_0) $(RTL_2_0_FILES) \
+	    --what "release 2.0's database $(LAYOUT_2_0)"
+	@$(STAMP) $@ $(DESIGN_2_0) $(RTL_2_0_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) scripts/release_rtl.py \
+	    -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+
+$(LAYOUT_2_0)/synth/$(TOP).v: $(STAMPS_2_0)/synth
+	@mkdir -p $(LAYOUT_2_0)/logs $(LAYOUT_2_0)/synth
+	@rm -f $(LAYOUT_2_0)/synth/rtl.sha256
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_2_0_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(LAYOUT_2_0)/synth \
+	    $(SYNTHESIZE) > $(LAYOUT_2_0)/logs/synth.log 2>&1 || { tail -20 $(LAYOUT_2_0)/logs/synth.log; exit 1; }
+	@$(PYTHON) scripts/release_rtl.py write $(RTL_2_0) $(RTL_2_0_FILES) > $(LAYOUT_2_0)/synth/rtl.sha256
+	@grep -h "^cells\|^area\|^worst" $(LAYOUT_2_0)/logs/synth.log
+
+# Release 3.0's netlist comes from rtl/.
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES_3_0) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/logs $(BUILD)/synth
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC_3_0) SYNTH_OUT=$(BUILD)/synth \
 	    $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(BUILD)/logs/synth.log
 
@@ -194,7 +228,7 @@ SYNTH_1_1 := build/synth_1_1
 
 $(SYNTH_1_1)/stamp: rtl-1.1 FORCE
 	@$(call release_only,synth-1.1)
-	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_1_1_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(DESIGN_2_0) $(RTL_1_1_FILES) $(SDC_FILES) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
 $(SYNTH_1_1)/$(TOP).v: $(SYNTH_1_1)/stamp
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_1_1_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_1_1) \
@@ -217,16 +251,18 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
                  8_clock_tree,clock_tree,6_placed.odb \
                  9_groute,route,8_clock_tree.odb \
                  10_routed,detail_route,9_groute.odb
-# Scripts that the stages of releases 1.2 and 2.0 source besides their own, in the scripts' folder
+# Scripts that the stages of releases 1.2 to 3.0 source besides their own, in the scripts' folder;
+# the routed stage of releases 2.0 and 3.0 also sources the timing scenes.
 stage_sources_clock_tree   := spares.tcl
 stage_sources_route        := port_diodes.tcl
 stage_sources_detail_route := antenna_check.tcl port_diodes.tcl
 
-# $(1): stage, $(2): script, $(3): input, $(4): folder, $(5): scripts' folder, $(6): check before the run
+# $(1): stage, $(2): script, $(3): input, $(4): folder, $(5): scripts' folder, $(6): check before the run,
+# $(7): constraints
 define layout_stage
 $(4)/stamps/$(1): $(4)/$(3) FORCE
-	@$(STAMP) $$@ $(4)/$(3) $(5)/setup.tcl $(5)/$(2).tcl $(if $(filter-out flow/release_1_0,$(5)),$(addprefix $(5)/,$(stage_sources_$(2)))) $(SDC_FILES) $(KIT) \
-	    tools/stage.tcl -- "$(TOOL_VERSIONS)"
+	@$(STAMP) $$@ $(4)/$(3) $(5)/setup.tcl $(5)/$(2).tcl $(if $(filter-out flow/release_1_0,$(5)),$(addprefix $(5)/,$(stage_sources_$(2)))) \
+	    $(if $(filter detail_route,$(2)),$(wildcard $(5)/timing_scenes.tcl)) $(7) $(KIT) tools/stage.tcl -- "$(TOOL_VERSIONS)"
 
 $(4)/$(1).odb: $(4)/stamps/$(1)
 	@mkdir -p $(4)/logs
@@ -236,9 +272,10 @@ $(4)/$(1).odb: $(4)/stamps/$(1)
 endef
 
 field = $(word $(1),$(subst $(comma), ,$(2)))
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_1_0),flow/release_1_0,$(release_rtl_check))))
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_1_2),flow/release_1_2,$(release_rtl_check_1_2))))
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(BUILD),flow,true)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_1_0),flow/release_1_0,$(release_rtl_check),$(SDC_FILES))))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_1_2),flow/release_1_2,$(release_rtl_check_1_2),$(SDC_FILES))))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(LAYOUT_2_0),flow/release_2_0,$(release_rtl_check_2_0),$(SDC_FILES))))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call field,1,$(stage)),$(call field,2,$(stage)),$(call field,3,$(stage)),$(BUILD),flow,true,$(SDC_FILES_3_0))))
 
 .PHONY: place-1.0 route-1.0 gds-1.0
 place-1.0: $(LAYOUT_1_0)/6_placed.odb
@@ -279,6 +316,7 @@ $(1)/$(TOP).gds: $(1)/stamps/gds
 endef
 $(eval $(call layout_gds,$(LAYOUT_1_0),$(release_rtl_check)))
 $(eval $(call layout_gds,$(LAYOUT_1_2),$(release_rtl_check_1_2)))
+$(eval $(call layout_gds,$(LAYOUT_2_0),$(release_rtl_check_2_0)))
 $(eval $(call layout_gds,$(BUILD),true))
 
 gds-1.0: $(LAYOUT_1_0)/$(TOP).gds
@@ -291,6 +329,13 @@ place-1.2: $(LAYOUT_1_2)/6_placed.odb
 gds-1.2: $(LAYOUT_1_2)/$(TOP).gds
 	@$(call release_only,gds-1.2)
 
+.PHONY: place-2.0 gds-2.0
+place-2.0: $(LAYOUT_2_0)/6_placed.odb
+	@$(call release_only,place-2.0)
+
+gds-2.0: $(LAYOUT_2_0)/$(TOP).gds
+	@$(call release_only,gds-2.0)
+
 gds: $(BUILD)/$(TOP).gds
 
 # ROUTED=... and ROUTED_REPORTS=... (below) draw another routed database, as release 1.1's.
@@ -301,25 +346,26 @@ routed-picture:
 	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(ROUTED_REPORTS)/routed_picture.log 2>&1
 
 # SIGN-OFF
-# make signoff rebuilds release 1.1 from this checkout, since release 2.0's frozen ports, pins and
+# make signoff rebuilds release 1.1 from this checkout, since release 3.0's frozen ports, pins and
 # outline are release 1.1's: release 1.0's frozen database, the sign-off's power and drop checks of
 # it, from which the IR ECO takes its hot spots, the IR ECO and release 1.1's functional ECO. It
-# then lays out release 2.0 and signs it off whole, while the project's own checks run on its
-# netlist: skew and insertion delay per clock, the gate-level scan, reset and BIST runs and their
-# broken copies, the bench runs beyond the sign-off's list, and the equivalence checker's proof of
-# the routed netlist against the RTL. The IR maps and the flow's timing against the sign-off's
-# come last. Every part runs even after one has failed, and the whole run's log lies beside its
-# folder. The configurations of releases 1.0, 1.1 and 1.2 are not run whole here: their bench and
-# rtl checks would judge their netlists against the RTL of rtl/, which is release 2.0's.
-SIGNOFF_2_0 := build/signoff/release_2_0
-SIGNOFF_OUT ?= $(SIGNOFF_2_0)
+# then lays out release 3.0 and signs it off whole, while the project's own checks run on its
+# netlist: skew, insertion delay and SRAM lead per clock, the gate-level scan, reset and BIST runs
+# and their broken copies, the bench runs beyond the sign-off's list, and the equivalence
+# checker's proof of the routed netlist against the RTL. The IR maps and the flow's timing against
+# the sign-off's come last. Every part runs even after one has failed, and the whole run's log lies
+# beside its folder. The configurations of releases 1.0 to 2.0 are not run whole here: their bench
+# and rtl checks would judge their netlists against the RTL of rtl/, which is release 3.0's.
+SIGNOFF_3_0 := build/signoff/release_3_0
+SIGNOFF_OUT ?= $(SIGNOFF_3_0)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed with its record.
 # The release bars compare the figures with that record, so make release runs after it, on the
 # same build, and may not be combined with --record.
 SIGNOFF_ARGS ?=
 # The own checks take four threads beside the whole sign-off.
 SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) - 4 : 1 )))
-CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0
+CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0 \
+                 --lead-clock clk_core --lead-corner slow --min-lead 0.35 --max-lead 0.50
 
 # The Python scripts that the sign-off and view targets run, whose packages python-needs names and
 # imports before any long step. Their own tests run in CI and need pytest besides.
@@ -341,27 +387,27 @@ signoff: python-needs
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory gds
 	status=0; \
-	rm -f $(SIGNOFF_2_0).status; \
-	$(call whole_signoff,$(TOP)_2_0,$(SIGNOFF_2_0),$(SIGNOFF_ARGS)) & \
+	rm -f $(SIGNOFF_3_0).status; \
+	$(call whole_signoff,$(TOP)_3_0,$(SIGNOFF_3_0),$(SIGNOFF_ARGS)) & \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-bench-extra NETLIST=$(BUILD)/10_routed.v || status=1; \
-	$(MAKE) --no-print-directory equivalence-2.0 THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory equivalence-3.0 THREADS=4 || status=1; \
 	wait; \
-	tail -1 $(SIGNOFF_2_0).log; \
-	test "$$(cat $(SIGNOFF_2_0).status 2>/dev/null)" = 0 || status=1; \
-	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_2_0) || status=1; \
+	tail -1 $(SIGNOFF_3_0).log; \
+	test "$$(cat $(SIGNOFF_3_0).status 2>/dev/null)" = 0 || status=1; \
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_3_0) || status=1; \
 	$(MAKE) --no-print-directory routed-timing THREADS=4 || status=1; \
 	exit $$status
 
-# RELEASES 1.0, 1.1 AND 1.2
+# RELEASES 1.0 TO 2.0
 # Each rebuilds from this checkout, and its databases must equal the released ones byte for byte
-# (eco/release_1_0.databases.sha256 and eco/release_1_1.databases.sha256, taken from run 18, and
-# eco/release_1_2.databases.sha256).
+# (eco/release_1_0.databases.sha256 and eco/release_1_1.databases.sha256, taken from run 18,
+# eco/release_1_2.databases.sha256 from run 21 and eco/release_2_0.databases.sha256 from run 23).
 IR_BEFORE := build/signoff/ir_before
 
-.PHONY: release-1.0 release-1.1 release-1.2
+.PHONY: release-1.0 release-1.1 release-1.2 release-2.0
 release-1.0:
 	@$(call release_only,release-1.0)
 	@mkdir -p build/signoff
@@ -382,13 +428,19 @@ release-1.2:
 	$(MAKE) --no-print-directory gds-1.2
 	sha256sum --strict -c eco/release_1_2.databases.sha256
 
+# Release 2.0's layout from its own RTL and the frozen scripts of flow/release_2_0
+release-2.0:
+	@$(call release_only,release-2.0)
+	$(MAKE) --no-print-directory gds-2.0
+	sha256sum --strict -c eco/release_2_0.databases.sha256
+
 # RELEASE
-# Release 2.0 under the release bars, in a folder of its own, on the build of make signoff.
+# Release 3.0 under the release bars, in a folder of its own, on the build of make signoff.
 release: python-needs
 	@mkdir -p build/signoff
-	signoff run signoff/$(TOP)_2_0.toml --out build/signoff/release_2_0_bars -j $(THREADS) --release \
-	    > build/signoff/release_2_0_bars.log 2>&1 || { tail -5 build/signoff/release_2_0_bars.log; exit 1; }
-	tail -1 build/signoff/release_2_0_bars.log
+	signoff run signoff/$(TOP)_3_0.toml --out build/signoff/release_3_0_bars -j $(THREADS) --release \
+	    > build/signoff/release_3_0_bars.log 2>&1 || { tail -5 build/signoff/release_3_0_bars.log; exit 1; }
+	tail -1 build/signoff/release_3_0_bars.log
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
 # the worst pin, the L's inner corner and the lower band's east end.
@@ -427,9 +479,10 @@ pictures: $(BUILD)/7_groute.odb
 
 # CHECKS
 # The floorplan check holds the placed DEF to the floorplan and scan targets, and is seen to fail
-# on a small bad floorplan. The frozen L was sized for 53% with one unit. Release 2.0 fills it with
-# two, and its ceiling is the plan's: macros and 870,000 um2 of cells, its cell area target.
-RELEASE_UTILIZATION := 0.549
+# on a small bad floorplan. The frozen L was sized for 53% with one unit. Release 3.0 fills it with
+# two units at 120 MHz, and its ceiling is the plan's: macros and 960,000 um2 of cells, its cell
+# area target, over the L.
+RELEASE_UTILIZATION := 0.563
 
 check-floorplan: $(BUILD)/6_placed.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/6_placed.def --lef $(CELL_LEF) $(SRAM_LEFS) \
@@ -437,7 +490,7 @@ check-floorplan: $(BUILD)/6_placed.odb
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
 
 early: $(BUILD)/6_placed.odb
-	signoff run signoff/$(TOP)_2_0.toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
+	signoff run signoff/$(TOP)_3_0.toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
 
 $(STAMPS)/equivalence: $(BUILD)/6_placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
@@ -449,11 +502,11 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 
 equivalence: $(BUILD)/equivalence/passed
 
-# Release 2.0's routed netlist against the RTL, guided by its own synthesis's inner stages.
-.PHONY: equivalence-2.0
-equivalence-2.0:
-	@test -f $(BUILD)/10_routed.v || { echo "no release 2.0 netlist $(BUILD)/10_routed.v: make route first"; exit 1; }
-	$(EQUIVALENCE) $(BUILD)/10_routed.v $(BUILD)/synth/stages build/equivalence_2_0 $(RTL_FILES)
+# Release 3.0's routed netlist against the RTL, guided by its own synthesis's inner stages.
+.PHONY: equivalence-3.0
+equivalence-3.0:
+	@test -f $(BUILD)/10_routed.v || { echo "no release 3.0 netlist $(BUILD)/10_routed.v: make route first"; exit 1; }
+	$(EQUIVALENCE) $(BUILD)/10_routed.v $(BUILD)/synth/stages build/equivalence_3_0 $(RTL_FILES)
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # Each run's log is in build/bench; a run passes when its last line is BENCH PASS. The simulator
@@ -461,10 +514,22 @@ equivalence-2.0:
 BENCH_DIR   := build/bench
 BENCH_RUNS  := $(shell $(PYTHON) scripts/design_files.py $(DESIGN) bench-runs)
 BENCH_UNITS ?= 1 3
+# Every bench, at register-transfer or gate level, runs at the design file's core period, as the
+# sign-off's bench does.
+CORE_PERIOD := $(shell $(PYTHON) scripts/design_files.py $(DESIGN) period)
+bench_period = +period_ns=$(CORE_PERIOD)
 bench_models = -f tests/gate/kit_models.f $(GATE_SRAM)
 
 # $(1): log, $(2): RTL files, $(3): plusargs
-bench_run = $(BENCH_SIM) $(bench_models) $(2) tb/gingham_trk_tb.sv $(3) > $(1) 2>&1
+bench_run = $(BENCH_SIM) $(bench_models) $(2) tb/gingham_trk_tb.sv $(bench_period) $(3) > $(1) 2>&1
+
+# A run passes only when the simulator ends without an error, so that no assertion of the RTL or of
+# a bound checker fired, and the bench's last line is BENCH PASS. A bench that ends in BENCH PASS
+# after an assertion has fired (mutant 17's resets run at release 2.0) fails. bench_sim runs the
+# simulator ($(1) to $(3) as bench_run, or a whole command as $(4)) and keeps its exit status.
+bench_sim = sim_status=0; $(if $(4),$(4),$(call bench_run,$(1),$(2),$(3))) || sim_status=$$?
+bench_passed = { test $$sim_status -eq 0 && ! grep -q "assertion failed" $(1) && [ "$$(tail -1 $(1))" = "BENCH PASS" ]; }
+bench_failure = $$(grep -m1 "ERROR" $(1) || tail -1 $(1))
 
 .PHONY: bench-units $(BENCH_UNITS:%=bench-units-%) bench-faults bench-status
 
@@ -482,9 +547,9 @@ $(BENCH_UNITS:%=bench-units-%): bench-units-%:
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/units_$*/$$run.log; \
-	    $(call bench_run,$$log,$(patsubst rtl/$(TOP).sv,$(BENCH_DIR)/units_$*/$(TOP).sv,$(RTL_FILES)),+test=$$run) || true; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "units $* $$run: pass"; \
-	    else echo "units $* $$run: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; status=1; fi; \
+	    $(call bench_sim,$$log,$(patsubst rtl/$(TOP).sv,$(BENCH_DIR)/units_$*/$(TOP).sv,$(RTL_FILES)),+test=$$run); \
+	    if $(call bench_passed,$$log); then echo "units $* $$run: pass"; \
+	    else echo "units $* $$run: FAIL ($(call bench_failure,$$log))"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -527,9 +592,9 @@ bench-faults:
 bench-status:
 	@mkdir -p $(BENCH_DIR)/status
 	@log=$(BENCH_DIR)/status/mbist_status.log; \
-	$(call bench_run,$$log,$(RTL_FILES),+test=mbist_status) || true; \
-	if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "mbist_status: pass"; \
-	else echo "mbist_status: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; exit 1; fi
+	$(call bench_sim,$$log,$(RTL_FILES),+test=mbist_status); \
+	if $(call bench_passed,$$log); then echo "mbist_status: pass"; \
+	else echo "mbist_status: FAIL ($(call bench_failure,$$log))"; exit 1; fi
 
 # Checkers bound into the block, over the twelve sign-off runs, which all have idle stretches: the
 # window's gated clock must not rise in a cycle where the window is idle, and every SRAM enable must
@@ -545,11 +610,11 @@ bench-checkers:
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/checkers/$$run.log; \
-	    $(call bench_run,$$log,$(RTL_FILES) $(BENCH_CHECKERS),+test=$$run) || true; \
+	    $(call bench_sim,$$log,$(RTL_FILES) $(BENCH_CHECKERS),+test=$$run); \
 	    window="$$(grep -h "^WINDOW CLOCK" $$log || true)"; \
 	    access="$$(grep -h "^XBAR ACCESS" $$log || true)"; \
 	    engine="$$(grep -h "^ENGINE USE" $$log || true)"; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] \
+	    if $(call bench_passed,$$log) \
 	       && echo "$$window" | grep -q "^WINDOW CLOCK idle cycles [1-9][0-9]* edges 0," \
 	       && echo "$$access" | grep -q "^XBAR ACCESS cycles [1-9][0-9]* errors 0," \
 	       && echo "$$engine" | grep -q "^ENGINE USE cycles [1-9][0-9]* errors 0,"; then \
@@ -612,6 +677,22 @@ $(MUTANT_BENCHES:%=mutant-bench-%): mutant-bench-%: tests/mutants/%.patch
 	elif ! grep -q "ERROR $(mutant_bench_message_$*)" $$log; then \
 	    echo "mutant $*: $(mutant_bench_run_$*) failed without '$(mutant_bench_message_$*)'"; grep -m3 ERROR $$log; exit 1; \
 	else echo "mutant $* caught: $$(grep -m1 "ERROR $(mutant_bench_message_$*)" $$log)"; fi
+
+# The verdict of the bench targets above on a run in which an RTL assertion fires: mutant 17's
+# resets run, without the bound checkers, ends in BENCH PASS while the engine's own assertion fires
+# thousands of times, and must fail.
+.PHONY: bench-verdict-check
+bench-verdict-check: tests/mutants/17.patch
+	rm -rf $(MUTANT_DIR)/17/verdict
+	mkdir -p $(MUTANT_DIR)/17/verdict/rtl
+	cp --parents $(RTL_FILES) $(MUTANT_DIR)/17/verdict/rtl
+	patch -s -d $(MUTANT_DIR)/17/verdict/rtl -p1 < tests/mutants/17.patch
+	@log=$(MUTANT_DIR)/17/verdict/resets.log; \
+	$(call bench_sim,$$log,$(addprefix $(MUTANT_DIR)/17/verdict/rtl/,$(RTL_FILES)),+test=resets); \
+	if $(call bench_passed,$$log); then echo "mutant 17: the resets run passes the bench targets' verdict"; exit 1; \
+	elif ! grep -q "trk_engine.sv:[0-9]*: .*assertion failed" $$log; then \
+	    echo "mutant 17: the resets run failed without the engine's assertion"; tail -3 $$log; exit 1; \
+	else echo "mutant 17 fails the verdict: $$(grep -c "assertion failed" $$log) assertion failures, last line '$$(tail -1 $$log)'"; fi
 
 # Release 1.2's draw leaves mutant 20 alive, which inverts the reset at the scan bypass: the bench
 # never runs with test_mode high. The reset synchronizer's unit bench drives the bypass and must
@@ -678,7 +759,7 @@ scan-sim: gate-netlist
 	exit $$status
 
 x-check: gate-netlist
-	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/func_tb.sv +test=reset \
+	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/func_tb.sv $(bench_period) +test=reset \
 	    > $(GATE_RUN)/x_check.log 2>&1 || { grep "ERROR\|unknown on" $(GATE_RUN)/x_check.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/x_check.log,GATE PASS)
 
@@ -686,18 +767,18 @@ x-check: gate-netlist
 # which the BIST must flag in the right wrapper.
 mbist-gate: gate-netlist
 	status=0; \
-	$(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv +test=mbist $(GATE_FAULT) \
+	$(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv $(bench_period) +test=mbist $(GATE_FAULT) \
 	    > $(GATE_RUN)/bench_mbist.log 2>&1 || status=1; \
 	$(call gate_verdict,$(GATE_RUN)/bench_mbist.log,BENCH PASS) || status=1; \
-	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/func_tb.sv +test=mbist $(GATE_FAULT) \
+	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/func_tb.sv $(bench_period) +test=mbist $(GATE_FAULT) \
 	    > $(GATE_RUN)/mbist.log 2>&1 || status=1; \
 	$(call gate_verdict,$(GATE_RUN)/mbist.log,GATE PASS) || status=1; \
 	exit $$status
-	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) tests/gate/func_tb.sv +test=mbist \
+	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) tests/gate/func_tb.sv $(bench_period) +test=mbist \
 	    +stuck_spec=5 +stuck_address=700 +stuck_bit=33 +stuck_value=1 +expect_flags=020 \
 	    > $(GATE_RUN)/mbist_stuck_spec.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_spec.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_spec.log,GATE PASS)
-	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) tests/gate/func_tb.sv +test=mbist \
+	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) tests/gate/func_tb.sv $(bench_period) +test=mbist \
 	    +stuck_ref=2 +stuck_address=511 +stuck_bit=63 +stuck_value=0 +expect_flags=400 \
 	    > $(GATE_RUN)/mbist_stuck_ref.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_ref.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_ref.log,GATE PASS)
@@ -711,9 +792,9 @@ gate-bench-extra: gate-netlist
 	@status=0; \
 	for run in $(GATE_BENCH_RUNS); do \
 	    log=$(GATE_RUN)/bench_$$run.log; \
-	    $(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv +test=$$run > $$log 2>&1 || true; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "gate $$run: pass"; \
-	    else echo "gate $$run: FAIL ($$(grep -m1 ERROR $$log || tail -1 $$log))"; status=1; fi; \
+	    $(call bench_sim,$$log,,,$(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv $(bench_period) +test=$$run > $$log 2>&1); \
+	    if $(call bench_passed,$$log); then echo "gate $$run: pass"; \
+	    else echo "gate $$run: FAIL ($(call bench_failure,$$log))"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -733,8 +814,8 @@ TYPICAL_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 # $(1): bench log, which must end with the pass line
 power_verdict = tail -3 $(1); test "$$(tail -1 $(1))" = "BENCH PASS"
-power_sdc_mbist       := constraints/mbist.sdc
-power_sdc_power_virus := constraints/func.sdc
+power_sdc_mbist       := constraints/mbist_3_0.sdc
+power_sdc_power_virus := constraints/func_3_0.sdc
 
 .PHONY: bist-power $(POWER_TESTS:%=power-sim-%) $(POWER_TESTS:%=power-report-%)
 bist-power:
@@ -751,7 +832,7 @@ $(POWER_TESTS:%=power-sim-%): power-sim-%:
 	@mkdir -p $(POWER_RUN)_$*
 	rm -f $(POWER_RUN)_$*/activity.vcd $(POWER_OUT)/$*.txt
 	$(call GATE_SIM,gingham_trk_tb) -f tests/gate/kit_models.f $(GATE_SRAM) $(POWER_NETLIST) tb/gingham_trk_tb.sv \
-	    tests/gate/power_window.sv +test=$* +power_vcd=$(POWER_RUN)_$*/activity.vcd $(GATE_FAULT) \
+	    tests/gate/power_window.sv $(bench_period) +test=$* +power_vcd=$(POWER_RUN)_$*/activity.vcd $(GATE_FAULT) \
 	    > $(POWER_RUN)_$*/bench.log 2>&1 || { tail $(POWER_RUN)_$*/bench.log; exit 1; }
 	@$(call power_verdict,$(POWER_RUN)_$*/bench.log)
 
@@ -788,9 +869,9 @@ DUTY_LIBS := --spec-lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p2
 virus-duty:
 	@mkdir -p $(DUTY_RUN)
 	$(UNIT_SIM) -f tests/gate/kit_models.f $(GATE_SRAM) $(RTL_FILES) tb/gingham_trk_tb.sv tests/rtl/virus_duty.sv \
-	    --top gingham_trk_tb -nospecify +test=power_virus > $(DUTY_RUN)/bench.log 2>&1 || { tail $(DUTY_RUN)/bench.log; exit 1; }
+	    --top gingham_trk_tb -nospecify $(bench_period) +test=power_virus > $(DUTY_RUN)/bench.log 2>&1 || { tail $(DUTY_RUN)/bench.log; exit 1; }
 	@$(call power_verdict,$(DUTY_RUN)/bench.log)
-	$(PYTHON) scripts/virus_duty.py $(DUTY_RUN)/bench.log $(DUTY_LIBS) | tee $(DUTY_RUN)/duty.txt
+	$(PYTHON) scripts/virus_duty.py $(DUTY_RUN)/bench.log $(DUTY_LIBS) --period-ns $(CORE_PERIOD) | tee $(DUTY_RUN)/duty.txt
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_virus_duty.py tests/test_virus_duty_units.py
 
 # BROKEN INPUTS
@@ -840,7 +921,7 @@ VIEWS_ODB        ?= $(BUILD)/10_routed.odb
 VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
 VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
 VIEWS_GDS        ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
-VIEWS_SIGNOFF    ?= $(SIGNOFF_2_0)
+VIEWS_SIGNOFF    ?= $(SIGNOFF_3_0)
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
 VIEWS_IR_MAPS    ?= $(BUILD)/reports/ir_VDD.png $(BUILD)/reports/ir_VSS.png $(BUILD)/reports/ir_maps.txt
 VIEWS            ?= build/views
@@ -882,7 +963,7 @@ views: python-needs
 	for mode in $(VIEWS_MODES); do \
 	    sessions=""; \
 	    for corner in $(VIEWS_CORNERS); do \
-	        ( VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner VIEWS_SDC=constraints/$$mode.sdc \
+	        ( VIEWS_MODE=$$mode VIEWS_CORNERS=$$corner VIEWS_SDC=constraints/$${mode}_3_0.sdc \
 	            $(call views_timer,views_slack,slack_$${mode}_$$corner) ) & sessions="$$sessions $$!"; \
 	    done; \
 	    for session in $$sessions; do wait $$session || exit 1; done; \
@@ -1117,7 +1198,7 @@ equivalence-1.1: rtl-1.1
 # sign-off run of that same database (TIMING_SIGNOFF, release 2.0's by default). Setup must agree
 # within 50 ps and hold within 20 ps. As at sign-off, each mode and corner is a session of its own
 # on one thread, and a mode's corners run side by side.
-TIMING_SIGNOFF ?= $(SIGNOFF_2_0)
+TIMING_SIGNOFF ?= $(SIGNOFF_3_0)
 TIMING_REPORTS ?= $(ROUTED_REPORTS)/routed_timing
 TIMING_MODES   := func shift mbist
 

@@ -30,23 +30,88 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM LEAVES
-# The builder gives each SRAM clock pin a leaf buffer of its own and ends it up to 0.2 ns ahead of
-# the SRAM's read registers. That is kept: the read path gains it, the SRAM's inputs, whose hold
-# time reaches 1.05 ns at the slow corner, need that much less delay, and their setup has about
-# 5 ns to spare. Release 1.1 padded each SRAM leaf up to its registers, and 437 of its 1,709 hold
-# cells drove SRAM inputs directly.
-set early {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set macro [$inst getName]
+# SRAM LEAD
+# At 8.333 ns the 1024x64 SRAM's clock to DOUT, 7.7 ns at the slow corner with the late derate,
+# leaves its read path no slack when the SRAM is clocked with its read registers. Each SRAM clock
+# pin therefore leads the mean of its read registers by 0.35 to 0.5 ns. Where the builder's
+# leaf gives less, the pin moves up the tree to the lowest branch from which a buffer of its own,
+# placed by the pin, reaches it early enough, and its old leaf buffer goes if nothing else hangs on
+# it. The SRAM's inputs give up as much setup (about 3.7 ns is left) and need less hold delay.
+set lead_min 0.35
+set lead_aim 0.42
+set lead_buffer_delay 0.20
+
+proc sram_readers {macro} {
     set wrapper [string range $macro 0 end-[string length ".u_macro"]]
-    set readers [get_pins -of_objects [get_cells "$wrapper.dout*"] -filter "is_register_clock==1"]
-    set target [expr {[tcl::mathop::+ {*}[lmap pin $readers { get_property $pin arrival_max_rise }]] / [llength $readers]}]
-    lappend early [expr {$target - [pin_arrival $macro/A_CLK]}]
+    get_pins -of_objects [get_cells "$wrapper.dout*"] -filter "is_register_clock==1"
 }
-puts [format "SRAM clocks ahead of their read registers: %.3f to %.3f ns" \
-    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+
+proc sram_lead {macro} {
+    set readers [sram_readers $macro]
+    set target [expr {[tcl::mathop::+ {*}[lmap pin $readers { get_property $pin arrival_max_rise }]] / [llength $readers]}]
+    expr {$target - [pin_arrival $macro/A_CLK]}
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getName
+}]
+set moved 0
+foreach macro $macros {
+    set inst [$block findInst $macro]
+    set lead [sram_lead $macro]
+    if {$lead >= $lead_min} continue
+
+    # the lowest branch early enough
+    set clock_pin [$inst findITerm A_CLK]
+    set arrival [pin_arrival $macro/A_CLK]
+    set wanted [expr {$arrival - ($lead_aim - $lead) - $lead_buffer_delay}]
+    set leaf [$clock_pin getNet]
+    set branch $leaf
+    while {1} {
+        set driver [driver_iterm $branch]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            error "no clock buffer above $macro/A_CLK on [$branch getName]"
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set parent_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+        set branch $parent
+        if {$parent_arrival <= $wanted} break
+    }
+
+    # a buffer of its own from that branch
+    set old_driver [driver_iterm $leaf]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    set dbu [$block getDbUnitsPerMicron]
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$inst getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set outside [expr {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y ? -6.0 : 6.0}]
+    insert_buffer -load_pins [get_pins $macro/A_CLK] -buffer_cell sg13g2_buf_4 \
+        -buffer_name sram_lead -net_name sram_lead \
+        -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double($pin_y) / $dbu + $outside}]]
+    [$clock_pin getNet] setSigType CLOCK
+    if {[llength [$leaf getITerms]] == 1} {
+        set old [$old_driver getInst]
+        [$old findITerm A] disconnect
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $leaf
+    }
+    incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+set leads [lmap macro $macros { sram_lead $macro }]
+puts [format "SRAM clocks ahead of their read registers: %.3f to %.3f ns, %d moved up the tree" \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $moved]
 
 # AXIL_CLK BALANCE
 # axil_clk is timed as related to clk_core, so its short tree is delayed at the root until its

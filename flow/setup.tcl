@@ -31,7 +31,7 @@ proc read_constraints {} {
             if {![info exists ::scenes_made]} {
                 define_scene $scene -mode $scene -liberty $libraries
             }
-            read_sdc -mode $scene constraints/$mode.sdc
+            read_sdc -mode $scene constraints/${mode}_3_0.sdc
             if {[info exists ::clock_tree_built]} {
                 set_propagated_clock [all_clocks]
                 if {$mode eq "func"} {

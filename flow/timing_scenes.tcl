@@ -48,7 +48,7 @@ proc define_timing_scenes {} {
         set spef [expr {$corner in $::timing_spefs ? [list -spef $corner] : {}}]
         define_scene $::timing_scene -mode $::timing_scene \
             -liberty [dict get $::timing_corners $corner libraries] {*}$spef
-        read_sdc -mode $::timing_scene constraints/$mode.sdc
+        read_sdc -mode $::timing_scene constraints/${mode}_3_0.sdc
         if {[info exists ::clock_tree_built]} {
             set_propagated_clock [all_clocks]
         }

@@ -58,6 +58,29 @@ def summarize(sections, clocks, corners):
     return rows
 
 
+# An SRAM's lead is the mean arrival of its wrapper's DOUT registers less the arrival at its clock
+# pin, at one corner.
+def sram_leads(sections, clock, corner):
+    if (clock, corner) not in sections:
+        raise ReportError(f"no section for {clock} at the {corner} corner")
+    pins = sections[(clock, corner)]
+    registers = [(name, (early + late) / 2) for name, early, late in pins["register"]]
+    leads = []
+    for name, early, late in pins["sram"]:
+        if not name.endswith("/A_CLK"):
+            continue
+        wrapper = name[:-len("/A_CLK")]
+        if wrapper.endswith(".u_macro"):
+            wrapper = wrapper[:-len(".u_macro")]
+        readers = [arrival for register, arrival in registers if register.startswith(wrapper + ".dout")]
+        if not readers:
+            raise ReportError(f"no DOUT registers of {wrapper} for {name} at the {corner} corner")
+        leads.append((wrapper, mean(readers) - (early + late) / 2))
+    if not leads:
+        raise ReportError(f"no SRAM clock pins for {clock} at the {corner} corner")
+    return leads
+
+
 def text(value):
     return "-" if value is None else f"{value:.3f}"
 
@@ -69,10 +92,18 @@ def main(argv=None):
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--max-skew", type=float, required=True)
     parser.add_argument("--max-insertion", type=float, required=True)
+    parser.add_argument("--lead-clock", help="clock of the SRAMs whose lead is listed at every corner")
+    parser.add_argument("--lead-corner", help="corner at which the SRAM lead is held to its bounds")
+    parser.add_argument("--min-lead", type=float)
+    parser.add_argument("--max-lead", type=float)
     args = parser.parse_args(argv)
+    if args.lead_corner and (args.lead_clock is None or args.min_lead is None or args.max_lead is None):
+        parser.error("--lead-corner needs --lead-clock, --min-lead and --max-lead")
 
     try:
-        rows = summarize(read_arrivals(args.report), args.clocks, args.corners)
+        sections = read_arrivals(args.report)
+        rows = summarize(sections, args.clocks, args.corners)
+        leads = {corner: sram_leads(sections, args.lead_clock, corner) for corner in args.corners} if args.lead_clock else {}
     except (OSError, ReportError) as error:
         print(f"clock_report: {error}", file=sys.stderr)
         return 2
@@ -87,6 +118,19 @@ def main(argv=None):
             missed.append(f"{row['clock']} {row['corner']}: skew {row['skew']:.3f} ns over {args.max_skew} ns")
         if row["max"] > args.max_insertion:
             missed.append(f"{row['clock']} {row['corner']}: insertion {row['max']:.3f} ns over {args.max_insertion} ns")
+    if leads:
+        print()
+        print("SRAM lead over its DOUT registers (ns): " + ", ".join(args.corners))
+        for index, (wrapper, _) in enumerate(leads[args.corners[0]]):
+            print(f"{wrapper:32} " + "  ".join(f"{leads[corner][index][1]:6.3f}" for corner in args.corners))
+        if args.lead_corner:
+            if args.lead_corner not in leads:
+                print(f"clock_report: no corner {args.lead_corner} for the SRAM lead", file=sys.stderr)
+                return 2
+            for wrapper, lead in leads[args.lead_corner]:
+                if not args.min_lead <= lead <= args.max_lead:
+                    missed.append(f"{wrapper} {args.lead_corner}: SRAM lead {lead:.3f} ns outside "
+                                  f"{args.min_lead} to {args.max_lead} ns")
     for line in missed:
         print(f"missed: {line}")
     print("clock targets " + ("missed" if missed else "met"))

@@ -5,14 +5,21 @@ from pathlib import Path
 
 
 def main(argv):
-    if len(argv) != 3 or argv[2] not in ("top", "files", "bench-runs"):
-        sys.exit("usage: design_files.py DESIGN.json top|files|bench-runs")
+    if len(argv) != 3 or argv[2] not in ("top", "files", "bench-runs", "period"):
+        sys.exit("usage: design_files.py DESIGN.json top|files|bench-runs|period")
     path = Path(argv[1])
     if not path.is_file():
         sys.exit(f"design_files.py: {path} does not exist yet")
     design = json.loads(path.read_text())
     if argv[2] == "top":
         print(design["top"])
+        return
+    # the first clock's period, which the bench takes as +period_ns
+    if argv[2] == "period":
+        clocks = design.get("clocks") or []
+        if not clocks or "period_ns" not in clocks[0]:
+            sys.exit(f"design_files.py: {path} gives no period for its first clock")
+        print(clocks[0]["period_ns"])
         return
     if argv[2] == "bench-runs":
         runs = [args.split() for args in design["bench"]["plusargs"]]

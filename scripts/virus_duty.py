@@ -2,7 +2,6 @@ import argparse
 import re
 import sys
 
-CORE_NS = 9.433
 PIXEL_NS = 20.0
 STRIP_BEATS = 512
 FIFO_DEPTH = 8
@@ -139,14 +138,14 @@ def access_energies(path):
 # The engine may wait only for the strip's beats at the pixel rate, for the refinement that holds
 # it and for its job starts. A strip's S0 and S1 accesses must be the schedule's exactly, apart from
 # the six read-backs of the refinement.
-def judge(found, strips):
+def judge(found, strips, core_ns):
     failures = []
     sched = schedule(found["units"])
     input_idle, refine_idle, fit_idle, other_idle = found["idle"]
     if abs(found["figure"]["from"] - found["window"][0]) > 1 or abs(found["figure"]["to"] - found["window"][1]) > 1:
         failures.append(f"window {found['window'][0]} to {found['window'][1]} ns, the bench's figures "
                         f"{found['figure']['from']} to {found['figure']['to']} ns")
-    input_limit = ((STRIP_BEATS - FIFO_DEPTH) * PIXEL_NS / CORE_NS + 2 * FIFO_DEPTH) * strips
+    input_limit = ((STRIP_BEATS - FIFO_DEPTH) * PIXEL_NS / core_ns + 2 * FIFO_DEPTH) * strips
     if input_idle > input_limit:
         failures.append(f"the engine waits {input_idle} cycles for {strips} strips' beats, more than the pixel "
                         f"rate's {input_limit:.0f}")
@@ -165,7 +164,7 @@ def judge(found, strips):
     return failures
 
 
-def table(found, strips, energies):
+def table(found, strips, energies, core_ns):
     sched = schedule(found["units"])
     _, _, cycles = found["window"]
     input_idle, refine_idle, _, _ = found["idle"]
@@ -190,7 +189,7 @@ def table(found, strips, energies):
     lines.append(f"sequencer: run {run}, pass ends {drain + following}, mean {mean}, idle {idle} "
                  f"(input {input_idle}, refinement {refine_idle}, fit and report {fit_idle}, other {other_idle})")
     if energies:
-        seconds = cycles * CORE_NS * 1e-9
+        seconds = cycles * core_ns * 1e-9
         for kind in ("spec", "ref"):
             energy = energies[kind]
             total = sum(found["sram"][sram][3] * energy["read"] + found["sram"][sram][4] * energy["write"]
@@ -206,14 +205,15 @@ def main(argv):
     parser.add_argument("--strips", type=int, default=3)
     parser.add_argument("--spec-lib")
     parser.add_argument("--ref-lib")
+    parser.add_argument("--period-ns", type=float, required=True, help="clk_core period of the bench run")
     args = parser.parse_args(argv)
     try:
         found = read_log(args.log)
         energies = None
         if args.spec_lib and args.ref_lib:
             energies = {"spec": access_energies(args.spec_lib), "ref": access_energies(args.ref_lib)}
-        print(table(found, args.strips, energies))
-        failures = judge(found, args.strips)
+        print(table(found, args.strips, energies, args.period_ns))
+        failures = judge(found, args.strips, args.period_ns)
     except (DutyError, OSError) as error:
         print(f"FAIL {error}")
         return 1

@@ -32,7 +32,8 @@ DUTY idle input 3223 refine 324 fit 6 other 12
 def run(tmp_path, text):
     log = tmp_path / "bench.log"
     log.write_text(text)
-    return subprocess.run([sys.executable, str(ROOT / "scripts" / "virus_duty.py"), str(log)],
+    # the logs are from runs at 106 MHz
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "virus_duty.py"), str(log), "--period-ns", "9.433"],
                           cwd=ROOT, capture_output=True, text=True)
 
 
