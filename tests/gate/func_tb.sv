@@ -2,7 +2,15 @@
 
 module func_tb;
 
-    localparam real CORE_PERIOD = 9.433;
+    function automatic real period_plusarg();
+        real value;
+        if (!$value$plusargs("period_ns=%f", value)) begin
+            value = 0.0;
+        end
+        return value;
+    endfunction
+
+    real core_period = period_plusarg();  // the design file's clk_core period
     localparam real PIX_PERIOD  = 20.0;
     localparam logic [11:0] REG_ID    = 12'h000;
     localparam logic [11:0] REG_MBIST = 12'h040;
@@ -87,11 +95,15 @@ module func_tb;
     // axil_clk rises with every other clk_core rising edge, both set in one step so that no
     // register of either clock sees the other's edge late. The pixel clock runs at an unrelated phase.
     initial begin
+        if (core_period <= 0.0) begin
+            $display("GATE FAIL no +period_ns");
+            $fatal(1, "no +period_ns");
+        end
         forever begin
-            #(CORE_PERIOD / 2.0);
+            #(core_period / 2.0);
             axil_clk = !axil_clk;
             clk_core = 1'b1;
-            #(CORE_PERIOD / 2.0);
+            #(core_period / 2.0);
             clk_core = 1'b0;
         end
     end
@@ -197,10 +209,10 @@ module func_tb;
         repeat (12) @(posedge clk_core);
         judge = x_check;
         repeat (8) @(posedge clk_core);
-        #(0.3 * CORE_PERIOD);
+        #(0.3 * core_period);
         rst_core_n = 1'b1;
         @(posedge axil_clk);
-        #(1.4 * CORE_PERIOD);
+        #(1.4 * core_period);
         axil_rst_n = 1'b1;
         @(posedge pix_clk);
         #(0.45 * PIX_PERIOD);
@@ -288,7 +300,7 @@ module func_tb;
 
     // WATCHDOG
     initial begin
-        #(100000 * CORE_PERIOD);
+        #(100000 * core_period);
         fail("watchdog");
         finish();
     end
