@@ -33,10 +33,12 @@ estimate_parasitics -placement
 # SRAM LEAD
 # At 8.333 ns the 1024x64 SRAM's clock to DOUT, 7.7 ns at the slow corner with the late derate,
 # leaves its read path no slack when the SRAM is clocked with its read registers. Each SRAM clock
-# pin therefore leads the mean of its read registers by 0.35 to 0.5 ns. Where the builder's
-# leaf gives less, the pin moves up the tree to the lowest branch from which a buffer of its own,
-# placed by the pin, reaches it early enough, and its old leaf buffer goes if nothing else hangs on
-# it. The SRAM's inputs give up as much setup (about 3.7 ns is left) and need less hold delay.
+# pin therefore leads the mean of its read registers by at least 0.35 ns. Where the builder's leaf
+# gives less, the SRAM's two clock pins move up the tree to the lowest branch from which a buffer
+# of their own, placed by the pins, reaches them early enough, and the old leaf buffer goes if
+# nothing else hangs on it. A branch is a tree level of 0.2 to 0.3 ns, so the lead ends between
+# 0.35 and 0.7 ns. The SRAM's inputs give up as much setup (at least 3.3 ns is left) and need less
+# hold delay.
 set lead_min 0.35
 set lead_aim 0.42
 set lead_buffer_delay 0.20
@@ -88,18 +90,24 @@ foreach macro $macros {
 
     # a buffer of its own from that branch
     set old_driver [driver_iterm $leaf]
-    $clock_pin disconnect
-    $clock_pin connect $branch
+    set clock_pins [list $clock_pin [$inst findITerm A_BIST_CLK]]
+    foreach pin $clock_pins {
+        if {[$pin getNet] ne $leaf} {
+            error "$macro/[[$pin getMTerm] getName] is not on the leaf of $macro/A_CLK"
+        }
+        $pin disconnect
+        $pin connect $branch
+    }
     set dbu [$block getDbUnitsPerMicron]
     set pin_box [$clock_pin getBBox]
     set macro_box [$inst getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set outside [expr {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y ? -6.0 : 6.0}]
-    insert_buffer -load_pins [get_pins $macro/A_CLK] -buffer_cell sg13g2_buf_4 \
+    insert_buffer -load_pins [get_pins [list $macro/A_CLK $macro/A_BIST_CLK]] -buffer_cell sg13g2_buf_4 \
         -buffer_name sram_lead -net_name sram_lead \
         -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double($pin_y) / $dbu + $outside}]]
     [$clock_pin getNet] setSigType CLOCK
-    if {[llength [$leaf getITerms]] == 1} {
+    if {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
         set old [$old_driver getInst]
         [$old findITerm A] disconnect
         odb::dbInst_destroy $old
