@@ -16,14 +16,17 @@ foreach {port clock stages} {
 
 # PIXEL FIFO
 # The Gray-coded pointers and the flush handshake levels cross between pix_clk and clk_core into
-# synchronizers. The bits of a pointer must arrive within one core period of each other, so every
-# such wire is bounded by that period, and hold is not checked. The period is the mode's own.
+# synchronizers. The read pointer can step on consecutive core edges, and these bounds leave out
+# the launching registers' clock arrivals, so every such wire is bounded by half the mode's core
+# period: with the skew target added, a bit settles before its neighbour's next change can start.
+# Hold is not checked.
 set core_period [get_property [get_clocks clk_core] period]
+set pointer_bound [expr {$core_period / 2.0}]
 set into_core [get_cells {u_pix_if.u_wr_sync.stage1_q* u_pix_if.u_sync_up.stage1_q* u_pix_if.u_sync_ack.stage1_q*}]
 set into_pixel [get_cells {u_pix_if.u_rd_sync.stage1_q* u_pix_if.u_sync_flush.stage1_q* u_pix_if.u_sync_hold.stage1_q*}]
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks pix_clk] -to $into_core
+set_max_delay -ignore_clock_latency $pointer_bound -from [get_clocks pix_clk] -to $into_core
 set_false_path -hold -from [get_clocks pix_clk] -to $into_core
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $into_pixel
+set_max_delay -ignore_clock_latency $pointer_bound -from [get_clocks clk_core] -to $into_pixel
 set_false_path -hold -from [get_clocks clk_core] -to $into_pixel
 
 # A FIFO word is written on pix_clk and read on clk_core only after its write pointer has passed

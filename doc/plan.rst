@@ -663,8 +663,8 @@ Release 2.0's signed-off database (run 23), timed at the slow corner with the si
      - 17
      - -0.207
      - logic depth: the units' output maxima compared and held, 52 cells
-   * - register slave (`u_regs.gain_x_q` from `axil_wvalid`)
-     - 1
+   * - register slave (`u_regs.gain_x_q`, `peak_min_q` from `axil_wvalid`)
+     - 9
      - -0.832
      - port budget and hold cells: 3.9 ns of hold delay cells on the write path, from the register port's hold repair, in 16.666 ns less 7.5 ns
    * - crossbar write data, accumulator, window mean
@@ -720,11 +720,11 @@ A deeper butterfly lengthens the wait between dependent passes, because each pas
 SRAM read path at 120 MHz
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The 1024x64 SRAM's clock to DOUT at the slow corner is 7.27 to 7.58 ns in its Liberty, 7.70 to 7.75 ns on release 2.0's routes with the late derate. The read register's setup takes 0.33 ns (0.45 ns behind a slow DOUT edge) and the uncertainty 0.3 ns, so with the SRAM clocked with its read registers the path has no slack at 8.333 ns: on release 2.0's database at 120 MHz it read -0.205 ns where the SRAM arrived 0.21 ns after its registers and -0.491 ns where a repeater pair stood on DOUT (run 24). Its slack is about the lead of the SRAM clock over the mean of its read registers, less the clock path's derate, so release 3.0 plans a lead of at least 0.35 ns at the slow corner, for +0.15 ns and more, with every read register by its DOUT pin and no cell between.
+The 1024x64 SRAM's clock to DOUT at the slow corner is 7.27 to 7.58 ns in its Liberty, 7.70 to 7.75 ns on release 2.0's routes with the late derate. The read register's setup takes 0.33 ns (0.45 ns behind a slow DOUT edge) and the uncertainty 0.3 ns, so with the SRAM clocked with its read registers the path has no slack at 8.333 ns: on release 2.0's database at 120 MHz it read -0.205 ns where the SRAM arrived 0.21 ns after its registers and -0.491 ns where a repeater pair stood on DOUT (run 24). Its slack is about the lead of the SRAM clock over the earliest of its read registers, less the derate on the clock paths that are not shared: a lead of 0.35 ns leaves +0.183 ns before those derates and about +0.145 ns after them, under the +0.15 ns target and under the routed stage's +0.18 ns (R70). Release 3.0 therefore plans a lead of at least 0.42 ns at the slow corner over the earliest read register, with every read register by its DOUT pin and no cell between.
 
-The clock tree builds the lead. After the tree, each SRAM whose clock pin leads its read registers by less than 0.35 ns at the slow corner is moved up the tree, with its BIST clock pin, to the lowest branch from which a buffer of their own, beside the pins, reaches them at least 0.42 ns ahead, and the old leaf buffer goes when nothing else hangs on it. A branch is a tree level of 0.2 to 0.3 ns, so the lead ends between 0.35 and 0.7 ns. `make clock-report` lists the lead of each SRAM at the slow and fast corners beside skew and insertion at the registers and fails when a lead at the slow corner lies outside 0.35 to 0.7 ns. The lead is not skew at the registers.
+The clock tree builds the lead. After the tree, each SRAM whose clock pin leads its earliest read register by less than 0.42 ns at the slow corner is moved up the tree, with its BIST clock pin, to the lowest branch from which a buffer of their own, beside the pins, reaches them at least 0.5 ns ahead, and an old leaf buffer goes when nothing else hangs on it. A branch is a tree level of 0.2 to 0.3 ns, so the lead ends between 0.42 and 0.8 ns. `make clock-report` lists the lead of each SRAM at the slow and fast corners beside skew and insertion at the registers and fails when a lead at the slow corner lies outside 0.42 to 0.8 ns. The lead is not skew at the registers.
 
-The lead costs the SRAM inputs as much setup. Their registers are the crossbar's and the wrappers' BIST registers, with about 5 ns to spare at 9.433 ns in release 2.0, so at least 3.3 ns remain at 8.333 ns with 0.7 ns of lead, against the largest input setup of 0.97 ns at the slow corner (0.69 typical, 0.51 fast). The input hold, up to 1.38 ns at the slow corner and 0.64 ns at the fast corner in the Liberty's tables, needs as much less delay. At the fast corner the lead is about 0.6 of the slow corner's and the SRAM's clock to DOUT 2.67 ns, so neither the read path's setup nor its hold is at risk there. The 512x64 SRAMs' clock to DOUT is 0.9 ns shorter and takes the same lead.
+The lead costs the SRAM inputs as much setup. Their registers are the crossbar's and the wrappers' BIST registers, with about 5 ns to spare at 9.433 ns in release 2.0, so at least 3.1 ns remain at 8.333 ns with 0.8 ns of lead, against the largest input setup of 0.97 ns at the slow corner (0.69 typical, 0.51 fast). The input hold, up to 1.38 ns at the slow corner and 0.64 ns at the fast corner in the Liberty's tables, needs as much less delay. At the fast corner the lead is about 0.6 of the slow corner's and the SRAM's clock to DOUT 2.67 ns, so neither the read path's setup nor its hold is at risk there. The 512x64 SRAMs' clock to DOUT is 0.9 ns shorter and takes the same lead.
 
 Cycles
 ^^^^^^
@@ -734,7 +734,7 @@ The locked bench runs at the design file's first period, so at 8.333 ns the pixe
 Size
 ^^^^
 
-Release 2.0's RTL synthesized at 8.333 ns gives 48,387 cells and 678,165 um2 of cells, against 46,776 and 664,309 um2 at 9.433 ns, and its placement at 120 MHz holds 792,690 um2 of cells before the tree (run 24). The stages add about 1,160 flops at 64 um2 each with scan, about 74,000 um2, and the repair at the shorter period adds more, so we plan on about 930,000 um2 of cells and 64,000 placed cells. The bounds are 960,000 um2 and 67,000 cells, and the floorplan check's ceiling is the macros and the area bound over the L: (2,711,979 + 960,000) / 6,526,390 = 56.3%. The outline is unchanged and the central channel already carries both units, so the congestion map of the global route decides the placement before any detailed route.
+Release 2.0's RTL synthesized at 8.333 ns gives 48,387 cells and 678,165 um2 of cells, against 46,776 and 664,309 um2 at 9.433 ns, and its placement at 120 MHz holds 792,690 um2 of cells before the tree (run 24). The stages add about 1,160 flops at 64 um2 each with scan, about 74,000 um2, and the repair at the shorter period adds more, so we plan on about 930,000 um2 of cells and 64,000 placed cells. The bounds are 960,000 um2 and 67,000 placed cells. The limits' `cells` of 62,000 is the sign-off's size setting, which it holds against the synthesized cells (at most 1.5 times it), not a bound on placed cells; release 2.0 synthesized 46,764 cells (run 23). The floorplan check's ceiling is the macros and the area bound over the L: (2,711,979 + 960,000) / 6,526,390 = 56.3%. The outline is unchanged and the central channel already carries both units, so the congestion map of the global route decides the placement before any detailed route.
 
 Power and drop at 120 MHz
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -744,7 +744,7 @@ Dynamic power scales with the clock and the added flops. Release 2.0 drew 66.11 
 Crossings
 ^^^^^^^^^
 
-The pixel FIFO's pointer and word bounds are one core period, so that no two bits of a Gray pointer are in flight across one core edge. Release 3.0's crossing constraints take that period from the mode's `clk_core` (8.333 ns in `func` and `mbist`, 40 ns in `shift`) in place of the 9.433 ns that release 2.0's constraints type in.
+The pixel FIFO's read pointer can step on consecutive core edges, when the core drains a full FIFO. A bound of one core period on each of its bits, which ignores the launching registers' clock arrivals, then lets a bit launched 0.3 ns late on the clock tree arrive after its neighbour's next change, so that a `pix_clk` edge takes bits of two successive values (R69). Release 3.0 therefore bounds every Gray pointer bit and flush handshake level at half the mode's `clk_core` period, 4.17 ns in `func` and `mbist`, which with the 0.6 ns skew target keeps each bit's value settled before the next one can start. The FIFO word, read only after its write pointer has passed the synchronizer, stays bounded by one core period. Both come from the mode's `clk_core` period in the constraints, not from a typed-in 9.433 ns as in release 2.0's constraints.
 
 Repair margins of release 3.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -790,7 +790,7 @@ Release 3.0 keeps every limit of the 120 MHz grade. Its own targets are goals of
      - reported by group
      - `make virus-duty` at 8.333 ns, and each rail's drop within the locked limit with no IR ECO
    * - skew and insertion delay of each clock, SRAM lead (`make clock-report`)
-     - at most 0.6 ns and 3.0 ns; lead 0.35 to 0.7 ns at the slow corner
+     - at most 0.6 ns and 3.0 ns; lead 0.42 to 0.8 ns at the slow corner
      - as every release; the lead from the SRAM read path
    * - DRC, LVS, antennas
      - 0, clean and clean
@@ -804,11 +804,11 @@ A target that three different, well-founded attempts miss stays on the sign-off'
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
-`rtl/` holds the release 2.0 RTL. The earlier RTL is kept as differences. `eco/rtl_2_0.patch` is the change since release 1.2, the default of `N_BFLY` (commit f042dba, written by `make rtl-patch`), and `make rtl-1.2` takes it back on a copy in `build/rtl_1_2`, whose files must match `eco/rtl_1_2.sha256`. `eco/rtl_1_2.patch` is the change from release 1.1 to 1.2, and `make rtl-1.1` takes both back on a copy in `build/rtl_1_1`, which must match `eco/rtl_1_1.sha256`. `eco/rtl_1_1.patch` is the change from release 1.0 to 1.1, and `make frozen-rtl` takes all three back on a copy in `build/rtl_1_0`, which must match `eco/rtl_1_0.sha256`.
+`rtl/` holds the release 3.0 RTL. The earlier RTL is kept as differences. `eco/rtl_3_0.patch` is the change since release 2.0, the pipeline stages of the 120 MHz grade (against commit 43d4c4a, written by `make rtl-patch`), and `make rtl-2.0` takes it back on a copy in `build/rtl_2_0`, whose files must match `eco/rtl_2_0.sha256`. `eco/rtl_2_0.patch` is the change from release 1.2 to 2.0, the default of `N_BFLY`, and `make rtl-1.2` takes both back on a copy in `build/rtl_1_2`, which must match `eco/rtl_1_2.sha256`. `eco/rtl_1_2.patch` is the change from release 1.1 to 1.2, and `make rtl-1.1` takes three back on a copy in `build/rtl_1_1`, which must match `eco/rtl_1_1.sha256`. `eco/rtl_1_1.patch` is the change from release 1.0 to 1.1, and `make frozen-rtl` takes all four back on a copy in `build/rtl_1_0`, which must match `eco/rtl_1_0.sha256`.
 
-Release 1.0's layout scripts are frozen in `flow/release_1_0`, release 1.2's in `flow/release_1_2`, and `flow/` holds release 2.0's. `make release-1.2` lays release 1.2 out in `build/layout_1_2` from its RTL copy and holds its DEF, netlists and GDS to `eco/release_1_2.databases.sha256`, the hashes of run 21's databases, which a rebuild of run 21's commit and the frozen copy both met byte for byte. `make release-1.0` builds the frozen database in `build/layout`, the sign-off's power and drop checks of it and the IR ECO in `build/eco`, and `make release-1.1` builds release 1.1's ECO in `build/eco_1_1` and its reference synthesis in `build/synth_1_1`. Both targets hold their DEFs, netlists and GDS to the hashes of the released databases (`eco/release_1_0.databases.sha256`, `eco/release_1_1.databases.sha256`), which they met byte for byte from a clean checkout (run 20). The merged GDS carries no time stamps, so it repeats byte for byte too. `make signoff` builds release 1.1 first, since release 2.0's frozen ports, pins and outline are read from release 1.1's DEF.
+Release 1.0's layout scripts are frozen in `flow/release_1_0`, release 1.2's in `flow/release_1_2`, release 2.0's in `flow/release_2_0`, and `flow/` holds release 3.0's. Releases 1.0 to 2.0 read the design file `design.json` and the 106 MHz constraints (`constraints/func.sdc`, `shift.sdc`, `mbist.sdc` and what they source), which stay as they were; release 3.0 reads `design_3_0.json` and `constraints/*_3_0.sdc`. `make release-2.0` lays release 2.0 out in `build/layout_2_0` from its RTL copy and holds its DEF, netlists and GDS to `eco/release_2_0.databases.sha256`, the hashes of run 23's databases, and `make release-1.2` does the same for release 1.2 in `build/layout_1_2` with `eco/release_1_2.databases.sha256`, the hashes of run 21's. `make release-1.0` builds the frozen database in `build/layout`, the sign-off's power and drop checks of it and the IR ECO in `build/eco`, and `make release-1.1` builds release 1.1's ECO in `build/eco_1_1` and its reference synthesis in `build/synth_1_1`. Both targets hold their DEFs, netlists and GDS to the hashes of the released databases (`eco/release_1_0.databases.sha256`, `eco/release_1_1.databases.sha256`), which they met byte for byte from a clean checkout (run 20). The merged GDS carries no time stamps, so it repeats byte for byte too. `make signoff` builds release 1.1 first, since release 3.0's frozen ports, pins and outline are read from release 1.1's DEF.
 
-Release 2.0 is laid out in `build/layout_2_0`. A scratch layout of release 2.0's flow goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write release folders then refuse to run, as they do when a release folder is named as `BUILD` or when `ECO_START`, `ECO11_START` or the release RTL copies' names are given there. `BUILD` from the environment is refused, because make would silently replace it. Release 1.0's synthesis checks every file that it reads against `eco/rtl_1_0.sha256` and release 1.2's against `eco/rtl_1_2.sha256`, each records their hashes beside the netlist, and each later stage of `build/layout` and `build/layout_1_2`, their GDS and the ECOs check that record before they run. CI lays release 2.0 out in another folder beside placed `build/layout`, `build/layout_1_2` and `build/layout_2_0` and checks that nothing in them changes (`tests/build_isolation.sh`). The sign-off configurations of releases 1.0, 1.1 and 1.2 stay in `signoff/`, but they are not run whole in this tree: their bench and `rtl` checks would judge their netlists against the release 2.0 RTL.
+Release 3.0 is laid out in `build/layout_3_0`. A scratch layout of release 3.0's flow goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write release folders then refuse to run, as they do when a release folder is named as `BUILD` or when `ECO_START`, `ECO11_START` or the release RTL copies' names are given there. `BUILD` from the environment is refused, because make would silently replace it. The synthesis of releases 1.0, 1.2 and 2.0 checks every file that it reads against its release's hashes, records them beside the netlist, and each later stage of `build/layout`, `build/layout_1_2` and `build/layout_2_0`, their GDS and the ECOs check that record before they run. CI lays release 3.0 out in another folder beside placed `build/layout`, `build/layout_1_2`, `build/layout_2_0` and `build/layout_3_0` and checks that nothing in them changes (`tests/build_isolation.sh`). The sign-off configurations of releases 1.0 to 2.0 stay in `signoff/`, but they are not run whole in this tree: their bench and `rtl` checks would judge their netlists against the release 3.0 RTL.
 
 Functional patch
 ~~~~~~~~~~~~~~~~

@@ -33,14 +33,14 @@ estimate_parasitics -placement
 # SRAM LEAD
 # At 8.333 ns the 1024x64 SRAM's clock to DOUT, 7.7 ns at the slow corner with the late derate,
 # leaves its read path no slack when the SRAM is clocked with its read registers. Each SRAM clock
-# pin therefore leads the mean of its read registers by at least 0.35 ns. Where the builder's leaf
-# gives less, the SRAM's two clock pins move up the tree to the lowest branch from which a buffer
-# of their own, placed by the pins, reaches them early enough, and the old leaf buffer goes if
-# nothing else hangs on it. A branch is a tree level of 0.2 to 0.3 ns, so the lead ends between
-# 0.35 and 0.7 ns. The SRAM's inputs give up as much setup (at least 3.3 ns is left) and need less
-# hold delay.
-set lead_min 0.35
-set lead_aim 0.42
+# pin therefore leads the earliest of its read registers by at least 0.42 ns, which leaves the
+# read path about +0.15 ns after the clock paths' derates. Where the builder's leaf gives less, the
+# SRAM's two clock pins move up the tree to the lowest branch from which a buffer of their own,
+# placed by the pins, reaches them early enough, and an old leaf buffer goes if nothing else hangs
+# on it. A branch is a tree level of 0.2 to 0.3 ns, so the lead ends between 0.42 and 0.8 ns. The
+# SRAM's inputs give up as much setup (at least 3.1 ns is left) and need less hold delay.
+set lead_min 0.42
+set lead_aim 0.50
 set lead_buffer_delay 0.20
 
 proc sram_readers {macro} {
@@ -49,8 +49,7 @@ proc sram_readers {macro} {
 }
 
 proc sram_lead {macro} {
-    set readers [sram_readers $macro]
-    set target [expr {[tcl::mathop::+ {*}[lmap pin $readers { get_property $pin arrival_max_rise }]] / [llength $readers]}]
+    set target [tcl::mathfunc::min {*}[lmap pin [sram_readers $macro] { get_property $pin arrival_max_rise }]]
     expr {$target - [pin_arrival $macro/A_CLK]}
 }
 
@@ -89,12 +88,10 @@ foreach macro $macros {
     }
 
     # a buffer of its own from that branch
-    set old_driver [driver_iterm $leaf]
-    set clock_pins [list $clock_pin [$inst findITerm A_BIST_CLK]]
-    foreach pin $clock_pins {
-        if {[$pin getNet] ne $leaf} {
-            error "$macro/[[$pin getMTerm] getName] is not on the leaf of $macro/A_CLK"
-        }
+    set leaves {}
+    foreach pin [list $clock_pin [$inst findITerm A_BIST_CLK]] {
+        set pin_leaf [$pin getNet]
+        if {$pin_leaf ni $leaves} { lappend leaves $pin_leaf }
         $pin disconnect
         $pin connect $branch
     }
@@ -107,11 +104,13 @@ foreach macro $macros {
         -buffer_name sram_lead -net_name sram_lead \
         -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double($pin_y) / $dbu + $outside}]]
     [$clock_pin getNet] setSigType CLOCK
-    if {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
-        set old [$old_driver getInst]
-        [$old findITerm A] disconnect
-        odb::dbInst_destroy $old
-        odb::dbNet_destroy $leaf
+    foreach pin_leaf $leaves {
+        if {[llength [$pin_leaf getITerms]] == 1 && [llength [$pin_leaf getBTerms]] == 0} {
+            set old [[driver_iterm $pin_leaf] getInst]
+            [$old findITerm A] disconnect
+            odb::dbInst_destroy $old
+            odb::dbNet_destroy $pin_leaf
+        }
     }
     incr moved
 }

@@ -58,8 +58,8 @@ def summarize(sections, clocks, corners):
     return rows
 
 
-# An SRAM's lead is the mean arrival of its wrapper's DOUT registers less the arrival at its clock
-# pin, at one corner.
+# An SRAM's lead is the arrival of the earliest of its wrapper's DOUT registers less the arrival
+# at its clock pin, at one corner.
 def sram_leads(sections, clock, corner):
     if (clock, corner) not in sections:
         raise ReportError(f"no section for {clock} at the {corner} corner")
@@ -75,7 +75,7 @@ def sram_leads(sections, clock, corner):
         readers = [arrival for register, arrival in registers if register.startswith(wrapper + ".dout")]
         if not readers:
             raise ReportError(f"no DOUT registers of {wrapper} for {name} at the {corner} corner")
-        leads.append((wrapper, mean(readers) - (early + late) / 2))
+        leads.append((wrapper, min(readers) - (early + late) / 2))
     if not leads:
         raise ReportError(f"no SRAM clock pins for {clock} at the {corner} corner")
     return leads

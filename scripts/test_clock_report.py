@@ -61,3 +61,10 @@ def test_sram_lead_long_fails(tmp_path):
 
 def test_sram_without_read_registers_fails(tmp_path):
     assert run(tmp_path, GOOD.replace("register w.dout[0]/CLK 2.20 2.40\nregister w.dout[1]/CLK 2.20 2.40\n", ""), LEAD) == 2
+
+
+# The lead counts from the earliest DOUT register, not the mean.
+def test_sram_lead_from_the_earliest_register(tmp_path, capsys):
+    late_reader = GOOD.replace("register w.dout[1]/CLK 2.20 2.40\nsram", "register w.dout[1]/CLK 2.30 2.50\nsram")
+    assert run(tmp_path, late_reader, LEAD) == 0
+    assert "w                                 0.400" in capsys.readouterr().out
