@@ -203,8 +203,8 @@ module trk_fft #(
     logic        group_last;
     logic [4:0]  row;
     logic [10:0] word;
-    logic [12:0] stage_valid;
-    group_t      stage [13];
+    logic [13:0] stage_valid;
+    group_t      stage [14];
     logic        drained;
     logic [1:0]  sh_next;
     logic [4:0]  k_next;
@@ -247,7 +247,7 @@ module trk_fft #(
         endcase
     end
 
-    assign drained = stage_valid[12] && stage[12].last;
+    assign drained = stage_valid[13] && stage[13].last;
     assign sh_next = shift_for(pass_max);
     assign k_next = (bit_length(pass_max) + bit_length(band_max) + 5'd1 > 5'd15) ? bit_length(pass_max) + bit_length(band_max) + 5'd1 - 5'd15 : 5'd0;
     assign job_end = job_band ? (pass == 5'd12) : (pass == 5'd25);
@@ -352,19 +352,20 @@ module trk_fft #(
 
     // GROUP PIPELINE
     // Stage 0 issues the pixel reads of a window pass, stage 3 the reads of
-    // every other pass, stage 7 enters the butterflies, stage 11 writes and
-    // stage 12 adds the butterflies' maxima to the pass maximum.
+    // every other pass, stage 7 enters the butterflies, stage 12 writes and
+    // stage 13 adds the butterflies' maxima to the pass maximum. A pass ends only
+    // once its last group has left stage 13, so the next pass's shift sees all of it.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stage_valid <= 13'd0;
+            stage_valid <= 14'd0;
         end else begin
-            stage_valid <= {stage_valid[11:0], state == S_RUN};
+            stage_valid <= {stage_valid[12:0], state == S_RUN};
         end
     end
 
     always_ff @(posedge clk) begin
         stage[0] <= {phase, group_last, word};
-        for (int i = 1; i < 13; i++) begin
+        for (int i = 1; i < 14; i++) begin
             stage[i] <= stage[i - 1];
         end
     end
@@ -467,7 +468,11 @@ module trk_fft #(
     logic [N_BFLY-1:0][15:0] hi_im;
     logic [N_BFLY-1:0][16:0] lane_max;
 
-    assign bank7 = ^stage[7].word;
+    // bank parity one stage early, to keep it off the lanes' input path
+    always_ff @(posedge clk) begin
+        bank7 <= ^stage[6].word;
+    end
+
     assign row7 = stage[7].word[9];
     assign product_pass = (info.kind == KIND_PRODUCT);
 
@@ -557,7 +562,7 @@ module trk_fft #(
         logic [31:0] held_hi;
 
         always_ff @(posedge clk) begin
-            if (!stage[11].phase) begin
+            if (!stage[12].phase) begin
                 held_lo <= {lo_im[0], lo_re[0]};
                 held_hi <= {hi_im[0], hi_re[0]};
             end
@@ -570,43 +575,46 @@ module trk_fft #(
     end
 
     // WRITE REQUESTS
-    logic        write11;
-    logic [10:0] word11;
-    logic [9:0]  pair11;
-    logic        bank11;
-    logic [3:0]  flip11;
-    logic [63:0] lower11;
-    logic [63:0] upper11;
+    logic        write12;
+    logic [10:0] word12;
+    logic [9:0]  pair12;
+    logic        bank12;
+    logic [3:0]  flip12;
+    logic [63:0] lower12;
+    logic [63:0] upper12;
 
-    assign write11 = stage_valid[11] && (PHASES == 1 || stage[11].phase);
-    assign word11 = stage[11].word;
-    assign flip11 = (info.kind == KIND_COLUMN) ? 4'(info.bit_index) + 4'd6 : ((info.bit_index == 3'd0) ? 4'd0 : 4'(info.bit_index) - 4'd1);
-    assign pair11 = word11[10:1] ^ 10'((11'd1 << flip11) >> 1);
-    assign bank11 = ^word11;
+    always_ff @(posedge clk) begin
+        bank12 <= ^stage[11].word;
+    end
+
+    assign write12 = stage_valid[12] && (PHASES == 1 || stage[12].phase);
+    assign word12 = stage[12].word;
+    assign flip12 = (info.kind == KIND_COLUMN) ? 4'(info.bit_index) + 4'd6 : ((info.bit_index == 3'd0) ? 4'd0 : 4'(info.bit_index) - 4'd1);
+    assign pair12 = word12[10:1] ^ 10'((11'd1 << flip12) >> 1);
 
     always_comb begin
-        lower11 = {slot_lo[1], slot_lo[0]};
-        upper11 = {slot_hi[1], slot_hi[0]};
+        lower12 = {slot_lo[1], slot_lo[0]};
+        upper12 = {slot_hi[1], slot_hi[0]};
         if (info.kind == KIND_ROW && info.bit_index == 3'd0) begin
-            lower11 = {slot_hi[0], slot_lo[0]};
-            upper11 = {slot_hi[1], slot_lo[1]};
+            lower12 = {slot_hi[0], slot_lo[0]};
+            upper12 = {slot_hi[1], slot_lo[1]};
         end
     end
 
     always_comb begin
         wr_en = 2'b00;
         wr_buffer = info.dest;
-        wr_addr0 = bank11 ? pair11 : word11[10:1];
-        wr_addr1 = bank11 ? word11[10:1] : pair11;
-        wr_data0 = bank11 ? upper11 : lower11;
-        wr_data1 = bank11 ? lower11 : upper11;
-        if (write11) begin
+        wr_addr0 = bank12 ? pair12 : word12[10:1];
+        wr_addr1 = bank12 ? word12[10:1] : pair12;
+        wr_data0 = bank12 ? upper12 : lower12;
+        wr_data1 = bank12 ? lower12 : upper12;
+        if (write12) begin
             if (info.kind == KIND_PRODUCT) begin
-                wr_en = bank11 ? 2'b10 : 2'b01;
-                wr_addr0 = word11[10:1];
-                wr_addr1 = word11[10:1];
-                wr_data0 = lower11;
-                wr_data1 = lower11;
+                wr_en = bank12 ? 2'b10 : 2'b01;
+                wr_addr0 = word12[10:1];
+                wr_addr1 = word12[10:1];
+                wr_data0 = lower12;
+                wr_data1 = lower12;
             end else begin
                 wr_en = 2'b11;
             end
@@ -614,20 +622,33 @@ module trk_fft #(
     end
 
     // PEAK FEED
-    assign feed_valid = write11 && info.peak;
+    assign feed_valid = write12 && info.peak;
     assign feed_sample = {slot_hi[1], slot_hi[0], slot_lo[1], slot_lo[0]};
-    assign feed_row = word11[10:6];
-    assign feed_cg = word11[4:0];
+    assign feed_row = word12[10:6];
+    assign feed_cg = word12[4:0];
 
     // PASS MAXIMUM
-    logic [16:0] cycle_max;
+    // The running maximum and every lane's are compared pairwise side by side, and the
+    // largest is selected one-hot, which keeps one comparator on the path at any unit count.
+    logic [N_BFLY:0][16:0] candidate;
+    logic [N_BFLY:0]       wins;
+    logic [16:0]           largest;
+
+    assign candidate = {lane_max, pass_max};
 
     always_comb begin
-        cycle_max = 17'd0;
-        for (int j = 0; j < N_BFLY; j++) begin
-            if (lane_max[j] > cycle_max) begin
-                cycle_max = lane_max[j];
+        largest = 17'd0;
+        for (int i = 0; i <= N_BFLY; i++) begin
+            wins[i] = 1'b1;
+            for (int j = 0; j <= N_BFLY; j++) begin
+                if (j < i && candidate[j] >= candidate[i]) begin
+                    wins[i] = 1'b0;
+                end
+                if (j > i && candidate[j] > candidate[i]) begin
+                    wins[i] = 1'b0;
+                end
             end
+            largest = largest | (wins[i] ? candidate[i] : 17'd0);
         end
     end
 
@@ -636,8 +657,8 @@ module trk_fft #(
             pass_max <= 17'd0;
         end else if (state == S_NEXT || state == S_IDLE || state == S_MEAN) begin
             pass_max <= 17'd0;
-        end else if (stage_valid[12] && cycle_max > pass_max) begin
-            pass_max <= cycle_max;
+        end else if (stage_valid[13]) begin
+            pass_max <= largest;
         end
     end
 

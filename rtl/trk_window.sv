@@ -97,6 +97,7 @@ module trk_window #(
     logic [3:0][10:0]  bank_sum;
     logic              bank_valid;
     logic [2:0]        scale_step;
+    logic              scale_add;           // 1: second cycle of a step, the addition
     logic [35:0]       scaled;
     logic              band_full;
     logic [7:0]        band_mean;
@@ -113,6 +114,7 @@ module trk_window #(
             column_word <= 4'd0;
             mean_tail <= 3'd0;
             scale_step <= 3'd0;
+            scale_add <= 1'b0;
             mean_done <= 1'b0;
         end else begin
             mean_done <= 1'b0;
@@ -123,6 +125,7 @@ module trk_window #(
                 column_word <= 4'd0;
                 mean_tail <= 3'd0;
                 scale_step <= 3'd0;
+                scale_add <= 1'b0;
             end else if (mean_reading) begin
                 column_word <= column_word + 4'd1;
                 if (column_word == 4'd15) begin
@@ -139,7 +142,10 @@ module trk_window #(
                     mean_busy <= 1'b0;
                     mean_done <= 1'b1;
                 end else begin
-                    scale_step <= scale_step + 3'd1;
+                    scale_add <= !scale_add;
+                    if (scale_add) begin
+                        scale_step <= scale_step + 3'd1;
+                    end
                 end
             end
         end
@@ -182,8 +188,12 @@ module trk_window #(
     end
 
     // steps 5 x, 0x55 x, 0x5555 x and 0xAAAB x on one adder
+    // Each step takes two cycles, so that the adder starts from registered operands.
     logic [35:0] scale_base;
     logic [35:0] scale_addend;
+    logic [35:0] base_q;
+    logic [35:0] addend_q;
+    logic        scale_busy;
 
     always_comb begin
         scale_base = scaled;
@@ -199,9 +209,15 @@ module trk_window #(
         endcase
     end
 
+    assign scale_busy = mean_busy && !mean_reading && mean_tail == 3'd4 && !band_full && scale_step != 3'd4;
+
     always_ff @(posedge gated_clk) begin
-        if (mean_busy && !mean_reading && mean_tail == 3'd4 && scale_step != 3'd4) begin
-            scaled <= scale_base + scale_addend;
+        if (scale_busy && !scale_add) begin
+            base_q <= scale_base;
+            addend_q <= scale_addend;
+        end
+        if (scale_busy && scale_add) begin
+            scaled <= base_q + addend_q;
         end
     end
 
@@ -262,20 +278,20 @@ module trk_window #(
         logic [4:0] cg;
     } group_t;
 
-    logic [4:1] grp_valid;
-    group_t     grp [1:5];
+    logic [3:1] grp_valid;
+    group_t     grp [1:4];
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
-            grp_valid <= 4'd0;
+            grp_valid <= 3'd0;
         end else begin
-            grp_valid <= {grp_valid[3:1], group_valid};
+            grp_valid <= {grp_valid[2:1], group_valid};
         end
     end
 
     always_ff @(posedge gated_clk) begin
         grp[1] <= {group_phase, group_row, group_cg};
-        for (int i = 2; i <= 5; i++) begin
+        for (int i = 2; i <= 4; i++) begin
             grp[i] <= grp[i - 1];
         end
     end
@@ -283,21 +299,39 @@ module trk_window #(
     // PIXEL WORDS
     // The words of columns c..c+7 and c+64..c+71 are complete at stage 4 and serve
     // four groups. A reference word is read one cycle ahead of its partner, so it
-    // waits one cycle in ref_previous.
+    // waits one cycle in ref_previous. The first of the four groups takes the words
+    // as they arrive, the other three from the hold registers.
     logic [63:0] ref_word;
     logic [63:0] ref_previous;
+    logic [63:0] fresh_low;
+    logic [63:0] fresh_high;
     logic [63:0] hold_low;
     logic [63:0] hold_high;
+    logic [63:0] word_low;
+    logic [63:0] word_high;
     logic        hold_load;
 
     assign ref_word = ref_dout[grp[3].row[1:0]];
-    assign hold_load = grp_valid[4] && !grp[4].phase && (grp[4].cg[1:0] == 2'b00);
+
+    // decoded a stage early, since it steers all 128 bits of both words
+    always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+            hold_load <= 1'b0;
+        end else begin
+            hold_load <= grp_valid[3] && !grp[3].phase && (grp[3].cg[1:0] == 2'b00);
+        end
+    end
+
+    assign fresh_low = window_band ? ref_previous : rd_data0;
+    assign fresh_high = window_band ? ref_word : rd_data1;
+    assign word_low = hold_load ? fresh_low : hold_low;
+    assign word_high = hold_load ? fresh_high : hold_high;
 
     always_ff @(posedge gated_clk) begin
         ref_previous <= ref_word;
         if (hold_load) begin
-            hold_low <= window_band ? ref_previous : rd_data0;
-            hold_high <= window_band ? ref_word : rd_data1;
+            hold_low <= fresh_low;
+            hold_high <= fresh_high;
         end
     end
 
@@ -308,10 +342,10 @@ module trk_window #(
     logic signed [7:0]  stage_line;
 
     assign mean = window_band ? band_mean : sum[18:11];
-    assign stage_line = $signed({1'b0, band_index, 4'b0000}) - 8'sd8 + $signed({3'b000, grp[5].row});
+    assign stage_line = $signed({1'b0, band_index, 4'b0000}) - 8'sd8 + $signed({3'b000, grp[4].row});
 
     trk_vwin_rom u_vertical (
-        .index  ({~grp[5].row[3], grp[5].row[2:0]}),
+        .index  ({~grp[4].row[3], grp[4].row[2:0]}),
         .weight (strip_weight)
     );
 
@@ -335,12 +369,16 @@ module trk_window #(
         logic signed [8:0]  diff_high;
         logic [15:0]        scale_low;
         logic [15:0]        scale_high;
+        logic signed [17:0] part_low_high;      // diff * scale[15:8]
+        logic signed [17:0] part_low_low;       // diff * scale[7:0]
+        logic signed [17:0] part_high_high;
+        logic signed [17:0] part_high_low;
         logic signed [25:0] product_low;
         logic signed [25:0] product_high;
 
-        assign slot = (N_BFLY == 2) ? 1'(j) : grp[5].phase;
-        assign byte_index = {grp[5].cg[1:0], slot};
-        assign column = {grp[5].cg, slot};
+        assign slot = (N_BFLY == 2) ? 1'(j) : grp[4].phase;
+        assign byte_index = {grp[4].cg[1:0], slot};
+        assign column = {grp[4].cg, slot};
 
         trk_hwin_rom u_low (
             .index  (column),
@@ -352,18 +390,26 @@ module trk_window #(
             .weight (weight_high)
         );
 
-        // stage 5: differences and weights
+        // stage 4: differences and weights
         always_ff @(posedge gated_clk) begin
-            diff_low <= $signed({1'b0, hold_low[8 * byte_index +: 8]}) - $signed({1'b0, mean});
-            diff_high <= $signed({1'b0, hold_high[8 * byte_index +: 8]}) - $signed({1'b0, mean});
+            diff_low <= $signed({1'b0, word_low[8 * byte_index +: 8]}) - $signed({1'b0, mean});
+            diff_high <= $signed({1'b0, word_high[8 * byte_index +: 8]}) - $signed({1'b0, mean});
             scale_low <= weight_low * vertical;
             scale_high <= weight_high * vertical;
         end
 
+        // stage 5: partial products, split at bit 8 of the scale
+        always_ff @(posedge gated_clk) begin
+            part_low_high <= diff_low * $signed({1'b0, scale_low[15:8]});
+            part_low_low <= diff_low * $signed({1'b0, scale_low[7:0]});
+            part_high_high <= diff_high * $signed({1'b0, scale_high[15:8]});
+            part_high_low <= diff_high * $signed({1'b0, scale_high[7:0]});
+        end
+
         // stage 6: products
         always_ff @(posedge gated_clk) begin
-            product_low <= diff_low * $signed({1'b0, scale_low});
-            product_high <= diff_high * $signed({1'b0, scale_high});
+            product_low <= (26'(part_low_high) <<< 8) + 26'(part_low_low);
+            product_high <= (26'(part_high_high) <<< 8) + 26'(part_high_low);
         end
 
         assign sample_a[j] = 16'(product_low >>> 10);

@@ -1,8 +1,8 @@
 // Unit testbench of the butterfly, with expected values typed in.
 module trk_bfly_tb;
 
-    localparam int LATENCY = 4;
-    localparam int COUNT = 14;
+    localparam int LATENCY = 5;
+    localparam int COUNT = 21;
 
     typedef struct {
         logic               product;
@@ -24,7 +24,8 @@ module trk_bfly_tb;
 
     // VECTORS
     // W[16] = exp(-j pi/4) = 11585 - j11585, W[0] = 16384, W[5] = 15893 - j3981.
-    // Product rows check only the lower output.
+    // Product rows check only the lower output. The vectors enter on consecutive
+    // cycles, butterflies and products mixed, so a wrong depth fails every check.
     vector_t vectors [COUNT] = '{
         // full-scale case without shift: Re(a + Wb) = 33,799 saturates
         '{1'b0, 1'b0, 2'd0, 5'd0,  14000,      0,  14000,  14000,  11585, -11585,  32767,      0,  -5799,      0, 17'd32767},
@@ -53,7 +54,21 @@ module trk_bfly_tb;
         // product of 2^31, exactly 32,768 after the shift, saturates
         '{1'b1, 1'b1, 2'd0, 5'd16,     0,      0, -32768, -32768, -32768, -32768,  32767,      0,      0,      0, 17'd32767},
         // zero
-        '{1'b0, 1'b0, 2'd0, 5'd0,      0,      0,      0,      0,  16384,      0,      0,      0,      0,      0, 17'd0}
+        '{1'b0, 1'b0, 2'd0, 5'd0,      0,      0,      0,      0,  16384,      0,      0,      0,      0,      0, 17'd0},
+        // twiddle bytes with the low byte's top bit set, and a negative high byte
+        '{1'b0, 1'b0, 2'd0, 5'd0,  -1000,   2000, -32768, -32768,   -255,   -129,   -748,   2768,  -1252,   1232, 17'd2768},
+        // product right after a butterfly, low byte 255 and high byte -1
+        '{1'b1, 1'b1, 2'd0, 5'd0,      0,      0, -32768,  32767,    255,   -256, -32768, -32768,      0,      0, 17'd32768},
+        // butterfly right after a product, full-scale operands, conjugated
+        '{1'b0, 1'b1, 2'd1, 5'd0,      7,     -7,  32767, -32768, -32768,  32767, -32768,     -1,  32767,     -7, 17'd32768},
+        // general twiddle, upper output saturated
+        '{1'b0, 1'b0, 2'd0, 5'd0,  12345, -23456, -12345,  23456,  15893,  -3981,   6069,   2297,  18621, -32768, 17'd32768},
+        // product with a shift of 20, as from two maxima of 32,768
+        '{1'b1, 1'b1, 2'd0, 5'd20,     0,      0,  32767,  32767, -32768, -32768,  -2048,      0,      0,      0, 17'd2048},
+        // arithmetic shift by two, low bytes of 128
+        '{1'b0, 1'b0, 2'd2, 5'd0, -32768,  32767, -32768,     -1,    128,   -128,  -8256,   8255,  -8128,   8127, 17'd8256},
+        // product with an odd shift and mixed signs
+        '{1'b1, 1'b1, 2'd0, 5'd13,     0,      0,  -1234,   5678, -32768,    129,   5025, -22693,      0,      0, 17'd22693}
     };
 
     logic               clk;

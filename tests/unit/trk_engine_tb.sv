@@ -102,6 +102,52 @@ module trk_engine_tb;
         end
     end
 
+    // PASS BOUNDARIES
+    // A pass must end with all of its groups out of the pipeline and with a maximum equal to
+    // the largest component that it wrote, since the next pass takes its shift from it. The
+    // next pass must not read before the last write of this one.
+    int   pass_largest = 0;
+    int   last_write = -1;
+    logic read_due = 1'b0;
+
+    function automatic int word_largest(input logic [63:0] word);
+        int largest;
+        int value;
+        largest = 0;
+        for (int i = 0; i < 4; i++) begin
+            value = int'($signed(word[16 * i +: 16]));
+            if (value < 0) begin
+                value = -value;
+            end
+            if (value > largest) begin
+                largest = value;
+            end
+        end
+        return largest;
+    endfunction
+
+    always @(posedge clk) begin
+        if (dut.u_fft.wr_en[0] && word_largest(dut.u_fft.wr_data0) > pass_largest) begin
+            pass_largest = word_largest(dut.u_fft.wr_data0);
+        end
+        if (dut.u_fft.wr_en[1] && word_largest(dut.u_fft.wr_data1) > pass_largest) begin
+            pass_largest = word_largest(dut.u_fft.wr_data1);
+        end
+        if (dut.u_fft.wr_en != 2'b00) begin
+            last_write = cycle;
+        end
+        if (read_due && dut.u_fft.rd_en != 2'b00) begin
+            check(cycle > last_write, "first read of a pass after the last write of the previous one");
+            read_due = 1'b0;
+        end
+        if (dut.u_fft.state == dut.u_fft.S_NEXT) begin
+            check(dut.u_fft.stage_valid == '0, "pipeline empty at the end of a pass");
+            check(int'(dut.u_fft.pass_max) == pass_largest, "pass maximum equal to the largest written component");
+            pass_largest = 0;
+            read_due = 1'b1;
+        end
+    end
+
     // inputs change just after the clock edge, so that no simulator sees them at that edge
     task automatic tick();
         @(posedge clk);
