@@ -131,6 +131,7 @@ module trk_ctrl (
     logic        seen_busy_q;
     logic [1:0]  exit_count_q;
 
+    logic        copy_q;                    // strip start seen, configuration copy next
     logic        enable_q;
     logic [15:0] gain_x_q;
     logic [15:0] gain_y_q;
@@ -286,6 +287,7 @@ module trk_ctrl (
             go_q         <= 1'b0;
             seen_busy_q  <= 1'b0;
             exit_count_q <= '0;
+            copy_q       <= 1'b0;
             enable_q     <= 1'b0;
             gain_x_q     <= 16'h0100;
             gain_y_q     <= 16'h0100;
@@ -334,7 +336,10 @@ module trk_ctrl (
             end
 
             // configuration copy at a strip start
-            if (take_strip || pass_strip || take_capture) begin
+            // The copy is taken a cycle after the decision, from a registered strobe, because
+            // the decision waits on the engine's idle and the load enable fans out to 81 flops.
+            copy_q <= take_strip || pass_strip || take_capture;
+            if (copy_q) begin
                 enable_q   <= cfg_enable;
                 gain_x_q   <= cfg_gain_x;
                 gain_y_q   <= cfg_gain_y;
@@ -475,10 +480,10 @@ module trk_ctrl (
             beat_valid_q      <= take_beat;
             push_q            <= strip_result;
             base_load_q       <= (state_q == CTRL_CAPTURE) && take_beat && last_beat;
-            correction_zero_q <= (take_strip || pass_strip || take_capture) && cfg_enable && !enable_q;
+            correction_zero_q <= copy_q && cfg_enable && !enable_q;
             // The history clears on the exit's last edge, with MBIST_ACTIVE, so STATUS never shows
             // it valid outside BIST.
-            history_clear_q   <= ((take_strip || pass_strip || take_capture) && (cfg_enable != enable_q))
+            history_clear_q   <= (copy_q && (cfg_enable != enable_q))
                                  || ((state_q == CTRL_CAPTURE) && take_beat && last_beat)
                                  || ((state_q == CTRL_BIST_EXIT) && exit_count_q == 2'd1);
         end

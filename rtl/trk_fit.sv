@@ -95,7 +95,7 @@ module trk_fit (
 
     fit_state_t  state_q;
     logic        launched_q;                // the unit of this step has been started
-    logic [2:0]  index_q;
+    logic [3:0]  index_q;                   // history entry, then two cycles to drain the sums
 
     logic [3:0]  n_q;                       // valid entries
     logic [7:0]  strips_seen_q;             // strip positions among them
@@ -120,20 +120,15 @@ module trk_fit (
 
     logic        abort;
     logic        torsion;
-    logic        entry_valid;
-    logic [2:0]  entry_strip;
-    logic signed [15:0] entry_sx;
-    logic signed [15:0] entry_sy;
-    logic signed [18:0] entry_ksx;
+    logic        entry_valid_q;
+    logic [2:0]  entry_strip_q;
+    logic signed [15:0] entry_sx_q;
+    logic signed [15:0] entry_sy_q;
+    logic        ksx_valid_q;
+    logic signed [18:0] ksx_q;              // k * sx of the entry a cycle earlier
 
     assign abort   = history_clear || base_load || correction_zero;
     assign torsion = (strips_seen_q & (strips_seen_q - 8'd1)) != 8'd0;
-
-    assign entry_valid = hist_valid_q[index_q];
-    assign entry_strip = hist_strip_q[index_q];
-    assign entry_sx    = $signed(hist_sx_q[index_q]);
-    assign entry_sy    = $signed(hist_sy_q[index_q]);
-    assign entry_ksx   = $signed({16'd0, entry_strip}) * 19'(entry_sx);
 
     // shared units
     logic               div_start;
@@ -255,8 +250,8 @@ module trk_fit (
                 FIT_IDLE: begin
                 end
                 FIT_SUM: begin
-                    index_q <= index_q + 3'd1;
-                    if (index_q == 3'd7) begin
+                    index_q <= index_q + 4'd1;
+                    if (index_q == 4'd9) begin
                         state_q <= FIT_CHECK;
                     end
                 end
@@ -291,23 +286,49 @@ module trk_fit (
     end
 
     // sums over the valid entries
+    // The entry is registered out of the history, and k * sx once more before its sum,
+    // so the sum phase runs two cycles past the last entry. A push clears the stages,
+    // so no entry of an earlier fit reaches the new sums.
+    always_ff @(posedge clk) begin
+        if (!rst_n || abort || push) begin
+            entry_valid_q <= 1'b0;
+            ksx_valid_q   <= 1'b0;
+        end else begin
+            entry_valid_q <= (state_q == FIT_SUM) && !index_q[3] && hist_valid_q[index_q[2:0]];
+            ksx_valid_q   <= entry_valid_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        entry_strip_q <= hist_strip_q[index_q[2:0]];
+        entry_sx_q    <= $signed(hist_sx_q[index_q[2:0]]);
+        entry_sy_q    <= $signed(hist_sy_q[index_q[2:0]]);
+        ksx_q         <= $signed({16'd0, entry_strip_q}) * 19'(entry_sx_q);
+    end
+
     always_ff @(posedge clk) begin
         if (push) begin
             n_q           <= '0;
             strips_seen_q <= '0;
             sum_sx_q      <= '0;
             sum_sy_q      <= '0;
-            sum_ksx_q     <= '0;
             sum_k_q       <= '0;
             sum_kk_q      <= '0;
-        end else if (state_q == FIT_SUM && entry_valid) begin
-            n_q                        <= n_q + 4'd1;
-            strips_seen_q[entry_strip] <= 1'b1;
-            sum_sx_q                   <= sum_sx_q + 19'(entry_sx);
-            sum_sy_q                   <= sum_sy_q + 19'(entry_sy);
-            sum_ksx_q                  <= sum_ksx_q + 22'(entry_ksx);
-            sum_k_q                    <= sum_k_q + 6'(entry_strip);
-            sum_kk_q                   <= sum_kk_q + 9'(entry_strip * entry_strip);
+        end else if (entry_valid_q) begin
+            n_q                          <= n_q + 4'd1;
+            strips_seen_q[entry_strip_q] <= 1'b1;
+            sum_sx_q                     <= sum_sx_q + 19'(entry_sx_q);
+            sum_sy_q                     <= sum_sy_q + 19'(entry_sy_q);
+            sum_k_q                      <= sum_k_q + 6'(entry_strip_q);
+            sum_kk_q                     <= sum_kk_q + 9'(entry_strip_q * entry_strip_q);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            sum_ksx_q <= '0;
+        end else if (ksx_valid_q) begin
+            sum_ksx_q <= sum_ksx_q + 22'(ksx_q);
         end
     end
 

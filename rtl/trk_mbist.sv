@@ -154,9 +154,10 @@ module trk_mbist (
                     end
                 end
 
+                // the wrappers' two-cycle compare sets their flags five cycles after the last read
                 BIST_DRAIN: begin
                     count_q <= count_q + 6'd1;
-                    if (count_q == 6'd5) begin
+                    if (count_q == 6'd6) begin
                         count_q      <= '0;
                         background_q <= !background_q;
                         if (!background_q) begin

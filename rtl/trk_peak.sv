@@ -40,10 +40,12 @@ module trk_peak (
         S_ABS,
         S_CHECK,
         S_DIVIDE,
+        S_OFFSET,
         S_RESULT
     } state_t;
 
     state_t state;
+    state_t state_next;
     logic   gated_clk;
     logic   pipe_busy;
     logic   clock_enable;
@@ -76,8 +78,14 @@ module trk_peak (
     assign rb_word = rb_bank_q[3] ? rd_data1 : rd_data0;
 
     // MAGNITUDES
+    // Three stages: selected operands, squares, sum. In the refinement the magnitudes
+    // of a read-back word stay until the next word.
     logic [3:0][31:0] unit_in;
+    logic [3:0][31:0] operand_q;
+    logic [3:0][30:0] square_re_q;
+    logic [3:0][30:0] square_im_q;
     logic [3:0][31:0] magnitude;
+    logic [1:0]       load_q;               // a sample or read-back word in the operand and square stages
     logic             unit_load;
 
     always_comb begin
@@ -88,19 +96,32 @@ module trk_peak (
         end
     end
 
-    // in the refinement the magnitudes of a read-back word stay until the next word
-    assign unit_load = feed_valid || rb_valid_q[3] || (state == S_IDLE);
+    always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+            load_q <= 2'b00;
+        end else begin
+            load_q <= {load_q[0], feed_valid || rb_valid_q[3]};
+        end
+    end
+
+    assign unit_load = load_q[1] || (state == S_IDLE);
 
     for (genvar i = 0; i < 4; i++) begin : g_unit
         logic signed [15:0] re;
         logic signed [15:0] im;
 
-        assign re = unit_in[i][15:0];
-        assign im = unit_in[i][31:16];
+        assign re = operand_q[i][15:0];
+        assign im = operand_q[i][31:16];
+
+        always_ff @(posedge gated_clk) begin
+            operand_q[i] <= unit_in[i];
+            square_re_q[i] <= 31'(re * re);
+            square_im_q[i] <= 31'(im * im);
+        end
 
         always_ff @(posedge gated_clk) begin
             if (unit_load) begin
-                magnitude[i] <= 32'(re * re) + 32'(im * im);
+                magnitude[i] <= 32'(square_re_q[i]) + 32'(square_im_q[i]);
             end
         end
     end
@@ -113,6 +134,8 @@ module trk_peak (
         logic [4:0] cg;
     } tag_t;
 
+    logic [2:0]  tag_valid_q;              // sample in the operand, square and magnitude stages
+    tag_t        tag_q [3];
     logic        tag_valid;
     tag_t        tag;
     logic [3:0]  in_area;
@@ -139,11 +162,11 @@ module trk_peak (
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
-            tag_valid <= 1'b0;
+            tag_valid_q <= 3'd0;
             pair_valid <= 2'b00;
             best_valid <= 1'b0;
         end else begin
-            tag_valid <= feed_valid;
+            tag_valid_q <= {tag_valid_q[1:0], feed_valid};
             pair_valid[0] <= tag_valid && (tag.in_area[0] || tag.in_area[1]);
             pair_valid[1] <= tag_valid && (tag.in_area[2] || tag.in_area[3]);
             best_valid <= |pair_valid;
@@ -151,8 +174,13 @@ module trk_peak (
     end
 
     always_ff @(posedge gated_clk) begin
-        tag <= {in_area, feed_row, feed_cg};
+        tag_q[0] <= {in_area, feed_row, feed_cg};
+        tag_q[1] <= tag_q[0];
+        tag_q[2] <= tag_q[1];
     end
+
+    assign tag_valid = tag_valid_q[2];
+    assign tag = tag_q[2];
 
     // pairs
     logic [1:0] take;
@@ -199,7 +227,7 @@ module trk_peak (
         end
     end
 
-    assign pipe_busy = tag_valid || (|pair_valid) || best_valid || (|rb_valid_q);
+    assign pipe_busy = (|tag_valid_q) || (|pair_valid) || best_valid || (|rb_valid_q) || (|load_q);
 
     // PEAK POSITION
     logic signed [5:0] dy;
@@ -256,7 +284,11 @@ module trk_peak (
     logic [1:0]         numerator;
     logic [1:0]         denominator;
     logic [2:0]         step;
-    logic [5:0]         quotient;
+    logic [7:0]         quotient;
+    logic               mode_sum_q;         // adder use of this cycle, decoded from the next state
+    logic               mode_abs_q;
+    logic               mode_check_q;
+    logic               mode_divide_q;
     logic               negative;
     logic signed [8:0]  fx;
     logic signed [8:0]  fy;
@@ -278,43 +310,38 @@ module trk_peak (
     assign denominator = axis ? ACC_Y2 : ACC_X2;
 
     always_comb begin
-        operand_a = accumulator[target];
-        operand_b = operand_m;
-        subtract = 1'b0;
-        case (state)
-            S_SUM: begin
-                if (!target[0]) begin
-                    subtract = (offset == 2'd0);
-                    if (offset == 2'd1) begin
-                        operand_b = 37'sd0;
-                    end
-                end else if (offset == 2'd1) begin
-                    operand_b = operand_m <<< 1;
-                end else begin
-                    subtract = 1'b1;
+        operand_a = accumulator[numerator] <<< 1;
+        operand_b = accumulator[denominator];
+        subtract = 1'b1;
+        if (mode_sum_q) begin
+            operand_a = accumulator[target];
+            operand_b = operand_m;
+            subtract = 1'b0;
+            if (!target[0]) begin
+                subtract = (offset == 2'd0);
+                if (offset == 2'd1) begin
+                    operand_b = 37'sd0;
                 end
-            end
-            S_ABS: begin
-                operand_a = 37'sd0;
-                operand_b = accumulator[numerator];
+            end else if (offset == 2'd1) begin
+                operand_b = operand_m <<< 1;
+            end else begin
                 subtract = 1'b1;
             end
-            S_CHECK: begin
-                operand_a = accumulator[numerator];
-                operand_b = accumulator[denominator];
-                subtract = 1'b1;
-            end
-            default: begin
-                operand_a = accumulator[numerator] <<< 1;
-                operand_b = accumulator[denominator];
-                subtract = 1'b1;
-            end
-        endcase
+        end else if (mode_abs_q) begin
+            operand_a = 37'sd0;
+            operand_b = accumulator[numerator];
+        end else if (mode_check_q) begin
+            operand_a = accumulator[numerator];
+        end
     end
 
     assign sum = operand_a + (subtract ? ~operand_b : operand_b) + 37'(subtract);
 
     // STATE MACHINE
+    // The settle and load counts cover the two magnitude stages ahead of the sum.
+    localparam logic [2:0] SETTLE_LAST = 3'd5;  // the search pipeline settles six cycles after the pass
+    localparam logic [2:0] LOAD_LAST = 3'd6;    // four cycles to the read data, three to its magnitudes
+
     logic       abandon;
     logic [2:0] wait_count;
     logic       not_positive;
@@ -323,9 +350,89 @@ module trk_peak (
     assign not_positive = accumulator[denominator][36] || (accumulator[denominator] == 37'd0);
     assign last_step = (step == 3'd6);
 
+    always_comb begin
+        state_next = state;
+        case (state)
+            S_IDLE: begin
+                if (refine_start) begin
+                    state_next = S_WAIT;
+                end
+            end
+            S_WAIT: begin
+                if (wait_count == SETTLE_LAST) begin
+                    state_next = S_EVAL;
+                end
+            end
+            S_EVAL: begin
+                state_next = (edge_peak || weak_peak) ? S_RESULT : S_READ;
+            end
+            S_READ: begin
+                state_next = S_LOAD;
+            end
+            S_LOAD: begin
+                if (wait_count == LOAD_LAST) begin
+                    state_next = S_SUM;
+                end
+            end
+            S_SUM: begin
+                if (target == 2'd3 && sample[0]) begin
+                    state_next = (word_count == 3'd5) ? S_ABS : S_READ;
+                end
+            end
+            S_ABS: begin
+                state_next = S_CHECK;
+            end
+            // a divisor that is not positive gives 0, a quotient of 128 or more saturates
+            S_CHECK: begin
+                state_next = (not_positive || !sum[36]) ? S_OFFSET : S_DIVIDE;
+            end
+            S_DIVIDE: begin
+                if (last_step) begin
+                    state_next = S_OFFSET;
+                end
+            end
+            S_OFFSET: begin
+                state_next = axis ? S_RESULT : S_ABS;
+            end
+            default: begin
+                state_next = S_IDLE;
+            end
+        endcase
+    end
+
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
             state <= S_IDLE;
+            mode_sum_q <= 1'b0;
+            mode_abs_q <= 1'b0;
+            mode_check_q <= 1'b0;
+            mode_divide_q <= 1'b0;
+        end else begin
+            state <= state_next;
+            mode_sum_q <= (state_next == S_SUM);
+            mode_abs_q <= (state_next == S_ABS);
+            mode_check_q <= (state_next == S_CHECK);
+            mode_divide_q <= (state_next == S_DIVIDE);
+        end
+    end
+
+    // accumulators and divider
+    always_ff @(posedge gated_clk) begin
+        if (state == S_EVAL) begin
+            accumulator <= '0;
+        end else if (mode_sum_q) begin
+            accumulator[target] <= sum;
+        end else if (mode_abs_q) begin
+            if (accumulator[numerator][36]) begin
+                accumulator[numerator] <= sum;
+            end
+        end else if (mode_divide_q) begin
+            accumulator[numerator] <= sum[36] ? accumulator[numerator] <<< 1 : sum;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
             abandon <= 1'b0;
             result_valid <= 1'b0;
             wait_count <= 3'd0;
@@ -343,17 +450,12 @@ module trk_peak (
                 S_IDLE: begin
                     wait_count <= 3'd0;
                     if (refine_start) begin
-                        state <= S_WAIT;
                         abandon <= 1'b0;
                     end
                 end
 
-                // the search pipeline settles four cycles after the pass
                 S_WAIT: begin
                     wait_count <= wait_count + 3'd1;
-                    if (wait_count == 3'd3) begin
-                        state <= S_EVAL;
-                    end
                 end
 
                 S_EVAL: begin
@@ -361,88 +463,61 @@ module trk_peak (
                     axis <= 1'b0;
                     fx <= 9'sd0;
                     fy <= 9'sd0;
-                    accumulator <= '0;
-                    if (edge_peak || weak_peak) begin
-                        state <= S_RESULT;
-                    end else begin
-                        state <= S_READ;
-                    end
                 end
 
                 S_READ: begin
                     wait_count <= 3'd0;
                     sample <= 2'd0;
                     target <= 2'd0;
-                    state <= S_LOAD;
                 end
 
-                // four cycles to the read data and one to its magnitudes
                 S_LOAD: begin
                     wait_count <= wait_count + 3'd1;
-                    if (wait_count == 3'd4) begin
-                        state <= S_SUM;
-                    end
                 end
 
                 S_SUM: begin
-                    accumulator[target] <= sum;
                     target <= target + 2'd1;
                     if (target == 2'd3) begin
                         sample <= sample + 2'd1;
                         if (sample[0]) begin
                             word_count <= word_count + 3'd1;
-                            state <= (word_count == 3'd5) ? S_ABS : S_READ;
                         end
                     end
                 end
 
                 S_ABS: begin
                     negative <= accumulator[numerator][36];
-                    if (accumulator[numerator][36]) begin
-                        accumulator[numerator] <= sum;
-                    end
-                    quotient <= 6'd0;
+                    quotient <= 8'd0;
                     step <= 3'd0;
-                    state <= S_CHECK;
                 end
 
-                // a divisor that is not positive gives 0, a quotient of 128 or more saturates
                 S_CHECK: begin
                     if (not_positive || !sum[36]) begin
-                        axis <= 1'b1;
-                        state <= axis ? S_RESULT : S_ABS;
-                        if (axis) begin
-                            fy <= signed_offset(not_positive ? 8'd0 : 8'd128, negative);
-                        end else begin
-                            fx <= signed_offset(not_positive ? 8'd0 : 8'd128, negative);
-                        end
-                    end else begin
-                        state <= S_DIVIDE;
+                        quotient <= not_positive ? 8'd0 : 8'd128;
                     end
                 end
 
                 S_DIVIDE: begin
-                    accumulator[numerator] <= sum[36] ? accumulator[numerator] <<< 1 : sum;
-                    quotient <= {quotient[4:0], !sum[36]};
+                    quotient <= {quotient[6:0], !sum[36]};
                     step <= step + 3'd1;
-                    if (last_step) begin
-                        axis <= 1'b1;
-                        state <= axis ? S_RESULT : S_ABS;
-                        if (axis) begin
-                            fy <= signed_offset({1'b0, quotient, !sum[36]}, negative);
-                        end else begin
-                            fx <= signed_offset({1'b0, quotient, !sum[36]}, negative);
-                        end
+                end
+
+                // The sign is applied a cycle after the last quotient bit, to keep the
+                // negation out of the adder path.
+                S_OFFSET: begin
+                    axis <= 1'b1;
+                    if (axis) begin
+                        fy <= signed_offset(quotient, negative);
+                    end else begin
+                        fx <= signed_offset(quotient, negative);
                     end
                 end
 
                 S_RESULT: begin
-                    state <= S_IDLE;
                     result_valid <= !abandon && !stop;
                 end
 
                 default: begin
-                    state <= S_IDLE;
                 end
             endcase
         end

@@ -26,6 +26,8 @@ module trk_sram_spec (
 
     logic [63:0] macro_dout;
     logic [1:0]  select_q;              // bist_men delayed to the cycle of its read data
+    logic        compare_q;
+    logic [7:0]  mismatch_q;            // bytes of the read data that differ from the expected word
 
     // MACRO
     RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
@@ -55,17 +57,28 @@ module trk_sram_spec (
     end
 
     // BIST COMPARE
+    // The compare takes two cycles. The broadcast expected word only reaches the byte
+    // mismatch flags, and the fail flag sums them a cycle later, since the bus from the
+    // controller and the reduction across the macro's data pins do not fit one period.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             select_q <= 2'b00;
+            compare_q <= 1'b0;
             bist_fail <= 1'b0;
         end else begin
             select_q <= {select_q[0], bist_men};
+            compare_q <= bist_compare && select_q[1];
             if (bist_clear) begin
                 bist_fail <= 1'b0;
-            end else if (bist_compare && select_q[1] && (dout != bist_expect)) begin
+            end else if (compare_q && (mismatch_q != 8'd0)) begin
                 bist_fail <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 8; i++) begin
+            mismatch_q[i] <= (dout[8*i +: 8] != bist_expect[8*i +: 8]);
         end
     end
 

@@ -8,6 +8,9 @@ for unit in regs pix_if fit mbist ctrl reset_sync; do
     $SIM -f tests/unit/trk_$unit.f --top trk_${unit}_tb
 done
 
+python3 tests/unit/peak_vectors.py build/peak/vectors.hex
+$SIM -f tests/unit/trk_peak.f --top trk_peak_tb -nospecify +vectors=build/peak/vectors.hex
+
 run_case() {
     name=$1
     units=$2

@@ -286,6 +286,30 @@ module trk_ctrl_tb;
         zeros          += int'(correction_zero);
     end
 
+    // CONFIGURATION COPY
+    // GAIN_T counts every cycle, so the copy shows the exact cycle it was taken in:
+    // the cycle of strip_clear. The zeroing and clearing pulses come with the copied enable.
+    int          copies_checked = 0;
+    logic [15:0] gain_t_at_clear;
+    logic        check_copy = 1'b0;
+
+    always @(posedge clk) begin
+        cfg_gain_t <= cfg_gain_t + 16'd1;
+        check_copy <= strip_clear;
+        if (strip_clear) begin
+            gain_t_at_clear <= cfg_gain_t;
+        end
+        if (check_copy) begin
+            copies_checked++;
+            if (fit_gain_t !== gain_t_at_clear || peak_min !== cfg_peak_min) begin
+                error($sformatf("configuration copy: GAIN_T %0h, expected %0h", fit_gain_t, gain_t_at_clear));
+            end
+        end
+        if (correction_zero && !fit_enable) begin
+            error("correction zeroed while the copied enable is still clear");
+        end
+    end
+
     // BIST SIDE
     logic mbist_request = 1'b0;
     logic mbist_go;
@@ -556,6 +580,10 @@ module trk_ctrl_tb;
 
         expect_equal("one strip event for each strip", strip_events, push_count);
         $display("%0d strips, %0d stopped bands", push_count, bands_stopped);
+        if (copies_checked < 20) begin
+            error($sformatf("only %0d configuration copies checked", copies_checked));
+        end
+        $display("%0d configuration copies checked", copies_checked);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
             $display("BENCH PASS");

@@ -265,7 +265,11 @@ module trk_fit_tb;
         valid_bits = '0;
 
         run_vectors();
-        $display("%0d model operations, longest fit %0d cycles", ops_run, longest_fit);
+        if (sums_checked < 100) begin
+            failed++;
+            $display("only %0d sum phases checked", sums_checked);
+        end
+        $display("%0d model operations, longest fit %0d cycles, %0d sum phases checked", ops_run, longest_fit, sums_checked);
         expect_equal("vector file read to its end", 48'(ops_ended && ops_run > 300), 48'd1);
         expect_equal("fit within its cycle budget", 48'(longest_fit <= FIT_CYCLES_LIMIT), 48'd1);
 
@@ -318,6 +322,47 @@ module trk_fit_tb;
         #3000000;
         $error("BENCH FAIL: watchdog");
         $finish;
+    end
+
+    // SUMS AT THE END OF THE SUM PHASE
+    // The sums must be final in the first cycle after the sum phase, whatever the
+    // depth of their pipeline, since the quotients may start from them at once.
+    int sums_checked = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && dut.state_q == dut.FIT_CHECK) begin
+            int n;
+            int sx;
+            int sy;
+            int ksx;
+            int k;
+            int kk;
+
+            n = 0;
+            sx = 0;
+            sy = 0;
+            ksx = 0;
+            k = 0;
+            kk = 0;
+            for (int i = 0; i < 8; i++) begin
+                if (dut.hist_valid_q[i]) begin
+                    n++;
+                    sx += int'($signed(dut.hist_sx_q[i]));
+                    sy += int'($signed(dut.hist_sy_q[i]));
+                    ksx += int'(dut.hist_strip_q[i]) * int'($signed(dut.hist_sx_q[i]));
+                    k += int'(dut.hist_strip_q[i]);
+                    kk += int'(dut.hist_strip_q[i]) * int'(dut.hist_strip_q[i]);
+                end
+            end
+            sums_checked++;
+            if (int'(dut.n_q) != n || int'(dut.sum_sx_q) != sx || int'(dut.sum_sy_q) != sy
+                || int'(dut.sum_ksx_q) != ksx || int'(dut.sum_k_q) != k || int'(dut.sum_kk_q) != kk) begin
+                failed++;
+                $display("%0t: sums at the end of the sum phase: n %0d sx %0d sy %0d ksx %0d k %0d kk %0d, expected %0d %0d %0d %0d %0d %0d",
+                         $time, dut.n_q, dut.sum_sx_q, dut.sum_sy_q, dut.sum_ksx_q, dut.sum_k_q, dut.sum_kk_q,
+                         n, sx, sy, ksx, k, kk);
+            end
+        end
     end
 
 endmodule

@@ -94,7 +94,7 @@ module trk_mbist_tb;
 
     // FAULTS
     // After every edge the faulty cells are set in the macro models' arrays.
-    int fault = 0;                          // 0 none, 1 stuck-at-0, 2 stuck-at-1, 3 address coupling
+    int fault = 0;                          // 0 none, 1 stuck-at-0, 2 stuck-at-1, 3 address coupling, 4 late flip
 
     always @(negedge clk) begin
         case (fault)
@@ -103,6 +103,17 @@ module trk_mbist_tb;
             default: begin
             end
         endcase
+    end
+
+    // A bit of the reference group's last word flips during the final read element of
+    // the last background, so only the test's last read sees it and the drain must
+    // cover the wrappers' compare.
+    always @(negedge clk) begin
+        if (fault == 4 && dut.state_q == dut.BIST_MARCH && dut.group_q == 2'd2 && dut.background_q
+            && dut.element_q == 3'd5 && dut.addr_q == 10'd500) begin
+            g_ref[3].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[511][17] =
+                !g_ref[3].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[511][17];
+        end
     end
 
     // a write to address 200 of u_spec[1] also lands on address 201
@@ -209,6 +220,7 @@ module trk_mbist_tb;
         run(1, 1'b1, 12'h020);
         run(2, 1'b1, 12'h400);
         run(3, 1'b1, 12'h002);
+        run(4, 1'b1, 12'h800);
 
         // the flags of a failing run are cleared when the next run starts
         run(0, 1'b0, 12'h000);
