@@ -929,6 +929,14 @@ Port budgets
      - 7.5 ns in and out
      - 11.1 ns
      - registered AXI4-Lite channels
+   * - planner, 8.333 ns (release 3.0)
+     - 3.8 ns in, 4.7 ns out
+     - 4.23 ns in, 3.33 ns out
+     - as at 9.433 ns; the output path holds the launching register's clock insertion, about 2.4 ns, with clock to output and wire, so the clock report's insertion bound of 3.0 ns alone does not meet it and the sign-off's port timing judges it (R75)
+   * - register port, 16.666 ns (release 3.0)
+     - 7.5 ns in and out
+     - 8.87 ns
+     - as at 18.866 ns
    * - test port in shift, 40 ns
      - 40% of 40 ns
      - 23.7 ns

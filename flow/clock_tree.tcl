@@ -37,10 +37,11 @@ estimate_parasitics -placement
 # read path about +0.15 ns after the clock paths' derates. Where the builder's leaf gives less, the
 # SRAM's two clock pins move up the tree to the lowest branch from which a buffer of their own,
 # placed by the pins, reaches them early enough, and an old leaf buffer goes if nothing else hangs
-# on it. A branch is a tree level of 0.2 to 0.3 ns, so the lead ends between 0.42 and 0.8 ns. The
-# SRAM's inputs give up as much setup (at least 3.1 ns is left) and need less hold delay.
+# on it. The buffer climbs a level more while the lead, timed again, stays short. A branch is a tree
+# level of 0.2 to 0.4 ns, so the lead ends between 0.42 and 0.9 ns. The SRAM's inputs give up as
+# much setup (at least 3.0 ns is left) and need less hold delay.
 set lead_min 0.42
-set lead_aim 0.50
+set lead_aim 0.46
 set lead_buffer_delay 0.20
 
 proc sram_readers {macro} {
@@ -60,6 +61,16 @@ proc driver_iterm {net} {
     return NULL
 }
 
+# the net that feeds a clock net's buffer, with the arrival at that buffer's input
+proc parent_branch {net macro} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        error "no clock buffer above $macro/A_CLK on [$net getName]"
+    }
+    set buffer [[$driver getInst] getName]
+    list [[[$driver getInst] findITerm A] getNet] [get_property [get_pins $buffer/A] arrival_max_rise]
+}
+
 set macros [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     $inst getName
@@ -68,24 +79,17 @@ set moved 0
 foreach macro $macros {
     set inst [$block findInst $macro]
     set lead [sram_lead $macro]
-    if {$lead >= $lead_min} continue
+    if {$lead >= $lead_min + 0.03} continue
 
     # the lowest branch early enough
     set clock_pin [$inst findITerm A_CLK]
     set arrival [pin_arrival $macro/A_CLK]
     set wanted [expr {$arrival - ($lead_aim - $lead) - $lead_buffer_delay}]
-    set leaf [$clock_pin getNet]
-    set branch $leaf
-    while {1} {
-        set driver [driver_iterm $branch]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            error "no clock buffer above $macro/A_CLK on [$branch getName]"
-        }
-        set parent [[[$driver getInst] findITerm A] getNet]
-        set parent_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
-        set branch $parent
-        if {$parent_arrival <= $wanted} break
+    set branch [parent_branch [$clock_pin getNet] $macro]
+    while {[lindex $branch 1] > $wanted} {
+        set branch [parent_branch [lindex $branch 0] $macro]
     }
+    set branch [lindex $branch 0]
 
     # a buffer of its own from that branch
     set leaves {}
@@ -103,7 +107,18 @@ foreach macro $macros {
     insert_buffer -load_pins [get_pins [list $macro/A_CLK $macro/A_BIST_CLK]] -buffer_cell sg13g2_buf_4 \
         -buffer_name sram_lead -net_name sram_lead \
         -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double($pin_y) / $dbu + $outside}]]
-    [$clock_pin getNet] setSigType CLOCK
+    set own [$clock_pin getNet]
+    $own setSigType CLOCK
+
+    # one level further up while the buffer's estimate fell short
+    set feed [[driver_iterm $own] getInst]
+    for {set climb 0} {[sram_lead $macro] < $lead_min && $climb < 2} {incr climb} {
+        set upper [lindex [parent_branch $branch $macro] 0]
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $upper
+        set branch $upper
+        estimate_parasitics -placement
+    }
     foreach pin_leaf $leaves {
         if {[llength [$pin_leaf getITerms]] == 1 && [llength [$pin_leaf getBTerms]] == 0} {
             set old [[driver_iterm $pin_leaf] getInst]
