@@ -242,6 +242,8 @@ All ready and valid outputs of the slave are low while the register domain is in
 
 Events reach the register domain through a return-to-zero handshake, so each completed strip increments `STRIP_COUNT` exactly once and sets `IRQ_STATUS.STRIP_DONE`. A strip is reported once its history entry and its correction are in force, so `LAST_SHIFT`, `LAST_STRIP`, `CORR_XY` and `CORR_T` already hold its values when the count changes. A rejected strip also increments `REJECT_COUNT` and sets `STRIP_REJECTED`. A completed capture sets `CAPTURE_DONE`. Writing 1 to a bit of `IRQ_STATUS` clears it. When an event arrives in the same cycle as a write that clears its bit, the bit stays set.
 
+The core copies `CTRL.ENABLE`, `GAIN_X`, `GAIN_Y`, `GAIN_T` and `PEAK_MIN` at each strip start and uses the copy for the whole strip. From release 3.0 the copy is taken one core cycle after the core decides to start the strip (in that same cycle up to release 2.0). A write that reaches its register within a core cycle of that point may be taken by the strip it meets or by the next one: that order is free, and software that needs a new value in a given strip writes it before the strip's pixels arrive.
+
 `CMD.CAPTURE` is held as a level until the core acknowledges it at the start of the capture. Writing it again while a request is pending or a capture runs has no further effect: the two merge into one capture.
 
 Test port

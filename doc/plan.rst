@@ -687,35 +687,35 @@ Each stage is placed where it cuts the path in about half, so that no stage need
      - hazard and counts that move
      - cycles
    * - `trk_bfly`
-     - the four products split over two stages, partial products registered and summed with the product sums
-     - every tap of `trk_fft`'s stage pipeline behind the unit, the write and the drain of a pass, the product pass; the next dependent pass may not start before the last write and its maximum are in
+     - each 16 x 16 product as two 16 x 8 partial products, split at bit 8 of the twiddle (stage 1); a high and a low sum, the rounding in the low one (stage 2); the product sum (stage 3). The butterfly's fixed shift by 14 needs no clamp, and the product's shift and saturation run beside it; the output maximum compares six pairs side by side
+     - the unit's latency grows from 4 to 5: writes and the peak feed move from stage 11 to stage 12 of `trk_fft`'s pipeline, the end of a pass and its maximum from stage 12 to 13, and a dependent pass starts only after that
      - one a pass
    * - `trk_fft`
-     - the units' output maxima registered before the compare across lanes
-     - the block-floating-point shift of the next pass waits one more cycle for the maximum
-     - one a pass
+     - the running maximum and the lanes' maxima compared in one step; the bank parity of the read and write words registered a stage early
+     - none besides the butterfly's
+     - none
    * - `trk_window`
-     - the coefficient product and the mean subtraction split
-     - the window pass's taps in `trk_fft`
-     - one a strip and band
+     - the first group of four takes its pixel word as it arrives, which frees a stage; the 9 x 16 product split at bit 8 of the scale; each mean-scaling step over two cycles
+     - samples still reach the butterflies at stage 7; the window's gated clock runs only in the cycles it did before, which the window clock checker holds over the twelve bench runs
+     - four a band at bands 0 and 7
    * - `trk_peak`
-     - the read-back select registered ahead of the squares, and the refinement's arithmetic split
-     - the read-back word is taken 4 cycles after its request, the search settles in 4 cycles after the pass and loads in 5; each count grows by the added stages
-     - a few a strip
+     - the selected operands, then the squares, registered ahead of each magnitude; the refinement's quotient registered before the offset; the state decode ahead of the shared adder registered
+     - the search settles 5 cycles after the pass (3 before) and loads in 6 (4 before); the read-back word is still taken 4 cycles after its request
+     - 16 a refined strip
    * - `trk_ctrl`
      - the configuration copy's load strobe registered
-     - the copy is taken one cycle after the strip start, before any unit reads it
+     - the copy is taken one cycle after the core decides to start a strip, before any unit reads it; a register write that meets that point goes to this strip or the next (gingham-trk interface, Register port)
      - none
    * - SRAM wrappers and `trk_mbist`
-     - the expected word registered in each wrapper
-     - the compare, the fail flag and the sequencer's last compare move by one cycle; functional `A_MEN` stays low a cycle before and after `A_BIST_EN` changes
-     - one a BIST step
+     - the compare registered as one mismatch flag a byte, then the fail flag
+     - the fail flag is set one cycle later, and the controller's drain grows from 5 to 6 cycles; functional `A_MEN` stays low a cycle before and after `A_BIST_EN` changes
+     - one a BIST run
    * - `trk_fit`
-     - the sums' products registered
-     - the fit's sequence count
-     - a few a strip
+     - the history entry, then its product, registered before the sums
+     - the sum phase ends at index 9 (7 before)
+     - two a fit
 
-A deeper butterfly lengthens the wait between dependent passes, because each pass of a transform needs the previous pass's scaling decision. The pass sequencer therefore starts a dependent pass only when the previous pass's last word is written and its maximum registered, counted exactly from the unit's depth.
+A deeper butterfly lengthens the wait between dependent passes, because each pass of a transform needs the previous pass's scaling decision. The pass sequencer therefore starts a dependent pass only when the previous pass's last word is written and its maximum registered, counted from the unit's depth, and the engine's unit bench checks at every pass boundary that the pipeline is empty, that the maximum equals the largest component written and that the next read comes after the last write (it fails 114 times with the end of a pass one cycle early, while every result still matches). The stages add 555 flops in the peak search, fit, control and wrappers and about 580 in the FFT and window.
 
 SRAM read path at 120 MHz
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -729,7 +729,7 @@ The lead costs the SRAM inputs as much setup. Their registers are the crossbar's
 Cycles
 ^^^^^^
 
-The locked bench runs at the design file's first period, so at 8.333 ns the pixel input's 512 beats a strip at 50 MHz take 1,229 core cycles where they took 1,086 at 106 MHz. Release 2.0's RTL in the bench at 8.333 ns gives 34,583 cycles a strip, 140 more than at 9.433 ns (34,443), and the same latency of 20,782 cycles (run 24). Each added cycle in a pass's drain costs 37 cycles a strip, since a strip has 37 passes, and 25 cycles of latency, since 25 passes follow the last pixel. The butterfly's and the maximum's stages add two a pass, the peak search and the fit a few cycles each after the last pass, so we plan on about 34,660 cycles a strip and 20,860 of latency, against bounds of 35,000 and 21,200 (292 us and 177 us at 120 MHz, against release 2.0's 325 us and 196 us).
+The locked bench runs at the design file's first period, so at 8.333 ns the pixel input's 512 beats a strip at 50 MHz take 1,229 core cycles where they took 1,086 at 106 MHz. Release 2.0's RTL in the bench at 8.333 ns gives 34,583 cycles a strip, 140 more than at 9.433 ns (34,443), and the same latency of 20,782 cycles (run 24). Each added cycle in a pass's drain costs 37 cycles a strip, since a strip has 37 passes, and 25 cycles of latency, since 25 passes follow the last pixel. The butterfly's stage adds one a pass, the window four a band at the edge strips, the peak search 16 and the fit two after the last pass, so we planned on about 34,660 cycles a strip and 20,860 of latency; the release 3.0 RTL gives 34,638 and 20,825 in the bench (run 25), against bounds of 35,000 and 21,200 (292 us and 177 us at 120 MHz, against release 2.0's 325 us and 196 us).
 
 Size
 ^^^^

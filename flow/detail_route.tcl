@@ -117,18 +117,36 @@ source flow/port_diodes.tcl
 # sessions refuse (STA-3290). The tool's clean-up after the route opens rings where it can. In
 # layouts of run 21 one port diode's net kept a ring through the diode's pin, whose Metal1 has an
 # upper and a lower part joined by a bar, and the same route came back when the net alone was
-# routed again. A net that keeps a ring has its port diode mirrored in place, so that the router
-# meets the pin from the other side, loses its wires and is routed again, at most twice.
+# routed again. In release 3.0's first layout the ring lay at another cell's pin of a port's net.
+# The cell of the net whose pin lies nearest the ring is mirrored in place, so that the router
+# meets the pin from the other side, and every net of that cell loses its wires and is routed
+# again, at most twice.
 proc ring_nets {} {
     tee -variable ::ring_text -quiet {check_wiring -verbose}
-    set names {}
+    set rings {}
     foreach line [split $::ring_text \n] {
-        if {[regexp {^Loop\s+(\S+)\s} $line -> name]} { lappend names $name }
+        if {[regexp {^Loop\s+(\S+)\s+\S+\s+\(([-0-9.]+),\s*([-0-9.]+)\)} $line -> name x y]} {
+            dict set rings $name [list $x $y]
+        }
     }
-    return [lsort -unique $names]
+    return $rings
+}
+
+proc nearest_cell {net x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set dx [expr {max(0, [$box xMin] - $x * $dbu, $x * $dbu - [$box xMax])}]
+        set dy [expr {max(0, [$box yMin] - $y * $dbu, $y * $dbu - [$box yMax])}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list [$iterm getInst] $distance] }
+    }
+    lindex $best 0
 }
 for {set round 1} {$round <= 3} {incr round} {
-    set names [ring_nets]
+    set rings [ring_nets]
+    set names [dict keys $rings]
     puts "ring round $round: [llength $names] nets with a ring of wire"
     if {![llength $names]} break
     if {$round == 3} { error "rings of wire left after two routes: $names" }
@@ -136,16 +154,20 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "check_wiring names $name, which the database lacks" }
-        set diode [$block findInst [port_diode_name $name]]
-        if {$diode ne "NULL"} {
-            set box [$diode getBBox]
-            set corner [list [$box xMin] [$box yMin]]
-            $diode setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$diode getOrient]]
-            $diode setLocation {*}$corner
-            set box [$diode getBBox]
-            if {[list [$box xMin] [$box yMin]] ne $corner} { error "[$diode getName] moved when mirrored" }
+        set cell [nearest_cell $net {*}[dict get $rings $name]]
+        set box [$cell getBBox]
+        set corner [list [$box xMin] [$box yMin]]
+        $cell setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$cell getOrient]]
+        $cell setLocation {*}$corner
+        set box [$cell getBBox]
+        if {[list [$box xMin] [$box yMin]] ne $corner} { error "[$cell getName] moved when mirrored" }
+        puts "ring on $name: [$cell getName] mirrored"
+        foreach iterm [$cell getITerms] {
+            set cell_net [$iterm getNet]
+            if {$cell_net ne "NULL" && ![$cell_net isSpecial] && [$cell_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$cell_net getWire]
+            }
         }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_rings_$round.rpt \
         -guide_file $::env(BUILD)/reports/rings_$round.guide
