@@ -1,7 +1,7 @@
 gingham-trk design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The plan's section on release 2.0 was reviewed the same way, by a reviewer with only the requirements and the plan, which gave R62 to R68. Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The plan's section on release 2.0 was reviewed the same way, by a reviewer with only the requirements and the plan, which gave R62 to R68, and its section on release 3.0, the 120 MHz grade, gave R69 to R77. That reviewer also worked the four cases that the 120 MHz grade puts at risk: the area and cell bounds against the plan's own estimate (R71), the virus's clock period (R76), the pixel FIFO's crossing bounds (R69) and the fixed counts that move with an added stage (R72, R73, R77). Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +352,48 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The rule compares the worst pin with the channel's median pin in the sign-off's drop map of the first two-unit layout. That layout put both rails' worst drop 0.16 and 0.18 points above the median, below the north row's second macro, and the grid script adds a window there, found from the macros' positions.
      - the drop maps of run 22
+   * - R69
+     - The read pointer of the pixel FIFO can step on consecutive core edges when the core drains a full FIFO. Bounded at one core period with the launching clock arrivals left out, a bit whose register is clocked 0.3 ns late settles 8.63 ns after its change while its neighbour's next change arrives by 8.48 ns, so a `pix_clk` edge at 8.55 ns takes Gray 010 (3) for 2 and frees a slot that is not free.
+     - serious
+     - Release 3.0 bounds every Gray pointer bit and flush handshake level at half the mode's core period, 4.17 ns in `func` and `mbist`; the FIFO word keeps one core period. Both come from the constraints' clock period.
+     - the sign-off's `timing` and `exceptions` checks of release 3.0, and `make early` in CI, which read the bounds
+   * - R70
+     - A lead of 0.35 ns over the mean read register leaves the SRAM read path +0.183 ns before the derates on the clock paths that are not shared and about +0.145 ns after them, under the +0.15 ns target and under the routed stage's +0.18 ns, and a register clocked before the mean loses more.
+     - serious
+     - The lead counts from the earliest read register and is at least 0.42 ns. The tree moves every SRAM short of it, and `make clock-report` fails a lead at the slow corner outside 0.42 to 0.8 ns. No cell stands on DOUT, which the layout run records check.
+     - `make clock-report` (its tests fail a short, a long and an unmatched lead), the sign-off's `slack` check
+   * - R71
+     - The locked `cells` of 62,000 was read as a ceiling on placed cells, which the plan's 64,000 and its bound of 67,000 would break.
+     - minor
+     - None needed in the design: `cells` is the sign-off's size setting, held against the synthesized cells (at most 1.5 times it), 46,764 in release 2.0. The plan says so, and the placed-cell bound of 67,000 stands.
+     - the sign-off's `size` check
+   * - R72
+     - Split over two stages, the window's product and scaling need one more edge of the window's gated clock after the last sample of a first row pass; with the enable of release 2.0 the last sample of row 31 (band) or row 15 (strip) stays in the product register, and with a wider enable the window clock checker fails.
+     - minor
+     - The window takes the first pixel word of each group as it arrives, which frees a stage, so samples still reach the butterflies at stage 7 and the gated clock runs in the same cycles as before.
+     - `make bench-checkers` (the window clock checker over the twelve runs) and the engine cases of `make unit`, which match the model word for word
+   * - R73
+     - With the load strobe registered the configuration copy is taken one core cycle later, so a `GAIN_X` or `CTRL` write that lands in the cycle after the strip decision is taken by this strip in release 3.0 and by the next in release 2.0.
+     - minor
+     - The interface states the copy's cycle and that a write meeting it goes to this strip or the next, so the order is free.
+     - `trk_ctrl` unit bench (the copy holds the value of its own cycle, 81 copies checked)
+   * - R74
+     - The groups of short endpoints in the plan added up to 595 of the 603.
+     - minor
+     - The register slave's row counts its 9 endpoints (`gain_x_q` and `peak_min_q`, both from `axil_wvalid`).
+     - run 24
+   * - R75
+     - The planner's output budget at 8.333 ns leaves 3.33 ns inside, and a launching register at the clock report's 3.0 ns insertion bound would need 3.5 ns.
+     - minor
+     - The port budget table gives the 120 MHz rows; the sign-off times every port against its budget, whatever the insertion.
+     - the sign-off's `slack` check
+   * - R76
+     - The sign-off gives the locked bench `+period_ns` from the design file's first clock, so with release 2.0's design file the virus, and so the power check, would run at 9.433 ns.
+     - minor
+     - Release 3.0 names its own design file at 8.333, 16.666 and 20.0 ns, and every bench target and `make virus-duty` take the period from it.
+     - the sign-off's `power` check (its period item) and the bench figures at 8.333 ns
+   * - R77
+     - A stage in the peak search that leaves its read-back, settle or load count unmoved sums the wrong word and gives a wrong sub-pixel shift that no timing check sees.
+     - serious
+     - Every count moved with its stage (settle 3 to 5, load 4 to 6, fit sum phase 7 to 9, BIST drain 5 to 6), each with a unit bench at the new depth.
+     - the peak search's unit bench (14 neighbourhoods against the model's search), which fails with the load, settle or read-back count one stage short; `track` and `workload` at 8.333 ns
