@@ -131,6 +131,17 @@ foreach macro $macros {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Legalizing moves buffers and registers a little, so a lead that ends short climbs a level more.
+foreach macro $macros {
+    if {[sram_lead $macro] >= $lead_min} continue
+    set feed [[driver_iterm [[[$block findInst $macro] findITerm A_CLK] getNet]] getInst]
+    if {![string match sram_lead* [$feed getName]]} continue
+    set upper [lindex [parent_branch [[$feed findITerm A] getNet] $macro] 0]
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect $upper
+    estimate_parasitics -placement
+}
 set leads [lmap macro $macros { sram_lead $macro }]
 puts [format "SRAM clocks ahead of their read registers: %.3f to %.3f ns, %d moved up the tree" \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $moved]
