@@ -714,6 +714,28 @@ mutant-unit-20: tests/mutants/20.patch
 	    echo "mutant 20: the unit bench failed without '$(mutant_unit_message_20)'"; tail -3 $$log; exit 1; \
 	else echo "mutant 20 caught: $$(grep -m1 "$(mutant_unit_message_20)" $$log)"; fi
 
+# Release 3.0's draw leaves mutant 90, which keeps the last refinement's fx when a peak is
+# evaluated, so a rejected strip reports 256 * dx plus that offset. The bench reads LAST_SHIFT
+# only for valid strips. The peak unit bench places every rejected case after a refined one with
+# nonzero fx and fy, and must fail on the mutant's copy.
+mutant_unit_message_90 := rejected sx: got
+
+.PHONY: mutant-unit-90
+mutant-unit-90: tests/mutants/90.patch
+	rm -rf $(MUTANT_DIR)/90/unit
+	mkdir -p $(MUTANT_DIR)/90/unit
+	cp --parents rtl/trk_peak.sv $(MUTANT_DIR)/90/unit
+	patch -s -d $(MUTANT_DIR)/90/unit -p1 < tests/mutants/90.patch
+	sed 's|^rtl/trk_peak.sv$$|$(MUTANT_DIR)/90/unit/rtl/trk_peak.sv|' tests/unit/trk_peak.f > $(MUTANT_DIR)/90/unit/bench.f
+	$(PYTHON) tests/unit/peak_vectors.py $(MUTANT_DIR)/90/unit/vectors.hex > $(MUTANT_DIR)/90/unit/vectors.log
+	@log=$(MUTANT_DIR)/90/unit/bench.log; \
+	$(UNIT_SIM) -f $(MUTANT_DIR)/90/unit/bench.f --top trk_peak_tb -nospecify +vectors=$(MUTANT_DIR)/90/unit/vectors.hex > $$log 2>&1 || true; \
+	if [ "$$(tail -1 $$log)" = "BENCH PASS" ] || ! grep -q "BENCH FAIL" $$log; then \
+	    echo "mutant 90: the peak unit bench passed"; exit 1; \
+	elif ! grep -q "$(mutant_unit_message_90)" $$log; then \
+	    echo "mutant 90: the unit bench failed without '$(mutant_unit_message_90)'"; tail -3 $$log; exit 1; \
+	else echo "mutant 90 caught: $$(grep -m1 "$(mutant_unit_message_90)" $$log)"; fi
+
 clean-layout:
 	rm -rf $(BUILD) build/signoff_early
 

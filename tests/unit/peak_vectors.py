@@ -33,6 +33,7 @@ CASES = [
     ('random_c', 1, 31, None, 0),
     ('last_cycle', 31, 127, None, None),
     ('edge', 3, 33, SHARP, 0),
+    ('after_edge', 25, 17, SHARP[::-1], 0),
     ('weak', 6, 9, SHARP, 1 << 30),
 ]
 
@@ -72,6 +73,7 @@ def main():
 
     rng = np.random.default_rng(args.seed)
     words = [len(CASES)]
+    previous = None
     for name, row, col, block, peak_min in CASES:
         re, im = make_case(row, col, block, rng)
         if peak_min is None:
@@ -79,6 +81,13 @@ def main():
         result = gm.search(types.SimpleNamespace(re=re, im=im), peak_min)
         if (result['row'], result['col']) != (row, col):
             sys.exit(f'{name}: the model finds the peak at {result["row"]}, {result["col"]}')
+
+        # Every rejected case follows a refined one with nonzero fx and fy, so that an
+        # offset left over from that refinement shows in the rejected sx and sy.
+        if not result['ok'] and (previous is None or not previous['ok'] or not previous['fx'] or not previous['fy']):
+            sys.exit(f'{name}: a rejected case must follow a refined one with nonzero fx and fy')
+        previous = result
+
         for r in range(gm.ROWS):
             for c in range(gm.COLS):
                 words.append(((int(im[r, c]) & 0xFFFF) << 16) | (int(re[r, c]) & 0xFFFF))

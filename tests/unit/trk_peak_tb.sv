@@ -155,6 +155,7 @@ module trk_peak_tb;
     int cycles;
     int longest;
     string file;
+    string shift_name;
 
     initial begin
         if (!$value$plusargs("vectors=%s", file)) begin
@@ -196,10 +197,11 @@ module trk_peak_tb;
                 end
             join
 
+            shift_name = (vectors[base + 4097] != 0) ? "" : " rejected";
             expect_equal($sformatf("case %0d result", n), 32'(result_valid), 32'd1);
             expect_equal($sformatf("case %0d ok", n), 32'(result_ok), vectors[base + 4097]);
-            expect_equal($sformatf("case %0d sx", n), 32'($signed(result_sx)), 32'($signed(vectors[base + 4098][15:0])));
-            expect_equal($sformatf("case %0d sy", n), 32'($signed(result_sy)), 32'($signed(vectors[base + 4099][15:0])));
+            expect_equal($sformatf("case %0d%s sx", n, shift_name), 32'($signed(result_sx)), 32'($signed(vectors[base + 4098][15:0])));
+            expect_equal($sformatf("case %0d%s sy", n, shift_name), 32'($signed(result_sy)), 32'($signed(vectors[base + 4099][15:0])));
             expect_equal($sformatf("case %0d magnitude", n), result_mag, vectors[base + 4100]);
             expect_equal($sformatf("case %0d read-back words", n), 32'(requests), vectors[base + 4097] ? 32'd6 : 32'd0);
             $display("case %0d: ok %0d sx %0d sy %0d mag %0d, result %0d cycles after the refinement start",
