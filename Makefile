@@ -365,7 +365,7 @@ SIGNOFF_ARGS ?=
 # The own checks take four threads beside the whole sign-off.
 SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) - 4 : 1 )))
 CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0 \
-                 --lead-clock clk_core --lead-corner slow --min-lead 0.42 --max-lead 0.90
+                 --lead-clock clk_core --lead-corner slow --min-lead 0.42 --max-lead 1.00
 
 # The Python scripts that the sign-off and view targets run, whose packages python-needs names and
 # imports before any long step. Their own tests run in CI and need pytest besides.

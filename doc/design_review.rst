@@ -360,7 +360,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R70
      - A lead of 0.35 ns over the mean read register leaves the SRAM read path +0.183 ns before the derates on the clock paths that are not shared and about +0.145 ns after them, under the +0.15 ns target and under the routed stage's +0.18 ns, and a register clocked before the mean loses more.
      - serious
-     - The lead counts from the earliest read register and is at least 0.42 ns. The tree moves every SRAM short of it, and `make clock-report` fails a lead at the slow corner outside 0.42 to 0.8 ns. No cell stands on DOUT, which the layout run records check.
+     - The lead counts from the earliest read register and is at least 0.42 ns. The tree moves every SRAM short of it, and `make clock-report` fails a lead at the slow corner outside 0.42 to 1.0 ns. No cell stands on DOUT, which the layout run records check.
      - `make clock-report` (its tests fail a short, a long and an unmatched lead), the sign-off's `slack` check
    * - R71
      - The locked `cells` of 62,000 was read as a ceiling on placed cells, which the plan's 64,000 and its bound of 67,000 would break.

@@ -722,9 +722,9 @@ SRAM read path at 120 MHz
 
 The 1024x64 SRAM's clock to DOUT at the slow corner is 7.27 to 7.58 ns in its Liberty, 7.70 to 7.75 ns on release 2.0's routes with the late derate. The read register's setup takes 0.33 ns (0.45 ns behind a slow DOUT edge) and the uncertainty 0.3 ns, so with the SRAM clocked with its read registers the path has no slack at 8.333 ns: on release 2.0's database at 120 MHz it read -0.205 ns where the SRAM arrived 0.21 ns after its registers and -0.491 ns where a repeater pair stood on DOUT (run 24). Its slack is about the lead of the SRAM clock over the earliest of its read registers, less the derate on the clock paths that are not shared: a lead of 0.35 ns leaves +0.183 ns before those derates and about +0.145 ns after them, under the +0.15 ns target and under the routed stage's +0.18 ns (R70). Release 3.0 therefore plans a lead of at least 0.42 ns at the slow corner over the earliest read register, with every read register by its DOUT pin and no cell between.
 
-The clock tree builds the lead. After the tree, each SRAM whose clock pin leads its earliest read register by less than 0.42 ns at the slow corner is moved up the tree, with its BIST clock pin, to the lowest branch from which a buffer of their own, beside the pins, reaches them at least 0.5 ns ahead, and an old leaf buffer goes when nothing else hangs on it. A branch is a tree level of 0.2 to 0.3 ns, so the lead ends between 0.42 and 0.8 ns. `make clock-report` lists the lead of each SRAM at the slow and fast corners beside skew and insertion at the registers and fails when a lead at the slow corner lies outside 0.42 to 0.8 ns. The lead is not skew at the registers.
+The clock tree builds the lead. After the tree, each SRAM whose clock pin leads its earliest read register by less than 0.42 ns at the slow corner is moved up the tree, with its BIST clock pin, to the lowest branch from which a buffer of their own, beside the pins, reaches them at least 0.5 ns ahead, and an old leaf buffer goes when nothing else hangs on it. A branch is a tree level of 0.2 to 0.4 ns, and a buffer whose lead, timed again, is still short climbs one more, so the lead ends between 0.42 and 1.0 ns. `make clock-report` lists the lead of each SRAM at the slow and fast corners beside skew and insertion at the registers and fails when a lead at the slow corner lies outside 0.42 to 1.0 ns. The lead is not skew at the registers.
 
-The lead costs the SRAM inputs as much setup. Their registers are the crossbar's and the wrappers' BIST registers, with about 5 ns to spare at 9.433 ns in release 2.0, so at least 3.1 ns remain at 8.333 ns with 0.8 ns of lead, against the largest input setup of 0.97 ns at the slow corner (0.69 typical, 0.51 fast). The input hold, up to 1.38 ns at the slow corner and 0.64 ns at the fast corner in the Liberty's tables, needs as much less delay. At the fast corner the lead is about 0.6 of the slow corner's and the SRAM's clock to DOUT 2.67 ns, so neither the read path's setup nor its hold is at risk there. The 512x64 SRAMs' clock to DOUT is 0.9 ns shorter and takes the same lead.
+The lead costs the SRAM inputs as much setup. Their registers are the crossbar's and the wrappers' BIST registers, with about 5 ns to spare at 9.433 ns in release 2.0, so at least 2.9 ns remain at 8.333 ns with 1.0 ns of lead, against the largest input setup of 0.97 ns at the slow corner (0.69 typical, 0.51 fast). The input hold, up to 1.38 ns at the slow corner and 0.64 ns at the fast corner in the Liberty's tables, needs as much less delay. At the fast corner the lead is about 0.6 of the slow corner's and the SRAM's clock to DOUT 2.67 ns, so neither the read path's setup nor its hold is at risk there. The 512x64 SRAMs' clock to DOUT is 0.9 ns shorter and takes the same lead.
 
 Cycles
 ^^^^^^
@@ -790,7 +790,7 @@ Release 3.0 keeps every limit of the 120 MHz grade. Its own targets are goals of
      - reported by group
      - `make virus-duty` at 8.333 ns, and each rail's drop within the locked limit with no IR ECO
    * - skew and insertion delay of each clock, SRAM lead (`make clock-report`)
-     - at most 0.6 ns and 3.0 ns; lead 0.42 to 0.8 ns at the slow corner
+     - at most 0.6 ns and 3.0 ns; lead 0.42 to 1.0 ns at the slow corner
      - as every release; the lead from the SRAM read path
    * - DRC, LVS, antennas
      - 0, clean and clean

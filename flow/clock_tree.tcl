@@ -38,8 +38,8 @@ estimate_parasitics -placement
 # SRAM's two clock pins move up the tree to the lowest branch from which a buffer of their own,
 # placed by the pins, reaches them early enough, and an old leaf buffer goes if nothing else hangs
 # on it. The buffer climbs a level more while the lead, timed again, stays short. A branch is a tree
-# level of 0.2 to 0.4 ns, so the lead ends between 0.42 and 0.9 ns. The SRAM's inputs give up as
-# much setup (at least 3.0 ns is left) and need less hold delay.
+# level of 0.2 to 0.4 ns, so the lead ends between 0.42 and 1.0 ns. The SRAM's inputs give up as
+# much setup (at least 2.9 ns is left) and need less hold delay.
 set lead_min 0.42
 set lead_aim 0.46
 set lead_buffer_delay 0.20

@@ -117,11 +117,11 @@ source flow/port_diodes.tcl
 # sessions refuse (STA-3290). The tool's clean-up after the route opens rings where it can. In
 # layouts of run 21 one port diode's net kept a ring through the diode's pin, whose Metal1 has an
 # upper and a lower part joined by a bar, and the same route came back when the net alone was
-# routed again. The cell of the net whose pin lies nearest the ring is mirrored in place, so that
-# the router meets the pin from the other side, and every net of that cell loses its wires and is
-# routed again. In release 3.0's first layouts the ring on a port diode's pin came back in both
-# orientations, so in the second round the cell moves instead to the nearest free sites of its row
-# and the fill is placed again.
+# routed again. Release 2.0 mirrored the diode in place. In release 3.0's first layouts the ring
+# came back in both orientations and one site over, so the cell of the net whose pin lies nearest
+# the ring moves to the nearest free sites of the row above (first round) or of the row below its
+# first place (second round), in that row's orientation, the fill is placed again, and every net
+# of that cell loses its wires and is routed again.
 proc ring_nets {} {
     tee -variable ::ring_text -quiet {check_wiring -verbose}
     set rings {}
@@ -133,26 +133,31 @@ proc ring_nets {} {
     return $rings
 }
 
-proc move_to_free_sites {cell} {
+proc move_to_free_sites {cell rows} {
     set block [ord::get_db_block]
     set box [$cell getBBox]
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set y [expr {[$box yMin] + $rows * $height}]
     set width [expr {[$box xMax] - [$box xMin]}]
     set reach [expr {80 * $site}]
     set near {}
     foreach inst [$block getInsts] {
         if {$inst eq $cell} continue
         set other [$inst getBBox]
-        if {[$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} continue
+        if {[$other yMax] <= $y || [$other yMin] >= $y + $height} continue
         if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
         lappend near [list [$other xMin] [$other xMax]]
     }
     set row_box ""
     foreach row [$block getRows] {
         set extent [$row getBBox]
-        if {[$extent yMin] == [$box yMin]} { set row_box $extent }
+        if {[$extent yMin] == $y && [$extent xMin] <= [$box xMin] && [$extent xMax] >= [$box xMax]} {
+            set row_box $extent
+            set orient [$row getOrient]
+        }
     }
-    if {$row_box eq ""} { error "no row under [$cell getName]" }
+    if {$row_box eq ""} { error "no row $rows rows from [$cell getName]" }
     for {set step 1} {$step <= 80} {incr step} {
         foreach sign {1 -1} {
             set x [expr {[$box xMin] + $sign * $step * $site}]
@@ -162,7 +167,8 @@ proc move_to_free_sites {cell} {
                 if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} { set free 0; break }
             }
             if {$free} {
-                $cell setLocation $x [$box yMin]
+                $cell setOrient $orient
+                $cell setLocation $x $y
                 return [expr {$sign * $step}]
             }
         }
@@ -193,21 +199,12 @@ for {set round 1} {$round <= 3} {incr round} {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "check_wiring names $name, which the database lacks" }
         set cell [nearest_cell $net {*}[dict get $rings $name]]
-        if {$round == 1} {
-            set box [$cell getBBox]
-            set corner [list [$box xMin] [$box yMin]]
-            $cell setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$cell getOrient]]
-            $cell setLocation {*}$corner
-            set box [$cell getBBox]
-            if {[list [$box xMin] [$box yMin]] ne $corner} { error "[$cell getName] moved when mirrored" }
-            puts "ring on $name: [$cell getName] mirrored"
-        } else {
-            remove_fillers
-            puts "ring on $name: [$cell getName] moved by [move_to_free_sites $cell] sites"
-            filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-            remove_edge_fill
-            global_connect
-        }
+        remove_fillers
+        set rows [expr {$round == 1 ? 1 : -2}]
+        puts "ring on $name: [$cell getName] moved $rows rows and [move_to_free_sites $cell $rows] sites"
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        remove_edge_fill
+        global_connect
         foreach iterm [$cell getITerms] {
             set cell_net [$iterm getNet]
             if {$cell_net ne "NULL" && ![$cell_net isSpecial] && [$cell_net getWire] ne "NULL"} {
