@@ -76,12 +76,14 @@ if {[llength [info procs after_detailed_route]]} {
 # apart, more than the margin above covers. So the stage extracts the routes once more, times func
 # and mbist at the slow corner on that extraction and again on its capacitance scaled by 1.12, as
 # the sign-off scales it, which read within 36 ps of the sign-off on that layout. While the scaled
-# reading is short of the target and 0.03 ns in hand, the repair runs again with its setup margin
+# reading is short of the target and 0.05 ns in hand, the repair runs again with its setup margin
 # raised by the gap between the two readings, at most twice. The raised margin holds for the
-# repairs of the antenna rounds below too.
+# repairs of the antenna rounds below too. Release 2.0 kept 0.03 ns in hand, and its sign-off read
+# 16 ps above the scaled reading; release 3.0's sign-off read 42 ps below it on a window path
+# (+0.199 ns scaled, +0.157 ns at sign-off, run 25).
 set ::timing_routed 1
 source flow/timing_scenes.tcl
-set scaled_target 0.18
+set scaled_target 0.20
 set slow_scenes {func_slow shift_slow mbist_slow}
 
 proc slow_setup {} {
