@@ -37,7 +37,7 @@ endif
 
 RELEASE_GOALS := signoff release release-1.0 release-1.1 release-1.2 release-2.0 place-1.0 route-1.0 gds-1.0 \
                  place-1.2 gds-1.2 place-2.0 gds-2.0 synth-1.1 eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds \
-                 equivalence-1.1 equivalence-3.0 views views-check notch-access
+                 equivalence-1.1 equivalence-3.0 views views-check notch-access grade-2.0
 release_only = $(if $(filter-out $(LAYOUT_3_0),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_3_0), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES RTL_2_0 RTL_2_0_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
 ifneq ($(BUILD),$(LAYOUT_3_0))
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
@@ -462,6 +462,24 @@ clock-report: $(ROUTED).odb
 	    || { tail -20 $(ROUTED_REPORTS)/clock_arrivals.log; exit 1; }
 	$(PYTHON) scripts/clock_report.py $(ROUTED_REPORTS)/clock_arrivals.txt $(CLOCK_TARGETS) \
 	    | tee $(ROUTED_REPORTS)/clock_report.txt
+
+# RELEASE 2.0 AT 120 MHZ
+# Release 2.0's routed netlist, with the sign-off's extraction of its DEF at the slow corner, timed
+# under release 3.0's func constraints, and its endpoints short of +0.15 ns listed by group.
+GRADE_DIR := build/grade_2_0
+
+.PHONY: grade-2.0
+grade-2.0:
+	@$(call release_only,grade-2.0)
+	$(MAKE) --no-print-directory gds-2.0
+	@mkdir -p $(GRADE_DIR)
+	signoff run signoff/$(TOP)_2_0.toml --only parasitics --out $(GRADE_DIR)/signoff -j $(THREADS) \
+	    > $(GRADE_DIR)/signoff.log 2>&1 || { tail -5 $(GRADE_DIR)/signoff.log; exit 1; }
+	GRADE_NETLIST=$(LAYOUT_2_0)/10_routed.v GRADE_SPEF=$(GRADE_DIR)/signoff/parasitics/slow_1p08V_125C.spef \
+	    GRADE_SDC=constraints/func_3_0.sdc GRADE_OUT=$(GRADE_DIR) sta -exit flow/grade_timing.tcl \
+	    > $(GRADE_DIR)/sta.log 2>&1 || { tail -5 $(GRADE_DIR)/sta.log; exit 1; }
+	@cat $(GRADE_DIR)/summary.txt
+	$(PYTHON) scripts/timing_groups.py $(GRADE_DIR)/endpoints.rpt --under 0.15 | tee $(GRADE_DIR)/groups.txt
 
 # JUDGING A PLACEMENT
 # A global route of the placed design gives the congestion map; the layout picture and the count
