@@ -9,9 +9,7 @@ read_sdc $::env(GRADE_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
-set out [open $::env(GRADE_OUT)/summary.txt w]
-puts $out [format "worst slack %.3f" [sta::worst_slack_cmd max]]
-puts $out [format "total negative slack %.3f" [sta::total_negative_slack_cmd max]]
-close $out
+report_worst_slack -max -digits 3 > $::env(GRADE_OUT)/summary.txt
+report_tns -digits 3 >> $::env(GRADE_OUT)/summary.txt
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end \
     > $::env(GRADE_OUT)/endpoints.rpt
