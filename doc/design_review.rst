@@ -198,10 +198,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The pulses lead the correction's first `plan_out`, whose latency the run measures on its first strip. Three units are open: the RTL supports one and two.
      - `mbist_exit`, `make bench-units` (release 2.0's RTL has two units; all runs pass with one and fail with three, run 22)
    * - R38
-     - Mutants survive the bench. In release 2.0's draw (two units, run 22) the survivors are 14, 15, 17, 20, 96 and 106, and the sign-off counts 26 of 30 caught and 18 of 20 in control. 15 and 96 change no port in any run. 17 changes the order of accesses in one run only. 20 shows only with `test_mode` high. 14 and 106 move only cycle counts that the interface leaves free.
+     - Mutants survive the bench. In release 2.0's draw (two units, run 22) the survivors are 14, 15, 17, 20, 96 and 106, and the sign-off counts 26 of 30 caught and 18 of 20 in control. Release 3.0's draw (run 26) leaves the same six, 106 as 108, and 90, which keeps the refinement's offset of the last refined strip in a rejected one; it counts 26 of 30 and 17 of 20. 15 and 96 change no port in any run. 17 changes the order of accesses in one run only. 20 shows only with `test_mode` high. 14 and 106 move only cycle counts that the interface leaves free.
      - minor
      - 15 holds the window's clock gate open: a checker bound into `trk_window` fails a run whose gated clock rises while the window is idle, which the plan forbids. 96 enables B1's bank-0 SRAM as well whenever the product pass reads bank 1, at the same address, so no port differs; a checker bound into `trk_xbar` holds every SRAM enable to a request of the crossbar. 17 leaves the pass sequencer and the window out of the engine's idle, so in the `resets` run a capture's beats reach the reference SRAMs while a band's passes still read them; a checker bound into `trk_engine` allows pixel beats and job starts only while the sequencer is idle. 20 inverts the pixel reset at the kept bypass cell's input, and the reset synchronizer's unit bench drives the bypass. The checkers reach inside the design, which the sign-off's bench may not, and its mutant runs use the flat netlist, so the sign-off still counts these as survivors. 14 (about 80 more cycles a strip in the fit) and 106 (the BIST leave state two cycles shorter) are written cases in `tests/mutants/README.rst`. The patches keep the numbers of the draw in which each first survived (`16.patch` is 15 here).
-     - `make bench-checkers` (the twelve runs with the three checkers) and `make mutant-benches` (16, 96 and 17 caught), `make mutant-unit-20`, in CI; `make mutant-proofs` (no answer on 16 and 96; `make mutant-proof-96` on the 1.1 RTL of run 18 gave no answer within the checker's 1,500 s budget either, so 96 is neither proved equal nor shown different)
+     - `make bench-checkers` (the twelve runs with the three checkers) and `make mutant-benches` (16, 96 and 17 caught), `make mutant-unit-20` and `make mutant-unit-90` (a rejected case after a refined one in the peak search's bench), in CI; `make mutant-proofs` (no answer on 16 and 96; `make mutant-proof-96` on the 1.1 RTL of run 18 gave no answer within the checker's 1,500 s budget either, so 96 is neither proved equal nor shown different)
    * - R39
      - `pix_tready` stayed high up to 6.3 `clk_core` cycles after `mbist_en` rose, and a beat was accepted 5.5 cycles after the rise, although the interface closes the data ports within five.
      - minor

@@ -3,6 +3,8 @@ gingham-trk integration
 
 gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
 
+Release 3.0 (run 26) is release 2.0 at 120 MHz, signed off against the 120 MHz limits: `clk_core` at 8.333 ns and `axil_clk` at 16.666 ns, still divided by two from `clk_core` outside the block, with the pixel clock, scan shift, every port budget in ns and the taps unchanged. It has the same outline, ports, pins, pin order and taps as releases 1.1 and 2.0, so the chip can take it in release 2.0's place once its own clocks run at 120 MHz. A strip takes 34,638 cycles (288.6 us) and the correction comes 20,825 cycles (173.5 us) after a strip's last pixel, against 324.9 us and 196.0 us for release 2.0. Its ID register reads `0x47540102`, as release 2.0's. The views of this tree (`make views`) are release 3.0's, with SDCs and timing models at 120 MHz, one of each for each mode and corner. For the chip, release 3.0 differs from release 2.0 in: insertion delays of 2.25 ns for `clk_core` at the slow corner (mean), 2.26 ns for `axil_clk` and 0.79 ns for `pix_clk`; the SRAMs clocked 0.53 to 0.89 ns ahead of their read registers at the slow corner, which is inside the block and no skew at the ports; 77.47 mW under the virus with 0.429% and 0.460% of drop; setup slack of +0.165 ns and hold slack of +0.052 ns; and the configuration copy taken one core cycle after the strip decision (gingham-trk interface, Register port). The chip's supply must be sized for the virus at 120 MHz.
+
 Release 2.0 (run 23) is the block with two butterfly units, signed off in the same outline with the same ports, pins, pin order and taps as release 1.1, so the chip can take either release in the same place. The chip takes release 1.1 for the one-unit block and release 2.0 for twice the tracking rate: a strip every 34,443 cycles and the correction 20,782 cycles after a strip's last pixel, against 66,859 and 40,911 with one unit. Its ID register reads `0x47540102`, and software can tell the two releases apart by its low nibble. `make views` in this tree builds release 2.0's views. For the chip, release 2.0 differs from release 1.1 in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.28 ns for `clk_core` at the slow corner (mean), 2.12 ns for `axil_clk` and 0.93 ns for `pix_clk`, 66.11 mW under the virus with 0.362% and 0.430% of drop, setup slack of +0.228 ns and hold slack of +0.069 ns. The virus, which now keeps two spectrum SRAMs read and two written in every cycle of a pass, is the block's highest load, above the BIST run, and the chip's supply must be sized for it.
 
 Release 1.2 (run 21) is a new layout in the same outline with the same ports, pins, pin order and taps, but it is not signed off (its cell area and cell count goals miss), so it stays as recorded, and `make release-1.2` rebuilds its databases byte for byte. For the chip, release 1.2 differs in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.06 ns for `clk_core` at the slow corner (mean), 1.91 ns for `axil_clk` and 1.06 ns for `pix_clk`, 42.27 mW under the virus with 0.281% and 0.300% of drop, and setup slack of +0.241 ns at the slow corner.

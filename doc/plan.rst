@@ -749,7 +749,7 @@ The pixel FIFO's read pointer can step on consecutive core edges, when the core 
 Repair margins of release 3.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 3.0 keeps release 2.0's margins as its start: 0.3 ns of setup and 0.1 ns of hold after the tree, 0.1 ns on the global routes, and 0.30 ns of setup and 0.09 ns of hold after the detailed route, raised by the routed stage's scaled rounds to 0.18 ns plus the measured gap between its own and the scaled reading. Those gaps are measured again on release 3.0's own layouts and the margins set from them in the run records.
+Release 3.0 keeps release 2.0's margins: 0.3 ns of setup and 0.1 ns of hold after the tree, 0.1 ns on the global routes, and 0.30 ns of setup and 0.09 ns of hold after the detailed route, raised by the routed stage's scaled rounds by the measured gap between its own and the scaled reading. On release 3.0's layouts that gap was 283 ps, and the sign-off read 42 ps below the scaled reading on a path of the window's mean subtraction, where release 2.0's read 16 ps above it (run 25, layout e: +0.199 ns scaled, +0.157 ns at sign-off). The scaled aim is therefore +0.20 ns, the target and 0.05 ns in hand, in place of +0.18 ns: on the released layout the second round aimed at 0.483 ns, read +0.429 ns on its own extraction and +0.207 ns scaled, and the sign-off read +0.165 ns (run 26).
 
 Targets of release 3.0
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -800,6 +800,8 @@ Release 3.0 keeps every limit of the 120 MHz grade. Its own targets are goals of
      - as release 2.0
 
 A target that three different, well-founded attempts miss stays on the sign-off's pending list with its best figure and its cause.
+
+Release 3.0 met every target in run 26: SIGNOFF PASS, 931,232 um2 and 59,498 placed cells, 55.8% of the L, +0.165 ns of setup and +0.052 ns of hold, 77.47 mW under the virus (clock 11.53, registers 29.40, logic 13.21, SRAMs 23.34) with 0.429% and 0.460% of drop, SRAM leads of 0.529 to 0.892 ns at the slow corner, and the bench's 34,638 and 20,825 cycles (288.6 us and 173.5 us). The stages added 1,171 scan flops, and the cell area came 1,232 um2 above the planned 930,000 um2.
 
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~

@@ -255,10 +255,40 @@ extracted wires, and the sign-off's DRC count.
      - 0
      - 839,964
      - 57,100
+   * - 24 release 2.0 at 120 MHz: run 23's database timed at 8.333 ns, and layout a (release 2.0's RTL, release 3.0's flow)
+     - timing of run 23's database; layout a: partial sign-off (slack, clocks, electrical)
+     - -0.872 on run 23's database; +0.131 on layout a
+     - -62.359; 0.000
+     - layout a: +0.219 (flow's estimate)
+     - +0.031 (fast, layout a)
+     - layout a: 583 tracks on 542 edges above the adjusted capacity, all with free tracks
+     - not run
+     - not measured
+     - not measured
+   * - 25 release 3.0's flow, layouts b to f (last: f)
+     - b to d stopped in the routed stage (rings of wire); e: partial sign-off of 14 checks; f: slack, electrical, size
+     - +0.157 (e), +0.165 (f)
+     - 0.000
+     - +0.366 after the tree (d)
+     - +0.052 (fast, e)
+     - 216 tracks on 196 edges above the adjusted capacity, all with free tracks
+     - not run
+     - 931,177 (e)
+     - 59,498 (e)
+   * - 26 release 3.0
+     - whole sign-off (SIGNOFF PASS), release bars, releases 2.0 and 1.2 rebuilt, views
+     - +0.165
+     - 0.000
+     - new layout, global route of the whole block
+     - +0.052 (fast)
+     - 216 tracks on 196 edges above the adjusted capacity, all with free tracks
+     - 0
+     - 931,232
+     - 59,498
 
 For runs 08 to 10 and 13 to 18 the WNS column holds the sign-off's worst setup slack, the hold column its
 worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and
 their overflow after the trees are the flow's own. Utilization over the L (6,615,854 um2), with
-2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 21 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14, 52.8% in runs 15 to 19, 52.6% in run 20's last layout and 52.6% in run 21. Release 2.0's two units fill 54.4% in run 22's layout c and run 23. From run 20 on, the WNS and hold columns hold the sign-off's worst setup and hold slack over every mode and corner.
+2,711,979 um2 of SRAMs, is 0.538 to 0.539 in runs 01 to 06, 0.520 in run 07 and 0.522 in runs 09 and 10. Runs 14 to 21 use the frozen outline, whose L is 6,526,390 um2: 52.6% in run 14, 52.8% in runs 15 to 19, 52.6% in run 20's last layout and 52.6% in run 21. Release 2.0's two units fill 54.4% in run 22's layout c and run 23, and release 3.0's 55.8% in run 26. From run 20 on, the WNS and hold columns hold the sign-off's worst setup and hold slack over every mode and corner.
 Runs 11 and 12 change only the bench and build no layout; run 13 is the ECO on a copy of run 10's
 database.

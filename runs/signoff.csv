@@ -79,6 +79,26 @@ gingham_trk_2_0,strip_unit_cycles,68886
 gingham_trk_2_0,synth_cells,46764
 gingham_trk_2_0,timed_endpoints,39834
 gingham_trk_2_0,wire_length_um,5.05989e+06
+gingham_trk_3_0,bench_bfly_units,2
+gingham_trk_3_0,bench_latency_cycles,20825
+gingham_trk_3_0,bench_strip_cycles,34638
+gingham_trk_3_0,bench_virus_from_ns,84251
+gingham_trk_3_0,bench_virus_to_ns,947683
+gingham_trk_3_0,cell_area_um2,931232
+gingham_trk_3_0,core_area_um2,6.03869e+06
+gingham_trk_3_0,die_area_um2,7.52823e+06
+gingham_trk_3_0,excepted_endpoints,308
+gingham_trk_3_0,exceptions,16
+gingham_trk_3_0,hold_slack_ns,0.052368
+gingham_trk_3_0,latency_unit_cycles,41650
+gingham_trk_3_0,max_delays_ns,89.1655
+gingham_trk_3_0,period_ns,8.333
+gingham_trk_3_0,power_mw,77.4698
+gingham_trk_3_0,setup_slack_ns,0.165237
+gingham_trk_3_0,strip_unit_cycles,69276
+gingham_trk_3_0,synth_cells,49137
+gingham_trk_3_0,timed_endpoints,46860
+gingham_trk_3_0,wire_length_um,5.19296e+06
 gingham_trk_eco,bench_bfly_units,1
 gingham_trk_eco,bench_latency_cycles,40911
 gingham_trk_eco,bench_strip_cycles,66859
