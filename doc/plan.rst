@@ -3,7 +3,7 @@ gingham-trk specification
 
 gingham-trk measures retinal motion in the SLO image and adds it to the scan planner's next galvo offsets. Each 16-line strip of the 128 x 128 frame is windowed, placed in a 32 x 128 window and transformed by a two-dimensional FFT. The strip spectrum is multiplied by the conjugate spectrum of the matching 32-line band of a stored reference frame and transformed back. The correlation peak, refined to a fraction of a pixel, gives the strip's shift, and a least-squares fit over the last eight shifts gives translation and torsion.
 
-The block is one flat level, `gingham_trk`, with three clocks: `clk_core` (106 MHz) for the datapath, `axil_clk` (53 MHz, divided from the core clock outside the block) for the register slave, and `pix_clk` (50 MHz, asynchronous) for the pixel input. The ports and registers are specified in the interface document (gingham-trk interface). This document fixes the arithmetic, the memory mapping, the schedule, the control rules, the test structures and the floorplan.
+The block is one flat level, `gingham_trk`, with three clocks: `clk_core` (106 MHz, and 120 MHz in release 3.0) for the datapath, `axil_clk` (53 MHz, 60 MHz in release 3.0, divided from the core clock outside the block) for the register slave, and `pix_clk` (50 MHz, asynchronous) for the pixel input. The ports and registers are specified in the interface document (gingham-trk interface). This document fixes the arithmetic, the memory mapping, the schedule, the control rules, the test structures and the floorplan.
 
 Data flow
 ---------
