@@ -949,7 +949,7 @@ gate-faults: gate-netlist
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
 
 # HAND-OFF VIEWS
-# The block's views for the chip, from release 2.0's database or from VIEWS_ODB=..., whose DEF and netlist
+# The block's views for the chip, from release 3.0's database or from VIEWS_ODB=..., whose DEF and netlist
 # lie beside it. The GDS is the merged one. The parasitics, the IR maps and the power virus's
 # activity come from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps`
 # drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
