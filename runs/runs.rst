@@ -285,6 +285,16 @@ extracted wires, and the sign-off's DRC count.
      - 0
      - 931,232
      - 59,498
+   * - 27 release 3.0 rebuilt on a replaced machine (commit 7b0e578)
+     - as run 26: SIGNOFF PASS, release bars, releases 2.0 and 1.2 rebuilt, views; runs/signoff.csv byte for byte run 26's
+     - +0.165
+     - 0.000
+     - as run 26
+     - +0.052 (fast)
+     - as run 26
+     - 0
+     - 931,232
+     - 59,498
 
 For runs 08 to 10 and 13 to 18 the WNS column holds the sign-off's worst setup slack, the hold column its
 worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and
