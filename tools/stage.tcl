@@ -14,14 +14,15 @@ switch -glob -- "[file tail $::env(STAGE_SCRIPT)] $::env(PLACE_STEP)" {
 # says that the technology LEF's density, current and enclosure rules are not the router's: fill,
 # the IR check and the kit's DRC deck cover them. The three pass here, and what is left is printed.
 # The IR ECO routes the same block again and meets the same three.
-if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl release_1_1.tcl}} {
+if {[file tail $::env(STAGE_SCRIPT)] in {detail_route.tcl eco.tcl release_1_1.tcl release_3_1_route.tcl}} {
     check_run -allow {DRT-9950 DRT-9910 DRT-9890}
 }
 
 # The flow of releases 1.2, 2.0 and 3.0 (flow/, and the frozen copies of releases 1.2 and 2.0 in
 # flow/release_1_2 and flow/release_2_0) is told apart from release 1.0's frozen scripts by its
-# folder.
-set new_flow [expr {[file dirname $::env(STAGE_SCRIPT)] in {flow flow/release_1_2 flow/release_2_0}}]
+# folder. Release 3.1's ECO on release 3.0's database reads release 3.0's settings.
+set new_flow [expr {[file dirname $::env(STAGE_SCRIPT)] in {flow flow/release_1_2 flow/release_2_0}
+                    || [string match release_3_1* [file tail $::env(STAGE_SCRIPT)]]}]
 
 # Release 1.2's stages read the slow and fast libraries without corners and give each scene its
 # own, so the fast libraries hold the slow ones' cells again (STA-9719).
@@ -90,6 +91,42 @@ proc after_detailed_route {} {
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
     puts "router violations left after repair: [finish_route]"
     check_wiring
+}
+
+# RELEASE 3.1 ROUTE
+# The metal-only ECO routes its touched nets in a scratch session where every other net is fixed
+# special wiring. The session reads no timing, so the global route weighs no net as critical
+# (GRT-0300, GRT-0301). The router's markers on the touched nets are mended and the wiring checked
+# by metal alone, and no repair runs, since no cell may be added, moved or resized.
+if {[file tail $::env(STAGE_SCRIPT)] eq "release_3_1_route.tcl"} {
+    check_run -allow {GRT-0300 GRT-0301}
+}
+# The router's report keeps release 3.0's markers between the planner ports' held wiring and the
+# notch (DRT-9950), which the held nets cannot mend. The route passes when no marker names a net
+# that this session routed.
+proc after_eco_route {} {
+    puts "router violations left: [finish_route]"
+    puts "wiring faults: [check_wiring]"
+    set routed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} { lappend routed [$net getName] }
+    }
+    set report [open $::env(ECO_REPORTS)/route_drc.rpt r]
+    set markers 0
+    set on_routed {}
+    while {[gets $report line] >= 0} {
+        if {![regexp {srcs:(.*)} $line - sources]} continue
+        incr markers
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            if {$name in $routed} { lappend on_routed $name }
+        }
+    }
+    close $report
+    if {[llength $on_routed]} {
+        check_run -note [list route_violations fail "markers on routed nets: [lsort -unique $on_routed]"]
+    } else {
+        check_run -note [list route_violations pass "$markers markers, none on the [llength $routed] routed nets"]
+    }
 }
 
 source $::env(STAGE_SCRIPT)
