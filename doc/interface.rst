@@ -157,8 +157,8 @@ All ready and valid outputs of the slave are low while the register domain is in
    * - 0x000
      - ID
      - RO
-     - 0x4754_010N
-     - 31:16 0x4754, 15:8 version 1, 3:0 `N_BFLY`
+     - 0x4754_0V0N
+     - 31:16 0x4754, 15:8 version V (below), 3:0 `N_BFLY`
    * - 0x004
      - CTRL
      - RW
@@ -239,6 +239,27 @@ All ready and valid outputs of the slave are low while the register domain is in
      - RO
      - 0
      - 0 DONE, 1 FAIL, 23:16 fail flags of u_spec[0..7], 27:24 of u_ref[0..3]
+
+The ID's version field tells the releases apart, and its low nibble the butterfly units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ID
+     - clocks
+   * - 1.0, 1.1, 1.2
+     - 0x4754_0101
+     - 106 MHz, one unit
+   * - 2.0
+     - 0x4754_0102
+     - 106 MHz
+   * - 3.0
+     - 0x4754_0102
+     - 120 MHz
+   * - 3.1
+     - 0x4754_0202
+     - 120 MHz
 
 Events reach the register domain through a return-to-zero handshake, so each completed strip increments `STRIP_COUNT` exactly once and sets `IRQ_STATUS.STRIP_DONE`. A strip is reported once its history entry and its correction are in force, so `LAST_SHIFT`, `LAST_STRIP`, `CORR_XY` and `CORR_T` already hold its values when the count changes. A rejected strip also increments `REJECT_COUNT` and sets `STRIP_REJECTED`. A completed capture sets `CAPTURE_DONE`. Writing 1 to a bit of `IRQ_STATUS` clears it. When an event arrives in the same cycle as a write that clears its bit, the bit stays set.
 

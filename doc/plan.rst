@@ -803,6 +803,157 @@ A target that three different, well-founded attempts miss stays on the sign-off'
 
 Release 3.0 met every target in run 26: SIGNOFF PASS, 931,232 um2 and 59,498 placed cells, 55.8% of the L, +0.165 ns of setup and +0.052 ns of hold, 77.47 mW under the virus (clock 11.53, registers 29.40, logic 13.21, SRAMs 23.34) with 0.429% and 0.460% of drop, SRAM leads of 0.529 to 0.892 ns at the slow corner, and the bench's 34,638 and 20,825 cycles (288.6 us and 173.5 us). The stages added 1,171 scan flops, and the cell area came 1,232 um2 above the planned 930,000 um2.
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.0 changed what software sees (the strip period, the latency and the core cycle at which the configuration copy is taken), but its ID register reads `0x4754_0102`, as release 2.0's, so software cannot tell the two grades apart. Release 3.1 sets the ID's version field (bits 15:8) to 2, so the ID reads `0x4754_0202`, and changes nothing else that software or the chip sees. Release 3.0 is signed off and the chip may already hold its base layers, so release 3.1 is a metal-only ECO on release 3.0's routed database. No cell is added, removed, moved or resized, fill included, and every change is made with the spare cells that the flow places after the clock tree (Spare cells) and with routing alone.
+
+`rtl/` and `tb/` stay release 3.0's. `eco/rtl_3_1.patch` changes the ID's value in `trk_regs`, and `make rtl-3.1` applies it to a copy in `build/rtl_3_1`, whose files must match `eco/rtl_3_1.sha256`. The top testbench checks the version field in three places (the first read after a register reset, the reset values and the values after writes) and the gate-level bench in one, so `eco/tb_3_1.patch` moves those four expectations to version 2 in copies in `build/tb_3_1` (`make tb-3.1`, held to `eco/tb_3_1.sha256`). The design file `design_3_1.json` names both copies at release 3.0's periods (8.333, 16.666 and 20.0 ns), and every bench target on release 3.1's netlist takes its benches from it. The register unit bench reads the version from `+id_version`, and `make unit-regs-3.1` runs it on the copy.
+
+Start
+^^^^^
+
+The ECO starts from release 3.0's routed DEF only after `make release-3.0` has rebuilt it and held its DEF, netlists and GDS to `eco/release_3_0.databases.sha256`, the full hashes of run 27's rebuild, and to the first 16 digits of run 27's record. The ECO's edit step checks the same hashes before it reads the DEF, so a `[frozen]` table against its start also holds release 3.1 to the signed-off base layers.
+
+The ID read path in release 3.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The read data register `r_data_q` loads only on an accepted read (`axil_arvalid` and `axil_arready`, which is low in reset) and is cleared through its D input by the synchronous reset. `scripts/eco_id_nets.py` finds the nets in release 3.0's netlist by their function: it simulates the read path's cone over every read address and random values of every other input, and holds the load condition's inputs where a read is accepted to check the two bits where the ID loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - function
+     - driver
+     - loads
+   * - `_004954_`
+     - the ID's select, `axil_araddr[11:2] == 0`, the only such net
+     - `_047262_` (`sg13g2_nor2b_1`)
+     - 3
+   * - `_021813_`
+     - the load condition, `axil_arvalid & axil_arready`, the select of the load mux of bits 8 and three others
+     - `_064125_` (`sg13g2_nor2_1`)
+     - 4
+   * - `_020972_`
+     - bit 8's read value ahead of the load mux, 1 wherever the ID is selected
+     - `_063284_` (`sg13g2_nand4_1`)
+     - 1
+   * - `_022352_`
+     - bit 9's next value, 0 wherever the ID loads, ahead of two hold buffers to the flop's D
+     - `_064664_` (`sg13g2_nand3_1`)
+     - 1
+
+Bit 8's D is `(value & load) | (q & keep)` in one `sg13g2_a22oi_1` and an inverter, with `_020972_` on its A1, so the netlist keeps a net ahead of the load mux. Bit 9's load mux is merged into its logic, so bit 9 is changed behind it and gated by the load condition. A change at D of "q xor select" would toggle the held word while `axil_rready` stays low with the address at 0, and leave `0x0000_0300` in reset with the address at 0 (R80). The change is therefore:
+
+- bit 8: the read value passes a `sg13g2_mux2_1` whose select is the ID's select and whose A1 stays on its tie low, so the value is 0 where the ID is selected and unchanged elsewhere;
+- bit 9: next_9 | (select & load), as `nand2(inv(next_9), nand2(select, load))`, ahead of the two hold buffers, which stay in every path to the flop.
+
+Four spares do it, all from one cluster. `eco/release_3_1.tcl` takes the free cluster nearest the mean place of the 13 cells that the change joins (2,336, 503 um): cluster 3 in the engine channel, 391 um away, ahead of the register port's clusters 14 (462 um) and 13 (763 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - inputs taken off the ties
+     - output
+   * - `spare_03_40`
+     - `sg13g2_mux2_1`
+     - A0 to `_020972_`, S to `_004954_` (A1 stays on `spare_03_tie1_lo`)
+     - `eco_3_1_value_8` to `_071922_/A1`
+   * - `spare_03_33`
+     - `sg13g2_nand2_1`
+     - A to `_004954_`, B to `_021813_`
+     - `eco_3_1_id_load_n`
+   * - `spare_03_37`
+     - `sg13g2_inv_1`
+     - A to `_022352_`
+     - `eco_3_1_next_9_n`
+   * - `spare_03_34`
+     - `sg13g2_nand2_1`
+     - A to `eco_3_1_next_9_n`, B to `eco_3_1_id_load_n`
+     - `eco_3_1_next_9` to `hold22715/A`
+
+The select goes from 3 to 5 loads and the load condition from 4 to 5, both within the kit's fanout limit of 8, which the script checks on every net that it touches. The ties `spare_03_tie0_lo` and `spare_03_tie1_lo` drop from 8 loads to 4 and 5. Ten nets are touched: the four above, the four new ones and the two ties.
+
+Timing of the path
+^^^^^^^^^^^^^^^^^^
+
+The path starts at `axil_araddr` with 7.5 ns of input delay on `axil_clk` (16.666 ns), about 8.9 ns after the uncertainty and the source latency window. Release 3.0's sign-off parasitics, timed in sign-off's timer (`make id-path-timing` on release 3.0's DEF), give the slack through each net and at each D pin, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - select: setup, hold
+     - load: setup, hold
+     - bit 8 D: setup, hold
+     - bit 9 D: setup, hold
+   * - `func`, slow
+     - 1.976, 1.656
+     - 3.134, 2.411
+     - 1.976, 0.955
+     - 1.839, 0.776
+   * - `func`, typical
+     - 4.597, 0.745
+     - 5.225, 1.161
+     - 4.597, 0.435
+     - 4.527, 0.337
+   * - `func`, fast
+     - 6.037, 0.232
+     - 6.393, 0.482
+     - 6.046, 0.124
+     - 5.947, 0.068
+   * - `shift`, slow
+     - 17.410, 2.256
+     - 15.089, 3.011
+     - 14.889, 1.167
+     - 13.963, 1.076
+   * - `shift`, fast
+     - 21.471, 0.832
+     - 20.586, 1.082
+     - 20.506, 0.396
+     - 20.186, 0.368
+
+`mbist` reads as `func`. Hold is the tight side of the register port: its inputs carry the 0.3 ns window of `axil_clk` and already hold delay cells, release 3.0 keeps +0.052 ns at the fast corner, and no cell may be added or resized. The select is therefore taken after the decode, where its earliest arrival already meets hold by 0.232 ns at the fast corner, and every new path runs through the detour to the cluster and back, about 780 um of wire and one or two gates, which only adds delay. The bit 9 D pin's 0.068 ns comes from its own held value and keeps the two hold buffers, with the detour added. Setup has 1.84 ns at the slow corner at bit 9 and 1.98 ns at bit 8, so the detour may cost up to 1.69 ns there, against an estimate of 0.3 to 0.6 ns for 390 um of Metal3 each way driven by `_1` cells.
+
+Routing
+^^^^^^^
+
+Only the ten touched nets are routed again, on Metal1 to Metal4. Metal5 and TopMetal1 carry the grid, and the chip's straps land on TopMetal1, so Via4, Metal5, TopVia1 and TopMetal1 keep every shape and their masks stay. The router can move neighbours and clock trunks when it routes on a routed database, so the ECO routes in a scratch session (`eco/release_3_1_route.tcl`): every net but the touched ones becomes fixed special wiring in a copy of the edited DEF (`scripts/eco_hold_nets.py hold`), the router takes the touched nets, and their wiring is spliced into the edited DEF, where every other net keeps its wiring to the character (`scripts/eco_hold_nets.py splice`). No repair runs. An antenna violation on a new route is fixed by a change of layer near the gate, never by a diode, which would be a new cell. The masks that change are those of Metal1 to Metal4 and Via1 to Via3, where the touched nets' old and new wires lie.
+
+The edited netlist is proved equal to release 3.1's RTL by the equivalence checker before the route, guided by release 3.0's synthesis, and the final database's netlist must be the proved one, line for line.
+
+Targets of release 3.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.1 is signed off at release 3.0's locked limits (`signoff/gingham_trk_3_1.toml` includes `signoff/gingham_trk_3_0.limits.toml`). `files.synth` is release 3.1's RTL synthesized again, and `[frozen]` starts from release 3.0's routed DEF and keeps its ports, pins, pin order, outline, base layers and clock tree, and the layers Via4, Metal5, TopVia1 and TopMetal1. Its goals are release 3.0's figures of run 26 as bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - sign-off
+     - SIGNOFF PASS in `func`, `shift` and `mbist` at the slow, typical and fast corners, and under the release bars
+   * - butterfly units, strip period and latency at 8.333 ns
+     - 2; at most 34,638 and 20,825 cycles
+   * - setup slack in `func` and `mbist`, slow corner; hold slack at every corner
+     - at least +0.15 ns; at least +0.030 ns
+   * - cell area and placed cells
+     - at most 931,232 um2 and 59,498
+   * - cells added, removed, resized and moved (the frozen check's figures)
+     - 0 each, with the nets rerouted reported
+   * - skew and insertion delay, SRAM lead; power under the virus and each rail's drop
+     - at most 0.6 ns and 3.0 ns with the tree unchanged, lead 0.42 to 1.0 ns; drop within the locked limit with no IR ECO
+   * - DRC, LVS, antennas
+     - 0, clean and clean
+   * - `make routed-timing` against the sign-off
+     - within 50 ps of setup and 20 ps of hold at every mode and corner
+
+If the change cannot be made in metal with the spares of release 3.0 after three different, well-founded attempts, this section records why, the item stands in the sign-off's pending list with its best figure, the chip keeps release 3.0, and the base layers stay unchanged.
+
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
