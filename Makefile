@@ -30,15 +30,17 @@ endif
 BUILD   := $(LAYOUT_3_0)
 STAMPS  := $(BUILD)/stamps
 RELEASE_FOLDERS := $(LAYOUT_1_0) $(LAYOUT_1_2) $(LAYOUT_2_0) build/eco build/eco_1_1 build/synth_1_1 build/rtl_1_0 \
-                   build/rtl_1_1 build/rtl_1_2 build/rtl_2_0 build/signoff build/views
+                   build/rtl_1_1 build/rtl_1_2 build/rtl_2_0 build/eco_3_1 build/synth_3_1 build/rtl_3_1 build/tb_3_1 \
+                   build/signoff build/views
 ifneq ($(filter $(RELEASE_FOLDERS) $(RELEASE_FOLDERS:%=%/),$(BUILD)),)
 $(error BUILD=$(BUILD) is a release folder: release 3.0's flow lays out in $(LAYOUT_3_0) or in a folder of its own)
 endif
 
 RELEASE_GOALS := signoff release release-1.0 release-1.1 release-1.2 release-2.0 place-1.0 route-1.0 gds-1.0 \
                  place-1.2 gds-1.2 place-2.0 gds-2.0 synth-1.1 eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds \
-                 equivalence-1.1 equivalence-3.0 views views-check notch-access grade-2.0
-release_only = $(if $(filter-out $(LAYOUT_3_0),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_3_0), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES RTL_2_0 RTL_2_0_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
+                 equivalence-1.1 equivalence-3.0 views views-check notch-access grade-2.0 release-3.0 synth-3.1 \
+                 eco-3.1 eco-3.1-gds equivalence-3.1 id-path-timing
+release_only = $(if $(filter-out $(LAYOUT_3_0),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_3_0), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES RTL_2_0 RTL_2_0_FILES ECO31_START RTL_3_1 RTL_3_1_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
 ifneq ($(BUILD),$(LAYOUT_3_0))
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
 $(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(LAYOUT_3_0): BUILD=$(BUILD) takes the layout targets alone)
@@ -349,21 +351,24 @@ routed-picture:
 # make signoff rebuilds release 1.1 from this checkout, since release 3.0's frozen ports, pins and
 # outline are release 1.1's: release 1.0's frozen database, the sign-off's power and drop checks of
 # it, from which the IR ECO takes its hot spots, the IR ECO and release 1.1's functional ECO. It
-# then lays out release 3.0 and signs it off whole, while the project's own checks run on its
+# then lays out release 3.0, checks its databases against their hashes and writes release 3.1's ECO
+# on them. Both are signed off whole, side by side, while the project's own checks run on each
 # netlist: skew, insertion delay and SRAM lead per clock, the gate-level scan, reset and BIST runs
 # and their broken copies, the bench runs beyond the sign-off's list, and the equivalence
-# checker's proof of the routed netlist against the RTL. The IR maps and the flow's timing against
-# the sign-off's come last. Every part runs even after one has failed, and the whole run's log lies
-# beside its folder. The configurations of releases 1.0 to 2.0 are not run whole here: their bench
-# and rtl checks would judge their netlists against the RTL of rtl/, which is release 3.0's.
+# checker's proof of the routed netlist against its RTL. The IR maps, the flow's timing against
+# the sign-off's and release 3.1's ID read path come last. Every part runs even after one has
+# failed, and each whole run's log lies beside its folder. The configurations of releases 1.0 to
+# 2.0 are not run whole here: their bench and rtl checks would judge their netlists against the RTL
+# of rtl/, which is release 3.0's.
 SIGNOFF_3_0 := build/signoff/release_3_0
 SIGNOFF_OUT ?= $(SIGNOFF_3_0)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed with its record.
 # The release bars compare the figures with that record, so make release runs after it, on the
 # same build, and may not be combined with --record.
 SIGNOFF_ARGS ?=
-# The own checks take four threads beside the whole sign-off.
-SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) - 4 : 1 )))
+# The own checks take four threads beside the two whole sign-offs, which share the rest. Most of a
+# sign-off's time is its DRC, whose extra rules run on one core.
+SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 5 ? ($(THREADS) - 4 + 1) / 2 : 1 )))
 CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0 \
                  --lead-clock clk_core --lead-corner slow --min-lead 0.42 --max-lead 1.00
 
@@ -372,7 +377,7 @@ CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-sk
 SIGNOFF_SCRIPTS := scripts/stamp.py scripts/design_files.py scripts/merge_gds.py scripts/ir_hotspots.py \
                    scripts/ir_map.py scripts/clock_report.py scripts/scan_chains.py scripts/netlist_faults.py \
                    scripts/check_views.py scripts/abstract_outline.py scripts/view_slack.py scripts/sdc_slack.py \
-                   scripts/release_rtl.py
+                   scripts/release_rtl.py scripts/eco_id_nets.py scripts/eco_hold_nets.py
 
 .PHONY: python-needs
 python-needs:
@@ -382,23 +387,39 @@ python-needs:
 whole_signoff = if signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(3) \
 	    > $(2).log 2>&1; then echo 0; else echo 1; fi > $(2).status
 
+# The project's own checks on release 3.1, whose benches come from its design file
+checks_3_1 = DESIGN=$(DESIGN_3_1) NETLIST=$(ECO31_OUT).v
+
 signoff: python-needs
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-3.1-gds synth-3.1 tb-3.1
 	status=0; \
-	rm -f $(SIGNOFF_3_0).status; \
+	rm -f $(SIGNOFF_3_0).status $(SIGNOFF_3_1).status; \
 	$(call whole_signoff,$(TOP)_3_0,$(SIGNOFF_3_0),$(SIGNOFF_ARGS)) & \
+	$(call whole_signoff,$(TOP)_3_1,$(SIGNOFF_3_1),$(SIGNOFF_ARGS)) & \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory gate-bench-extra NETLIST=$(BUILD)/10_routed.v || status=1; \
 	$(MAKE) --no-print-directory equivalence-3.0 THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory clock-report ROUTED=$(ECO31_OUT) ROUTED_REPORTS=$(ECO31_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory gate-checks $(checks_3_1) || status=1; \
+	$(MAKE) --no-print-directory gate-faults $(checks_3_1) || status=1; \
+	$(MAKE) --no-print-directory gate-bench-extra $(checks_3_1) || status=1; \
+	$(MAKE) --no-print-directory equivalence-3.1 THREADS=4 || status=1; \
 	wait; \
 	tail -1 $(SIGNOFF_3_0).log; \
+	tail -1 $(SIGNOFF_3_1).log; \
 	test "$$(cat $(SIGNOFF_3_0).status 2>/dev/null)" = 0 || status=1; \
+	test "$$(cat $(SIGNOFF_3_1).status 2>/dev/null)" = 0 || status=1; \
 	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_3_0) || status=1; \
 	$(MAKE) --no-print-directory routed-timing THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_3_1) ROUTED=$(ECO31_OUT) ROUTED_REPORTS=$(ECO31_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory routed-timing THREADS=4 ROUTED=$(ECO31_OUT) ROUTED_REPORTS=$(ECO31_REPORTS) \
+	    TIMING_SIGNOFF=$(SIGNOFF_3_1) || status=1; \
+	$(MAKE) --no-print-directory id-path-timing || status=1; \
 	exit $$status
 
 # RELEASES 1.0 TO 2.0
@@ -434,13 +455,206 @@ release-2.0:
 	$(MAKE) --no-print-directory gds-2.0
 	sha256sum --strict -c eco/release_2_0.databases.sha256
 
+# RELEASE 3.0
+# Release 3.0's databases must equal those whose hashes eco/release_3_0.databases.sha256 holds,
+# taken from run 27, which rebuilt run 26's signed-off layout. Run 27's record gives the first 16
+# digits of three of them, which the target checks too. Release 3.1's ECO starts only from a
+# database that passes this.
+RELEASE_3_0_RUN_27 := c05d3fc2021c112e:$(LAYOUT_3_0)/10_routed.def 8462eed8133b69ac:$(LAYOUT_3_0)/10_routed.v \
+                      65cdc229f1e5296d:$(LAYOUT_3_0)/$(TOP).gds
+release_3_0_check = sha256sum --strict -c eco/release_3_0.databases.sha256 && \
+	for entry in $(RELEASE_3_0_RUN_27); do \
+	    sha256sum $${entry\#*:} | grep -q "^$${entry%%:*}" || { echo "$${entry\#*:} is not run 27's"; exit 1; }; \
+	done
+
+.PHONY: release-3.0
+release-3.0:
+	@$(call release_only,release-3.0)
+	$(MAKE) --no-print-directory gds
+	$(release_3_0_check)
+
+# RELEASE 3.1
+# The ID's metal-only ECO on release 3.0's routed database. Its RTL is rtl/ with eco/rtl_3_1.patch
+# and its benches tb/ and tests/gate/ with eco/tb_3_1.patch, each in a copy whose files must match
+# the release's hashes, and design_3_1.json names the copies. The ECO edits release 3.0's routed
+# DEF with the spare cells, proves the edited netlist against release 3.1's RTL, routes the touched
+# nets alone in a session where every other net is held, splices them into the DEF and writes
+# release 3.1's database, DEF, netlist and GDS in build/eco_3_1.
+DESIGN_3_1    := design_3_1.json
+RTL_3_1       := build/rtl_3_1
+RTL_3_1_FILES := $(RTL_FILES:%=$(RTL_3_1)/%)
+TB_3_1        := build/tb_3_1
+TB_3_1_FILES  := tb/gingham_trk_tb.sv tests/gate/func_tb.sv
+ECO31_START   := $(LAYOUT_3_0)/10_routed.def
+ECO31_DIR     := build/eco_3_1
+ECO31_OUT     := $(ECO31_DIR)/$(TOP)_3_1
+ECO31_REPORTS := $(ECO31_DIR)/reports
+ECO31_STAMPS  := $(ECO31_DIR)/stamps
+SYNTH_3_1     := build/synth_3_1
+SIGNOFF_3_1   := build/signoff/release_3_1
+
+# $(1): copy, $(2): files, $(3): patch, $(4): hashes, $(5): target
+define patched_copy
+	@rm -rf $(1).new
+	@mkdir -p $(1).new
+	@cp --parents $(2) $(1).new
+	@patch -s -p1 -d $(1).new < $(3)
+	@cd $(1).new && sha256sum --quiet --strict -c $(CURDIR)/$(4) \
+	    || { echo "$(5): the copy with $(3) is not that of $(4)"; exit 1; }
+	@mkdir -p $(1)
+	@rsync -rc --delete $(1).new/ $(1)/
+	@rm -rf $(1).new
+endef
+
+.PHONY: rtl-3.1 tb-3.1 synth-3.1 eco-3.1 eco-3.1-gds equivalence-3.1 release-3.1-checks id-path-timing
+rtl-3.1:
+	$(call patched_copy,$(RTL_3_1),$(RTL_FILES),eco/rtl_3_1.patch,eco/rtl_3_1.sha256,rtl-3.1)
+
+tb-3.1:
+	$(call patched_copy,$(TB_3_1),$(TB_3_1_FILES),eco/tb_3_1.patch,eco/tb_3_1.sha256,tb-3.1)
+
+# Release 3.1's RTL synthesized again: files.synth of its sign-off
+$(SYNTH_3_1)/stamp: rtl-3.1 FORCE
+	@$(call release_only,synth-3.1)
+	@mkdir -p $(SYNTH_3_1)
+	@$(STAMP) $@ $(DESIGN_3_1) $(RTL_3_1_FILES) $(SDC_FILES_3_0) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+
+$(SYNTH_3_1)/$(TOP).v: $(SYNTH_3_1)/stamp
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_3_1_FILES)" SYNTH_SDC=$(FLOW_SDC_3_0) SYNTH_OUT=$(SYNTH_3_1) \
+	    $(SYNTHESIZE) > $(SYNTH_3_1)/synth.log 2>&1 || { tail -20 $(SYNTH_3_1)/synth.log; exit 1; }
+	@grep -h "^cells\|^area\|^worst" $(SYNTH_3_1)/synth.log
+
+synth-3.1: $(SYNTH_3_1)/$(TOP).v
+
+# EDIT
+# The nets of the ID read path are found by their function in release 3.0's netlist, and the
+# spares are wired to them in a copy of release 3.0's routed DEF.
+LIBERTY_SLOW := $(firstword $(SLOW_LIBS))
+
+$(ECO31_STAMPS)/edit: FORCE
+	@$(call release_only,release 3.1's ECO)
+	@mkdir -p $(ECO31_STAMPS)
+	@$(STAMP) $@ $(ECO31_START) $(basename $(ECO31_START)).v eco/release_3_1.tcl scripts/eco_id_nets.py flow/setup.tcl \
+	    $(KIT) tools/stage.tcl -- "$(TOOL_VERSIONS)"
+
+$(ECO31_OUT)_edited.v: $(ECO31_STAMPS)/edit
+	@$(release_3_0_check) > /dev/null || { echo "release 3.1's ECO starts only from release 3.0's databases: make release-3.0"; exit 1; }
+	@mkdir -p $(ECO31_REPORTS)
+	$(PYTHON) scripts/eco_id_nets.py $(basename $(ECO31_START)).v --liberty $(LIBERTY_SLOW) --out $(ECO31_DIR)/id_nets.txt \
+	    | tee $(ECO31_DIR)/id_nets.log
+	ECO_START=$(ECO31_START) ECO_NETS=$(ECO31_DIR)/id_nets.txt ECO_OUT=$(ECO31_OUT) ECO_REPORTS=$(ECO31_REPORTS) \
+	    PLACE_STEP=final $(call LAYOUT,eco/release_3_1.tcl) > $(ECO31_DIR)/edit.log 2>&1 \
+	    || { tail -30 $(ECO31_DIR)/edit.log; exit 1; }
+	@grep -h "^spare cluster .* chosen\|^nets touched" $(ECO31_DIR)/edit.log
+
+# The edited netlist against release 3.1's RTL, guided by release 3.0's synthesis, from which every
+# cell but the spares comes; the route waits for this proof.
+$(ECO31_STAMPS)/equivalence_edit: $(ECO31_OUT)_edited.v rtl-3.1 FORCE
+	@$(call release_only,release 3.1's ECO)
+	@$(STAMP) $@ $(ECO31_OUT)_edited.v $(LAYOUT_3_0)/synth/$(TOP).v $(RTL_3_1_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
+
+$(ECO31_DIR)/equivalence_edit/passed: $(ECO31_STAMPS)/equivalence_edit
+	@rm -f $@
+	$(EQUIVALENCE) $(ECO31_OUT)_edited.v $(LAYOUT_3_0)/synth/stages $(ECO31_DIR)/equivalence_edit $(RTL_3_1_FILES)
+	@touch $@
+
+# ROUTE
+# Every net but the touched ones becomes fixed special wiring in a scratch DEF, the router takes
+# the touched nets on Metal1 to Metal4, and their wiring is spliced into the edited DEF, so that
+# every other net keeps its wiring to the character. The final session writes the database,
+# DEF and netlist from the spliced DEF, and its netlist must be the proved one, line for line.
+$(ECO31_OUT).def: $(ECO31_DIR)/equivalence_edit/passed eco/release_3_1_route.tcl eco/release_3_1_final.tcl \
+                  scripts/eco_hold_nets.py
+	@$(call release_only,release 3.1's ECO)
+	$(PYTHON) scripts/eco_hold_nets.py hold $(ECO31_OUT)_edited.def --open-nets $(ECO31_OUT)_open_nets.txt \
+	    --lef $(TECH_LEF) --out $(ECO31_DIR)/held.def
+	ECO_HELD_DEF=$(ECO31_DIR)/held.def ECO_ROUTED_DEF=$(ECO31_DIR)/held_routed.def ECO_REPORTS=$(ECO31_REPORTS) \
+	    PLACE_STEP=final $(call LAYOUT,eco/release_3_1_route.tcl) > $(ECO31_DIR)/route.log 2>&1 \
+	    || { tail -30 $(ECO31_DIR)/route.log; exit 1; }
+	$(PYTHON) scripts/eco_hold_nets.py splice $(ECO31_OUT)_edited.def --routed $(ECO31_DIR)/held_routed.def \
+	    --open-nets $(ECO31_OUT)_open_nets.txt --out $(ECO31_DIR)/spliced.def
+	ECO_SPLICED_DEF=$(ECO31_DIR)/spliced.def ECO_OUT=$(ECO31_OUT) ECO_REPORTS=$(ECO31_REPORTS) \
+	    PLACE_STEP=final $(call LAYOUT,eco/release_3_1_final.tcl) > $(ECO31_DIR)/final.log 2>&1 \
+	    || { rm -f $@; tail -30 $(ECO31_DIR)/final.log; exit 1; }
+	@cmp -s <(sort $(ECO31_OUT).v) <(sort $(ECO31_OUT)_edited.v) \
+	    || { rm -f $@; echo "$(ECO31_OUT).v is not the proved netlist $(ECO31_OUT)_edited.v"; exit 1; }
+	@grep -h "^antenna violations\|^func_\|^mbist_" $(ECO31_DIR)/final.log
+
+eco-3.1: $(ECO31_OUT).def
+
+$(ECO31_OUT).gds: $(ECO31_OUT).def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $(ECO31_OUT).def $@ --top $(TOP) --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --layouts $(CELL_GDS) $(SRAM_GDS) \
+	    > $(ECO31_DIR)/gds.log 2>&1 || { tail -20 $(ECO31_DIR)/gds.log; exit 1; }
+
+eco-3.1-gds: $(ECO31_OUT).gds
+
+# The register unit bench on release 3.1's copy of the slave, expecting version 2, and on a broken
+# copy whose ID bits flip ahead of the load condition, where it must fail
+UNIT_3_1 := build/unit_3_1
+unit_regs_3_1 = sed 's|^rtl/trk_regs.sv$$|$(1)|' tests/unit/trk_regs.f > $(UNIT_3_1)/$(2).f && \
+	$(UNIT_SIM) -f $(UNIT_3_1)/$(2).f --top trk_regs_tb +id_version=2 > $(UNIT_3_1)/$(2).log 2>&1
+unit_regs_3_1_fault_message := rdata in reset: got 00000300
+
+.PHONY: unit-regs-3.1 unit-regs-3.1-fault
+unit-regs-3.1: rtl-3.1
+	@mkdir -p $(UNIT_3_1)
+	$(call unit_regs_3_1,$(RTL_3_1)/rtl/trk_regs.sv,regs) || { tail -5 $(UNIT_3_1)/regs.log; exit 1; }
+	@tail -1 $(UNIT_3_1)/regs.log
+
+unit-regs-3.1-fault: rtl-3.1
+	rm -rf $(UNIT_3_1)/broken
+	mkdir -p $(UNIT_3_1)/broken
+	cp --parents $(RTL_3_1)/rtl/trk_regs.sv $(UNIT_3_1)/broken
+	patch -s -p1 -d $(UNIT_3_1)/broken/$(RTL_3_1) < tests/cases/regs_id_unloaded.patch
+	@if $(call unit_regs_3_1,$(UNIT_3_1)/broken/$(RTL_3_1)/rtl/trk_regs.sv,broken); then \
+	    echo "the register unit bench passed on the broken copy"; exit 1; fi
+	@grep -q "$(unit_regs_3_1_fault_message)" $(UNIT_3_1)/broken.log \
+	    || { echo "the register unit bench failed without '$(unit_regs_3_1_fault_message)'"; tail -5 $(UNIT_3_1)/broken.log; exit 1; }
+	@echo "the broken copy fails as expected: $$(grep -m1 "$(unit_regs_3_1_fault_message)" $(UNIT_3_1)/broken.log)"
+
+# The routed netlist against release 3.1's RTL
+equivalence-3.1: rtl-3.1
+	@$(call release_only,equivalence-3.1)
+	@test -f $(ECO31_OUT).v || { echo "no release 3.1 netlist $(ECO31_OUT).v: make eco-3.1 first"; exit 1; }
+	$(EQUIVALENCE) $(ECO31_OUT).v $(LAYOUT_3_0)/synth/stages build/equivalence_3_1 $(RTL_3_1_FILES)
+
+# The ID read path at every mode and corner in sign-off's timer, on a sign-off run's parasitics
+# of its DEF: release 3.0's before the ECO, release 3.1's after it
+ID_PATH_DEF     ?= $(ECO31_OUT).def
+ID_PATH_SIGNOFF ?= $(SIGNOFF_3_1)
+ID_PATH_OUT     ?= $(ECO31_REPORTS)/id_path
+
+id-path-timing:
+	@test -f $(ECO31_DIR)/id_nets.txt || { echo "id-path-timing: no $(ECO31_DIR)/id_nets.txt, make eco-3.1 first"; exit 1; }
+	rm -rf $(ID_PATH_OUT)
+	mkdir -p $(ID_PATH_OUT)
+	for mode in func shift mbist; do \
+	    sessions=""; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        ( PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DEF=$(ID_PATH_DEF) PATH_NETS=$(ECO31_DIR)/id_nets.txt \
+	            PATH_SPEF=$(ID_PATH_SIGNOFF)/parasitics/$$corner.spef PATH_SDC=constraints/$${mode}_3_0.sdc \
+	            PATH_OUT=$(ID_PATH_OUT)/$${mode}_$$corner.txt $(views_libs) \
+	            openroad -no_splash -no_init -threads 1 -exit flow/id_path_timing.tcl > $(ID_PATH_OUT)/$${mode}_$$corner.log 2>&1 \
+	            || { echo "id-path-timing: the session of $$mode at $$corner failed"; exit 1; } ) & sessions="$$sessions $$!"; \
+	    done; \
+	    for session in $$sessions; do wait $$session || exit 1; done; \
+	done
+	cat $(ID_PATH_OUT)/*_*.txt | tee $(ID_PATH_OUT)/summary.txt
+
 # RELEASE
-# Release 3.0 under the release bars, in a folder of its own, on the build of make signoff.
+# Releases 3.0 and 3.1 under the release bars, side by side, each in a folder of its own, on the
+# build of make signoff.
 release: python-needs
 	@mkdir -p build/signoff
-	signoff run signoff/$(TOP)_3_0.toml --out build/signoff/release_3_0_bars -j $(THREADS) --release \
-	    > build/signoff/release_3_0_bars.log 2>&1 || { tail -5 build/signoff/release_3_0_bars.log; exit 1; }
-	tail -1 build/signoff/release_3_0_bars.log
+	status=0; \
+	for release in 3_0 3_1; do \
+	    ( signoff run signoff/$(TOP)_$$release.toml --out build/signoff/release_$${release}_bars -j $(SIGNOFF_JOBS) --release \
+	        > build/signoff/release_$${release}_bars.log 2>&1 ) & \
+	done; \
+	for session in $$(jobs -p); do wait $$session || status=1; done; \
+	for release in 3_0 3_1; do echo "release $$release: $$(tail -1 build/signoff/release_$${release}_bars.log)"; done; \
+	exit $$status
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
 # the worst pin, the L's inner corner and the lower band's east end.
@@ -535,11 +749,15 @@ BENCH_UNITS ?= 1 3
 # Every bench, at register-transfer or gate level, runs at the design file's core period, as the
 # sign-off's bench does.
 CORE_PERIOD := $(shell $(PYTHON) scripts/design_files.py $(DESIGN) period)
+# The top testbench is the design file's, and the gate-level bench lies beside it: release 3.1's
+# design file names the patched copies of both.
+TOP_BENCH  := $(shell $(PYTHON) scripts/design_files.py $(DESIGN) bench-files)
+GATE_BENCH := $(patsubst %tb/gingham_trk_tb.sv,%,$(TOP_BENCH))tests/gate/func_tb.sv
 bench_period = +period_ns=$(CORE_PERIOD)
 bench_models = -f tests/gate/kit_models.f $(GATE_SRAM)
 
 # $(1): log, $(2): RTL files, $(3): plusargs
-bench_run = $(BENCH_SIM) $(bench_models) $(2) tb/gingham_trk_tb.sv $(bench_period) $(3) > $(1) 2>&1
+bench_run = $(BENCH_SIM) $(bench_models) $(2) $(TOP_BENCH) $(bench_period) $(3) > $(1) 2>&1
 
 # A run passes only when the simulator ends without an error, so that no assertion of the RTL or of
 # a bound checker fired, and the bench's last line is BENCH PASS. A bench that ends in BENCH PASS
@@ -799,7 +1017,7 @@ scan-sim: gate-netlist
 	exit $$status
 
 x-check: gate-netlist
-	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/func_tb.sv $(bench_period) +test=reset \
+	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) $(GATE_BENCH) $(bench_period) +test=reset \
 	    > $(GATE_RUN)/x_check.log 2>&1 || { grep "ERROR\|unknown on" $(GATE_RUN)/x_check.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/x_check.log,GATE PASS)
 
@@ -807,18 +1025,18 @@ x-check: gate-netlist
 # which the BIST must flag in the right wrapper.
 mbist-gate: gate-netlist
 	status=0; \
-	$(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv $(bench_period) +test=mbist $(GATE_FAULT) \
+	$(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) $(TOP_BENCH) $(bench_period) +test=mbist $(GATE_FAULT) \
 	    > $(GATE_RUN)/bench_mbist.log 2>&1 || status=1; \
 	$(call gate_verdict,$(GATE_RUN)/bench_mbist.log,BENCH PASS) || status=1; \
-	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) tests/gate/func_tb.sv $(bench_period) +test=mbist $(GATE_FAULT) \
+	$(call GATE_SIM,func_tb) $(call gate_files,$(GATE_SRAM)) $(GATE_BENCH) $(bench_period) +test=mbist $(GATE_FAULT) \
 	    > $(GATE_RUN)/mbist.log 2>&1 || status=1; \
 	$(call gate_verdict,$(GATE_RUN)/mbist.log,GATE PASS) || status=1; \
 	exit $$status
-	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) tests/gate/func_tb.sv $(bench_period) +test=mbist \
+	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) $(GATE_BENCH) $(bench_period) +test=mbist \
 	    +stuck_spec=5 +stuck_address=700 +stuck_bit=33 +stuck_value=1 +expect_flags=020 \
 	    > $(GATE_RUN)/mbist_stuck_spec.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_spec.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_spec.log,GATE PASS)
-	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) tests/gate/func_tb.sv $(bench_period) +test=mbist \
+	$(call GATE_SIM,func_tb) $(call gate_files,tests/gate/sram_stuck_bit.v) $(GATE_BENCH) $(bench_period) +test=mbist \
 	    +stuck_ref=2 +stuck_address=511 +stuck_bit=63 +stuck_value=0 +expect_flags=400 \
 	    > $(GATE_RUN)/mbist_stuck_ref.log 2>&1 || { tail $(GATE_RUN)/mbist_stuck_ref.log; exit 1; }
 	@$(call gate_verdict,$(GATE_RUN)/mbist_stuck_ref.log,GATE PASS)
@@ -832,7 +1050,7 @@ gate-bench-extra: gate-netlist
 	@status=0; \
 	for run in $(GATE_BENCH_RUNS); do \
 	    log=$(GATE_RUN)/bench_$$run.log; \
-	    $(call bench_sim,$$log,,,$(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) tb/gingham_trk_tb.sv $(bench_period) +test=$$run > $$log 2>&1); \
+	    $(call bench_sim,$$log,,,$(call GATE_SIM,gingham_trk_tb) $(call gate_files,$(GATE_SRAM)) $(TOP_BENCH) $(bench_period) +test=$$run > $$log 2>&1); \
 	    if $(call bench_passed,$$log); then echo "gate $$run: pass"; \
 	    else echo "gate $$run: FAIL ($(call bench_failure,$$log))"; status=1; fi; \
 	done; \
@@ -871,7 +1089,7 @@ $(POWER_TESTS:%=power-sim-%): power-sim-%:
 	@test -f $(POWER_NETLIST) || { echo "no routed netlist $(POWER_NETLIST)"; exit 1; }
 	@mkdir -p $(POWER_RUN)_$*
 	rm -f $(POWER_RUN)_$*/activity.vcd $(POWER_OUT)/$*.txt
-	$(call GATE_SIM,gingham_trk_tb) -f tests/gate/kit_models.f $(GATE_SRAM) $(POWER_NETLIST) tb/gingham_trk_tb.sv \
+	$(call GATE_SIM,gingham_trk_tb) -f tests/gate/kit_models.f $(GATE_SRAM) $(POWER_NETLIST) $(TOP_BENCH) \
 	    tests/gate/power_window.sv $(bench_period) +test=$* +power_vcd=$(POWER_RUN)_$*/activity.vcd $(GATE_FAULT) \
 	    > $(POWER_RUN)_$*/bench.log 2>&1 || { tail $(POWER_RUN)_$*/bench.log; exit 1; }
 	@$(call power_verdict,$(POWER_RUN)_$*/bench.log)
@@ -908,7 +1126,7 @@ DUTY_LIBS := --spec-lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p2
 .PHONY: virus-duty
 virus-duty:
 	@mkdir -p $(DUTY_RUN)
-	$(UNIT_SIM) -f tests/gate/kit_models.f $(GATE_SRAM) $(RTL_FILES) tb/gingham_trk_tb.sv tests/rtl/virus_duty.sv \
+	$(UNIT_SIM) -f tests/gate/kit_models.f $(GATE_SRAM) $(RTL_FILES) $(TOP_BENCH) tests/rtl/virus_duty.sv \
 	    --top gingham_trk_tb -nospecify $(bench_period) +test=power_virus > $(DUTY_RUN)/bench.log 2>&1 || { tail $(DUTY_RUN)/bench.log; exit 1; }
 	@$(call power_verdict,$(DUTY_RUN)/bench.log)
 	$(PYTHON) scripts/virus_duty.py $(DUTY_RUN)/bench.log $(DUTY_LIBS) --period-ns $(CORE_PERIOD) | tee $(DUTY_RUN)/duty.txt
@@ -949,7 +1167,7 @@ gate-faults: gate-netlist
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
 
 # HAND-OFF VIEWS
-# The block's views for the chip, from release 3.0's database or from VIEWS_ODB=..., whose DEF and netlist
+# The block's views for the chip, from release 3.1's database or from VIEWS_ODB=..., whose DEF and netlist
 # lie beside it. The GDS is the merged one. The parasitics, the IR maps and the power virus's
 # activity come from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps`
 # drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
@@ -957,13 +1175,13 @@ gate-faults: gate-netlist
 # timing model from the constraints as that session held them, loading its corner alone, and its
 # slack at the registers must agree too. Those constraints, without the port drivers, are the
 # shipped SDC of that mode and corner. Nothing in build/views is committed.
-VIEWS_ODB        ?= $(BUILD)/10_routed.odb
+VIEWS_ODB        ?= $(ECO31_OUT).odb
 VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
 VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
 VIEWS_GDS        ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
-VIEWS_SIGNOFF    ?= $(SIGNOFF_3_0)
+VIEWS_SIGNOFF    ?= $(SIGNOFF_3_1)
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
-VIEWS_IR_MAPS    ?= $(BUILD)/reports/ir_VDD.png $(BUILD)/reports/ir_VSS.png $(BUILD)/reports/ir_maps.txt
+VIEWS_IR_MAPS    ?= $(ECO31_REPORTS)/ir_VDD.png $(ECO31_REPORTS)/ir_VSS.png $(ECO31_REPORTS)/ir_maps.txt
 VIEWS            ?= build/views
 VIEWS_MODES      := func shift mbist
 VIEWS_SLACK_NS   := 0.010

@@ -5,8 +5,8 @@ from pathlib import Path
 
 
 def main(argv):
-    if len(argv) != 3 or argv[2] not in ("top", "files", "bench-runs", "period"):
-        sys.exit("usage: design_files.py DESIGN.json top|files|bench-runs|period")
+    if len(argv) != 3 or argv[2] not in ("top", "files", "bench-files", "bench-runs", "period"):
+        sys.exit("usage: design_files.py DESIGN.json top|files|bench-files|bench-runs|period")
     path = Path(argv[1])
     if not path.is_file():
         sys.exit(f"design_files.py: {path} does not exist yet")
@@ -20,6 +20,12 @@ def main(argv):
         if not clocks or "period_ns" not in clocks[0]:
             sys.exit(f"design_files.py: {path} gives no period for its first clock")
         print(clocks[0]["period_ns"])
+        return
+    if argv[2] == "bench-files":
+        files = design.get("bench", {}).get("files") or []
+        if not files:
+            sys.exit(f"design_files.py: {path} names no bench files")
+        print(" ".join(files))
         return
     if argv[2] == "bench-runs":
         runs = [args.split() for args in design["bench"]["plusargs"]]

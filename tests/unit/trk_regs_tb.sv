@@ -189,22 +189,41 @@ module trk_regs_tb;
     endtask
 
     logic [31:0] value;
+    int          id_version = 1;
+    logic [31:0] id_word;
 
     initial begin
+        // the release's version field, 1 unless +id_version=N
+        void'($value$plusargs("id_version=%d", id_version));
+        id_word = {16'h4754, 8'(id_version), 8'(N_BFLY)};
+
         // RESET VALUES AND READY DURING RESET
-        repeat (3) tick();
+        // The address rests at the ID through both resets here.
+        repeat (3) begin
+            tick();
+            expect_equal("rdata in reset", rdata, 32'd0);
+        end
+        rst_n = 1'b1;
+        expect_equal("rdata after reset", rdata, 32'd0);
+
+        // an access in the first cycle after reset is served
+        check_read(12'h000, id_word);
+
+        // again with arvalid high
+        rst_n   = 1'b0;
         awvalid = 1'b1;
         wvalid  = 1'b1;
         arvalid = 1'b1;
-        tick();
-        expect_equal("ready in reset", {awready, wready, arready, bvalid, rvalid}, '0);
+        repeat (3) begin
+            tick();
+            expect_equal("ready in reset", {awready, wready, arready, bvalid, rvalid}, '0);
+            expect_equal("rdata in reset with arvalid", rdata, 32'd0);
+        end
         awvalid = 1'b0;
         wvalid  = 1'b0;
-        arvalid = 1'b0;
         rst_n   = 1'b1;
-
-        // an access in the first cycle after reset is served
-        check_read(12'h000, {16'h4754, 8'h01, 8'(N_BFLY)});
+        expect_equal("rdata after reset with arvalid", rdata, 32'd0);
+        check_read(12'h000, id_word);
         check_read(12'h004, 32'd0);
         check_read(12'h020, 32'h0100);
         check_read(12'h024, 32'h0100);
@@ -238,7 +257,7 @@ module trk_regs_tb;
         write(12'h000, 32'hFFFF_FFFF);
         write(12'h018, 32'hFFFF_FFFF);
         write(12'h200, 32'hFFFF_FFFF);
-        check_read(12'h000, {16'h4754, 8'h01, 8'(N_BFLY)});
+        check_read(12'h000, id_word);
         check_read(12'h018, 32'd0);
 
         // one transfer a channel: the address waits for its data, and the response for bready
@@ -263,6 +282,32 @@ module trk_regs_tb;
         bready = 1'b0;
         expect_equal("bvalid after bready", 32'(bvalid), 32'd0);
         expect_equal("enable cleared", 32'(cfg_enable), 32'd0);
+
+        // READ RESPONSE HELD
+        // The address stays at the ID while the response waits for rready.
+        arvalid = 1'b1;
+        araddr  = 12'h000;
+        tick();
+        arvalid = 1'b0;
+        repeat (3) begin
+            expect_equal("rvalid held", 32'(rvalid), 32'd1);
+            expect_equal("rdata held", rdata, id_word);
+            tick();
+        end
+        arvalid = 1'b1;
+        repeat (3) begin
+            expect_equal("rvalid held with arvalid", 32'(rvalid), 32'd1);
+            expect_equal("arready while the response waits", 32'(arready), 32'd0);
+            expect_equal("rdata held with arvalid", rdata, id_word);
+            tick();
+        end
+        arvalid = 1'b0;
+        rready  = 1'b1;
+        tick();
+        rready = 1'b0;
+        expect_equal("rvalid after rready", 32'(rvalid), 32'd0);
+        check_read(12'h004, 32'd0);
+        check_read(12'h000, id_word);
 
         // SAME-CYCLE CASES
         // a read and a write of one register in one cycle return the value before the write
