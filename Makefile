@@ -613,6 +613,15 @@ unit-regs-3.1-fault: rtl-3.1
 	    || { echo "the register unit bench failed without '$(unit_regs_3_1_fault_message)'"; tail -5 $(UNIT_3_1)/broken.log; exit 1; }
 	@echo "the broken copy fails as expected: $$(grep -m1 "$(unit_regs_3_1_fault_message)" $(UNIT_3_1)/broken.log)"
 
+# The changed region: the touched nets' wires in release 3.0 (grey) and release 3.1 (by layer) over
+# the cells, the spares marked
+.PHONY: eco-3.1-picture
+eco-3.1-picture:
+	@test -f $(ECO31_OUT).def || { echo "no release 3.1 DEF $(ECO31_OUT).def: make eco-3.1 first"; exit 1; }
+	grep -v "_tie[0-9]*_lo$$" $(ECO31_OUT)_open_nets.txt > $(ECO31_REPORTS)/picture_nets.txt
+	$(PYTHON) scripts/eco_picture.py $(ECO31_START) $(ECO31_OUT).def $(ECO31_REPORTS)/changed_region.png \
+	    --nets $(ECO31_REPORTS)/picture_nets.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
 # The routed netlist against release 3.1's RTL
 equivalence-3.1: rtl-3.1
 	@$(call release_only,equivalence-3.1)
