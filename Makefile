@@ -351,11 +351,12 @@ routed-picture:
 # make signoff rebuilds release 1.1 from this checkout, since release 3.0's frozen ports, pins and
 # outline are release 1.1's: release 1.0's frozen database, the sign-off's power and drop checks of
 # it, from which the IR ECO takes its hot spots, the IR ECO and release 1.1's functional ECO. It
-# then lays out release 3.0, checks its databases against their hashes and writes release 3.1's ECO
-# on them. Both are signed off whole, side by side, while the project's own checks run on each
-# netlist: skew, insertion delay and SRAM lead per clock, the gate-level scan, reset and BIST runs
-# and their broken copies, the bench runs beyond the sign-off's list, and the equivalence
-# checker's proof of the routed netlist against its RTL. The IR maps, the flow's timing against
+# then lays out release 3.0 and signs it off whole, while it checks release 3.0's databases against
+# their hashes, writes release 3.1's ECO on them and signs that off whole beside it. The two runs
+# start some minutes apart, so that their records of runs/signoff.csv do not meet. Meanwhile the
+# project's own checks run on each netlist: skew, insertion delay and SRAM lead per clock, the
+# gate-level scan, reset and BIST runs and their broken copies, the bench runs beyond the sign-off's
+# list, and the equivalence checker's proof of the routed netlist against its RTL. The IR maps, the flow's timing against
 # the sign-off's and release 3.1's ID read path come last. Every part runs even after one has
 # failed, and each whole run's log lies beside its folder. The configurations of releases 1.0 to
 # 2.0 are not run whole here: their bench and rtl checks would judge their netlists against the RTL
@@ -394,10 +395,10 @@ signoff: python-needs
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-3.1-gds synth-3.1 tb-3.1
 	status=0; \
 	rm -f $(SIGNOFF_3_0).status $(SIGNOFF_3_1).status; \
 	$(call whole_signoff,$(TOP)_3_0,$(SIGNOFF_3_0),$(SIGNOFF_ARGS)) & \
+	$(MAKE) --no-print-directory eco-3.1-gds synth-3.1 tb-3.1 || status=1; \
 	$(call whole_signoff,$(TOP)_3_1,$(SIGNOFF_3_1),$(SIGNOFF_ARGS)) & \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \

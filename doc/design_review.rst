@@ -1,7 +1,7 @@
 gingham-trk design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The plan's section on release 2.0 was reviewed the same way, by a reviewer with only the requirements and the plan, which gave R62 to R68, and its section on release 3.0, the 120 MHz grade, gave R69 to R77. That reviewer also worked the four cases that the 120 MHz grade puts at risk: the area and cell bounds against the plan's own estimate (R71), the virus's clock period (R76), the pixel FIFO's crossing bounds (R69) and the fixed counts that move with an added stage (R72, R73, R77). Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The plan's section on release 2.0 was reviewed the same way, by a reviewer with only the requirements and the plan, which gave R62 to R68, its section on release 3.0, the 120 MHz grade, gave R69 to R77, and its section on release 3.1, the ID's metal-only ECO on release 3.0's database, gave R78 to R82. That reviewer also worked the four cases that the 120 MHz grade puts at risk: the area and cell bounds against the plan's own estimate (R71), the virus's clock period (R76), the pixel FIFO's crossing bounds (R69) and the fixed counts that move with an added stage (R72, R73, R77). Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +397,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Every count moved with its stage (settle 3 to 5, load 4 to 6, fit sum phase 7 to 9, BIST drain 5 to 6), each with a unit bench at the new depth.
      - the peak search's unit bench (14 neighbourhoods against the model's search), which fails with the load, settle or read-back count one stage short; `track` and `workload` at 8.333 ns
+   * - R78
+     - The project's own checks on a netlist expect version 1: the gate-level bench's reset run fails unless bits 31:8 read `4754_01`, and the BIST, extra-run and power targets run the top testbench of `tb/`, whose reset-value check reads the version field. On release 3.1's netlist each stops with "ID reads 47540202".
+     - serious
+     - `eco/tb_3_1.patch` moves the top testbench's three checks of the version field and the gate-level bench's one to version 2 in copies; `design_3_1.json` names the copies, and every bench target on release 3.1's netlist takes its benches from it. The register unit bench reads the version from `+id_version`.
+     - `make signoff` on release 3.1 (its gate-level runs); the unpatched gate-level bench on release 3.1's netlist fails with "ID reads 47540202" (run 28); `make unit-regs-3.1`
+   * - R79
+     - Nothing tied the ECO's start to the signed-off base layers: run 26 kept no database hashes, run 27 recorded 16-digit prefixes of three files, and make had no `release-3.0` target, so a `[frozen]` check against the ECO's own start passed even if that start differed from the signed-off layout.
+     - serious
+     - `eco/release_3_0.databases.sha256` holds the full hashes of run 27's databases, `make release-3.0` checks them and run 27's prefixes, and the ECO's edit step refuses a start that fails them.
+     - `make release-3.0` in the release run; `tests/build_isolation.sh` (the ECO refuses a start with other databases)
+   * - R80
+     - The read data register loads only on an accepted read and resets through D, so a change at D of "q xor ID select" toggles the held word while `axil_rready` stays low with the address at 0, and leaves `0x0000_0300` in reset with the address at 0.
+     - serious
+     - Bit 8 is cleared ahead of the load mux, where the netlist keeps the read value's net, and bit 9 is set behind its logic only with the load condition, which is low in reset. The edited netlist is proved against release 3.1's RTL before the route.
+     - the equivalence proofs of the edited and routed netlists; `make unit-regs-3.1` (a read held with `axil_rready` low after an ID read, and the address at 0 through a reset), which fails on `tests/cases/regs_id_unloaded.patch` with "rdata in reset: got 00000300"
+   * - R81
+     - The new path's timing was misread: it starts at `axil_araddr` with 7.5 ns of input delay, so it has about 8.9 ns on `axil_clk`, and its hold is the tight side, since the register port's inputs carry the 0.3 ns window of `axil_clk` and already hold delay cells, release 3.0 keeps +0.052 ns of hold, and no cell may be added or resized.
+     - minor
+     - The path was timed on release 3.0's sign-off parasitics before the script was written (the specification's table): the select is taken after the decode, where its earliest arrival meets hold by 0.232 ns at the fast corner, and every new path runs through the detour to the spares, which only adds delay.
+     - `make id-path-timing` on releases 3.0 and 3.1; release 3.1's sign-off at the fast corner
+   * - R82
+     - A `[frozen]` table holds no layer unless it names the kept layers; the kit's fanout limit of 8 bars a tapped net with seven or eight loads from taking two more; the interface and integration notes give the ID as `0x4754_0102`; `runs/signoff.csv` has no release 3.1 rows until its first recorded run.
+     - minor
+     - The table names Via4, Metal5, TopVia1 and TopMetal1, and the route stops at Metal4. The ECO script fails on any touched net with more than 8 loads (the select takes 5, the load condition 5). The interface gives the ID of each release. The release run records release 3.1.
+     - release 3.1's sign-off (`frozen`, `electrical`); the run record's `runs/signoff.csv`
