@@ -916,7 +916,7 @@ The path starts at `axil_araddr` with 7.5 ns of input delay on `axil_clk` (16.66
      - 20.506, 0.396
      - 20.186, 0.368
 
-`mbist` reads as `func`. Hold is the tight side of the register port: its inputs carry the 0.3 ns window of `axil_clk` and already hold delay cells, release 3.0 keeps +0.052 ns at the fast corner, and no cell may be added or resized. The select is therefore taken after the decode, where its earliest arrival already meets hold by 0.232 ns at the fast corner, and every new path runs through the detour to the cluster and back, about 780 um of wire and one or two gates, which only adds delay. The bit 9 D pin's 0.068 ns comes from its own held value and keeps the two hold buffers, with the detour added. Setup has 1.84 ns at the slow corner at bit 9 and 1.98 ns at bit 8, so the detour may cost up to 1.69 ns there, against an estimate of 0.3 to 0.6 ns for 390 um of Metal3 each way driven by `_1` cells.
+`mbist` reads as `func`. Hold is the tight side of the register port: its inputs carry the 0.3 ns window of `axil_clk` and already hold delay cells, release 3.0 keeps +0.052 ns at the fast corner, and no cell may be added or resized. The select is therefore taken after the decode, where its earliest arrival already meets hold by 0.232 ns at the fast corner, and every new path runs through the detour to the cluster and back, about 780 um of wire and one or two gates, which only adds delay. The bit 9 D pin's 0.068 ns comes from its own held value and keeps the two hold buffers, with the detour added. Setup has 1.84 ns at the slow corner at bit 9 and 1.98 ns at bit 8, so the detour may cost up to 1.69 ns there. We estimated 0.3 to 0.6 ns for 390 um of Metal3 each way driven by `_1` cells. The sign-off read 1.49 ns at bit 8 and 1.31 ns at bit 9 (run 28): the wires load the select's `sg13g2_nor2b_1` with 98 fF and the read value's `sg13g2_nand4_1` with 56 fF, whose edges then take about 1 ns at the slow corner, so the cost was more than twice the estimate. The path still keeps +0.48 ns at bit 8 and +0.53 ns at bit 9. Its hold at the fast corner rose to +0.370 and +0.341 ns.
 
 Routing
 ^^^^^^^
