@@ -3,7 +3,9 @@ gingham-trk integration
 
 gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
 
-Release 3.0 (run 26) is release 2.0 at 120 MHz, signed off against the 120 MHz limits: `clk_core` at 8.333 ns and `axil_clk` at 16.666 ns, still divided by two from `clk_core` outside the block, with the pixel clock, scan shift, every port budget in ns and the taps unchanged. It has the same outline, ports, pins, pin order and taps as releases 1.1 and 2.0, so the chip can take it in release 2.0's place once its own clocks run at 120 MHz. A strip takes 34,638 cycles (288.6 us) and the correction comes 20,825 cycles (173.5 us) after a strip's last pixel, against 324.9 us and 196.0 us for release 2.0. Its ID register reads `0x47540102`, as release 2.0's. The views of this tree (`make views`) are release 3.0's, with SDCs and timing models at 120 MHz, one of each for each mode and corner. For the chip, release 3.0 differs from release 2.0 in: insertion delays of 2.25 ns for `clk_core` at the slow corner (mean), 2.26 ns for `axil_clk` and 0.79 ns for `pix_clk`; the SRAMs clocked 0.53 to 0.89 ns ahead of their read registers at the slow corner, which is inside the block and no skew at the ports; 77.47 mW under the virus with 0.429% and 0.460% of drop; setup slack of +0.165 ns and hold slack of +0.052 ns; and the configuration copy taken one core cycle after the strip decision (gingham-trk interface, Register port). The chip's supply must be sized for the virus at 120 MHz.
+Release 3.1 (run 29) is release 3.0 with the ID register's version field at 2, so it reads `0x47540202` where releases 2.0 and 3.0 read `0x47540102`, and software can tell the 120 MHz grade apart. It was made as a metal-only ECO on release 3.0's routed database: every cell, fill included, keeps its master, place and orientation, four spare cells were wired in, and ten nets were routed again. The masks of Metal1 to Metal4 and Via1 to Via3 change, and those of the base layers, Via4, Metal5, TopVia1 and TopMetal1 stay release 3.0's, so a chip that holds release 3.0's base layers takes release 3.1 with new masks for Metal1 to Metal4 and Via1 to Via3 only. Everything else the chip sees is release 3.0's: outline, ports, pins, pin order, taps, clock tree and insertion delays, the strip period and latency, 77.47 mW under the virus and the drop. Setup slack is +0.165 ns and hold slack +0.050 ns at the fast corner. The chip takes release 3.1 where its clocks run at 120 MHz, and `make views` in this tree builds release 3.1's views.
+
+Release 3.0 (run 26) is release 2.0 at 120 MHz, signed off against the 120 MHz limits: `clk_core` at 8.333 ns and `axil_clk` at 16.666 ns, still divided by two from `clk_core` outside the block, with the pixel clock, scan shift, every port budget in ns and the taps unchanged. It has the same outline, ports, pins, pin order and taps as releases 1.1 and 2.0, so the chip can take it in release 2.0's place once its own clocks run at 120 MHz. A strip takes 34,638 cycles (288.6 us) and the correction comes 20,825 cycles (173.5 us) after a strip's last pixel, against 324.9 us and 196.0 us for release 2.0. Its ID register reads `0x47540102`, as release 2.0's. The views of this tree are release 3.1's; release 3.0's come from the same target with `VIEWS_ODB`, `VIEWS_SIGNOFF` and `VIEWS_IR_MAPS` set to release 3.0's database, sign-off run and drop maps, with SDCs and timing models at 120 MHz, one of each for each mode and corner. For the chip, release 3.0 differs from release 2.0 in: insertion delays of 2.25 ns for `clk_core` at the slow corner (mean), 2.26 ns for `axil_clk` and 0.79 ns for `pix_clk`; the SRAMs clocked 0.53 to 0.89 ns ahead of their read registers at the slow corner, which is inside the block and no skew at the ports; 77.47 mW under the virus with 0.429% and 0.460% of drop; setup slack of +0.165 ns and hold slack of +0.052 ns; and the configuration copy taken one core cycle after the strip decision (gingham-trk interface, Register port). The chip's supply must be sized for the virus at 120 MHz.
 
 Release 2.0 (run 23) is the block with two butterfly units, signed off in the same outline with the same ports, pins, pin order and taps as release 1.1, so the chip can take either release in the same place. The chip takes release 1.1 for the one-unit block and release 2.0 for twice the tracking rate: a strip every 34,443 cycles and the correction 20,782 cycles after a strip's last pixel, against 66,859 and 40,911 with one unit. Its ID register reads `0x47540102`, and software can tell the two releases apart by its low nibble. `make views` in this tree builds release 2.0's views. For the chip, release 2.0 differs from release 1.1 in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.28 ns for `clk_core` at the slow corner (mean), 2.12 ns for `axil_clk` and 0.93 ns for `pix_clk`, 66.11 mW under the virus with 0.362% and 0.430% of drop, setup slack of +0.228 ns and hold slack of +0.069 ns. The virus, which now keeps two spectrum SRAMs read and two written in every cycle of a pass, is the block's highest load, above the BIST run, and the chip's supply must be sized for it.
 
@@ -211,7 +213,7 @@ Release 1.1 carries 176 spare cells for a metal-only fix: sixteen clusters of te
 Views
 -----
 
-`make views` builds the views into `build/views` from release 2.0's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline, and times every SDC of the views flat against the sign-off's slack.
+`make views` builds the views into `build/views` from release 3.1's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline, and times every SDC of the views flat against the sign-off's slack.
 
 .. list-table::
    :header-rows: 1

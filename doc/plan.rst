@@ -954,6 +954,8 @@ Release 3.1 is signed off at release 3.0's locked limits (`signoff/gingham_trk_3
 
 If the change cannot be made in metal with the spares of release 3.0 after three different, well-founded attempts, this section records why, the item stands in the sign-off's pending list with its best figure, the chip keeps release 3.0, and the base layers stay unchanged.
 
+Release 3.1 met every target in run 29: SIGNOFF PASS and SIGNOFF PASS under the release bars, no cell added, removed, resized or moved, ten nets rerouted on Metal1 to Metal4, +0.165 ns of setup and +0.050 ns of hold, +0.484 ns of setup and +0.341 ns of hold on the ID path, and every other figure as release 3.0's.
+
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 

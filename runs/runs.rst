@@ -295,6 +295,26 @@ extracted wires, and the sign-off's DRC count.
      - 0
      - 931,232
      - 59,498
+   * - 28 release 3.1's ECO on run 27's release 3.0 (trial)
+     - ECO routed, whole sign-off without a record: 30 checks pass, `record` has no rows yet
+     - +0.165
+     - 0.000
+     - ten nets routed with every other held, no overflow
+     - +0.050 (fast)
+     - none
+     - 0
+     - 931,232
+     - 59,498
+   * - 29 releases 3.0 and 3.1 (commit decea54)
+     - whole sign-offs of both, release bars, releases 3.0, 2.0 and 1.2 rebuilt, views of release 3.1
+     - +0.165
+     - 0.000
+     - as runs 27 and 28
+     - +0.050 (fast, 3.1), +0.052 (fast, 3.0)
+     - as runs 27 and 28
+     - 0
+     - 931,232
+     - 59,498
 
 For runs 08 to 10 and 13 to 18 the WNS column holds the sign-off's worst setup slack, the hold column its
 worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and

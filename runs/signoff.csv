@@ -99,6 +99,26 @@ gingham_trk_3_0,strip_unit_cycles,69276
 gingham_trk_3_0,synth_cells,49137
 gingham_trk_3_0,timed_endpoints,46860
 gingham_trk_3_0,wire_length_um,5.19296e+06
+gingham_trk_3_1,bench_bfly_units,2
+gingham_trk_3_1,bench_latency_cycles,20825
+gingham_trk_3_1,bench_strip_cycles,34638
+gingham_trk_3_1,bench_virus_from_ns,84251
+gingham_trk_3_1,bench_virus_to_ns,947683
+gingham_trk_3_1,cell_area_um2,931232
+gingham_trk_3_1,core_area_um2,6.03869e+06
+gingham_trk_3_1,die_area_um2,7.52823e+06
+gingham_trk_3_1,excepted_endpoints,308
+gingham_trk_3_1,exceptions,16
+gingham_trk_3_1,hold_slack_ns,0.049769
+gingham_trk_3_1,latency_unit_cycles,41650
+gingham_trk_3_1,max_delays_ns,89.1655
+gingham_trk_3_1,period_ns,8.333
+gingham_trk_3_1,power_mw,77.4709
+gingham_trk_3_1,setup_slack_ns,0.165237
+gingham_trk_3_1,strip_unit_cycles,69276
+gingham_trk_3_1,synth_cells,49141
+gingham_trk_3_1,timed_endpoints,46860
+gingham_trk_3_1,wire_length_um,5.19506e+06
 gingham_trk_eco,bench_bfly_units,1
 gingham_trk_eco,bench_latency_cycles,40911
 gingham_trk_eco,bench_strip_cycles,66859
