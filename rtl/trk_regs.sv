@@ -82,7 +82,7 @@ module trk_regs #(
     localparam logic [9:0] ADDR_CORR_T       = 10'h00F;
     localparam logic [9:0] ADDR_MBIST        = 10'h010;
 
-    localparam logic [31:0] ID_VALUE = {16'h4754, 8'h01, 4'h0, 4'(N_BFLY)};
+    localparam logic [31:0] ID_VALUE = {16'h4754, 8'h02, 4'h0, 4'(N_BFLY)};
 
     // STATE
     logic        aw_full_q;

@@ -189,11 +189,11 @@ module trk_regs_tb;
     endtask
 
     logic [31:0] value;
-    int          id_version = 1;
+    int          id_version = 2;
     logic [31:0] id_word;
 
     initial begin
-        // the release's version field, 1 unless +id_version=N
+        // the release's version field, 2 unless +id_version=N
         void'($value$plusargs("id_version=%d", id_version));
         id_word = {16'h4754, 8'(id_version), 8'(N_BFLY)};
 
