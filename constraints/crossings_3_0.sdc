@@ -29,6 +29,17 @@ set_false_path -hold -from [get_clocks pix_clk] -to $into_core
 set_max_delay -ignore_clock_latency $pointer_bound -from [get_clocks clk_core] -to $into_pixel
 set_false_path -hold -from [get_clocks clk_core] -to $into_pixel
 
+# The core's reset, taken after its test bypass, clears the flush synchronizer on pix_clk at once,
+# and the register behind it takes the request at the next pix_clk edge. The wires to the clear
+# pins are bounded as the crossing wires above, and the interface's bound on when the pixel port
+# closes counts this bound, the clock's insertion delay and the clear's arc to Q. Removal is not
+# checked: the request at the synchronizer's input already holds the cleared level at the release,
+# except after a reset of one core cycle, when both change on the same core edge and the first
+# stage can take the old level once, which the flush handshake absorbs as a second acknowledge.
+set flush_clear [get_pins {u_pix_if.u_sync_flush.stage1_q*/RESET_B u_pix_if.u_sync_flush.stage2_q*/RESET_B}]
+set_max_delay -ignore_clock_latency $pointer_bound -from [get_clocks clk_core] -to $flush_clear
+set_false_path -hold -from [get_clocks clk_core] -to $flush_clear
+
 # A FIFO word is written on pix_clk and read on clk_core only after its write pointer has passed
 # the synchronizer, two core cycles later at least, so the read is bounded by one core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_cells u_pix_if.mem_q*] -to [get_cells u_pix_if.word_q*]

@@ -39,9 +39,12 @@ estimate_parasitics -placement
 # placed by the pins, reaches them early enough, and an old leaf buffer goes if nothing else hangs
 # on it. The buffer climbs a level more while the lead, timed again, stays short. A branch is a tree
 # level of 0.2 to 0.4 ns, so the lead ends between 0.42 and 1.0 ns. The SRAM's inputs give up as
-# much setup (at least 2.9 ns is left) and need less hold delay.
-set lead_min 0.42
-set lead_aim 0.46
+# much setup (at least 2.9 ns is left) and need less hold delay. The routed tree read a lead 0.16 ns
+# shorter than this stage's estimate of it (u_spec[3] in release 3.2's first layout: 0.421 ns here,
+# 0.264 ns routed), so every estimate is held to 0.15 ns above the minimum, which one more level
+# still keeps under 1.0 ns.
+set lead_min 0.57
+set lead_aim 0.61
 set lead_buffer_delay 0.20
 
 proc sram_readers {macro} {
