@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # SETTINGS
-DESIGN  ?= design_3_0.json
+DESIGN  ?= design_3_2.json
 TOP     := gingham_trk
 THREADS ?= 8
 PYTHON  ?= python3
@@ -13,37 +13,37 @@ PYTHON  ?= python3
 # flow/release_1_0 from release 1.0's RTL. The IR ECO, release 1.1's ECO and its reference
 # synthesis read it into folders of their own. Release 1.2 is laid out in build/layout_1_2 from its
 # own RTL by the frozen scripts of flow/release_1_2, and release 2.0 in build/layout_2_0 from its
-# own RTL by the frozen scripts of flow/release_2_0. Release 3.0 is synthesized from rtl/ and laid
-# out by flow/ in build/layout_3_0. BUILD=FOLDER on make's command line lays release 3.0's flow
+# own RTL by the frozen scripts of flow/release_2_0. Release 3.2 is synthesized from rtl/ and laid
+# out by flow/ in build/layout_3_2. BUILD=FOLDER on make's command line lays release 3.2's flow
 # out elsewhere, and the targets that write release folders then refuse to run. BUILD from the
-# environment is refused, since the assignment below would silently replace it.
+# environment is refused, since the assignment below would silently replace it. Releases 3.0 and
+# 3.1 are built at commit 8dc7aa8, whose make signoff writes both.
 LAYOUT_1_0 := build/layout
 LAYOUT_1_2 := build/layout_1_2
 LAYOUT_2_0 := build/layout_2_0
-LAYOUT_3_0 := build/layout_3_0
+LAYOUT_3_2 := build/layout_3_2
 STAMPS_1_0 := $(LAYOUT_1_0)/stamps
 ifeq ($(origin BUILD),environment)
-ifneq ($(BUILD),$(LAYOUT_3_0))
-$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(LAYOUT_3_0): give it on make's command line)
+ifneq ($(BUILD),$(LAYOUT_3_2))
+$(error BUILD=$(BUILD) comes from the environment, where make would ignore it and lay out in $(LAYOUT_3_2): give it on make's command line)
 endif
 endif
-BUILD   := $(LAYOUT_3_0)
+BUILD   := $(LAYOUT_3_2)
 STAMPS  := $(BUILD)/stamps
 RELEASE_FOLDERS := $(LAYOUT_1_0) $(LAYOUT_1_2) $(LAYOUT_2_0) build/eco build/eco_1_1 build/synth_1_1 build/rtl_1_0 \
-                   build/rtl_1_1 build/rtl_1_2 build/rtl_2_0 build/eco_3_1 build/synth_3_1 build/rtl_3_1 build/tb_3_1 \
-                   build/signoff build/views
+                   build/rtl_1_1 build/rtl_1_2 build/rtl_2_0 build/rtl_3_0 build/tb_3_1 build/signoff build/views \
+                   build/pointer_bound
 ifneq ($(filter $(RELEASE_FOLDERS) $(RELEASE_FOLDERS:%=%/),$(BUILD)),)
-$(error BUILD=$(BUILD) is a release folder: release 3.0's flow lays out in $(LAYOUT_3_0) or in a folder of its own)
+$(error BUILD=$(BUILD) is a release folder: release 3.2's flow lays out in $(LAYOUT_3_2) or in a folder of its own)
 endif
 
 RELEASE_GOALS := signoff release release-1.0 release-1.1 release-1.2 release-2.0 place-1.0 route-1.0 gds-1.0 \
                  place-1.2 gds-1.2 place-2.0 gds-2.0 synth-1.1 eco eco-gds eco-spots eco-bist-drop eco-1.1 eco-1.1-gds \
-                 equivalence-1.1 equivalence-3.0 views views-check notch-access grade-2.0 release-3.0 synth-3.1 \
-                 eco-3.1 eco-3.1-gds equivalence-3.1 id-path-timing
-release_only = $(if $(filter-out $(LAYOUT_3_0),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_3_0), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES RTL_2_0 RTL_2_0_FILES ECO31_START RTL_3_1 RTL_3_1_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
-ifneq ($(BUILD),$(LAYOUT_3_0))
+                 equivalence-1.1 equivalence-routed views views-check notch-access grade-2.0 pointer-bound
+release_only = $(if $(filter-out $(LAYOUT_3_2),$(BUILD)),$(error $(1) writes a release folder and runs only with BUILD=$(LAYOUT_3_2), not BUILD=$(BUILD)))$(foreach name,ECO_START ECO11_START FROZEN_RTL FROZEN_RTL_FILES RTL_1_1 RTL_1_1_FILES RTL_1_2 RTL_1_2_FILES RTL_2_0 RTL_2_0_FILES RTL_3_0 RTL_3_0_FILES,$(if $(filter command line,$(origin $(name))),$(error $(1) starts from release databases only: $(name) may not be set on make's command line)))
+ifneq ($(BUILD),$(LAYOUT_3_2))
 ifneq ($(filter $(RELEASE_GOALS),$(MAKECMDGOALS)),)
-$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(LAYOUT_3_0): BUILD=$(BUILD) takes the layout targets alone)
+$(error make $(filter $(RELEASE_GOALS),$(MAKECMDGOALS)) writes release folders and runs only with BUILD=$(LAYOUT_3_2): BUILD=$(BUILD) takes the layout targets alone)
 endif
 endif
 
@@ -78,22 +78,27 @@ DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* s
 
 RTL_FILES  ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN) files)
 
-# rtl/ is release 3.0's RTL. Release 2.0's is rtl/ with eco/rtl_3_0.patch taken back, release
-# 1.2's that with eco/rtl_2_0.patch taken back too, release 1.1's that with eco/rtl_1_2.patch
-# taken back as well, and release 1.0's frozen database is built from the 1.0 RTL, which is that
-# with eco/rtl_1_1.patch taken back too. Each lies in a copy whose every file must match its
-# release's hashes.
+# rtl/ is release 3.2's RTL. Release 3.0's is rtl/ with eco/rtl_3_2.patch taken back, release
+# 2.0's that with eco/rtl_3_0.patch taken back too, release 1.2's that with eco/rtl_2_0.patch
+# taken back as well, release 1.1's that with eco/rtl_1_2.patch taken back, and release 1.0's
+# frozen database is built from the 1.0 RTL, which is that with eco/rtl_1_1.patch taken back too.
+# Each lies in a copy whose every file must match its release's hashes, and each release reads
+# the files of rtl/ that its hashes list, in the design file's order.
+release_files = $(addprefix $(1)/,$(filter $(shell awk '{print $$2}' $(2)),$(RTL_FILES)))
 FROZEN_RTL       := build/rtl_1_0
-FROZEN_RTL_FILES := $(RTL_FILES:%=$(FROZEN_RTL)/%)
+FROZEN_RTL_FILES := $(call release_files,$(FROZEN_RTL),eco/rtl_1_0.sha256)
 RTL_1_1          := build/rtl_1_1
-RTL_1_1_FILES    := $(RTL_FILES:%=$(RTL_1_1)/%)
+RTL_1_1_FILES    := $(call release_files,$(RTL_1_1),eco/rtl_1_1.sha256)
 RTL_1_2          := build/rtl_1_2
-RTL_1_2_FILES    := $(RTL_FILES:%=$(RTL_1_2)/%)
+RTL_1_2_FILES    := $(call release_files,$(RTL_1_2),eco/rtl_1_2.sha256)
 RTL_2_0          := build/rtl_2_0
-RTL_2_0_FILES    := $(RTL_FILES:%=$(RTL_2_0)/%)
+RTL_2_0_FILES    := $(call release_files,$(RTL_2_0),eco/rtl_2_0.sha256)
+RTL_3_0          := build/rtl_3_0
+RTL_3_0_FILES    := $(call release_files,$(RTL_3_0),eco/rtl_3_0.sha256)
 
 # Releases 1.0 to 2.0 run at 106 MHz from the design file design.json and the constraints without
-# a release in their name. Release 3.0 has its own design file and mode constraints (*_3_0.sdc).
+# a release in their name. The 120 MHz grade, releases 3.0 to 3.2, has the mode constraints
+# *_3_0.sdc, and release 3.2 has its own design file.
 DESIGN_2_0   := design.json
 FLOW_SDC     := constraints/func.sdc
 FLOW_SDC_3_0 := constraints/func_3_0.sdc
@@ -124,8 +129,8 @@ unit:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-signoff-ci:
-	signoff run signoff/$(TOP)_3_0.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
+signoff-ci: tb-3.1
+	signoff run signoff/$(TOP)_3_2.toml --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -136,7 +141,7 @@ define release_copy
 	@rm -rf $(1).new
 	@mkdir -p $(1).new
 	@cp --parents $(RTL_FILES) $(1).new
-	@$(foreach patch,$(2),{ ! grep -q '^diff --git' $(patch) || patch -s -R -p1 -d $(1).new < $(patch); } &&) true
+	@$(foreach patch,$(2),{ ! grep -q '^diff --git' $(patch) || patch -s -R -p1 -E -d $(1).new < $(patch); } &&) true
 	@cd $(1).new && sha256sum --quiet --strict -c $(CURDIR)/$(3) \
 	    || { echo "$(4): rtl/ less $(2) is not the RTL of $(3)"; exit 1; }
 	@mkdir -p $(1)
@@ -144,24 +149,27 @@ define release_copy
 	@rm -rf $(1).new
 endef
 
-.PHONY: frozen-rtl rtl-1.1 rtl-1.2 rtl-2.0 rtl-patch
+.PHONY: frozen-rtl rtl-1.1 rtl-1.2 rtl-2.0 rtl-3.0 rtl-patch
 frozen-rtl:
-	$(call release_copy,$(FROZEN_RTL),eco/rtl_3_0.patch eco/rtl_2_0.patch eco/rtl_1_2.patch eco/rtl_1_1.patch,eco/rtl_1_0.sha256,frozen-rtl)
+	$(call release_copy,$(FROZEN_RTL),eco/rtl_3_2.patch eco/rtl_3_0.patch eco/rtl_2_0.patch eco/rtl_1_2.patch eco/rtl_1_1.patch,eco/rtl_1_0.sha256,frozen-rtl)
 
 rtl-1.1:
-	$(call release_copy,$(RTL_1_1),eco/rtl_3_0.patch eco/rtl_2_0.patch eco/rtl_1_2.patch,eco/rtl_1_1.sha256,rtl-1.1)
+	$(call release_copy,$(RTL_1_1),eco/rtl_3_2.patch eco/rtl_3_0.patch eco/rtl_2_0.patch eco/rtl_1_2.patch,eco/rtl_1_1.sha256,rtl-1.1)
 
 rtl-1.2:
-	$(call release_copy,$(RTL_1_2),eco/rtl_3_0.patch eco/rtl_2_0.patch,eco/rtl_1_2.sha256,rtl-1.2)
+	$(call release_copy,$(RTL_1_2),eco/rtl_3_2.patch eco/rtl_3_0.patch eco/rtl_2_0.patch,eco/rtl_1_2.sha256,rtl-1.2)
 
 rtl-2.0:
-	$(call release_copy,$(RTL_2_0),eco/rtl_3_0.patch,eco/rtl_2_0.sha256,rtl-2.0)
+	$(call release_copy,$(RTL_2_0),eco/rtl_3_2.patch eco/rtl_3_0.patch,eco/rtl_2_0.sha256,rtl-2.0)
 
-# Release 3.0's RTL change since release 2.0, whose commit is 43d4c4a. The patch's own header is
+rtl-3.0:
+	$(call release_copy,$(RTL_3_0),eco/rtl_3_2.patch,eco/rtl_3_0.sha256,rtl-3.0)
+
+# Release 3.2's RTL change since release 3.0, whose commit is 8dc7aa8. The patch's own header is
 # kept above the diff.
 rtl-patch:
-	{ sed '/^diff --git/,$$d' eco/rtl_3_0.patch; git diff 43d4c4a -- rtl; } > eco/rtl_3_0.patch.new
-	mv eco/rtl_3_0.patch.new eco/rtl_3_0.patch
+	{ sed '/^diff --git/,$$d' eco/rtl_3_2.patch; git diff 8dc7aa8 -- rtl; } > eco/rtl_3_2.patch.new
+	mv eco/rtl_3_2.patch.new eco/rtl_3_2.patch
 
 # SYNTHESIS
 # Release 1.0's frozen netlist comes from the 1.0 RTL.
@@ -213,7 +221,7 @@ $(LAYOUT_2_0)/synth/$(TOP).v: $(STAMPS_2_0)/synth
 	@$(PYTHON) scripts/release_rtl.py write $(RTL_2_0) $(RTL_2_0_FILES) > $(LAYOUT_2_0)/synth/rtl.sha256
 	@grep -h "^cells\|^area\|^worst" $(LAYOUT_2_0)/logs/synth.log
 
-# Release 3.0's netlist comes from rtl/.
+# Release 3.2's netlist comes from rtl/.
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(wildcard $(DESIGN)) $(RTL_FILES) $(SDC_FILES_3_0) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
 
@@ -253,8 +261,8 @@ LAYOUT_STAGES := 1_floorplan,floorplan,synth/$(TOP).v \
                  8_clock_tree,clock_tree,6_placed.odb \
                  9_groute,route,8_clock_tree.odb \
                  10_routed,detail_route,9_groute.odb
-# Scripts that the stages of releases 1.2 to 3.0 source besides their own, in the scripts' folder;
-# the routed stage of releases 2.0 and 3.0 also sources the timing scenes.
+# Scripts that the stages of releases 1.2 to 3.2 source besides their own, in the scripts' folder;
+# the routed stage of releases 2.0 and 3.2 also sources the timing scenes.
 stage_sources_clock_tree   := spares.tcl
 stage_sources_route        := port_diodes.tcl
 stage_sources_detail_route := antenna_check.tcl port_diodes.tcl
@@ -348,28 +356,27 @@ routed-picture:
 	    openroad -threads 1 -gui -no_splash scripts/routed_picture.tcl > $(ROUTED_REPORTS)/routed_picture.log 2>&1
 
 # SIGN-OFF
-# make signoff rebuilds release 1.1 from this checkout, since release 3.0's frozen ports, pins and
+# make signoff rebuilds release 1.1 from this checkout, since release 3.2's frozen ports, pins and
 # outline are release 1.1's: release 1.0's frozen database, the sign-off's power and drop checks of
 # it, from which the IR ECO takes its hot spots, the IR ECO and release 1.1's functional ECO. It
-# then lays out release 3.0 and signs it off whole, while it checks release 3.0's databases against
-# their hashes, writes release 3.1's ECO on them and signs that off whole beside it. The two runs
-# start some minutes apart, so that their records of runs/signoff.csv do not meet. Meanwhile the
-# project's own checks run on each netlist: skew, insertion delay and SRAM lead per clock, the
+# rebuilds release 2.0 as well, then lays out release 3.2 and signs it off whole. Meanwhile the
+# project's own checks run on its netlist: skew, insertion delay and SRAM lead per clock, the
 # gate-level scan, reset and BIST runs and their broken copies, the bench runs beyond the sign-off's
-# list, and the equivalence checker's proof of the routed netlist against its RTL. The IR maps, the flow's timing against
-# the sign-off's and release 3.1's ID read path come last. Every part runs even after one has
-# failed, and each whole run's log lies beside its folder. The configurations of releases 1.0 to
-# 2.0 are not run whole here: their bench and rtl checks would judge their netlists against the RTL
-# of rtl/, which is release 3.0's.
-SIGNOFF_3_0 := build/signoff/release_3_0
-SIGNOFF_OUT ?= $(SIGNOFF_3_0)
+# list, and the equivalence checker's proof of the routed netlist against its RTL. The IR maps, the
+# flow's timing against the sign-off's and the pixel FIFO's crossing wires of releases 1.1 and 2.0
+# under release 3.2's bound come last. Every part runs even after one has failed, and the whole
+# run's log lies beside its folder. The configurations of releases 1.0 to 2.0 are not run whole
+# here: their bench and rtl checks would judge their netlists against the RTL of rtl/, which is
+# release 3.2's.
+SIGNOFF_3_2 := build/signoff/release_3_2
+SIGNOFF_OUT ?= $(SIGNOFF_3_2)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed with its record.
 # The release bars compare the figures with that record, so make release runs after it, on the
 # same build, and may not be combined with --record.
 SIGNOFF_ARGS ?=
-# The own checks take four threads beside the two whole sign-offs, which share the rest. Most of a
+# The own checks take four threads beside the whole sign-off, which takes the rest. Most of a
 # sign-off's time is its DRC, whose extra rules run on one core.
-SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 5 ? ($(THREADS) - 4 + 1) / 2 : 1 )))
+SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) > 5 ? $(THREADS) - 4 : 1 )))
 CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-skew 0.6 --max-insertion 3.0 \
                  --lead-clock clk_core --lead-corner slow --min-lead 0.42 --max-lead 1.00
 
@@ -378,49 +385,32 @@ CLOCK_TARGETS := --clocks clk_core axil_clk pix_clk --corners slow fast --max-sk
 SIGNOFF_SCRIPTS := scripts/stamp.py scripts/design_files.py scripts/merge_gds.py scripts/ir_hotspots.py \
                    scripts/ir_map.py scripts/clock_report.py scripts/scan_chains.py scripts/netlist_faults.py \
                    scripts/check_views.py scripts/abstract_outline.py scripts/view_slack.py scripts/sdc_slack.py \
-                   scripts/release_rtl.py scripts/eco_id_nets.py scripts/eco_hold_nets.py
+                   scripts/release_rtl.py
 
 .PHONY: python-needs
 python-needs:
 	@$(PYTHON) scripts/python_needs.py $(SIGNOFF_SCRIPTS)
 
-# $(1): configuration, $(2): output folder, $(3): more arguments
-whole_signoff = if signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(3) \
-	    > $(2).log 2>&1; then echo 0; else echo 1; fi > $(2).status
-
-# The project's own checks on release 3.1, whose benches come from its design file
-checks_3_1 = DESIGN=$(DESIGN_3_1) NETLIST=$(ECO31_OUT).v
-
 signoff: python-needs
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory release-1.1
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory release-2.0
+	$(MAKE) --no-print-directory gds tb-3.1
 	status=0; \
-	rm -f $(SIGNOFF_3_0).status $(SIGNOFF_3_1).status; \
-	$(call whole_signoff,$(TOP)_3_0,$(SIGNOFF_3_0),$(SIGNOFF_ARGS)) & \
-	$(MAKE) --no-print-directory eco-3.1-gds synth-3.1 tb-3.1 || status=1; \
-	$(call whole_signoff,$(TOP)_3_1,$(SIGNOFF_3_1),$(SIGNOFF_ARGS)) & \
+	rm -f $(SIGNOFF_3_2).status; \
+	( if signoff run signoff/$(TOP)_3_2.toml --out $(SIGNOFF_3_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_3_2).log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_3_2).status ) & \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory gate-checks NETLIST=$(BUILD)/10_routed.v || status=1; \
-	$(MAKE) --no-print-directory gate-faults NETLIST=$(BUILD)/10_routed.v || status=1; \
-	$(MAKE) --no-print-directory gate-bench-extra NETLIST=$(BUILD)/10_routed.v || status=1; \
-	$(MAKE) --no-print-directory equivalence-3.0 THREADS=4 || status=1; \
-	$(MAKE) --no-print-directory clock-report ROUTED=$(ECO31_OUT) ROUTED_REPORTS=$(ECO31_REPORTS) || status=1; \
-	$(MAKE) --no-print-directory gate-checks $(checks_3_1) || status=1; \
-	$(MAKE) --no-print-directory gate-faults $(checks_3_1) || status=1; \
-	$(MAKE) --no-print-directory gate-bench-extra $(checks_3_1) || status=1; \
-	$(MAKE) --no-print-directory equivalence-3.1 THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory gate-checks || status=1; \
+	$(MAKE) --no-print-directory gate-faults || status=1; \
+	$(MAKE) --no-print-directory gate-bench-extra || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory pointer-bound THREADS=4 || status=1; \
 	wait; \
-	tail -1 $(SIGNOFF_3_0).log; \
-	tail -1 $(SIGNOFF_3_1).log; \
-	test "$$(cat $(SIGNOFF_3_0).status 2>/dev/null)" = 0 || status=1; \
-	test "$$(cat $(SIGNOFF_3_1).status 2>/dev/null)" = 0 || status=1; \
-	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_3_0) || status=1; \
+	tail -1 $(SIGNOFF_3_2).log; \
+	test "$$(cat $(SIGNOFF_3_2).status 2>/dev/null)" = 0 || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory routed-timing THREADS=4 || status=1; \
-	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_3_1) ROUTED=$(ECO31_OUT) ROUTED_REPORTS=$(ECO31_REPORTS) || status=1; \
-	$(MAKE) --no-print-directory routed-timing THREADS=4 ROUTED=$(ECO31_OUT) ROUTED_REPORTS=$(ECO31_REPORTS) \
-	    TIMING_SIGNOFF=$(SIGNOFF_3_1) || status=1; \
-	$(MAKE) --no-print-directory id-path-timing || status=1; \
 	exit $$status
 
 # RELEASES 1.0 TO 2.0
@@ -456,43 +446,13 @@ release-2.0:
 	$(MAKE) --no-print-directory gds-2.0
 	sha256sum --strict -c eco/release_2_0.databases.sha256
 
-# RELEASE 3.0
-# Release 3.0's databases must equal those whose hashes eco/release_3_0.databases.sha256 holds,
-# taken from run 27, which rebuilt run 26's signed-off layout. Run 27's record gives the first 16
-# digits of three of them, which the target checks too. Release 3.1's ECO starts only from a
-# database that passes this.
-RELEASE_3_0_RUN_27 := c05d3fc2021c112e:$(LAYOUT_3_0)/10_routed.def 8462eed8133b69ac:$(LAYOUT_3_0)/10_routed.v \
-                      65cdc229f1e5296d:$(LAYOUT_3_0)/$(TOP).gds
-release_3_0_check = sha256sum --strict -c eco/release_3_0.databases.sha256 && \
-	for entry in $(RELEASE_3_0_RUN_27); do \
-	    sha256sum $${entry\#*:} | grep -q "^$${entry%%:*}" || { echo "$${entry\#*:} is not run 27's"; exit 1; }; \
-	done
-
-.PHONY: release-3.0
-release-3.0:
-	@$(call release_only,release-3.0)
-	$(MAKE) --no-print-directory gds
-	$(release_3_0_check)
-
-# RELEASE 3.1
-# The ID's metal-only ECO on release 3.0's routed database. Its RTL is rtl/ with eco/rtl_3_1.patch
-# and its benches tb/ and tests/gate/ with eco/tb_3_1.patch, each in a copy whose files must match
-# the release's hashes, and design_3_1.json names the copies. The ECO edits release 3.0's routed
-# DEF with the spare cells, proves the edited netlist against release 3.1's RTL, routes the touched
-# nets alone in a session where every other net is held, splices them into the DEF and writes
-# release 3.1's database, DEF, netlist and GDS in build/eco_3_1.
-DESIGN_3_1    := design_3_1.json
-RTL_3_1       := build/rtl_3_1
-RTL_3_1_FILES := $(RTL_FILES:%=$(RTL_3_1)/%)
-TB_3_1        := build/tb_3_1
-TB_3_1_FILES  := tb/gingham_trk_tb.sv tests/gate/func_tb.sv
-ECO31_START   := $(LAYOUT_3_0)/10_routed.def
-ECO31_DIR     := build/eco_3_1
-ECO31_OUT     := $(ECO31_DIR)/$(TOP)_3_1
-ECO31_REPORTS := $(ECO31_DIR)/reports
-ECO31_STAMPS  := $(ECO31_DIR)/stamps
-SYNTH_3_1     := build/synth_3_1
-SIGNOFF_3_1   := build/signoff/release_3_1
+# RELEASE 3.2 BENCHES
+# Release 3.2's ID reads version 2, as release 3.1's does, while tb/ and tests/gate/ hold the benches
+# that expect version 1. eco/tb_3_1.patch changes the top testbench's three version checks and the
+# gate-level bench's one, in copies whose files must match eco/tb_3_1.sha256, and design_3_2.json
+# names the copies.
+TB_3_1       := build/tb_3_1
+TB_3_1_FILES := tb/gingham_trk_tb.sv tests/gate/func_tb.sv
 
 # $(1): copy, $(2): files, $(3): patch, $(4): hashes, $(5): target
 define patched_copy
@@ -507,164 +467,101 @@ define patched_copy
 	@rm -rf $(1).new
 endef
 
-.PHONY: rtl-3.1 tb-3.1 synth-3.1 eco-3.1 eco-3.1-gds equivalence-3.1 release-3.1-checks id-path-timing
-rtl-3.1:
-	$(call patched_copy,$(RTL_3_1),$(RTL_FILES),eco/rtl_3_1.patch,eco/rtl_3_1.sha256,rtl-3.1)
-
+.PHONY: tb-3.1
 tb-3.1:
 	$(call patched_copy,$(TB_3_1),$(TB_3_1_FILES),eco/tb_3_1.patch,eco/tb_3_1.sha256,tb-3.1)
 
-# Release 3.1's RTL synthesized again: files.synth of its sign-off
-$(SYNTH_3_1)/stamp: rtl-3.1 FORCE
-	@$(call release_only,synth-3.1)
-	@mkdir -p $(SYNTH_3_1)
-	@$(STAMP) $@ $(DESIGN_3_1) $(RTL_3_1_FILES) $(SDC_FILES_3_0) tools/synth.tcl $(KIT) -- "$(DONT_USE)" "$(TOOL_VERSIONS)"
+# UNIT BENCHES ON BROKEN RTL
+# The register unit bench on a copy of the slave whose ID bits flip ahead of the load condition,
+# and the pixel input's unit bench on release 3.0's pixel input, whose port stays open into a core
+# reset. Each must fail with its message.
+UNIT_FAULTS := build/unit_faults
+unit_regs_fault_message := rdata in reset: got 00000300
+unit_pix_fault_message := pix_tready high in the core's reset
 
-$(SYNTH_3_1)/$(TOP).v: $(SYNTH_3_1)/stamp
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_3_1_FILES)" SYNTH_SDC=$(FLOW_SDC_3_0) SYNTH_OUT=$(SYNTH_3_1) \
-	    $(SYNTHESIZE) > $(SYNTH_3_1)/synth.log 2>&1 || { tail -20 $(SYNTH_3_1)/synth.log; exit 1; }
-	@grep -h "^cells\|^area\|^worst" $(SYNTH_3_1)/synth.log
-
-synth-3.1: $(SYNTH_3_1)/$(TOP).v
-
-# EDIT
-# The nets of the ID read path are found by their function in release 3.0's netlist, and the
-# spares are wired to them in a copy of release 3.0's routed DEF.
-LIBERTY_SLOW := $(firstword $(SLOW_LIBS))
-
-$(ECO31_STAMPS)/edit: FORCE
-	@$(call release_only,release 3.1's ECO)
-	@mkdir -p $(ECO31_STAMPS)
-	@$(STAMP) $@ $(ECO31_START) $(basename $(ECO31_START)).v eco/release_3_1.tcl scripts/eco_id_nets.py flow/setup.tcl \
-	    $(KIT) tools/stage.tcl -- "$(TOOL_VERSIONS)"
-
-$(ECO31_OUT)_edited.v: $(ECO31_STAMPS)/edit
-	@$(release_3_0_check) > /dev/null || { echo "release 3.1's ECO starts only from release 3.0's databases: make release-3.0"; exit 1; }
-	@mkdir -p $(ECO31_REPORTS)
-	$(PYTHON) scripts/eco_id_nets.py $(basename $(ECO31_START)).v --liberty $(LIBERTY_SLOW) --out $(ECO31_DIR)/id_nets.txt \
-	    | tee $(ECO31_DIR)/id_nets.log
-	ECO_START=$(ECO31_START) ECO_NETS=$(ECO31_DIR)/id_nets.txt ECO_OUT=$(ECO31_OUT) ECO_REPORTS=$(ECO31_REPORTS) \
-	    PLACE_STEP=final $(call LAYOUT,eco/release_3_1.tcl) > $(ECO31_DIR)/edit.log 2>&1 \
-	    || { tail -30 $(ECO31_DIR)/edit.log; exit 1; }
-	@grep -h "^spare cluster .* chosen\|^nets touched" $(ECO31_DIR)/edit.log
-
-# The edited netlist against release 3.1's RTL, guided by release 3.0's synthesis, from which every
-# cell but the spares comes; the route waits for this proof.
-$(ECO31_STAMPS)/equivalence_edit: $(ECO31_OUT)_edited.v rtl-3.1 FORCE
-	@$(call release_only,release 3.1's ECO)
-	@$(STAMP) $@ $(ECO31_OUT)_edited.v $(LAYOUT_3_0)/synth/$(TOP).v $(RTL_3_1_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
-
-$(ECO31_DIR)/equivalence_edit/passed: $(ECO31_STAMPS)/equivalence_edit
-	@rm -f $@
-	$(EQUIVALENCE) $(ECO31_OUT)_edited.v $(LAYOUT_3_0)/synth/stages $(ECO31_DIR)/equivalence_edit $(RTL_3_1_FILES)
-	@touch $@
-
-# ROUTE
-# Every net but the touched ones becomes fixed special wiring in a scratch DEF, the router takes
-# the touched nets on Metal1 to Metal4, and their wiring is spliced into the edited DEF, so that
-# every other net keeps its wiring to the character. The final session writes the database,
-# DEF and netlist from the spliced DEF, and its netlist must be the proved one, line for line.
-$(ECO31_OUT).def: $(ECO31_DIR)/equivalence_edit/passed eco/release_3_1_route.tcl eco/release_3_1_final.tcl \
-                  scripts/eco_hold_nets.py
-	@$(call release_only,release 3.1's ECO)
-	$(PYTHON) scripts/eco_hold_nets.py hold $(ECO31_OUT)_edited.def --open-nets $(ECO31_OUT)_open_nets.txt \
-	    --lef $(TECH_LEF) --out $(ECO31_DIR)/held.def
-	ECO_HELD_DEF=$(ECO31_DIR)/held.def ECO_ROUTED_DEF=$(ECO31_DIR)/held_routed.def ECO_REPORTS=$(ECO31_REPORTS) \
-	    PLACE_STEP=final $(call LAYOUT,eco/release_3_1_route.tcl) > $(ECO31_DIR)/route.log 2>&1 \
-	    || { tail -30 $(ECO31_DIR)/route.log; exit 1; }
-	$(PYTHON) scripts/eco_hold_nets.py splice $(ECO31_OUT)_edited.def --routed $(ECO31_DIR)/held_routed.def \
-	    --open-nets $(ECO31_OUT)_open_nets.txt --out $(ECO31_DIR)/spliced.def
-	ECO_SPLICED_DEF=$(ECO31_DIR)/spliced.def ECO_OUT=$(ECO31_OUT) ECO_REPORTS=$(ECO31_REPORTS) \
-	    PLACE_STEP=final $(call LAYOUT,eco/release_3_1_final.tcl) > $(ECO31_DIR)/final.log 2>&1 \
-	    || { rm -f $@; tail -30 $(ECO31_DIR)/final.log; exit 1; }
-	@cmp -s <(sort $(ECO31_OUT).v) <(sort $(ECO31_OUT)_edited.v) \
-	    || { rm -f $@; echo "$(ECO31_OUT).v is not the proved netlist $(ECO31_OUT)_edited.v"; exit 1; }
-	@grep -h "^antenna violations\|^func_\|^mbist_" $(ECO31_DIR)/final.log
-
-eco-3.1: $(ECO31_OUT).def
-
-$(ECO31_OUT).gds: $(ECO31_OUT).def scripts/merge_gds.py
-	$(PYTHON) scripts/merge_gds.py $(ECO31_OUT).def $@ --top $(TOP) --map $(LAYER_MAP) \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --layouts $(CELL_GDS) $(SRAM_GDS) \
-	    > $(ECO31_DIR)/gds.log 2>&1 || { tail -20 $(ECO31_DIR)/gds.log; exit 1; }
-
-eco-3.1-gds: $(ECO31_OUT).gds
-
-# The register unit bench on release 3.1's copy of the slave, expecting version 2, and on a broken
-# copy whose ID bits flip ahead of the load condition, where it must fail
-UNIT_3_1 := build/unit_3_1
-unit_regs_3_1 = sed 's|^rtl/trk_regs.sv$$|$(1)|' tests/unit/trk_regs.f > $(UNIT_3_1)/$(2).f && \
-	$(UNIT_SIM) -f $(UNIT_3_1)/$(2).f --top trk_regs_tb +id_version=2 > $(UNIT_3_1)/$(2).log 2>&1
-unit_regs_3_1_fault_message := rdata in reset: got 00000300
-
-.PHONY: unit-regs-3.1 unit-regs-3.1-fault
-unit-regs-3.1: rtl-3.1
-	@mkdir -p $(UNIT_3_1)
-	$(call unit_regs_3_1,$(RTL_3_1)/rtl/trk_regs.sv,regs) || { tail -5 $(UNIT_3_1)/regs.log; exit 1; }
-	@tail -1 $(UNIT_3_1)/regs.log
-
-unit-regs-3.1-fault: rtl-3.1
-	rm -rf $(UNIT_3_1)/broken
-	mkdir -p $(UNIT_3_1)/broken
-	cp --parents $(RTL_3_1)/rtl/trk_regs.sv $(UNIT_3_1)/broken
-	patch -s -p1 -d $(UNIT_3_1)/broken/$(RTL_3_1) < tests/cases/regs_id_unloaded.patch
-	@if $(call unit_regs_3_1,$(UNIT_3_1)/broken/$(RTL_3_1)/rtl/trk_regs.sv,broken); then \
+.PHONY: unit-regs-fault unit-pix-fault
+unit-regs-fault:
+	rm -rf $(UNIT_FAULTS)/regs
+	mkdir -p $(UNIT_FAULTS)/regs
+	cp --parents rtl/trk_regs.sv $(UNIT_FAULTS)/regs
+	patch -s -p1 -d $(UNIT_FAULTS)/regs < tests/cases/regs_id_unloaded.patch
+	sed 's|^rtl/trk_regs.sv$$|$(UNIT_FAULTS)/regs/rtl/trk_regs.sv|' tests/unit/trk_regs.f > $(UNIT_FAULTS)/regs/regs.f
+	@if $(UNIT_SIM) -f $(UNIT_FAULTS)/regs/regs.f --top trk_regs_tb > $(UNIT_FAULTS)/regs/regs.log 2>&1; then \
 	    echo "the register unit bench passed on the broken copy"; exit 1; fi
-	@grep -q "$(unit_regs_3_1_fault_message)" $(UNIT_3_1)/broken.log \
-	    || { echo "the register unit bench failed without '$(unit_regs_3_1_fault_message)'"; tail -5 $(UNIT_3_1)/broken.log; exit 1; }
-	@echo "the broken copy fails as expected: $$(grep -m1 "$(unit_regs_3_1_fault_message)" $(UNIT_3_1)/broken.log)"
+	@grep -q "$(unit_regs_fault_message)" $(UNIT_FAULTS)/regs/regs.log \
+	    || { echo "the register unit bench failed without '$(unit_regs_fault_message)'"; tail -5 $(UNIT_FAULTS)/regs/regs.log; exit 1; }
+	@echo "the broken copy fails as expected: $$(grep -m1 "$(unit_regs_fault_message)" $(UNIT_FAULTS)/regs/regs.log)"
 
-# The changed region: the touched nets' wires in release 3.0 (grey) and release 3.1 (by layer) over
-# the cells, the spares marked
-.PHONY: eco-3.1-picture
-eco-3.1-picture:
-	@test -f $(ECO31_OUT).def || { echo "no release 3.1 DEF $(ECO31_OUT).def: make eco-3.1 first"; exit 1; }
-	grep -v "_tie[0-9]*_lo$$" $(ECO31_OUT)_open_nets.txt > $(ECO31_REPORTS)/picture_nets.txt
-	$(PYTHON) scripts/eco_picture.py $(ECO31_START) $(ECO31_OUT).def $(ECO31_REPORTS)/changed_region.png \
-	    --nets $(ECO31_REPORTS)/picture_nets.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+unit-pix-fault: rtl-3.0
+	@mkdir -p $(UNIT_FAULTS)/pix_if
+	grep -v '^rtl/trk_sync_clear.sv$$' tests/unit/trk_pix_if.f \
+	    | sed 's|^rtl/trk_pix_if.sv$$|$(RTL_3_0)/rtl/trk_pix_if.sv|' > $(UNIT_FAULTS)/pix_if/pix_if.f
+	@if $(UNIT_SIM) -f $(UNIT_FAULTS)/pix_if/pix_if.f --top trk_pix_if_tb > $(UNIT_FAULTS)/pix_if/pix_if.log 2>&1; then \
+	    echo "the pixel input's unit bench passed on release 3.0's pixel input"; exit 1; fi
+	@grep -q "$(unit_pix_fault_message)" $(UNIT_FAULTS)/pix_if/pix_if.log \
+	    || { echo "the pixel input's unit bench failed without '$(unit_pix_fault_message)'"; tail -5 $(UNIT_FAULTS)/pix_if/pix_if.log; exit 1; }
+	@echo "release 3.0's pixel input fails as expected: $$(grep -m1 "$(unit_pix_fault_message)" $(UNIT_FAULTS)/pix_if/pix_if.log)"
 
-# The routed netlist against release 3.1's RTL
-equivalence-3.1: rtl-3.1
-	@$(call release_only,equivalence-3.1)
-	@test -f $(ECO31_OUT).v || { echo "no release 3.1 netlist $(ECO31_OUT).v: make eco-3.1 first"; exit 1; }
-	$(EQUIVALENCE) $(ECO31_OUT).v $(LAYOUT_3_0)/synth/stages build/equivalence_3_1 $(RTL_3_1_FILES)
+# PIXEL FIFO POINTERS AT HALF THE CORE PERIOD
+# Releases 1.1 and 2.0 were signed off with the pointer and handshake wires of the crossing
+# constraints bounded by 9.433 ns. Each release's configuration extracts its own routed DEF, with
+# nothing else run, since its bench and rtl checks would judge it against the RTL of rtl/. Every
+# mode at every corner is then timed on that extraction with those wires bounded by half the
+# mode's core period instead, a session each, a mode's corners side by side.
+POINTER_OUT          := build/pointer_bound
+POINTER_DEF_1_1      ?= $(ECO11_OUT).def
+POINTER_DEF_2_0      ?= $(LAYOUT_2_0)/10_routed.def
+POINTER_SIGNOFF_1_1  ?= build/signoff/pointer_1_1
+POINTER_SIGNOFF_2_0  ?= build/signoff/pointer_2_0
+POINTER_RUNS          = 1_1:$(POINTER_DEF_1_1):$(POINTER_SIGNOFF_1_1) 2_0:$(POINTER_DEF_2_0):$(POINTER_SIGNOFF_2_0)
 
-# The ID read path at every mode and corner in sign-off's timer, on a sign-off run's parasitics
-# of its DEF: release 3.0's before the ECO, release 3.1's after it
-ID_PATH_DEF     ?= $(ECO31_OUT).def
-ID_PATH_SIGNOFF ?= $(SIGNOFF_3_1)
-ID_PATH_OUT     ?= $(ECO31_REPORTS)/id_path
-
-id-path-timing:
-	@test -f $(ECO31_DIR)/id_nets.txt || { echo "id-path-timing: no $(ECO31_DIR)/id_nets.txt, make eco-3.1 first"; exit 1; }
-	rm -rf $(ID_PATH_OUT)
-	mkdir -p $(ID_PATH_OUT)
-	for mode in func shift mbist; do \
-	    sessions=""; \
-	    for corner in $(VIEWS_CORNERS); do \
-	        ( PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DEF=$(ID_PATH_DEF) PATH_NETS=$(ECO31_DIR)/id_nets.txt \
-	            PATH_SPEF=$(ID_PATH_SIGNOFF)/parasitics/$$corner.spef PATH_SDC=constraints/$${mode}_3_0.sdc \
-	            PATH_OUT=$(ID_PATH_OUT)/$${mode}_$$corner.txt $(views_libs) \
-	            openroad -no_splash -no_init -threads 1 -exit flow/id_path_timing.tcl > $(ID_PATH_OUT)/$${mode}_$$corner.log 2>&1 \
-	            || { echo "id-path-timing: the session of $$mode at $$corner failed"; exit 1; } ) & sessions="$$sessions $$!"; \
-	    done; \
-	    for session in $$sessions; do wait $$session || exit 1; done; \
+.PHONY: pointer-bound pointer-bound-timing
+pointer-bound:
+	@$(call release_only,pointer-bound)
+	@test -f $(ECO11_OUT).def || { echo "pointer-bound: no $(ECO11_OUT).def, make release-1.1 first"; exit 1; }
+	@test -f $(LAYOUT_2_0)/10_routed.def || { echo "pointer-bound: no $(LAYOUT_2_0)/10_routed.def, make release-2.0 first"; exit 1; }
+	@mkdir -p $(POINTER_OUT)
+	for release in 1_1 2_0; do \
+	    signoff run signoff/$(TOP)_$$release.toml --only parasitics --out build/signoff/pointer_$$release -j 4 \
+	        > $(POINTER_OUT)/signoff_$$release.log 2>&1 || { tail -5 $(POINTER_OUT)/signoff_$$release.log; exit 1; }; \
+	    tail -2 $(POINTER_OUT)/signoff_$$release.log; \
 	done
-	cat $(ID_PATH_OUT)/*_*.txt | tee $(ID_PATH_OUT)/summary.txt
+	$(MAKE) --no-print-directory pointer-bound-timing
+
+pointer-bound-timing:
+	rm -rf $(POINTER_OUT)/timing
+	for run in $(POINTER_RUNS); do \
+	    IFS=: read -r release def signoff <<< "$$run"; \
+	    test -f $$def || { echo "pointer-bound: no $$def"; exit 1; }; \
+	    mkdir -p $(POINTER_OUT)/timing/$$release; \
+	    for mode in $(TIMING_MODES); do \
+	        sessions=""; \
+	        for corner in $(VIEWS_CORNERS); do \
+	            out=$(POINTER_OUT)/timing/$$release/$${mode}_$$corner; \
+	            ( POINTER_RELEASE=$${release/_/.} POINTER_MODE=$$mode POINTER_CORNER=$$corner POINTER_DEF=$$def \
+	                POINTER_SPEF=$$signoff/parasitics/$$corner.spef POINTER_SDC=constraints/$$mode.sdc POINTER_OUT=$$out.txt \
+	                $(views_libs) openroad -no_splash -no_init -threads 1 -exit flow/pointer_bound_timing.tcl > $$out.log 2>&1 \
+	                || { echo "pointer-bound: release $${release/_/.}, the session of $$mode at $$corner failed"; \
+	                     grep -m1 "^Error" $$out.log; exit 1; } ) & sessions="$$sessions $$!"; \
+	        done; \
+	        for session in $$sessions; do wait $$session || exit 1; done; \
+	    done; \
+	done
+	cat $(POINTER_OUT)/timing/*/*.txt > $(POINTER_OUT)/endpoints.txt
+	awk -F'\t' '$$4 == "worst"' $(POINTER_OUT)/endpoints.txt | tee $(POINTER_OUT)/worst.txt
+	awk -F'\t' '$$4 != "worst" && (!($$1 in low) || $$7 < low[$$1]) { low[$$1] = $$7; wire[$$1] = $$5 " to " $$4 " in " $$2 " at " $$3 } \
+	    END { for (release in low) printf "release %s: worst %+.4f ns, %s, %s\n", release, low[release], wire[release], \
+	        low[release] < 0 ? "the half-period bound is not met" : "the half-period bound holds" }' \
+	    $(POINTER_OUT)/endpoints.txt | sort | tee $(POINTER_OUT)/verdict.txt
+	@! grep -q "is not met" $(POINTER_OUT)/verdict.txt
 
 # RELEASE
-# Releases 3.0 and 3.1 under the release bars, side by side, each in a folder of its own, on the
-# build of make signoff.
+# Release 3.2 under the release bars, in a folder of its own, on the build of make signoff.
 release: python-needs
 	@mkdir -p build/signoff
-	status=0; \
-	for release in 3_0 3_1; do \
-	    ( signoff run signoff/$(TOP)_$$release.toml --out build/signoff/release_$${release}_bars -j $(SIGNOFF_JOBS) --release \
-	        > build/signoff/release_$${release}_bars.log 2>&1 ) & \
-	done; \
-	for session in $$(jobs -p); do wait $$session || status=1; done; \
-	for release in 3_0 3_1; do echo "release $$release: $$(tail -1 build/signoff/release_$${release}_bars.log)"; done; \
-	exit $$status
+	signoff run signoff/$(TOP)_3_2.toml --out build/signoff/release_3_2_bars -j $(THREADS) --release \
+	    > build/signoff/release_3_2_bars.log 2>&1 || { tail -3 build/signoff/release_3_2_bars.log; exit 1; }
+	@tail -1 build/signoff/release_3_2_bars.log
 
 # The sign-off's pin voltages of each rail, drawn over the outline with the taps, and the drop at
 # the worst pin, the L's inner corner and the lower band's east end.
@@ -721,7 +618,7 @@ pictures: $(BUILD)/7_groute.odb
 
 # CHECKS
 # The floorplan check holds the placed DEF to the floorplan and scan targets, and is seen to fail
-# on a small bad floorplan. The frozen L was sized for 53% with one unit. Release 3.0 fills it with
+# on a small bad floorplan. The frozen L was sized for 53% with one unit. Release 3.2 fills it with
 # two units at 120 MHz, and its ceiling is the plan's: macros and 960,000 um2 of cells, its cell
 # area target, over the L.
 RELEASE_UTILIZATION := 0.563
@@ -732,7 +629,7 @@ check-floorplan: $(BUILD)/6_placed.odb
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
 
 early: $(BUILD)/6_placed.odb
-	signoff run signoff/$(TOP)_3_0.toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
+	signoff run signoff/$(TOP)_3_2.toml --early $(BUILD)/6_placed.def --out build/signoff_early -j $(THREADS)
 
 $(STAMPS)/equivalence: $(BUILD)/6_placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/6_placed.v $(BUILD)/synth/$(TOP).v $(RTL_FILES) tools/equivalence.sh -- "$(TOOL_VERSIONS)"
@@ -744,11 +641,11 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 
 equivalence: $(BUILD)/equivalence/passed
 
-# Release 3.0's routed netlist against the RTL, guided by its own synthesis's inner stages.
-.PHONY: equivalence-3.0
-equivalence-3.0:
-	@test -f $(BUILD)/10_routed.v || { echo "no release 3.0 netlist $(BUILD)/10_routed.v: make route first"; exit 1; }
-	$(EQUIVALENCE) $(BUILD)/10_routed.v $(BUILD)/synth/stages build/equivalence_3_0 $(RTL_FILES)
+# Release 3.2's routed netlist against the RTL, guided by its own synthesis's inner stages.
+.PHONY: equivalence-routed
+equivalence-routed:
+	@test -f $(BUILD)/10_routed.v || { echo "no release 3.2 netlist $(BUILD)/10_routed.v: make route first"; exit 1; }
+	$(EQUIVALENCE) $(BUILD)/10_routed.v $(BUILD)/synth/stages build/equivalence_routed $(RTL_FILES)
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # Each run's log is in build/bench; a run passes when its last line is BENCH PASS. The simulator
@@ -759,7 +656,7 @@ BENCH_UNITS ?= 1 3
 # Every bench, at register-transfer or gate level, runs at the design file's core period, as the
 # sign-off's bench does.
 CORE_PERIOD := $(shell $(PYTHON) scripts/design_files.py $(DESIGN) period)
-# The top testbench is the design file's, and the gate-level bench lies beside it: release 3.1's
+# The top testbench is the design file's, and the gate-level bench lies beside it: release 3.2's
 # design file names the patched copies of both.
 TOP_BENCH  := $(shell $(PYTHON) scripts/design_files.py $(DESIGN) bench-files)
 GATE_BENCH := $(patsubst %tb/gingham_trk_tb.sv,%,$(TOP_BENCH))tests/gate/func_tb.sv
@@ -785,7 +682,7 @@ bench-units:
 	for units in $(BENCH_UNITS); do $(MAKE) --no-print-directory bench-units-$$units || status=1; done; \
 	exit $$status
 
-$(BENCH_UNITS:%=bench-units-%): bench-units-%:
+$(BENCH_UNITS:%=bench-units-%): bench-units-%: tb-3.1
 	@mkdir -p $(BENCH_DIR)/units_$*
 	sed 's/^\(    parameter int N_BFLY = \)2$$/\1$*/' rtl/$(TOP).sv > $(BENCH_DIR)/units_$*/$(TOP).sv
 	@grep -q "^    parameter int N_BFLY = $*$$" $(BENCH_DIR)/units_$*/$(TOP).sv \
@@ -807,7 +704,7 @@ planner_fault_message_ready    := plan_in_ready high during memory BIST
 planner_fault_message_offer    := new plan_out offer [0-9a-f]* during memory BIST
 pixel_fault_message            := pix_tready high at pix_clk edge 4 after mbist_en rose
 
-bench-faults:
+bench-faults: tb-3.1
 	@mkdir -p $(BENCH_DIR)/faults
 	@status=0; \
 	for fault in withdraw ready offer; do \
@@ -835,7 +732,7 @@ bench-faults:
 
 # STATUS read back to back across BIST exits (R35). The sign-off takes at most twelve bench runs,
 # so this thirteenth runs here.
-bench-status:
+bench-status: tb-3.1
 	@mkdir -p $(BENCH_DIR)/status
 	@log=$(BENCH_DIR)/status/mbist_status.log; \
 	$(call bench_sim,$$log,$(RTL_FILES),+test=mbist_status); \
@@ -851,7 +748,7 @@ bench-status:
 BENCH_CHECKERS := tests/rtl/window_clock_check.sv tests/rtl/xbar_access_check.sv tests/rtl/engine_use_check.sv
 
 .PHONY: bench-checkers
-bench-checkers:
+bench-checkers: tb-3.1
 	@mkdir -p $(BENCH_DIR)/checkers
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
@@ -884,7 +781,7 @@ mutant-proofs:
 	done; \
 	exit $$status
 
-$(MUTANTS_TO_PROVE:%=mutant-proof-%): mutant-proof-%: tests/mutants/%.patch
+$(MUTANTS_TO_PROVE:%=mutant-proof-%): mutant-proof-%: tests/mutants/%.patch tb-3.1
 	rm -rf $(MUTANT_DIR)/$*
 	mkdir -p $(MUTANT_DIR)/$*/rtl
 	cp --parents $(RTL_FILES) $(MUTANT_DIR)/$*/rtl
@@ -911,7 +808,7 @@ mutant_bench_message_17 := engine use: a pixel beat while the pass sequencer run
 .PHONY: mutant-benches $(MUTANT_BENCHES:%=mutant-bench-%)
 mutant-benches: $(MUTANT_BENCHES:%=mutant-bench-%)
 
-$(MUTANT_BENCHES:%=mutant-bench-%): mutant-bench-%: tests/mutants/%.patch
+$(MUTANT_BENCHES:%=mutant-bench-%): mutant-bench-%: tests/mutants/%.patch tb-3.1
 	rm -rf $(MUTANT_DIR)/$*/bench
 	mkdir -p $(MUTANT_DIR)/$*/bench/rtl
 	cp --parents $(RTL_FILES) $(MUTANT_DIR)/$*/bench/rtl
@@ -928,7 +825,7 @@ $(MUTANT_BENCHES:%=mutant-bench-%): mutant-bench-%: tests/mutants/%.patch
 # resets run, without the bound checkers, ends in BENCH PASS while the engine's own assertion fires
 # thousands of times, and must fail.
 .PHONY: bench-verdict-check
-bench-verdict-check: tests/mutants/17.patch
+bench-verdict-check: tests/mutants/17.patch tb-3.1
 	rm -rf $(MUTANT_DIR)/17/verdict
 	mkdir -p $(MUTANT_DIR)/17/verdict/rtl
 	cp --parents $(RTL_FILES) $(MUTANT_DIR)/17/verdict/rtl
@@ -1008,7 +905,7 @@ gate_verdict = tail -3 $(1); grep -q "^$(2)" $(1)
 .PHONY: gate-checks gate-netlist scan-sim x-check mbist-gate gate-faults gate-bench-extra
 gate-checks: scan-sim x-check mbist-gate
 
-gate-netlist:
+gate-netlist: tb-3.1
 	@test -n '$(value GATE_SIM)' || { echo "GATE_SIM is not set: tools/tools.mk names the simulator"; exit 1; }
 	@test -f "$(NETLIST)" || { echo "no netlist '$(NETLIST)'"; exit 1; }
 	@mkdir -p $(GATE_RUN)
@@ -1094,7 +991,7 @@ bist-power:
 	cat $(POWER_TESTS:%=$(POWER_OUT)/%.txt) || status=1; \
 	exit $$status
 
-$(POWER_TESTS:%=power-sim-%): power-sim-%:
+$(POWER_TESTS:%=power-sim-%): power-sim-%: tb-3.1
 	@test -n '$(value GATE_SIM)' || { echo "GATE_SIM is not set: tools/tools.mk names the simulator"; exit 1; }
 	@test -f $(POWER_NETLIST) || { echo "no routed netlist $(POWER_NETLIST)"; exit 1; }
 	@mkdir -p $(POWER_RUN)_$*
@@ -1134,7 +1031,7 @@ DUTY_LIBS := --spec-lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p2
              --ref-lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: virus-duty
-virus-duty:
+virus-duty: tb-3.1
 	@mkdir -p $(DUTY_RUN)
 	$(UNIT_SIM) -f tests/gate/kit_models.f $(GATE_SRAM) $(RTL_FILES) $(TOP_BENCH) tests/rtl/virus_duty.sv \
 	    --top gingham_trk_tb -nospecify $(bench_period) +test=power_virus > $(DUTY_RUN)/bench.log 2>&1 || { tail $(DUTY_RUN)/bench.log; exit 1; }
@@ -1177,7 +1074,7 @@ gate-faults: gate-netlist
 	@grep -m1 "mbist_fail with fault-free" $(FAULT_DIR)/stuck_sram/bench_mbist.log
 
 # HAND-OFF VIEWS
-# The block's views for the chip, from release 3.1's database or from VIEWS_ODB=..., whose DEF and netlist
+# The block's views for the chip, from release 3.2's database or from VIEWS_ODB=..., whose DEF and netlist
 # lie beside it. The GDS is the merged one. The parasitics, the IR maps and the power virus's
 # activity come from the sign-off run of that database (VIEWS_SIGNOFF), the maps as `make ir-maps`
 # drew them from it. Sign-off's timer times each mode at each corner on the views' parasitics, and
@@ -1185,13 +1082,13 @@ gate-faults: gate-netlist
 # timing model from the constraints as that session held them, loading its corner alone, and its
 # slack at the registers must agree too. Those constraints, without the port drivers, are the
 # shipped SDC of that mode and corner. Nothing in build/views is committed.
-VIEWS_ODB        ?= $(ECO31_OUT).odb
+VIEWS_ODB        ?= $(BUILD)/10_routed.odb
 VIEWS_DEF        ?= $(basename $(VIEWS_ODB)).def
 VIEWS_NETLIST    ?= $(basename $(VIEWS_ODB)).v
 VIEWS_GDS        ?= $(firstword $(wildcard $(basename $(VIEWS_ODB)).gds) $(dir $(VIEWS_ODB))$(TOP).gds)
-VIEWS_SIGNOFF    ?= $(SIGNOFF_3_1)
+VIEWS_SIGNOFF    ?= $(SIGNOFF_3_2)
 VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
-VIEWS_IR_MAPS    ?= $(ECO31_REPORTS)/ir_VDD.png $(ECO31_REPORTS)/ir_VSS.png $(ECO31_REPORTS)/ir_maps.txt
+VIEWS_IR_MAPS    ?= $(ROUTED_REPORTS)/ir_VDD.png $(ROUTED_REPORTS)/ir_VSS.png $(ROUTED_REPORTS)/ir_maps.txt
 VIEWS            ?= build/views
 VIEWS_MODES      := func shift mbist
 VIEWS_SLACK_NS   := 0.010
@@ -1466,7 +1363,7 @@ equivalence-1.1: rtl-1.1
 # sign-off run of that same database (TIMING_SIGNOFF, release 2.0's by default). Setup must agree
 # within 50 ps and hold within 20 ps. As at sign-off, each mode and corner is a session of its own
 # on one thread, and a mode's corners run side by side.
-TIMING_SIGNOFF ?= $(SIGNOFF_3_0)
+TIMING_SIGNOFF ?= $(SIGNOFF_3_2)
 TIMING_REPORTS ?= $(ROUTED_REPORTS)/routed_timing
 TIMING_MODES   := func shift mbist
 

@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
 # Release 1.0's database in build/layout, release 1.2's in build/layout_1_2, release 2.0's in
-# build/layout_2_0 and release 3.0's in build/layout_3_0 must never be rebuilt by a layout
+# build/layout_2_0 and release 3.2's in build/layout_3_2 must never be rebuilt by a layout
 # elsewhere or by a release target run against another folder, and releases 1.0, 1.2 and 2.0 never
-# from RTL that is not their own. Release 3.1's folders (build/eco_3_1, build/synth_3_1 and the
-# copies build/rtl_3_1 and build/tb_3_1) are release folders too, its ECO never starts from another
-# database, and its copies never come from an edited rtl/ or tb/. Run from a checkout whose four layout folders hold at least the
-# placed stages (make place-1.0 place-1.2 place-2.0 place), as CI's do.
+# from RTL that is not their own. The copies build/rtl_3_0 and build/tb_3_1 are release folders
+# too, and never come from an edited rtl/ or tb/. Run from a checkout whose four layout folders
+# hold at least the placed stages (make place-1.0 place-1.2 place-2.0 place), as CI's do.
 set -u
 work=build/isolation
 threads=${THREADS:-4}
@@ -34,7 +33,7 @@ refused() {
     fi
 }
 
-folders="build/layout build/layout_1_2 build/layout_2_0 build/layout_3_0"
+folders="build/layout build/layout_1_2 build/layout_2_0 build/layout_3_2"
 for folder in $folders; do
     test -f $folder/6_placed.odb || { echo "FAIL no $folder/6_placed.odb: make place-1.0 place-1.2 place-2.0 place first"; exit 1; }
 done
@@ -58,14 +57,14 @@ fi
 unchanged "make place BUILD=$work/layout"
 
 # RELEASE FOLDERS AS A LAYOUT FOLDER
-for folder in build/layout build/layout_1_2 build/layout_2_0 build/eco_1_1 build/eco_3_1 build/rtl_3_1; do
+for folder in build/layout build/layout_1_2 build/layout_2_0 build/eco_1_1 build/rtl_3_0 build/tb_3_1; do
     refused $work/release_folder.log "is a release folder" make --no-print-directory -n place BUILD=$folder
 done
 
 # RELEASE TARGETS AGAINST ANOTHER FOLDER
 for goal in place-1.0 place-1.2 place-2.0 release-1.0 release-1.1 release-1.2 release-2.0 eco eco-1.1 synth-1.1 signoff \
-    release views release-3.0 synth-3.1 eco-3.1 eco-3.1-gds equivalence-3.1; do
-    refused $work/$goal.log "runs only with BUILD=build/layout_3_0" \
+    release views equivalence-routed pointer-bound; do
+    refused $work/$goal.log "runs only with BUILD=build/layout_3_2" \
         make --no-print-directory -n $goal BUILD=$work/layout
 done
 refused $work/environment.log "comes from the environment" env BUILD=$work/layout make --no-print-directory -n place
@@ -77,10 +76,8 @@ refused $work/rtl_1_2.log "may not be set on make's command line" \
     make --no-print-directory -n release-1.2 RTL_1_2_FILES=rtl/trk_sync.sv
 refused $work/rtl_2_0.log "may not be set on make's command line" \
     make --no-print-directory -n release-2.0 RTL_2_0_FILES=rtl/trk_sync.sv
-refused $work/start_3_1.log "may not be set on make's command line" \
-    make --no-print-directory -n eco-3.1 ECO31_START=$work/layout/6_placed.def
-refused $work/rtl_3_1.log "may not be set on make's command line" \
-    make --no-print-directory -n synth-3.1 RTL_3_1_FILES=rtl/trk_sync.sv
+refused $work/rtl_3_0.log "may not be set on make's command line" \
+    make --no-print-directory -n pointer-bound RTL_3_0_FILES=rtl/trk_sync.sv
 unchanged "a refused release target"
 
 # OTHER RTL
@@ -112,14 +109,10 @@ done
     [ "$(tree_hash build/layout_1_2)" = "$start_1_2" ] || echo "FAIL an edited rtl/ changed the copy's build/layout_1_2"
     refused ../edited_rtl_2_0.log "is not the RTL of eco/rtl_2_0.sha256" make --no-print-directory place-2.0 THREADS="$threads"
     [ "$(tree_hash build/layout_2_0)" = "$start_2_0" ] || echo "FAIL an edited rtl/ changed the copy's build/layout_2_0"
-    mkdir -p build/layout_3_0/synth
-    for file in 10_routed.def 10_routed.v gingham_trk.gds synth/gingham_trk.v; do echo other > build/layout_3_0/$file; done
-    refused ../start_3_1.log "starts only from release 3.0's databases" make --no-print-directory eco-3.1 THREADS="$threads"
-    [ ! -e build/eco_3_1/gingham_trk_3_1_edited.def ] || echo "FAIL release 3.1's ECO edited a database that is not release 3.0's"
-    refused ../edited_rtl_3_1.log "is not that of eco/rtl_3_1.sha256" make --no-print-directory rtl-3.1
+    refused ../edited_rtl_3_0.log "is not the RTL of eco/rtl_3_0.sha256" make --no-print-directory rtl-3.0
     sed -i 's/^endmodule$/endmodule /' tb/gingham_trk_tb.sv
     refused ../edited_tb_3_1.log "is not that of eco/tb_3_1.sha256" make --no-print-directory tb-3.1
-    [ ! -e build/rtl_3_1 ] && [ ! -e build/tb_3_1 ] || echo "FAIL an edited rtl/ or tb/ left a copy of release 3.1"
+    [ ! -e build/rtl_3_0 ] && [ ! -e build/tb_3_1 ] || echo "FAIL an edited rtl/ or tb/ left a copy of release 3.0's RTL or the benches"
 ) > $work/copy.log 2>&1
 cat $work/copy.log
 faults=$((faults + $(grep -c "^FAIL" $work/copy.log)))
