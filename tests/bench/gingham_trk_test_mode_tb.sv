@@ -447,20 +447,61 @@ module gingham_trk_test_mode_tb;
         check(value === expected, $sformatf("%s reads %h, expected %h", what, value, expected));
     endtask
 
+    // PARALLEL STEPS
+    // Steps that run side by side are started with join_none and waited for by their done flags:
+    // the sign-off's simulator splits a long initial block into functions and loses a blocking
+    // join's state across them.
+    bit          step_done [3];
+    logic [31:0] id_value;
+    realtime     axil_release_time;
+    realtime     release_time;
+
+    task automatic wait_steps(input int count);
+        wait (step_done[0] && (count < 2 || step_done[1]) && (count < 3 || step_done[2]));
+    endtask
+
     // ALL DOMAINS
     // A read of the ID is offered while the register domain is in reset and must be taken at the
-    // first axil_clk edge after its pin rises.
+    // first axil_clk edge after its pin rises. Each pin rises on its own clock's drive edge.
+    bit          release_done [3];
+
+    task automatic release_all_pins();
+        release_done = '{default: 1'b0};
+        fork
+            begin
+                wait_core_drive();
+                rst_core_n = 1'b1;
+                @(posedge clk_core);
+                check(plan_in_ready === 1'b1,
+                      $sformatf("plan_in_ready %b at the first clk_core edge after rst_core_n rose", plan_in_ready));
+                release_done[0] = 1'b1;
+            end
+            begin
+                wait_register_drive();
+                axil_rst_n = 1'b1;
+                axil_release_time = $realtime;
+                release_done[1] = 1'b1;
+            end
+            begin
+                wait_pixel_drive();
+                pix_rst_n = 1'b1;
+                release_done[2] = 1'b1;
+            end
+        join_none
+        wait (release_done[0] && release_done[1] && release_done[2]);
+    endtask
+
     task automatic case_all_resets();
-        logic [31:0] id_value;
-        realtime     axil_release_time;
         int          offsets_before;
 
         case_name = "all pins low";
+        step_done = '{default: 1'b0};
         fork
             begin
                 repeat (2)
                     @(posedge axil_clk);
                 register_read(REG_ID, 2 * ALL_LOW_EDGES, id_value);
+                step_done[0] = 1'b1;
             end
             begin
                 @(posedge pix_clk);
@@ -473,28 +514,13 @@ module gingham_trk_test_mode_tb;
                 note($sformatf("%0d rising pix_clk edges with every reset pin low", ALL_LOW_EDGES));
 
                 case_name = "all pins released";
-                fork
-                    begin
-                        wait_core_drive();
-                        rst_core_n = 1'b1;
-                        @(posedge clk_core);
-                        check(plan_in_ready === 1'b1,
-                              $sformatf("plan_in_ready %b at the first clk_core edge after rst_core_n rose", plan_in_ready));
-                    end
-                    begin
-                        wait_register_drive();
-                        axil_rst_n = 1'b1;
-                        axil_release_time = $realtime;
-                    end
-                    begin
-                        wait_pixel_drive();
-                        pix_rst_n = 1'b1;
-                    end
-                join
+                release_all_pins();
                 judge_known = 1'b1;
                 wait_pixel_open("the last reset pin rose");
+                step_done[1] = 1'b1;
             end
-        join
+        join_none
+        wait_steps(2);
 
         check(id_value === ID_VALUE, $sformatf("ID reads %h, expected %h", id_value, ID_VALUE));
         check(read_accept_time - axil_release_time < 2.0 * period_ns,
@@ -520,11 +546,19 @@ module gingham_trk_test_mode_tb;
         wait_pixel_drive();
         pixel_expect_open = 1'b0;
         pix_rst_n = 1'b0;
+        step_done = '{default: 1'b0};
         fork
-            repeat (PIXEL_HOLD_EDGES)
-                @(posedge pix_clk);
-            expect_register(REG_ID, ID_VALUE, "ID during a pixel reset");
-        join
+            begin
+                repeat (PIXEL_HOLD_EDGES)
+                    @(posedge pix_clk);
+                step_done[0] = 1'b1;
+            end
+            begin
+                expect_register(REG_ID, ID_VALUE, "ID during a pixel reset");
+                step_done[1] = 1'b1;
+            end
+        join_none
+        wait_steps(2);
         check(offsets_returned > offsets_before, "the planner port stopped during a pixel reset");
 
         wait_pixel_drive();
@@ -537,8 +571,6 @@ module gingham_trk_test_mode_tb;
     // A read and a write are offered while the register domain is in reset. Both must wait for the
     // release, and the register written before the reset must return to its reset value.
     task automatic case_register_reset();
-        logic [31:0] id_value;
-        realtime     release_time;
         int          offsets_before;
         int          beats_before;
 
@@ -547,14 +579,19 @@ module gingham_trk_test_mode_tb;
         beats_before = beats_accepted;
         wait_register_drive();
         axil_rst_n = 1'b0;
+        step_done = '{default: 1'b0};
         fork
             begin
                 repeat (2)
                     @(posedge axil_clk);
-                fork
-                    register_read(REG_ID, AXIL_HOLD_EDGES + 2, id_value);
-                    register_write(REG_GAIN_Y, GAIN_Y_VALUE, AXIL_HOLD_EDGES + 2);
-                join
+                register_read(REG_ID, AXIL_HOLD_EDGES + 2, id_value);
+                step_done[0] = 1'b1;
+            end
+            begin
+                repeat (2)
+                    @(posedge axil_clk);
+                register_write(REG_GAIN_Y, GAIN_Y_VALUE, AXIL_HOLD_EDGES + 2);
+                step_done[1] = 1'b1;
             end
             begin
                 repeat (AXIL_HOLD_EDGES)
@@ -562,8 +599,10 @@ module gingham_trk_test_mode_tb;
                 wait_register_drive();
                 axil_rst_n = 1'b1;
                 release_time = $realtime;
+                step_done[2] = 1'b1;
             end
-        join
+        join_none
+        wait_steps(3);
         check(offsets_returned > offsets_before, "the planner port stopped during a register reset");
         check(beats_accepted > beats_before, "the pixel port stopped during a register reset");
 
@@ -583,11 +622,19 @@ module gingham_trk_test_mode_tb;
         wait_core_drive();
         pixel_expect_open = 1'b0;
         rst_core_n = 1'b0;
+        step_done = '{default: 1'b0};
         fork
-            repeat (CORE_HOLD_EDGES)
-                @(posedge clk_core);
-            expect_register(REG_GAIN_Y, GAIN_Y_VALUE, "GAIN_Y during a core reset");
-        join
+            begin
+                repeat (CORE_HOLD_EDGES)
+                    @(posedge clk_core);
+                step_done[0] = 1'b1;
+            end
+            begin
+                expect_register(REG_GAIN_Y, GAIN_Y_VALUE, "GAIN_Y during a core reset");
+                step_done[1] = 1'b1;
+            end
+        join_none
+        wait_steps(2);
 
         offsets_before = offsets_returned;
         wait_core_drive();
