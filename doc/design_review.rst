@@ -1,7 +1,7 @@
 gingham-trk design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The plan's section on release 2.0 was reviewed the same way, by a reviewer with only the requirements and the plan, which gave R62 to R68, its section on release 3.0, the 120 MHz grade, gave R69 to R77, and its section on release 3.1, the ID's metal-only ECO on release 3.0's database, gave R78 to R82. That reviewer also worked the four cases that the 120 MHz grade puts at risk: the area and cell bounds against the plan's own estimate (R71), the virus's clock period (R76), the pixel FIFO's crossing bounds (R69) and the fixed counts that move with an added stage (R72, R73, R77). Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements added the findings R17 to R22. The plan's section on release 2.0 was reviewed the same way, by a reviewer with only the requirements and the plan, which gave R62 to R68, its section on release 3.0, the 120 MHz grade, gave R69 to R77, its section on release 3.1, the ID's metal-only ECO on release 3.0's database, gave R78 to R82, covered at commit 8dc7aa8, where release 3.1 is built, and its section on release 3.2, the pixel port's close on a core reset, gave R83 to R89. That reviewer also worked the four cases that the 120 MHz grade puts at risk: the area and cell bounds against the plan's own estimate (R71), the virus's clock period (R76), the pixel FIFO's crossing bounds (R69) and the fixed counts that move with an added stage (R72, R73, R77). Faults that the testbench found in the RTL later are listed after them. The last column names the testbench run (`+test=NAME`), the unit bench or the layout run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +422,38 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The table names Via4, Metal5, TopVia1 and TopMetal1, and the route stops at Metal4. The ECO script fails on any touched net with more than 8 loads (the select takes 5, the load condition 5). The interface gives the ID of each release. The release run records release 3.1.
      - release 3.1's sign-off (`frozen`, `electrical`); the run record's `runs/signoff.csv`
+   * - R83
+     - The clear of the flush synchronizer comes from the core reset's synchronizer, a scan flop in a `clk_core` chain, so a 0 shifted through it would clear two flops of the `pix_clk` chain in `shift` and make that chain unload zeros.
+     - serious
+     - The clear is taken after the core reset's test bypass, so in test mode it is the `rst_core_n` pin, which the tester holds high in `shift`. The specification says so.
+     - the gate-level scan shift through every chain on release 3.2's netlist (`make gate-checks`)
+   * - R84
+     - The port cannot close at the first rising `pix_clk` edge in the netlist when that edge comes before the clear arrives: the clear reaches the pixel side up to the insertion delay plus the 4.17 ns bound after the core's entry edge, so a second beat can be accepted.
+     - serious
+     - The interface and the specification give the close as the first edge, or the second where the first comes within 8 ns of the entry edge, with at most two beats dropped.
+     - the pixel input's unit bench (first edge, RTL) and the sign-off's timing of the clear pins at 4.17 ns; no gate-level run with delays
+   * - R85
+     - After a core reset of one cycle the clear's release and the request's fall share a core edge, so the first stage can take the old level once; the pixel side then acknowledges twice, and the plan said nothing of the core's answer.
+     - serious
+     - The specification describes the double acknowledge: the core, already idle, clears its read side once more while the FIFO is empty, the pixel side keeps its side clear while its request or acknowledge is high, and the two sides end in the same order as after any other reset.
+     - the pixel input's unit bench (one-cycle resets at ten phases); the race itself needs delays that a zero-delay bench lacks and is not run
+   * - R86
+     - The sign-off's timer may not time a clear's arc to Q, so a bound through the clear to the register behind it constrains nothing, and the reason for leaving removal unchecked did not hold for a reset of one cycle.
+     - minor
+     - The constraints bound the clear pins alone and count the arc to Q in the interface's 8 ns, and the reason for removal names the one-cycle case.
+     - the sign-off's `slack` and `exceptions` checks of release 3.2
+   * - R87
+     - `pix_tready` falls at once when `pix_rst_n` asserts, which contradicts "changes only on `pix_clk` edges".
+     - minor
+     - The interface and the specification state the exception.
+     - the pixel input's unit bench (its check of changes between edges allows only the fall at a pixel reset)
+   * - R88
+     - A core reset in the middle of a capture frame ends the capture with no event, and tracking stays off until software asks again.
+     - minor
+     - None in release 3.2, which changes only the pixel port: the interface's table of resets gives a core reset's effect (reference invalid, capture ended), and software requests a new capture.
+     - `+test=resets` (a frame after a core reset in a capture brings no capture)
+   * - R89
+     - Release 3.2's design file takes its benches from release 3.1's bench patch, while the plan put release 3.1's patches outside the build, and `tb/` expects version 1 where `rtl/` reads 2.
+     - minor
+     - `tb/` is the locked top testbench, so the benches that expect version 2 stay copies made by `eco/tb_3_1.patch`, which release 3.2 keeps; only release 3.1's ECO scripts, RTL patch and configuration leave the build.
+     - CI (`make tb-3.1`) and the sign-off's `bench` check of release 3.2

@@ -7,7 +7,7 @@ Release 3.1 (run 29) is release 3.0 with the ID register's version field at 2, s
 
 Release 3.0 (run 26) is release 2.0 at 120 MHz, signed off against the 120 MHz limits: `clk_core` at 8.333 ns and `axil_clk` at 16.666 ns, still divided by two from `clk_core` outside the block, with the pixel clock, scan shift, every port budget in ns and the taps unchanged. It has the same outline, ports, pins, pin order and taps as releases 1.1 and 2.0, so the chip can take it in release 2.0's place once its own clocks run at 120 MHz. A strip takes 34,638 cycles (288.6 us) and the correction comes 20,825 cycles (173.5 us) after a strip's last pixel, against 324.9 us and 196.0 us for release 2.0. Its ID register reads `0x47540102`, as release 2.0's. The views of this tree are release 3.1's; release 3.0's come from the same target with `VIEWS_ODB`, `VIEWS_SIGNOFF` and `VIEWS_IR_MAPS` set to release 3.0's database, sign-off run and drop maps, with SDCs and timing models at 120 MHz, one of each for each mode and corner. For the chip, release 3.0 differs from release 2.0 in: insertion delays of 2.25 ns for `clk_core` at the slow corner (mean), 2.26 ns for `axil_clk` and 0.79 ns for `pix_clk`; the SRAMs clocked 0.53 to 0.89 ns ahead of their read registers at the slow corner, which is inside the block and no skew at the ports; 77.47 mW under the virus with 0.429% and 0.460% of drop; setup slack of +0.165 ns and hold slack of +0.052 ns; and the configuration copy taken one core cycle after the strip decision (gingham-trk interface, Register port). The chip's supply must be sized for the virus at 120 MHz.
 
-Release 2.0 (run 23) is the block with two butterfly units, signed off in the same outline with the same ports, pins, pin order and taps as release 1.1, so the chip can take either release in the same place. The chip takes release 1.1 for the one-unit block and release 2.0 for twice the tracking rate: a strip every 34,443 cycles and the correction 20,782 cycles after a strip's last pixel, against 66,859 and 40,911 with one unit. Its ID register reads `0x47540102`, and software can tell the two releases apart by its low nibble. `make views` in this tree builds release 2.0's views. For the chip, release 2.0 differs from release 1.1 in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.28 ns for `clk_core` at the slow corner (mean), 2.12 ns for `axil_clk` and 0.93 ns for `pix_clk`, 66.11 mW under the virus with 0.362% and 0.430% of drop, setup slack of +0.228 ns and hold slack of +0.069 ns. The virus, which now keeps two spectrum SRAMs read and two written in every cycle of a pass, is the block's highest load, above the BIST run, and the chip's supply must be sized for it.
+Release 2.0 (run 23) is the block with two butterfly units, signed off in the same outline with the same ports, pins, pin order and taps as release 1.1, so the chip can take either release in the same place. The chip takes release 1.1 for the one-unit block and release 2.0 for twice the tracking rate: a strip every 34,443 cycles and the correction 20,782 cycles after a strip's last pixel, against 66,859 and 40,911 with one unit. Its ID register reads `0x47540102`, and software can tell the two releases apart by its low nibble. For the chip, release 2.0 differs from release 1.1 in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.28 ns for `clk_core` at the slow corner (mean), 2.12 ns for `axil_clk` and 0.93 ns for `pix_clk`, 66.11 mW under the virus with 0.362% and 0.430% of drop, setup slack of +0.228 ns and hold slack of +0.069 ns. The virus, which now keeps two spectrum SRAMs read and two written in every cycle of a pass, is the block's highest load, above the BIST run, and the chip's supply must be sized for it.
 
 Release 1.2 (run 21) is a new layout in the same outline with the same ports, pins, pin order and taps, but it is not signed off (its cell area and cell count goals miss), so it stays as recorded, and `make release-1.2` rebuilds its databases byte for byte. For the chip, release 1.2 differs in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.06 ns for `clk_core` at the slow corner (mean), 1.91 ns for `axil_clk` and 1.06 ns for `pix_clk`, 42.27 mW under the virus with 0.281% and 0.300% of drop, and setup slack of +0.241 ns at the slow corner.
 
@@ -92,19 +92,19 @@ Clocks
    * - clock
      - period
      - source
-     - insertion delay at the registers of the ECO database, slow / fast (mean), and skew at slow, run 16
+     - insertion delay at the registers, largest (mean), and skew, slow corner, release 3.1 (runs 26 and 29)
    * - `clk_core`
-     - 9.433 ns (106 MHz)
+     - 8.333 ns (120 MHz) in release 3.1
      - chip clock
-     - 1.993 / 0.841 ns, SRAM clock pins 1.849 to 2.055 ns at slow, skew 0.315 ns
+     - 2.516 ns (2.250 ns), skew 0.448 ns, SRAM clock pins 0.529 to 0.892 ns ahead of their read registers
    * - `axil_clk`
-     - 18.866 ns
+     - 16.666 ns in release 3.1
      - `clk_core` divided by two outside the block
-     - 1.809 / 0.770 ns, skew 0.008 ns
+     - 2.271 ns, skew 0.017 ns
    * - `pix_clk`
      - 20 ns
      - SLO front end, asynchronous to the others
-     - 0.944 / 0.404 ns, skew 0.030 ns
+     - 0.800 ns, skew 0.027 ns
 
 Every rising edge of `axil_clk` must reach its pin within 0.3 ns either side of the `clk_core` edge that it follows at the `clk_core` pin. The block's two trees are balanced to each other, so paths between the two clocks are timed as synchronous with that window as source latency. The chip must therefore balance its divider output to `clk_core` at the block's pins, not only at its own registers. `pix_clk` may stop. In shift mode the tester drives all three clocks at 40 ns in step.
 
@@ -122,11 +122,11 @@ The three resets are active low and have no required order. Each enters through 
      - effect of this reset alone
    * - `rst_core_n`
      - `clk_core`
-     - on the second `clk_core` edge after the pin falls, and after it rises
+     - ready and valid outputs low from the second `clk_core` edge after the pin falls, registers reset at the third, released on the second edge after the pin rises
      - The core goes idle. Reference, band and history become invalid, the correction and its base are zero, both planner channels are idle, and the pixel FIFO is cleared with `pix_tready` low. Registers keep their contents, and a capture request written during the reset is acted on after it.
    * - `axil_rst_n`
      - `axil_clk`
-     - on the second `axil_clk` edge after the pin falls, and after it rises
+     - ready and valid outputs low from the second `axil_clk` edge after the pin falls, registers and `irq` reset at the third, released on the second edge after the pin rises
      - Registers return to their reset values and the AXI4-Lite channels are idle. The core sees tracking disabled at its next strip start, finishes the strip in progress and clears the history.
    * - `pix_rst_n`
      - `pix_clk`
@@ -152,11 +152,11 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
      - 9.0 ns
      - 9.0 ns
    * - planner, `plan_in_*` and `plan_out_*`
-     - `clk_core`, 9.433 ns
+     - `clk_core`, 8.333 ns in release 3.1
      - 3.8 ns
      - 4.7 ns
    * - register port, `irq`, `axil_rst_n`
-     - `axil_clk`, 18.866 ns
+     - `axil_clk`, 16.666 ns in release 3.1
      - 7.5 ns
      - 7.5 ns
    * - `scan_in`, `scan_out`, `mbist_done`, `mbist_fail` in functional and BIST modes
@@ -201,9 +201,9 @@ The chains hold 5,160 flops in all, and the ECO changes none of them. The longes
 Memory BIST
 ~~~~~~~~~~~
 
-BIST is requested by raising `mbist_en` and holding it high. The request is synchronized into `clk_core`. The planner ports close within five `clk_core` cycles, and the pixel port takes no beat from the fifth rising `pix_clk` edge after the rise, because its hold passes a second synchronizer on `pix_clk`. The test starts once the pass in progress has ended and no fit or strip report is waiting. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` rises with it if any SRAM failed. Both hold until `mbist_en` falls, and the `MBIST` register names the failing SRAMs. In the bench's `mbist` run on the routed netlist the test ended 51,841 `clk_core` cycles after `mbist_en` rose (run 16).
+BIST is requested by raising `mbist_en` and holding it high. The request is synchronized into `clk_core`. The planner ports take no offset from the fifth rising `clk_core` edge after the rise (the sixth if the synchronizer misses its first sample), and the pixel port takes no beat from the fifth rising `pix_clk` edge, because its hold passes a second synchronizer on `pix_clk`. The test starts once the pass in progress has ended and no fit or strip report is waiting. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` rises with it if any SRAM failed. Both hold until `mbist_en` falls, and the `MBIST` register names the failing SRAMs. In the bench's `mbist` run on the routed netlist the test ended 51,841 `clk_core` cycles after `mbist_en` rose (run 16).
 
-To leave BIST, the chip lowers `mbist_en`. The reference, band and history are then invalid, so tracking restarts with a new reference capture, while the correction and its base are kept. A request that returns before the exit has ended re-enters BIST with the ports still closed. BIST runs with the functional clocks and constraints (mode `mbist`), and the full rules are in the interface document (gingham-trk interface, Test port).
+To leave BIST, the chip lowers `mbist_en`. The reference, band and history are then invalid, so tracking restarts with a new reference capture, while the correction and its base are kept. A request that returns before the exit has ended re-enters BIST with the ports still closed. A core reset while `mbist_en` is high restarts the test, and the planner ports take offsets at the first two `clk_core` edges after the release, none of which is lost. BIST runs with the functional clocks and constraints (mode `mbist`), and the full rules are in the interface document (gingham-trk interface, Test port).
 
 Spare cells
 -----------

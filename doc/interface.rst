@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 9.433 ns
+     - core clock, 8.333 ns in releases 3.1 and 3.2
    * - `rst_core_n`
      - in
      - 1
@@ -83,7 +83,7 @@ Ports
      - in
      - 1
      -
-     - register clock, 18.866 ns, the core clock divided by two outside the block
+     - register clock, 16.666 ns in releases 3.1 and 3.2, the core clock divided by two outside the block
    * - `axil_rst_n`
      - in
      - 1
@@ -128,7 +128,7 @@ Ports
 Pixel stream
 ------------
 
-A beat is accepted on a `pix_clk` edge where `pix_tvalid` and `pix_tready` are both high. `pix_tready` is low while the pixel domain or the core is in reset, during memory BIST, and while the core waits for a band or for free strip buffers. The front end may leave gaps at any beat. A frame has 128 lines of 32 beats. A beat with `pix_tuser` set always starts a new frame, wherever it arrives. A beat with `pix_tlast` set where the line count does not expect it, or beat 31 without it, marks the current strip as broken, and the core drops it as for a start of frame in mid-strip.
+A beat is accepted on a `pix_clk` edge where `pix_tvalid` and `pix_tready` are both high. `pix_tready` is low while the pixel domain or the core is in reset, during memory BIST, and while the core waits for a band or for free strip buffers. It changes only on rising `pix_clk` edges, and falls at once when `pix_rst_n` asserts. A core reset closes the port at the first rising `pix_clk` edge after the core enters reset, or at the second where the first comes within 8 ns of the `clk_core` edge of the entry (the clock's insertion delay, the 4.17 ns bound on the clear's wires and the clear's arc to Q). A beat accepted at an edge before the close is dropped with the FIFO. Releases 1.0 to 3.1 close the port up to the third edge after the entry. The front end may leave gaps at any beat. A frame has 128 lines of 32 beats. A beat with `pix_tuser` set always starts a new frame, wherever it arrives. A beat with `pix_tlast` set where the line count does not expect it, or beat 31 without it, marks the current strip as broken, and the core drops it and waits for the next start of frame.
 
 Galvo offsets
 -------------
@@ -140,9 +140,9 @@ The latency from a strip's last accepted pixel to the first `plan_out` transfer 
 Register port
 -------------
 
-The slave is AXI4-Lite on `axil_clk`. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. Write address and write data are accepted independently, in either order, and the write takes effect when both have arrived. Each channel holds one transfer: `axil_awready` is low while an address waits for its data or a response waits, and the same holds for `axil_wready`. The response is OKAY for every address. Reads of unmapped addresses return zero, and writes to them or to read-only registers are ignored. Byte strobes apply to writable registers.
+The slave is AXI4-Lite on `axil_clk`. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. Write address and write data are accepted independently, in either order, and the write takes effect when both have arrived. Each channel holds one transfer: `axil_awready` is low while an address waits for its data or a response waits, and the same holds for `axil_wready`. The response is OKAY for every address. Reads of unmapped addresses return zero, and writes to them or to read-only registers are ignored. Bits outside the listed fields read zero and ignore writes. Byte strobes apply to writable registers.
 
-A read and a write of the same register in the same cycle return the value before the write. A write to `CMD` and a read of `STATUS` in the same cycle show the request in the next read.
+A read takes its value in the cycle in which its address is accepted, so a read and a write of the same register in that cycle return the value before the write. A write to `CMD` and a read of `STATUS` in the same cycle show the request in the next read.
 
 All ready and valid outputs of the slave are low while the register domain is in reset.
 
@@ -173,7 +173,7 @@ All ready and valid outputs of the slave are low while the register domain is in
      - STATUS
      - RO
      - 0
-     - 0 REF_VALID, 1 CAPTURING, 2 TRACKING, 3 MBIST_ACTIVE, 4 CAPTURE_PENDING, 15:8 history valid bits (bit 8 newest)
+     - 0 REF_VALID, 1 CAPTURING (also while an interrupted capture waits for its restart), 2 TRACKING (REF_VALID and the core's copy of `ENABLE`, taken at strip starts, so a write to `CTRL` shows at the next strip start), 3 MBIST_ACTIVE, 4 CAPTURE_PENDING, 15:8 history valid bits (bit 8 newest)
    * - 0x010
      - IRQ_STATUS
      - RW1C
@@ -218,29 +218,29 @@ All ready and valid outputs of the slave are low while the register domain is in
      - LAST_SHIFT
      - RO
      - 0
-     - 15:0 sx, 31:16 sy of the newest history entry (Q8)
+     - 15:0 sx, 31:16 sy of the newest history entry (Q8), zero while the history is empty
    * - 0x034
      - LAST_STRIP
      - RO
      - 0
-     - 2:0 strip index k, 8 valid, of the newest history entry
+     - 2:0 strip index k, 8 valid, of the newest history entry, zero while the history is empty
    * - 0x038
      - CORR_XY
      - RO
      - 0
-     - 15:0 Cx, 31:16 Cy
+     - 15:0 Cx, 31:16 Cy, held while tracking is disabled and zero from the next enable
    * - 0x03C
      - CORR_T
      - RO
      - 0
-     - 15:0 Ct
+     - 15:0 Ct, held while tracking is disabled and zero from the next enable
    * - 0x040
      - MBIST
      - RO
      - 0
-     - 0 DONE, 1 FAIL, 23:16 fail flags of u_spec[0..7], 27:24 of u_ref[0..3]
+     - 0 DONE, 1 FAIL, both falling after `mbist_en` falls, 23:16 fail flags of u_spec[0..7], 27:24 of u_ref[0..3], kept until the next BIST run or a core reset
 
-The ID's version field tells the releases apart, and its low nibble the butterfly units:
+The ID's version field tells the grades apart, and its low nibble the butterfly units. Releases 3.1 and 3.2 read the same ID and differ only in when a core reset closes the pixel port (Pixel stream):
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ The ID's version field tells the releases apart, and its low nibble the butterfl
    * - 3.0
      - 0x4754_0102
      - 120 MHz
-   * - 3.1
+   * - 3.1, 3.2
      - 0x4754_0202
      - 120 MHz
 
@@ -270,7 +270,7 @@ The core copies `CTRL.ENABLE`, `GAIN_X`, `GAIN_Y`, `GAIN_T` and `PEAK_MIN` at ea
 Test port
 ---------
 
-`mbist_en` is a level. It is synchronized into `clk_core`, so the planner ports close within five `clk_core` cycles of its rise, and from then on accept nothing while it is high. The pixel port learns of BIST through a second synchronizer, on `pix_clk`, so its bound is counted in rising `pix_clk` edges after the rise of `mbist_en`: a beat can be accepted at the first four edges and at none from the fifth on while `mbist_en` stays high. The core raises the pixel hold at most three `clk_core` cycles (28.3 ns) after the rise, a missed first sample included. With a `pix_clk` period of 20 ns or more the third edge comes at least 40 ns after the rise, which leaves 11.7 ns for the hold's clock-to-output and setup, so the third edge catches the hold at the latest, even when the second misses it, and `pix_tready` is low after the fourth. BIST starts as soon as the pass sequencer is idle. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` is high with it if any wrapper saw a mismatch. Both stay until `mbist_en` falls, and both are low in functional operation. On exit the reference, the band and the history are invalid.
+`mbist_en` is a level. It is synchronized into `clk_core`, so `plan_in` takes offsets and a queued offset moves up to `plan_out` at the first four rising `clk_core` edges after its rise, and neither happens from the fifth on (the sixth where the synchronizer misses its first sample) while it stays high. The pixel port learns of BIST through a second synchronizer, on `pix_clk`, so its bound is counted in rising `pix_clk` edges after the rise of `mbist_en`: a beat can be accepted at the first four edges and at none from the fifth on while `mbist_en` stays high. The core raises the pixel hold at most three `clk_core` cycles after the rise (25.0 ns in releases 3.1 and 3.2), a missed first sample included. With a `pix_clk` period of 20 ns or more the third edge comes at least 40 ns after the rise, which leaves 15.0 ns for the hold's clock-to-output and setup, so the third edge catches the hold at the latest, even when the second misses it, and `pix_tready` is low after the fourth. BIST starts as soon as the pass sequencer is idle. `mbist_done` rises when all twelve SRAMs have been tested, and `mbist_fail` is high with it if any wrapper saw a mismatch. Both stay until `mbist_en` falls, and both are low in functional operation. On exit the reference, the band and the history are invalid. A core reset while `mbist_en` is high restarts the test. `plan_in` then takes offsets and a queued offset moves up at the first two rising `clk_core` edges after the release, and neither happens from the third. No offset is lost.
 
 Resets
 ------
@@ -281,10 +281,10 @@ Resets
    * - reset alone
      - effect
    * - `rst_core_n`
-     - The core goes idle: reference, band and history invalid, correction and base zero, plan channels idle, pixel FIFO cleared on both sides and `pix_tready` low. Register contents are kept. A capture request written during the reset stays pending and is acted on after it ends. Events not yet counted are lost.
+     - The core goes idle: reference, band and history invalid, correction and base zero, plan channels idle, pixel FIFO cleared on both sides and `pix_tready` low from the first rising `pix_clk` edge after the entry (Pixel stream). Offsets accepted and not yet taken are dropped. Register contents are kept. A capture request written during the reset stays pending and is acted on after it ends. Events not yet counted are lost.
    * - `axil_rst_n`
      - Registers return to their reset values and the AXI4-Lite channels are idle. The core sees `ENABLE` low at its next strip start, so tracking stops after the strip in progress and the history is cleared. A capture already acknowledged by the core completes. A core event pending during the reset is counted after it ends.
    * - `pix_rst_n`
-     - The pixel side and the FIFO are cleared and `pix_tready` is low. The core drops the strip in progress, or restarts a capture in progress at the next start of frame, and waits for the next start of frame.
+     - The pixel side and the FIFO are cleared and `pix_tready` is low. The core drops the strip being received, or restarts a capture in progress at the next start of frame, and waits for the next start of frame. A strip whose pixels are all in is finished and reported.
 
-`rst_core_n` and `axil_rst_n` assert and release through their synchronizers, so their logic enters reset on the second rising edge of its own clock after the pin falls and leaves it on the second edge after the pin rises. Until it enters reset the domain works normally, and a transfer that completes in those two cycles is a normal transfer. `pix_rst_n` clears the pixel side at once and releases on the second `pix_clk` edge after the pin rises. The first access in the cycle after the release is served normally.
+`rst_core_n` and `axil_rst_n` assert and release through their synchronizers. The ready and valid outputs of each domain (`plan_*` for the core, `axil_*` for the registers) are low from the second rising edge of its clock after the pin falls, and its registers, with `irq`, `mbist_done` and `mbist_fail`, take their reset values at the third. The domain leaves reset on the second edge after the pin rises. Until its outputs fall the domain works normally, and a transfer that completes at the first two edges is a normal transfer. `pix_rst_n` clears the pixel side at once and releases on the second `pix_clk` edge after the pin rises. The first access in the cycle after the release is served normally.

@@ -3,7 +3,7 @@ gingham-trk specification
 
 gingham-trk measures retinal motion in the SLO image and adds it to the scan planner's next galvo offsets. Each 16-line strip of the 128 x 128 frame is windowed, placed in a 32 x 128 window and transformed by a two-dimensional FFT. The strip spectrum is multiplied by the conjugate spectrum of the matching 32-line band of a stored reference frame and transformed back. The correlation peak, refined to a fraction of a pixel, gives the strip's shift, and a least-squares fit over the last eight shifts gives translation and torsion.
 
-The block is one flat level, `gingham_trk`, with three clocks: `clk_core` (106 MHz, and 120 MHz in release 3.0) for the datapath, `axil_clk` (53 MHz, 60 MHz in release 3.0, divided from the core clock outside the block) for the register slave, and `pix_clk` (50 MHz, asynchronous) for the pixel input. The ports and registers are specified in the interface document (gingham-trk interface). This document fixes the arithmetic, the memory mapping, the schedule, the control rules, the test structures and the floorplan.
+The block is one flat level, `gingham_trk`, with three clocks: `clk_core` (106 MHz, and 120 MHz in releases 3.0 to 3.2) for the datapath, `axil_clk` (53 MHz, 60 MHz in releases 3.0 to 3.2, divided from the core clock outside the block) for the register slave, and `pix_clk` (50 MHz, asynchronous) for the pixel input. The ports and registers are specified in the interface document (gingham-trk interface). This document fixes the arithmetic, the memory mapping, the schedule, the control rules, the test structures and the floorplan.
 
 Data flow
 ---------
@@ -239,10 +239,12 @@ Control rules
 Frames and strips
 ~~~~~~~~~~~~~~~~~
 
-- Tracking runs while `CTRL.ENABLE` is set and the reference is valid. The core copies `CTRL`, the gains and `PEAK_MIN` at each strip boundary of the incoming frame (every 16 lines), whether the strip is processed or discarded, and when it leaves reset.
+- Tracking runs while `CTRL.ENABLE` is set and the reference is valid. The core copies `CTRL`, the gains and `PEAK_MIN` at each strip boundary of the incoming frame (every 16 lines), whether the strip is processed or discarded, and when it leaves reset. In a capture frame it copies them at the start of frame only.
 - Before it accepts strip `k`, the core transforms band `k`. When band `k` is ready and the head of the FIFO is the first beat of strip `k`, the strip is accepted.
 - A start of frame at the head of the FIFO while the prepared band is not band 0 means a new frame. The core discards the band, keeps the start-of-frame beat in the FIFO, transforms band 0 and then accepts strip 0.
-- A pixel reset or a start of frame in the middle of a strip drops that strip: nothing enters the history, and the core waits for the next start of frame.
+- A pixel reset in the middle of a strip drops that strip. Nothing enters the history, and the core waits for the next start of frame.
+- A start of frame in the middle of a strip drops that strip, and the new frame starts with that beat.
+- After line 127 the core waits for the next start of frame.
 - While tracking is off and no capture is pending, the core reads and discards beats, so the front end is never held.
 - While waiting for a start of frame, beats without `pix_tuser` are discarded.
 
@@ -253,24 +255,25 @@ Reference capture
 - The capture starts at the next start of frame. The reference is invalid from that beat on.
 - During the capture frame no strip is processed and `plan_in` passes with the correction in force.
 - After all 128 lines the reference becomes valid, the history is cleared, and the correction in force becomes the base (`base = C`), so the galvo offsets do not jump.
-- A pixel reset or an early start of frame during the capture restarts the capture at the next start of frame, and the correction is held meanwhile.
+- A pixel reset or a broken line (`pix_tlast` early or missing) during the capture restarts the capture at the next start of frame, an early start of frame restarts it with the frame that it begins, and the correction is held meanwhile.
 - A capture request while a capture is pending or running is merged into it.
 
 Enable
 ~~~~~~
 
 - Clearing `CTRL.ENABLE` clears the history and passes `plan_in` unchanged. Setting it starts with an empty history, a zero base and a zero correction, so the first strips after enable give translation from their own shifts only, and torsion stays zero until two strip positions are valid.
+- A strip that waits for its band starts untracked as soon as `ENABLE` is clear.
 
 Clocks, resets and modes
 ------------------------
 
 - `axil_clk` is the core clock divided by two outside the block. Its rising edges arrive within 0.3 ns of every other `clk_core` rising edge at our pins. The SDC models that window as source latency, so paths between the two clocks are timed as related, and the `axil_clk` tree is balanced to the `clk_core` tree.
 - A one-cycle core event (strip done, strip rejected, capture done) is held as a level until `trk_regs` acknowledges it, with a return-to-zero handshake. A register command (capture) is held as a level in `trk_regs` until the core acknowledges it. Every event and command is therefore acted on exactly once.
-- `rst_core_n` and `axil_rst_n` assert and release through a two-flop synchronizer on their own free-running clocks, and every register of those domains that has a reset takes it through its D input. Reset assertion therefore changes logic only on a clock edge, and ordinary setup and hold checks cover it.
+- `rst_core_n` and `axil_rst_n` assert and release through a two-flop synchronizer on their own free-running clocks, and every register of those domains that has a reset takes it through its D input. Reset assertion therefore changes logic only on a clock edge, and ordinary setup and hold checks cover it. The one exception is the pixel input's flush synchronizer on `pix_clk`, whose two flops the core's synchronized reset clears at once (Release 3.2).
 - `pix_rst_n` asserts asynchronously and releases through a synchronizer, because `pix_clk` may stop.
 - `test_mode` bypasses the reset synchronizers for scan.
 - A reset of one domain clears only that domain. A register-domain reset in mid-strip takes effect at the next strip start, with tracking then off by the reset value. The pixel FIFO is cleared on both sides when either side resets.
-- No port accepts a transfer while the logic behind it is in reset: `pix_tready` is low while the pixel or core domain is in reset, the AXI4-Lite ready signals while the register domain is, `plan_in_ready` and `plan_out_valid` while the core is.
+- No port accepts a transfer while the logic behind it is in reset: `pix_tready` is low while the pixel or core domain is in reset, the AXI4-Lite ready signals while the register domain is, `plan_in_ready` and `plan_out_valid` while the core is. `pix_tready` changes only on `pix_clk` edges, so a core reset closes the pixel port at the first rising `pix_clk` edge after the core enters reset, and a beat offered at that edge can still be accepted and is dropped with the FIFO (Release 3.2).
 - The window's registers take a gated clock, which is enabled in a cycle with a pixel beat, a strip clear, a mean pass (its start, its run or its done cycle) or a first row pass, and while the core is in reset. Outside scan shift the window's gated clock must not rise in any other cycle.
 
 Modes:
@@ -287,7 +290,7 @@ Modes:
      - 0
      - 0
      - 0
-     - clk_core 9.433 ns, axil_clk 18.866 ns, pix_clk 20 ns
+     - clk_core 8.333 ns and axil_clk 16.666 ns in releases 3.0 to 3.2 (9.433 and 18.866 ns in releases 1.0 to 2.0), pix_clk 20 ns
    * - shift
      - 1
      - 1
@@ -808,7 +811,7 @@ Release 3.1
 
 Release 3.0 changed what software sees (the strip period, the latency and the core cycle at which the configuration copy is taken), but its ID register reads `0x4754_0102`, as release 2.0's, so software cannot tell the two grades apart. Release 3.1 sets the ID's version field (bits 15:8) to 2, so the ID reads `0x4754_0202`, and changes nothing else that software or the chip sees. Release 3.0 is signed off and the chip may already hold its base layers, so release 3.1 is a metal-only ECO on release 3.0's routed database. No cell is added, removed, moved or resized, fill included, and every change is made with the spare cells that the flow places after the clock tree (Spare cells) and with routing alone.
 
-`rtl/` and `tb/` stay release 3.0's. `eco/rtl_3_1.patch` changes the ID's value in `trk_regs`, and `make rtl-3.1` applies it to a copy in `build/rtl_3_1`, whose files must match `eco/rtl_3_1.sha256`. The top testbench checks the version field in three places (the first read after a register reset, the reset values and the values after writes) and the gate-level bench in one, so `eco/tb_3_1.patch` moves those four expectations to version 2 in copies in `build/tb_3_1` (`make tb-3.1`, held to `eco/tb_3_1.sha256`). The design file `design_3_1.json` names both copies at release 3.0's periods (8.333, 16.666 and 20.0 ns), and every bench target on release 3.1's netlist takes its benches from it. The register unit bench reads the version from `+id_version`, and `make unit-regs-3.1` runs it on the copy.
+Release 3.1 is built at commit 8dc7aa8, and the files and targets that this section names are that commit's. There `rtl/` and `tb/` are release 3.0's. `eco/rtl_3_1.patch` changes the ID's value in `trk_regs`, and `make rtl-3.1` applies it to a copy in `build/rtl_3_1`, whose files must match `eco/rtl_3_1.sha256`. The top testbench checks the version field in three places (the first read after a register reset, the reset values and the values after writes) and the gate-level bench in one, so `eco/tb_3_1.patch` moves those four expectations to version 2 in copies in `build/tb_3_1` (`make tb-3.1`, held to `eco/tb_3_1.sha256`). The design file `design_3_1.json` names both copies at release 3.0's periods (8.333, 16.666 and 20.0 ns), and every bench target on release 3.1's netlist takes its benches from it. The register unit bench reads the version from `+id_version`, and `make unit-regs-3.1` runs it on the copy.
 
 Start
 ^^^^^
@@ -956,14 +959,34 @@ If the change cannot be made in metal with the spares of release 3.0 after three
 
 Release 3.1 met every target in run 29: SIGNOFF PASS and SIGNOFF PASS under the release bars, no cell added, removed, resized or moved, ten nets rerouted on Metal1 to Metal4, +0.165 ns of setup and +0.050 ns of hold, +0.484 ns of setup and +0.341 ns of hold on the ID path, and every other figure as release 3.0's.
 
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 closes the pixel port when the core enters reset. In releases 1.0 to 3.1 the pixel side learns of a core reset only from the core's flush request, which the core raises at its first edge inside the reset and which then crosses a two-flop synchronizer on `pix_clk`. The skid buffer keeps accepting beats until the request arrives, up to the third rising `pix_clk` edge after the core's entry into reset, and the flush then drops them, so the front end counts as delivered beats that the block threw away.
+
+In release 3.2 the core's reset, taken after its test bypass (so in test mode the `rst_core_n` pin itself, which the tester holds high in `shift`), clears both flops of the flush request's synchronizer (`trk_sync_clear`) at once, and `flush_req_pix_q` takes the request at the next rising `pix_clk` edge. The pixel side sees the clear only through that register, so `pix_tready` still changes only on rising `pix_clk` edges, and at once only when `pix_rst_n` asserts, as the interface requires. The port therefore closes at the first rising `pix_clk` edge after the core enters reset, and a beat offered at that edge can still be accepted and is dropped with the FIFO. No design can do better while `pix_tready` changes only on edges of an asynchronous clock: the first edge after the entry carries the value set at the edge before it. In the netlist the clear reaches `flush_req_pix_q` up to the `clk_core` insertion delay (at most 3.0 ns), the bound on the clear's wires (half the core period, 4.17 ns) and the clear's arc to Q after the core's entry edge at the pins, so where the first rising `pix_clk` edge comes within 8 ns of that edge the port closes at the second, and at most two beats are dropped. The request register on the core side is kept active low (`flush_idle_q`), so that the synchronizer's clear, which sets it to "requested", is the flops' reset value, and synthesis maps it to the kit's reset flops, which scan replaces as any other.
+
+This is the only place where a flop of one domain takes an asynchronous clear from another domain's reset. The clear's assertion only forces a level that `flush_req_pix_q` samples with a whole `pix_clk` cycle to settle. At its release the request at the synchronizer's input already holds the cleared level, since the core's request falls at the first core edge inside the reset and stays low until the pixel side acknowledges, after the release. For a reset of exactly one core cycle the release and the request's fall come on the same core edge, and the first stage can take the old level once. The pixel side then lowers its request for one `pix_clk` cycle and raises it again, so it acknowledges twice. The core, whose request is already idle, clears its read side once more at the second acknowledge, while the FIFO is still empty, because the pixel side keeps its side clear while either its request or its acknowledge is high. The pixel side leaves its clear only after the last acknowledge falls, and the core leaves its clear only when it sees that fall, so the two sides end in the same order as after any other reset.
+
+The constraints (`crossings_3_0.sdc`) bound the wires from the core's reset register to the two clear pins at half the core period with the launching clock arrival left out, as the other crossing wires, and leave removal unchecked for the reason above. The clear's own arc to Q is not timed.
+
+The ID reads `0x4754_0202`, as release 3.1's, and nothing else that software sees changes. Release 3.2 is a new layout of `rtl/` by `flow/`, as release 3.0 was, in release 1.1's outline with release 1.1's ports, pins and taps. An ECO on release 3.1's database would have had to hang a spare register on the `pix_clk` tree and in a scan chain, change the synchronizer's register polarity and carry the core's reset across the die to the pixel side in metal, while the flow lays the block out again in minutes with every check that a new layout gets. Release 3.1's ECO scripts, its RTL patch and its sign-off configuration stay in the tree, outside the build and CI, and run at commit 8dc7aa8, which also lays out release 3.0. Its bench patch stays in use: `tb/` is the locked top testbench and expects version 1, so release 3.2's design file names the copies that `eco/tb_3_1.patch` moves to version 2.
+
+`make unit` runs the pixel input's unit bench, which resets the core 100 times with a beat offered in every cycle, at both core periods, five reset lengths and ten phases of the entry against `pix_clk`. It fails a beat accepted at any rising `pix_clk` edge of the core's reset after the first, and any change of `pix_tready` between `pix_clk` edges other than the fall at a pixel reset. `make unit-pix-fault` runs it on release 3.0's pixel input, where it must fail. The bench has no delays, so it holds the RTL to the first edge; the netlist's second-edge case rests on the sign-off's timing of the clear pins.
+
+Targets of release 3.2
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.2 is signed off at release 3.0's locked limits (`signoff/gingham_trk_3_2.toml` includes `signoff/gingham_trk_3_0.limits.toml`) with release 3.0's goals (Targets of release 3.0): two units, at most 35,000 and 21,200 cycles, at least +0.15 ns of setup in `func` and `mbist` and +0.030 ns of hold, at most 960,000 um2 and 67,000 placed cells, the SRAM clock lead of 0.42 to 1.0 ns, and `make routed-timing` within 50 ps of setup and 20 ps of hold. `[frozen]` keeps release 1.1's ports, pins, pin order and outline. Its benches are the design file's, `design_3_2.json`, which names `rtl/` and the copies of the benches that expect version 2 (`make tb-3.1`).
+
 RTL of each release
 ~~~~~~~~~~~~~~~~~~~
 
-`rtl/` holds the release 3.0 RTL. The earlier RTL is kept as differences. `eco/rtl_3_0.patch` is the change since release 2.0, the pipeline stages of the 120 MHz grade (against commit 43d4c4a, written by `make rtl-patch`), and `make rtl-2.0` takes it back on a copy in `build/rtl_2_0`, whose files must match `eco/rtl_2_0.sha256`. `eco/rtl_2_0.patch` is the change from release 1.2 to 2.0, the default of `N_BFLY`, and `make rtl-1.2` takes both back on a copy in `build/rtl_1_2`, which must match `eco/rtl_1_2.sha256`. `eco/rtl_1_2.patch` is the change from release 1.1 to 1.2, and `make rtl-1.1` takes three back on a copy in `build/rtl_1_1`, which must match `eco/rtl_1_1.sha256`. `eco/rtl_1_1.patch` is the change from release 1.0 to 1.1, and `make frozen-rtl` takes all four back on a copy in `build/rtl_1_0`, which must match `eco/rtl_1_0.sha256`.
+`rtl/` holds the release 3.2 RTL. The earlier RTL is kept as differences. `eco/rtl_3_2.patch` is the change since release 3.0, the ID's version and the pixel port's close on a core reset (against commit 8dc7aa8, written by `make rtl-patch`), and `make rtl-3.0` takes it back on a copy in `build/rtl_3_0`, whose files must match `eco/rtl_3_0.sha256`. `eco/rtl_3_0.patch` is the change from release 2.0 to 3.0, the pipeline stages of the 120 MHz grade, and `make rtl-2.0` takes both back on a copy in `build/rtl_2_0`, which must match `eco/rtl_2_0.sha256`. `eco/rtl_2_0.patch` is the change from release 1.2 to 2.0, the default of `N_BFLY`, and `make rtl-1.2` takes three back on a copy in `build/rtl_1_2`, which must match `eco/rtl_1_2.sha256`. `eco/rtl_1_2.patch` is the change from release 1.1 to 1.2, and `make rtl-1.1` takes four back on a copy in `build/rtl_1_1`, which must match `eco/rtl_1_1.sha256`. `eco/rtl_1_1.patch` is the change from release 1.0 to 1.1, and `make frozen-rtl` takes all five back on a copy in `build/rtl_1_0`, which must match `eco/rtl_1_0.sha256`. Each release reads the files of its hash list, so a file that a later release adds (`trk_sync_clear.sv`) is not part of it.
 
-Release 1.0's layout scripts are frozen in `flow/release_1_0`, release 1.2's in `flow/release_1_2`, release 2.0's in `flow/release_2_0`, and `flow/` holds release 3.0's. Releases 1.0 to 2.0 read the design file `design.json` and the 106 MHz constraints (`constraints/func.sdc`, `shift.sdc`, `mbist.sdc` and what they source), which stay as they were; release 3.0 reads `design_3_0.json` and `constraints/*_3_0.sdc`. `make release-2.0` lays release 2.0 out in `build/layout_2_0` from its RTL copy and holds its DEF, netlists and GDS to `eco/release_2_0.databases.sha256`, the hashes of run 23's databases, and `make release-1.2` does the same for release 1.2 in `build/layout_1_2` with `eco/release_1_2.databases.sha256`, the hashes of run 21's. `make release-1.0` builds the frozen database in `build/layout`, the sign-off's power and drop checks of it and the IR ECO in `build/eco`, and `make release-1.1` builds release 1.1's ECO in `build/eco_1_1` and its reference synthesis in `build/synth_1_1`. Both targets hold their DEFs, netlists and GDS to the hashes of the released databases (`eco/release_1_0.databases.sha256`, `eco/release_1_1.databases.sha256`), which they met byte for byte from a clean checkout (run 20). The merged GDS carries no time stamps, so it repeats byte for byte too. `make signoff` builds release 1.1 first, since release 3.0's frozen ports, pins and outline are read from release 1.1's DEF.
+Release 1.0's layout scripts are frozen in `flow/release_1_0`, release 1.2's in `flow/release_1_2`, release 2.0's in `flow/release_2_0`, and `flow/` holds release 3.2's. Releases 1.0 to 2.0 read the design file `design.json` and the 106 MHz constraints (`constraints/func.sdc`, `shift.sdc`, `mbist.sdc` and what they source), which stay as they were; release 3.2 reads `design_3_2.json` and `constraints/*_3_0.sdc`. Releases 3.0 and 3.1 are built at commit 8dc7aa8, whose `make signoff` lays out release 3.0 and writes release 3.1's ECO. `make release-2.0` lays release 2.0 out in `build/layout_2_0` from its RTL copy and holds its DEF, netlists and GDS to `eco/release_2_0.databases.sha256`, the hashes of run 23's databases, and `make release-1.2` does the same for release 1.2 in `build/layout_1_2` with `eco/release_1_2.databases.sha256`, the hashes of run 21's. `make release-1.0` builds the frozen database in `build/layout`, the sign-off's power and drop checks of it and the IR ECO in `build/eco`, and `make release-1.1` builds release 1.1's ECO in `build/eco_1_1` and its reference synthesis in `build/synth_1_1`. Both targets hold their DEFs, netlists and GDS to the hashes of the released databases (`eco/release_1_0.databases.sha256`, `eco/release_1_1.databases.sha256`), which they met byte for byte from a clean checkout (run 20). The merged GDS carries no time stamps, so it repeats byte for byte too. `make signoff` builds release 1.1 first, since release 3.2's frozen ports, pins and outline are read from release 1.1's DEF.
 
-Release 3.0 is laid out in `build/layout_3_0`. A scratch layout of release 3.0's flow goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write release folders then refuse to run, as they do when a release folder is named as `BUILD` or when `ECO_START`, `ECO11_START` or the release RTL copies' names are given there. `BUILD` from the environment is refused, because make would silently replace it. The synthesis of releases 1.0, 1.2 and 2.0 checks every file that it reads against its release's hashes, records them beside the netlist, and each later stage of `build/layout`, `build/layout_1_2` and `build/layout_2_0`, their GDS and the ECOs check that record before they run. CI lays release 3.0 out in another folder beside placed `build/layout`, `build/layout_1_2`, `build/layout_2_0` and `build/layout_3_0` and checks that nothing in them changes (`tests/build_isolation.sh`). The sign-off configurations of releases 1.0 to 2.0 stay in `signoff/`, but they are not run whole in this tree: their bench and `rtl` checks would judge their netlists against the release 3.0 RTL.
+Release 3.2 is laid out in `build/layout_3_2`. A scratch layout of release 3.2's flow goes elsewhere with `BUILD=FOLDER` on make's command line, and the targets that write release folders then refuse to run, as they do when a release folder is named as `BUILD` or when `ECO_START`, `ECO11_START` or the release RTL copies' names are given there. `BUILD` from the environment is refused, because make would silently replace it. The synthesis of releases 1.0, 1.2 and 2.0 checks every file that it reads against its release's hashes, records them beside the netlist, and each later stage of `build/layout`, `build/layout_1_2` and `build/layout_2_0`, their GDS and the ECOs check that record before they run. CI lays release 3.2 out in another folder beside placed `build/layout`, `build/layout_1_2`, `build/layout_2_0` and `build/layout_3_2` and checks that nothing in them changes (`tests/build_isolation.sh`). The sign-off configurations of releases 1.0 to 2.0 stay in `signoff/`, but they are not run whole in this tree: their bench and `rtl` checks would judge their netlists against the release 3.2 RTL.
 
 Functional patch
 ~~~~~~~~~~~~~~~~
@@ -1084,11 +1107,11 @@ Port budgets
      - 7.5 ns in and out
      - 11.1 ns
      - registered AXI4-Lite channels
-   * - planner, 8.333 ns (release 3.0)
+   * - planner, 8.333 ns (releases 3.0 to 3.2)
      - 3.8 ns in, 4.7 ns out
      - 4.23 ns in, 3.33 ns out
      - as at 9.433 ns; the output path holds the launching register's clock insertion, about 2.4 ns, with clock to output and wire, so the clock report's insertion bound of 3.0 ns alone does not meet it and the sign-off's port timing judges it (R75)
-   * - register port, 16.666 ns (release 3.0)
+   * - register port, 16.666 ns (releases 3.0 to 3.2)
      - 7.5 ns in and out
      - 8.87 ns
      - as at 18.866 ns
