@@ -101,6 +101,12 @@ from = ["rst_core_n", "axil_rst_n", "pix_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset enters through its own two-flop synchronizer; pix_rst_n asserts asynchronously and releases through it"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage2_q"]
+modes = ["func", "mbist"]
+reason = "the core's synchronized reset clears the pixel input's flush synchronizer, a two-flop chain on pix_clk, at once; at its release the chain's input already holds the cleared level"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
