@@ -226,6 +226,158 @@ check_antennas
 # The database and its DEF are written before any extraction, which drops the router's patches.
 save_stage 10_routed
 
+# LIMITS AS THE SIGN-OFF READS THEM
+# The repairs hold the limits on the layout tool's own extraction, while the sign-off reads the
+# slow corner on 1.12 times the capacitance. On release 3.2's second layout it read two pins just
+# over their 300 fF limit, and a clock branch with nine loads, where four SRAM lead buffers of the
+# tree stage met. So the routed layout is read on its extraction scaled by 1.15, 2.7% beyond the
+# sign-off's scaling, and each pin over a limit is mended in place: an overloaded driver takes the
+# next larger size of its cell, and a clock branch over the fanout limit of 8 gives the lead
+# buffer whose SRAM leads most to the nearest branch below it, which clocks it one level later
+# (the branch above took a lead to 1.4 ns, over the 1.0 ns that the SRAM inputs' setup allows
+# for). The changed nets are routed again, and every lead must stay within 0.42 to 1.0 ns on the
+# extraction as it is.
+proc limit_violators {} {
+    tee -variable ::limit_text -quiet {report_check_types -max_capacitance -max_fanout -violators}
+    set found {}
+    set kind ""
+    foreach line [split $::limit_text \n] {
+        if {[regexp {^max (capacitance|fanout)} $line -> kind]} continue
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+.*VIOLATED} $line -> pin] && $kind ne ""} {
+            lappend found [list $kind $pin]
+        }
+    }
+    if {[string match *VIOLATED* $::limit_text] && ![llength $found]} {
+        error "the limit report names violations that the flow could not read"
+    }
+    lsort -unique $found
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc lead_of {buffer} {
+    set out [[$buffer findITerm X] getNet]
+    foreach iterm [$out getITerms] {
+        if {[[$iterm getMTerm] getName] ne "A_CLK"} continue
+        set macro [[$iterm getInst] getName]
+        set wrapper [string range $macro 0 end-[string length ".u_macro"]]
+        set readers [get_pins -of_objects [get_cells "$wrapper.dout*"] -filter "is_register_clock==1"]
+        set target [tcl::mathfunc::min {*}[lmap pin $readers { get_property $pin arrival_max_rise }]]
+        return [expr {$target - [get_property [get_pins $macro/A_CLK] arrival_max_rise]}]
+    }
+    error "[$buffer getName] clocks no SRAM"
+}
+
+set folder $::env(BUILD)/reports/scaled
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $folder/limits.spef
+scale_spef $folder/limits.spef $folder/limits_slow.spef 1.15
+foreach scene $slow_scenes { read_spef -corner $scene $folder/limits_slow.spef }
+set violators [limit_violators]
+puts "pins over a limit, capacitance scaled by 1.15: [llength $violators] $violators"
+set changed {}
+set resized 0
+set moved_leads 0
+foreach entry $violators {
+    lassign $entry kind pin_name
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} { error "the limit report names $pin_name, which the database lacks" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$kind eq "capacitance"} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { error "no larger size of $master for $pin_name" }
+        set larger NULL
+        foreach step {2 4 8 16} {
+            set name ${family}_[expr {$size * $step}]
+            set banned 0
+            foreach pattern $::env(DONT_USE) {
+                if {[string match $pattern $name]} { set banned 1 }
+            }
+            set larger [expr {$banned ? "NULL" : [[ord::get_db] findMaster $name]}]
+            if {$larger ne "NULL"} break
+        }
+        if {$larger eq "NULL"} { error "no larger size of $master for $pin_name" }
+        $inst swapMaster $larger
+        puts "capacitance: [$inst getName] $master to [$larger getName]"
+        incr resized
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend changed [$iterm getNet] }
+        }
+    } else {
+        if {[$net getSigType] ne "CLOCK"} { error "fanout over the limit on the signal net [$net getName]" }
+        set leads {}
+        foreach iterm [clock_loads $net] {
+            if {[string match sram_lead* [[$iterm getInst] getName]]} {
+                lappend leads [list [lead_of [$iterm getInst]] $iterm]
+            }
+        }
+        if {![llength $leads]} { error "clock net [$net getName] is over the fanout limit with no SRAM lead buffer" }
+        set iterm [lindex [lsort -real -decreasing -index 0 $leads] 0 1]
+        lassign [[$iterm getInst] getLocation] x y
+        set below ""
+        foreach load [clock_loads $net] {
+            set child [$load getInst]
+            if {[string match sram_lead* [$child getName]] || [$child findITerm X] eq "NULL"} continue
+            set child_net [[$child findITerm X] getNet]
+            if {$child_net eq "NULL" || [llength [clock_loads $child_net]] >= 8} continue
+            lassign [$child getLocation] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$below eq "" || $distance < [lindex $below 0]} { set below [list $distance $child_net] }
+        }
+        if {$below eq ""} { error "no branch with room below [$net getName]" }
+        set lower [lindex $below 1]
+        $iterm disconnect
+        $iterm connect $lower
+        puts "fanout: [[$iterm getInst] getName] from [$net getName] to [$lower getName]"
+        incr moved_leads
+        lappend changed $net $lower
+    }
+}
+if {[llength $changed]} {
+    if {$resized} {
+        remove_fillers
+        detailed_placement
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        remove_edge_fill
+        global_connect
+    }
+    global_route -start_incremental -allow_congestion
+    foreach net [lsort -unique $changed] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_limits.rpt \
+        -guide_file $::env(BUILD)/reports/limits.guide
+    detailed_route -output_drc $::env(BUILD)/reports/route_drc_limits.rpt -droute_end_iter 64 \
+        -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    puts "router violations left: [finish_route]"
+    check_wiring
+    # A lead buffer one level later moves its SRAM's clock, and with it the hold of the SRAM's inputs
+    # (-0.023 ns at the fast corner on release 3.2's second layout), so hold is repaired again.
+    after_detailed_route
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $folder/limits.spef
+    scale_spef $folder/limits.spef $folder/limits_slow.spef 1.15
+    foreach scene $slow_scenes { read_spef -corner $scene $folder/limits_slow.spef }
+    set left [limit_violators]
+    if {[llength $left]} { error "pins over a limit after the mend: $left" }
+    foreach scene $slow_scenes { read_spef -corner $scene $folder/limits.spef }
+    foreach inst [$block getInsts] {
+        if {![string match sram_lead* [$inst getName]]} continue
+        set lead [lead_of $inst]
+        puts [format "lead of %s: %.3f ns" [$inst getName] $lead]
+        if {$lead < 0.42 || $lead > 1.0} { error "the lead of [$inst getName] left 0.42 to 1.0 ns" }
+    }
+    save_stage 10_routed
+}
+puts "limits mended: $resized cells resized, $moved_leads lead buffers moved"
+
 # ANTENNAS ON THE DEF
 # The layout tool's own antenna check passed two nets into SRAM address pins whose ratios the
 # sign-off's check read at 222 and 305 against 200 (run 20), and the open timer's own check on the
