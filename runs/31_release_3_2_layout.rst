@@ -1,8 +1,8 @@
-Run 31: release 3.2's first layouts, the SRAM lead after routing
-================================================================
+Run 31: release 3.2's layouts, the SRAM lead after routing and the limits
+=========================================================================
 
-Run 31 laid release 3.2 out twice in a working build, by `make gds` with eight threads, to judge the
-flow on the new netlist before the release run. Its synthesis gives 48,941 cells, and placement
+Run 31 laid release 3.2 out eight times in a working build, by `make gds` with eight to twelve
+threads, to judge the flow on the new netlist before the release run. Its synthesis gives 48,941 cells, and placement
 reads 54.9% over the L.
 
 An earlier attempt of the same session cleared the port between `pix_clk` edges, straight from
@@ -68,4 +68,52 @@ The clear's wires read 1.24 ns at the global route and 1.04 ns routed against th
      - +0.091
      - met
 
-Not run on either layout: the whole sign-off, which run 32 makes from a clean checkout.
+Layout b is release 3.2's layout as run 32 first signed it off. That sign-off failed on two limits
+that the flow's own extraction does not see (run 32), and layouts c to h went after them.
+
+Layouts c to h: the limits
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change from layout b
+     - result
+   * - c
+     - the tree stage hangs a lead buffer only on a branch with fewer than eight loads; the global
+       route's repair keeps 16% of each capacitance limit in hand
+     - no pin over a limit on the extraction scaled by 1.12, leads 0.526 to 0.777 ns, but a butterfly
+       path of long nets on `_1` cells read +0.130 ns scaled (+0.416 ns unscaled, where an SRAM read
+       path that no repair moves was the worst): rejected
+   * - d
+     - c, with the routed repair allowed to trade more area for slack
+     - the same +0.131 ns scaled: the repair's gain is judged on the worst path, which is the SRAM's
+   * - e
+     - d, with the routed repair on late capacitance raised by 12%
+     - the repair's extraction refused that reading and the stage stopped (`RCX-0612`)
+   * - f
+     - b's stages, with the limits read at the end of the routed stage on the extraction scaled by
+       1.15 and mended in place, the overloaded branch giving a lead buffer to the branch above
+     - three cells sized up and one lead buffer moved, no pin over a limit, but that SRAM's lead
+       rose to 1.41 ns
+   * - g
+     - f, with the lead buffer whose SRAM leads most moved to the nearest branch below
+     - leads 0.478 to 0.842 ns, but hold -0.023 ns at the fast corner, at the moved SRAM's inputs
+   * - h
+     - g, with hold repaired after the mend's route
+     - no pin over a limit, leads within 0.42 to 1.0 ns, setup +0.421 ns and hold +0.093 ns in the
+       flow's timer: run 32's layout
+
+.. code-block:: text
+
+   pins over a limit, capacitance scaled by 1.15: 4 {capacitance _050294_/Y} {capacitance load_slew23217/X}
+       {capacitance load_slew9037/X} {fanout clkbuf_2_0__f_clk_core/X}
+   capacitance: _050294_ sg13g2_inv_1 to sg13g2_inv_2
+   capacitance: load_slew23217 sg13g2_buf_1 to sg13g2_buf_2
+   capacitance: load_slew9037 sg13g2_buf_1 to sg13g2_buf_2
+   fanout: sram_lead19522 from clknet_2_0__f_clk_core to clknet_3_0_0_clk_core
+   lead of sram_lead19522: 0.478 ns
+   limits mended: 3 cells resized, 1 lead buffers moved
+
+Not run on layouts a and c to h: the whole sign-off, which run 32 makes from a clean checkout.
