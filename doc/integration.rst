@@ -3,9 +3,11 @@ gingham-trk integration
 
 gingham-trk is delivered as one flat hard block with twelve SRAMs, three clocks and its own power grid, on an L-shaped outline that wraps the scan planner. The chip places it as a macro from its LEF abstract, feeds it at five fixed taps a rail from its TopMetal2 straps, and times it either from its Liberty models or flat from its netlist, SPEF and SDC. The ports and registers are specified in the interface document (gingham-trk interface), and the arithmetic, modes and floorplan in the specification (gingham-trk specification).
 
-Release 3.1 (run 29) is release 3.0 with the ID register's version field at 2, so it reads `0x47540202` where releases 2.0 and 3.0 read `0x47540102`, and software can tell the 120 MHz grade apart. It was made as a metal-only ECO on release 3.0's routed database: every cell, fill included, keeps its master, place and orientation, four spare cells were wired in, and ten nets were routed again. The masks of Metal1 to Metal4 and Via1 to Via3 change, and those of the base layers, Via4, Metal5, TopVia1 and TopMetal1 stay release 3.0's, so a chip that holds release 3.0's base layers takes release 3.1 with new masks for Metal1 to Metal4 and Via1 to Via3 only. Everything else the chip sees is release 3.0's: outline, ports, pins, pin order, taps, clock tree and insertion delays, the strip period and latency, 77.47 mW under the virus and the drop. Setup slack is +0.165 ns and hold slack +0.050 ns at the fast corner. The chip takes release 3.1 where its clocks run at 120 MHz, and `make views` in this tree builds release 3.1's views.
+Release 3.2 (run 32) is release 3.1's function in a new layout, with one change at the pixel port: a core reset closes the port at the first rising `pix_clk` edge after the core enters reset, or at the second where that edge comes within 8 ns of the entry, so at most the beats taken at those edges are dropped with the FIFO. Releases 1.0 to 3.1 keep accepting beats up to the third edge after the entry and drop them too, so a chip that takes one of them must not count beats offered across a core reset as delivered. Release 3.2's ID reads `0x47540202`, as release 3.1's. It has the same outline, ports, pins, pin order and taps as releases 1.1 to 3.1, and the chip takes all of its masks. For the chip it differs from release 3.1 in: insertion delays of 2.18 ns for `clk_core` at the slow corner (mean), 2.08 ns for `axil_clk` and 0.97 ns for `pix_clk`; the SRAMs clocked 0.455 to 0.802 ns ahead of their read registers; 77.43 mW under the virus with 0.462% and 0.455% of drop; setup slack of +0.333 ns and hold slack of +0.080 ns. The chip takes release 3.2 where its clocks run at 120 MHz, and `make views` in this tree builds release 3.2's views.
 
-Release 3.0 (run 26) is release 2.0 at 120 MHz, signed off against the 120 MHz limits: `clk_core` at 8.333 ns and `axil_clk` at 16.666 ns, still divided by two from `clk_core` outside the block, with the pixel clock, scan shift, every port budget in ns and the taps unchanged. It has the same outline, ports, pins, pin order and taps as releases 1.1 and 2.0, so the chip can take it in release 2.0's place once its own clocks run at 120 MHz. A strip takes 34,638 cycles (288.6 us) and the correction comes 20,825 cycles (173.5 us) after a strip's last pixel, against 324.9 us and 196.0 us for release 2.0. Its ID register reads `0x47540102`, as release 2.0's. The views of this tree are release 3.1's; release 3.0's come from the same target with `VIEWS_ODB`, `VIEWS_SIGNOFF` and `VIEWS_IR_MAPS` set to release 3.0's database, sign-off run and drop maps, with SDCs and timing models at 120 MHz, one of each for each mode and corner. For the chip, release 3.0 differs from release 2.0 in: insertion delays of 2.25 ns for `clk_core` at the slow corner (mean), 2.26 ns for `axil_clk` and 0.79 ns for `pix_clk`; the SRAMs clocked 0.53 to 0.89 ns ahead of their read registers at the slow corner, which is inside the block and no skew at the ports; 77.47 mW under the virus with 0.429% and 0.460% of drop; setup slack of +0.165 ns and hold slack of +0.052 ns; and the configuration copy taken one core cycle after the strip decision (gingham-trk interface, Register port). The chip's supply must be sized for the virus at 120 MHz.
+Release 3.1 (run 29) is release 3.0 with the ID register's version field at 2, so it reads `0x47540202` where releases 2.0 and 3.0 read `0x47540102`, and software can tell the 120 MHz grade apart. It was made as a metal-only ECO on release 3.0's routed database: every cell, fill included, keeps its master, place and orientation, four spare cells were wired in, and ten nets were routed again. The masks of Metal1 to Metal4 and Via1 to Via3 change, and those of the base layers, Via4, Metal5, TopVia1 and TopMetal1 stay release 3.0's, so a chip that holds release 3.0's base layers takes release 3.1 with new masks for Metal1 to Metal4 and Via1 to Via3 only. Everything else the chip sees is release 3.0's: outline, ports, pins, pin order, taps, clock tree and insertion delays, the strip period and latency, 77.47 mW under the virus and the drop. Setup slack is +0.165 ns and hold slack +0.050 ns at the fast corner. Release 3.1 is built at commit 8dc7aa8.
+
+Release 3.0 (run 26) is release 2.0 at 120 MHz, signed off against the 120 MHz limits: `clk_core` at 8.333 ns and `axil_clk` at 16.666 ns, still divided by two from `clk_core` outside the block, with the pixel clock, scan shift, every port budget in ns and the taps unchanged. It has the same outline, ports, pins, pin order and taps as releases 1.1 and 2.0, so the chip can take it in release 2.0's place once its own clocks run at 120 MHz. A strip takes 34,638 cycles (288.6 us) and the correction comes 20,825 cycles (173.5 us) after a strip's last pixel, against 324.9 us and 196.0 us for release 2.0. Its ID register reads `0x47540102`, as release 2.0's. Release 3.0 is built at commit 8dc7aa8, whose `make views` builds release 3.1's views and, with `VIEWS_ODB`, `VIEWS_SIGNOFF` and `VIEWS_IR_MAPS` set to release 3.0's database, sign-off run and drop maps, release 3.0's. For the chip, release 3.0 differs from release 2.0 in: insertion delays of 2.25 ns for `clk_core` at the slow corner (mean), 2.26 ns for `axil_clk` and 0.79 ns for `pix_clk`; the SRAMs clocked 0.53 to 0.89 ns ahead of their read registers at the slow corner, which is inside the block and no skew at the ports; 77.47 mW under the virus with 0.429% and 0.460% of drop; setup slack of +0.165 ns and hold slack of +0.052 ns; and the configuration copy taken one core cycle after the strip decision (gingham-trk interface, Register port). The chip's supply must be sized for the virus at 120 MHz.
 
 Release 2.0 (run 23) is the block with two butterfly units, signed off in the same outline with the same ports, pins, pin order and taps as release 1.1, so the chip can take either release in the same place. The chip takes release 1.1 for the one-unit block and release 2.0 for twice the tracking rate: a strip every 34,443 cycles and the correction 20,782 cycles after a strip's last pixel, against 66,859 and 40,911 with one unit. Its ID register reads `0x47540102`, and software can tell the two releases apart by its low nibble. For the chip, release 2.0 differs from release 1.1 in: a diode of 2.02 um2 on every input pin (the abstract gives its diffusion area), insertion delays of 2.28 ns for `clk_core` at the slow corner (mean), 2.12 ns for `axil_clk` and 0.93 ns for `pix_clk`, 66.11 mW under the virus with 0.362% and 0.430% of drop, setup slack of +0.228 ns and hold slack of +0.069 ns. The virus, which now keeps two spectrum SRAMs read and two written in every cycle of a pass, is the block's highest load, above the BIST run, and the chip's supply must be sized for it.
 
@@ -92,19 +94,19 @@ Clocks
    * - clock
      - period
      - source
-     - insertion delay at the registers, largest (mean), and skew, slow corner, release 3.1 (runs 26 and 29)
+     - insertion delay at the registers, largest (mean), and skew, slow corner, release 3.2 (run 32)
    * - `clk_core`
-     - 8.333 ns (120 MHz) in release 3.1
+     - 8.333 ns (120 MHz) in releases 3.1 and 3.2
      - chip clock
-     - 2.516 ns (2.250 ns), skew 0.448 ns, SRAM clock pins 0.529 to 0.892 ns ahead of their read registers
+     - 2.468 ns (2.183 ns), skew 0.464 ns, SRAM clock pins 0.455 to 0.802 ns ahead of their read registers
    * - `axil_clk`
-     - 16.666 ns in release 3.1
+     - 16.666 ns in releases 3.1 and 3.2
      - `clk_core` divided by two outside the block
-     - 2.271 ns, skew 0.017 ns
+     - 2.092 ns, skew 0.025 ns
    * - `pix_clk`
      - 20 ns
      - SLO front end, asynchronous to the others
-     - 0.800 ns, skew 0.027 ns
+     - 0.993 ns, skew 0.062 ns
 
 Every rising edge of `axil_clk` must reach its pin within 0.3 ns either side of the `clk_core` edge that it follows at the `clk_core` pin. The block's two trees are balanced to each other, so paths between the two clocks are timed as synchronous with that window as source latency. The chip must therefore balance its divider output to `clk_core` at the block's pins, not only at its own registers. `pix_clk` may stop. In shift mode the tester drives all three clocks at 40 ns in step.
 
@@ -123,7 +125,7 @@ The three resets are active low and have no required order. Each enters through 
    * - `rst_core_n`
      - `clk_core`
      - ready and valid outputs low from the second `clk_core` edge after the pin falls, registers reset at the third, released on the second edge after the pin rises
-     - The core goes idle. Reference, band and history become invalid, the correction and its base are zero, both planner channels are idle, and the pixel FIFO is cleared with `pix_tready` low. Registers keep their contents, and a capture request written during the reset is acted on after it.
+     - The core goes idle. Reference, band and history become invalid, the correction and its base are zero, both planner channels are idle, and the pixel FIFO is cleared with `pix_tready` low from the first rising `pix_clk` edge after the entry in release 3.2 (up to the third in earlier releases). Registers keep their contents, and a capture request written during the reset is acted on after it.
    * - `axil_rst_n`
      - `axil_clk`
      - ready and valid outputs low from the second `axil_clk` edge after the pin falls, registers and `irq` reset at the third, released on the second edge after the pin rises
@@ -152,11 +154,11 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
      - 9.0 ns
      - 9.0 ns
    * - planner, `plan_in_*` and `plan_out_*`
-     - `clk_core`, 8.333 ns in release 3.1
+     - `clk_core`, 8.333 ns in releases 3.1 and 3.2
      - 3.8 ns
      - 4.7 ns
    * - register port, `irq`, `axil_rst_n`
-     - `axil_clk`, 16.666 ns in release 3.1
+     - `axil_clk`, 16.666 ns in releases 3.1 and 3.2
      - 7.5 ns
      - 7.5 ns
    * - `scan_in`, `scan_out`, `mbist_done`, `mbist_fail` in functional and BIST modes
@@ -213,7 +215,7 @@ Release 1.1 carries 176 spare cells for a metal-only fix: sixteen clusters of te
 Views
 -----
 
-`make views` builds the views into `build/views` from release 3.1's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline, and times every SDC of the views flat against the sign-off's slack.
+`make views` builds the views into `build/views` from release 3.2's database, or from another database with its DEF and netlist beside it (`VIEWS_ODB=build/layout/10_routed.odb`). The parasitics, the IR maps and the activity come from the whole sign-off run of the same database (`VIEWS_SIGNOFF`), and the maps must have been drawn from it by `make ir-maps` first. `make views-check` then holds the views to the DEF, the netlist and the outline, and times every SDC of the views flat against the sign-off's slack.
 
 .. list-table::
    :header-rows: 1
