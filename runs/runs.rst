@@ -315,6 +315,36 @@ extracted wires, and the sign-off's DRC count.
      - 0
      - 931,232
      - 59,498
+   * - 30 releases 1.1 and 2.0: the pixel FIFO's crossing wires at half the core period
+     - their sign-off extractions timed, no layout
+     - +3.150 (1.1), +1.200 (2.0) on those wires
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 31 release 3.2's flow, layouts a to h (last: h)
+     - routed, flow's timer only
+     - +0.427 (b), +0.421 (h), flow's extraction
+     - 0.000
+     - 790 to 797 tracks left by the global route's repair, routed clean
+     - +0.091 (b), +0.093 (h)
+     -
+     -
+     -
+     -
+   * - 32 release 3.2 (commit f6356ac)
+     - whole sign-off, views of release 3.2, releases 1.0, 1.1, 2.0 and 1.2 rebuilt
+     - +0.333
+     - 0.000
+     - routed clean
+     - +0.080 (fast)
+     - none
+     - 0
+     - 930,608
+     - 59,470
 
 For runs 08 to 10 and 13 to 18 the WNS column holds the sign-off's worst setup slack, the hold column its
 worst hold slack, and the cell area is the sign-off's, fillers excluded. The TNS of runs 09 and 10 and

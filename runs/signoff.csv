@@ -119,6 +119,26 @@ gingham_trk_3_1,strip_unit_cycles,69276
 gingham_trk_3_1,synth_cells,49141
 gingham_trk_3_1,timed_endpoints,46860
 gingham_trk_3_1,wire_length_um,5.19506e+06
+gingham_trk_3_2,bench_bfly_units,2
+gingham_trk_3_2,bench_latency_cycles,20825
+gingham_trk_3_2,bench_strip_cycles,34638
+gingham_trk_3_2,bench_virus_from_ns,84251
+gingham_trk_3_2,bench_virus_to_ns,947683
+gingham_trk_3_2,cell_area_um2,930608
+gingham_trk_3_2,core_area_um2,6.03869e+06
+gingham_trk_3_2,die_area_um2,7.52823e+06
+gingham_trk_3_2,excepted_endpoints,326
+gingham_trk_3_2,exceptions,18
+gingham_trk_3_2,hold_slack_ns,0.079518
+gingham_trk_3_2,latency_unit_cycles,41650
+gingham_trk_3_2,max_delays_ns,89.1655
+gingham_trk_3_2,period_ns,8.333
+gingham_trk_3_2,power_mw,77.4256
+gingham_trk_3_2,setup_slack_ns,0.332542
+gingham_trk_3_2,strip_unit_cycles,69276
+gingham_trk_3_2,synth_cells,48929
+gingham_trk_3_2,timed_endpoints,46875
+gingham_trk_3_2,wire_length_um,5.29405e+06
 gingham_trk_eco,bench_bfly_units,1
 gingham_trk_eco,bench_latency_cycles,40911
 gingham_trk_eco,bench_strip_cycles,66859
